@@ -1,0 +1,371 @@
+Sandstone-SCR specification
+===========================
+
+Sandstone-SCR is the subcarrier resampler and comb filter of an NTSC/PAL
+decoder. It takes composite video from eight ADC channels at 27 MS/s, locks a
+subcarrier NCO to each channel's colour burst, resamples each channel onto its
+own 4fsc grid (14.318 MS/s in NTSC, 17.734 MS/s in PAL) and separates luma
+from chroma with an adaptive line comb. It also carries the 200-signal
+frame-store bus between its north and south neighbours through exactly two
+register stages each way. It is one flat level in IHP SG13G2 at 125 MHz, built
+in two revisions that differ only in the position of the east edge.
+
+Ports, beat formats and registers are in the interface description. This page
+gives the structure, the algorithm to the bit, the memories, the clocks and
+modes, and the floorplan with its derived sizes.
+
+Structure
+---------
+
+The top module ``scr_top`` has the parameter ``LANES`` (1 or 2; 2 is built).
+Each lane serves four channels and is a time-division multiplexed datapath that
+processes one channel sample a cycle, so a channel's turn recurs every four
+cycles.
+
+=====================  ==========================  ===============================================
+Module                 Instances                   Function
+=====================  ==========================  ===============================================
+``scr_lane``           ``u_lane0``, ``u_lane1``    One lane, four channels
+``scr_lane_input``     one a lane                  Input register, eight-beat FIFO, group
+                                                   scheduler, configuration decoder
+``scr_regs``           one a lane                  Control and status registers
+``scr_sync``           one a lane                  Sync detection, line and field timing, burst
+                                                   gate
+``scr_burst_pll``      one a lane                  NCO, burst demodulator, PI loop, step
+                                                   reciprocal
+``scr_interp``         one a lane                  8-tap, 64-phase interpolator and its
+                                                   coefficient table
+``scr_sch_monitor``    one a lane                  SCH phase, line length on the grid,
+                                                   nonstandard flag
+``scr_line_store``     four a lane                 The two line stores of one channel
+``scr_comb``           one a lane                  Adaptive comb and notch
+``scr_lane_output``    one a lane                  East stream formatter, read responses
+``scr_fsb_pipe``       ``u_fsb``                   Frame-store bus pass-through
+``scr_sram_512x32``    16                          Line-store SRAM wrapper
+``scr_sram_64x64``     4                           Coefficient SRAM wrapper
+``scr_clock_gate``     per register bank           Clock gate, test enable from ``scan_en``
+``scr_reset_sync``     1                           ``core_rst_n`` synchronizer with test bypass
+=====================  ==========================  ===============================================
+
+Per-channel state sits in banks of four entries, read in the channel's turn
+and written back before its next turn. The multipliers, the interpolator, the
+comb and the SRAM ports are shared by the four channels of a lane.
+
+Data flow
+---------
+
+A sample group gives each channel one turn. In its turn a channel passes
+through these stages, which the next section defines exactly:
+
+1. ``scr_sync`` updates the line counter, the field and the burst window.
+2. ``scr_burst_pll`` adds the step to the NCO phase, demodulates the burst,
+   and once a line, at the end of the burst, runs the PI loop and the lock
+   detector.
+3. A grid point lies in the input interval when the phase crosses a multiple
+   of 2^30. The remainder times the step reciprocal gives its phase index.
+4. The crossing waits three more input samples, so that the grid point lies
+   between taps 3 and 4 of the eight-sample window, and ``scr_interp`` then
+   forms the grid sample.
+5. ``scr_sch_monitor`` measures the line on the grid, the line stores delay
+   the grid samples by one and two lines, and ``scr_comb`` forms Y and C for
+   line n-1, from the comb or from the notch.
+6. ``scr_lane_output`` sends Y, C and the flags east, tagged with the channel.
+
+The phase accumulate, the crossing decision and the phase select form the only
+recurrence that must close within a channel's four cycles. Every other stage
+is feed-forward and is pipelined for 125 MHz.
+
+A configuration beat becomes an empty group that travels down the same
+pipeline. A coefficient write reaches the coefficient SRAM in the group's read
+slot, a register write reaches its bank in the write-back slot, and a read
+response leaves in the output slot. Configuration therefore never meets a read,
+a write-back or a video beat on one memory, register or stream.
+
+Channel algorithm
+-----------------
+
+This section is the reference for the model and the RTL. Widths are in bits.
+``>>>`` is an arithmetic shift right (rounding towards minus infinity),
+``sat_n`` clamps a signed value to n bits, ``min`` and ``max`` act on integers.
+Each step below acts on the state left by the step before it.
+
+State of one channel
+~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ======================================  =========
+Name                Width  Meaning                                 Reset
+==================  =====  ======================================  =========
+``h_count``         11     input samples since the line start      0
+``prev_below``      1      previous sample was below sync level    0
+``sync_run``        9      consecutive samples below sync level    0
+``lines_since_v``   4      line starts since the last field flip   0
+``field``           1      field                                   0
+``phase``           32     NCO phase                               0
+``acc_i, acc_q``    26     burst products, signed                  0
+``good_run``        5      consecutive good bursts                 0
+``bad_run``         5      consecutive bad bursts                  0
+``lock``            1      burst lock                              0
+``vsw``             1      PAL V-switch state                      0
+``integ``           32     loop integrator, signed                 0
+``step_cur``        32     step in use                             STEP reset
+``recip_cur``       17     ``floor(2^44 / step_cur)``              30895
+``step_pend``       32     requested step                          STEP reset
+``apply_count``     6      samples until the request applies       0
+``sch``             8      SCH phase                               0
+``x_hist[0..7]``    10     last eight samples, 0 the newest        0
+``delay[1..3]``     10     waiting crossings: valid, index,        0
+                           quadrant, line flag
+``ls_pend``         1      line start not yet given to a grid      0
+                           sample
+==================  =====  ======================================  =========
+
+The grid side adds ``grid_count`` (11, reset 0), ``mismatch_run`` (3),
+``match_run`` (4), ``nonstd`` (1), ``measure`` (11), the store pointer ``ptr``
+(11), the counts ``V`` (11) and ``F`` (12), the flag queue, the last five line
+n-1 samples, and the output flags, all reset to 0.
+
+Sine table
+~~~~~~~~~~
+
+``SIN64[k]`` for k = 0 to 63 is ``Q[k]`` for k < 16, ``Q[31-k]`` for k < 32,
+``-Q[k-32]`` for k < 48 and ``-Q[63-k]`` otherwise, with the quarter table
+``Q`` = 6, 19, 31, 43, 54, 65, 76, 85, 94, 102, 109, 115, 120, 123, 126, 127
+(``round(127 sin(2 pi (k + 0.5) / 64))``). The cosine is
+``SIN64[(k + 16) mod 64]``.
+
+Input sample
+~~~~~~~~~~~~
+
+For each sample x (10 bits, unsigned) of the channel, in order:
+
+1. Sync. ``below = x < SYNC_LEVEL``. A line start ``ls`` is
+   ``below and not prev_below and h_count >= 1200``. On a line start
+   ``h_count = 0`` and ``lines_since_v = min(lines_since_v + 1, 15)``,
+   otherwise ``h_count = min(h_count + 1, 2047)``. Then
+   ``sync_run = below ? min(sync_run + 1, 511) : 0``. If ``below``,
+   ``sync_run == 256`` and ``lines_since_v >= 8``, the field flips and
+   ``lines_since_v = 0``. Finally ``prev_below = below``.
+2. Burst window. ``gate = BSTART <= h_count < BSTART + BLEN`` and
+   ``burst_end = h_count == BSTART + BLEN``.
+3. NCO. ``phase_new = phase + step_cur`` modulo 2^32, ``k =
+   phase_new[31:26]``, ``s = SIN64[k]``, ``c = SIN64[(k + 16) mod 64]``,
+   ``xs = x - BLANK_LEVEL`` (11 bits, signed).
+4. Burst. If ``h_count == BSTART`` both accumulators clear first. If
+   ``gate``, ``acc_i += xs * c`` and ``acc_q += xs * s``, modulo 2^26.
+5. Burst end. If ``burst_end``: ``err = sat_16(acc_i >>> ERR_SHIFT)``,
+   ``amp = sat_16(acc_q >>> ERR_SHIFT)``, and the burst is good if
+   ``amp >= LOCK_AMP`` (``amp`` signed, LOCK_AMP unsigned). A good burst sets
+   ``good_run = min(good_run + 1, 31)`` and ``bad_run = 0``; a bad one sets
+   ``bad_run = min(bad_run + 1, 31)`` and ``good_run = 0``. Then lock rises if
+   ``good_run == 4`` and falls if ``bad_run == 16``. On a good burst ``vsw``
+   becomes ``STANDARD ? err[15] : 0``, and if LOOP_EN is set,
+   ``integ = sat_32(integ + (err << KI))`` and a step change is requested to
+   ``clamp(STEP + integ + (err << KP), 2^28, 2^30 - 1)``, computed without
+   overflow (the new ``integ`` is used).
+6. SCH. On a line start ``sch = phase_new[31:24]``.
+7. Crossing. ``cross = phase_new[31:30] != phase[31:30]``, ``q =
+   phase_new[31:30]``, ``r = phase_new[29:0]`` and ``idx = min(63,
+   (r[29:14] * recip_cur) >> 24)``. Then ``phase = phase_new``.
+8. Window. ``x_hist`` shifts, with x entering at 0.
+9. Interpolation. If ``delay[3]`` holds a crossing with index p, the grid
+   sample is ``g = clamp((sum over t of COEF[p][t] * x_hist[t] + 512) >>> 10,
+   0, 1023)`` and the grid step below runs with g, the quadrant and the line
+   flag of ``delay[3]``.
+10. Delay. ``ls_pend |= ls``. ``delay`` shifts by one, and ``delay[1]`` takes
+    the crossing of step 7 with ``idx``, ``q`` and ``ls_pend``; if ``cross``,
+    ``ls_pend = 0``.
+11. Step changes. If step 5 requested a change, ``step_pend`` takes it and
+    ``apply_count = 32``. Otherwise, if ``apply_count > 0`` it counts down,
+    and on reaching 0 ``step_cur = step_pend`` and ``recip_cur =
+    floor(2^44 / step_pend)``.
+
+COEF[p][t] is the 12-bit signed coefficient of phase p and tap t, where tap 0
+multiplies the newest sample and a coefficient of 1024 is a gain of one. Phase
+p means a grid point p/64 of an input interval before the newer of the two
+samples around it, which is tap 3. Phase 0 puts the grid point on tap 3.
+
+Step changes
+~~~~~~~~~~~~
+
+A loop update or a write of STEP requests a new step. The step and its
+reciprocal change together, 32 of the channel's samples after the request, so
+that the shared divider has finished. A new request restarts the count. A
+write of STEP requests the clamped value and clears ``integ``. The request
+is counted from the first sample after the configuration beat.
+
+Grid sample
+~~~~~~~~~~~
+
+For each grid sample g of the channel, with its quadrant q and line flag lf:
+
+1. Measure. If lf: ``measure = grid_count``, the line mismatches if
+   ``|grid_count - L| > 2``, a mismatch sets ``mismatch_run =
+   min(mismatch_run + 1, 7)`` and ``match_run = 0``, a match sets
+   ``match_run = min(match_run + 1, 15)`` and ``mismatch_run = 0``;
+   ``nonstd`` rises when ``mismatch_run == 4`` and falls when
+   ``match_run == 8``; ``grid_count = 1``. Otherwise ``grid_count =
+   min(grid_count + 1, 2047)``.
+2. Store reads. ``b`` is the sample at ``ptr`` of the first store, with its
+   line flag ``mb``, and ``c`` the sample at ``ptr`` of the second store. Both
+   are the values written L grid samples earlier. ``mb`` is counted only if
+   ``V >= L``.
+3. Store writes. The first store takes g and lf at ``ptr``, the second store
+   takes b and mb. ``ptr = (ptr + 1) mod L``.
+4. Flag queue. If lf, the flags FIELD, LOCK, NONSTD and VSW (as they are now)
+   are pushed, unless four are already queued. If ``mb`` counts, one entry is
+   popped, if any, into the line flags of the line n-1 history.
+5. Counts. ``V = min(V + 1, 2047)``. If ``lock`` is low or ``nonstd``
+   changed in step 1, ``F = 0``, otherwise ``F = min(F + 1, 4095)``.
+6. History. The last five line n-1 samples ``b0`` (newest) to ``b4`` shift,
+   each with its line flag (``mb`` if it counts, else 0), the line flags last
+   popped up to and including its own read, and the quadrant ``q - L``
+   (mod 4). The samples a = g and c are delayed by two grid samples to match
+   ``b2``.
+7. Output. If ``V >= L + 5`` a video beat leaves for position ``b2``:
+
+   * Notch: ``Yn = (b4 + 2 b2 + b0) >> 1``, ``Cn = (2 b2 - b4 - b0) >>> 2``.
+   * NTSC comb: ``Yc = (a + 2 b2 + c) >> 1``, ``Cc = (2 b2 - a - c) >>> 2``.
+   * PAL comb: ``Yc = a + c``, ``Cc = (c - a) >>> 1``.
+   * The comb is used if COMB_EN is set, ``nonstd`` is low,
+     ``F >= 2 L + 3`` and ``|Yc - Yn| <= COMB_THRESH``; otherwise the notch,
+     with NOTCH set.
+   * LINE is the line flag of ``b2``, QUAD its quadrant; FIELD, LOCK and VSW
+     come from the line flags last popped at or before ``b2``; NONSTD is
+     ``nonstd`` now.
+
+A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. A
+write of CTRL that changes STANDARD sets F to 0. A reset clears all of them.
+
+The thresholds follow from the store delays. The oldest notch sample ``b4``
+was read L + 4 grid samples before the newest write, so V must have counted L
++ 5 writes since the store restarted for all five to hold data written since.
+The comb's line n-2 sample was written 2L + 2 samples before the newest, so F
+needs 2L + 3 locked writes. F holds at 0 while lock is low, so only lines
+written under lock are ever combed, and the notch covers an unlocked or
+changing source. After a write of LINE_LEN, TVALID of the channel stays low
+until L + 5 new grid samples have been written, so no unwritten or stale store
+word leaves as video.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``tb/scr_model.sv`` implements this section for one lane as a SystemVerilog
+class, beat by beat, and is the testbench's reference. It models the FIFO
+cycle by cycle as the interface description states, so that dropped beats are
+predicted too.
+
+Memories
+--------
+
+=================  =====  ==================================  =====================================
+Memory             Count  Macro                               Use
+=================  =====  ==================================  =====================================
+Line store         16     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Delay of L grid samples, three
+                                                              samples a word
+Coefficient table  4      ``RM_IHPSG13_1P_64x64_c2_bm_bist``   Phase-addressed, taps 0 to 3 in one
+                                                              macro, 4 to 7 in the other
+=================  =====  ==================================  =====================================
+
+A line-store word holds samples at ``[9:0]``, ``[19:10]`` and ``[29:20]`` and
+in ``[31:30]`` the slot of a line start plus one (0 for none). L is at most
+1137, which needs 379 words. Each store reads and writes one word for every
+three grid samples, so a single port serves it. Read data of every SRAM is
+registered at once beside the macro's pins, with no gate between pin and
+register. A coefficient write uses the macro's bit mask to write one 12-bit
+field (taps 0 to 3 at bits ``[12t+11:12t]``). ``A_DLY`` is tied high and the
+BIST port is held inactive.
+
+Clocks, resets and modes
+------------------------
+
+===========  ==============  =================================================
+Clock        Period          Drives
+===========  ==============  =================================================
+``core_clk`` 8.0 ns          Both lanes, all SRAMs, west and east ports
+``fs_clk``   7.518 ns        The frame-store bus registers only
+===========  ==============  =================================================
+
+The two clocks are asynchronous and no signal crosses between them.
+``core_rst_n`` is asserted asynchronously and released through
+``scr_reset_sync``, which is bypassed in test mode. The pass-through registers
+have no reset.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+40 ns and ``scan_en`` and ``test_mode`` are high. Every flip-flop becomes a
+scan flip-flop after the floorplan. There are 16 chains: chains 0 to 14 on
+``core_clk`` and chain 15, the pass-through registers, on ``fs_clk``. Chains
+are stitched once, by placement, after the first global placement of
+revision A, and revision B applies the same order. Clock gates sit on the
+per-channel register banks and on the configuration registers, with
+``scan_en`` as their test enable.
+
+Timing budgets
+--------------
+
+============================  ======  =========  =========================
+Item                          Period  Budget     Left for logic (setup)
+============================  ======  =========  =========================
+``core_clk``                  8.0     0.25 unc.  7.75 ns less OCV
+``fs_clk``                    7.518   0.23 unc.  7.29 ns less OCV
+West input to first register  8.0     3.2 in     4.55 ns
+Last register to east output  8.0     3.6 out    4.15 ns
+``fsb_`` input or output      7.518   3.75       3.54 ns
+============================  ======  =========  =========================
+
+Port budgets count from the mean clock arrival at the registers, so the
+registers at ports stand beside their pins. The pass-through's middle segment
+is a register-to-register path of about 620 um over the SRAM rows, in the
+spine.
+
+The 512x32 read path binds: clock to data out is 6.4 to 6.6 ns at the slow
+corner, leaving 0.55 to 0.72 ns with balanced clocks. The SRAM clock pins are
+therefore clocked about 0.4 ns before their registers, which also takes most
+of the SRAM input hold (0.85 to 1.03 ns at the slow corner) off the data
+paths.
+
+Floorplan
+---------
+
+The die is 2600 x 1852.2 um in revision A and 2418 x 1852.2 um in revision B
+(east edge in by 182 um, 7%). The height is 490 rows of 3.78 um. The macros
+fill 1.477 mm2 (16 x 0.0797 and 4 x 0.0505), so 58% utilization of
+4.82 mm2 leaves about 1.32 mm2 for standard cells. The outline is set again from the measured area at RTL freeze.
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal
+crosses a macro north to south. A macro-free column, the spine, runs the full
+height at x = 1000 to 1300 um. All north and south pins and both pass-through
+register banks stand in it, and no north or south pin lies east of
+0.93 W - 100 um, where W is revision A's width.
+
+=========================  ================  ===============================================
+Row, south to north        y (um)            Contents
+=========================  ================  ===============================================
+South line-store row       0 to 191.34       Lane 1, channels 0 and 1, MX (pins face north)
+Lane 1 band                211.7 to 714.4    Lane 1 logic and coefficient SRAMs
+Centre rows                734.8 to 1117.4   Lane 1 channels 2 and 3 (R0) and lane 0
+                                             channels 2 and 3 (MX), meeting at y = 926.1
+Lane 0 band                1137.8 to 1640.5  Lane 0 logic and coefficient SRAMs
+North line-store row       1660.9 to 1852.2  Lane 0, channels 0 and 1, R0 (pins face south)
+=========================  ================  ===============================================
+
+In each row one channel's two stores stand west of the spine (x = 60 to 913)
+and the other channel's east of it (x = 1320 to 2173), 20 um apart. Each
+lane's coefficient SRAMs face each other across the interpolator in the west
+half of the lane band, at least 100 um from the line-store pins. The
+pass-through registers stand at y = 617 and 1235 um, so each of the three
+segments is about 620 um long. In revision B the SRAMs, the spine and every
+west, north and south pin keep their coordinates, and the east pins keep their
+order and offsets on the new edge.
+
+Clock tree and power
+--------------------
+
+``core_clk`` enters on the west edge between the lanes and reaches about 12,000
+registers and 20 SRAM clock pins. ``fs_clk`` enters in the spine at the north
+edge and reaches only the two pass-through banks. Leaves drive at most 8 sinks,
+the kit's fanout limit.
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's supply pins. Metal5 straps cross every SRAM's
+Metal4 supply pins. TopMetal2 carries no shape of this block. Static drop is
+at most 2.5% on each rail.

@@ -1,0 +1,34 @@
+include = "signoff/scr_a.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/scr_top.synth.v"
+def = "build/scr_a/final/scr_top.def"
+gds = "build/scr_a/final/scr_top.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/scr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/scr_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after the floorplan; function is compared with scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"

@@ -1,0 +1,60 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 190000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "fs_clk"
+modes = ["func"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "fs_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.port]]
+name = ["s0_axis_*", "s1_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["m0_axis_*", "m1_axis_*"]
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["fsb_*"]
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_channel_msps"
+min = 27.0
