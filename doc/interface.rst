@@ -216,10 +216,11 @@ state, and one that entered after it with the new state. In particular:
 * A register read returns the value after every earlier beat has been fully
   processed and before any later beat. Its response leaves in the
   configuration group's output slot, so it never meets a video beat.
-* A read of OVERFLOW and a beat dropped in the same cycle: the read returns the
-  count before that drop.
-* A write to OVERFLOW and a beat dropped at the same edge: the drop counts
-  after the clear, so the count reads 1 and the sticky bit is set.
+* OVERFLOW is read and cleared at the edge where the configuration group
+  starts, not later in the pipeline. A read returns the count before any drop
+  decided at that edge. A write clears it at that edge, and a drop decided at
+  the same edge counts after the clear, so the count reads 1 and the sticky bit
+  is set.
 
 Reset
 -----

@@ -237,8 +237,9 @@ A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. A
 write of CTRL that changes STANDARD sets F to 0. A reset clears all of them.
 
 The thresholds follow from the store delays. The oldest notch sample ``b4``
-was read L + 4 grid samples before the newest write, so V must have counted L
-+ 5 writes since the store restarted for all five to hold data written since.
+was written L + 4 grid samples before the newest write, so V must have counted
+L + 5 writes since the store restarted for all five to hold data written
+since.
 The comb's line n-2 sample was written 2L + 2 samples before the newest, so F
 needs 2L + 3 locked writes. F holds at 0 while lock is low, so only lines
 written under lock are ever combed, and the notch covers an unlocked or
