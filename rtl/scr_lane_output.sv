@@ -1,0 +1,29 @@
+// East port register stage
+
+module scr_lane_output (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [1:0]  in_channel,
+  input  logic [31:0] in_data,
+  output logic [31:0] m_tdata,
+  output logic        m_tvalid,
+  output logic [1:0]  m_tdest
+);
+
+  // Valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_tvalid <= 1'b0;
+    end else begin
+      m_tvalid <= in_valid;
+    end
+  end
+
+  // Beat
+  always_ff @(posedge clk) begin
+    m_tdata <= in_data;
+    m_tdest <= in_channel;
+  end
+
+endmodule
