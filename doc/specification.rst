@@ -165,7 +165,9 @@ For each sample x (10 bits, unsigned) of the channel, in order:
 6. SCH. On a line start ``sch = phase_new[31:24]``.
 7. Crossing. ``cross = phase_new[31:30] != phase[31:30]``, ``q =
    phase_new[31:30]``, ``r = phase_new[29:0]`` and ``idx = min(63,
-   (r[29:14] * recip_cur) >> 24)``. Then ``phase = phase_new``.
+   (r[29:14] * recip_cur) >> 24)``. Then ``phase = phase_new``. On a
+   crossing r is below ``step_cur``, and ``recip_cur`` always belongs to
+   ``step_cur``, so the index never exceeds 63 and the limit costs no logic.
 8. Window. ``x_hist`` shifts, with x entering at 0.
 9. Interpolation. If ``delay[3]`` holds a crossing with index p, the grid
    sample is ``g = clamp((sum over t of COEF[p][t] * x_hist[t] + 512) >>> 10,
