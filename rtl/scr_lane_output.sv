@@ -20,10 +20,19 @@ module scr_lane_output (
     end
   end
 
+  // The channel comes from pipeline registers without reset, so TDEST
+  // is reset and loads only with a beat, to keep it known after a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_tdest <= 2'd0;
+    end else if (in_valid) begin
+      m_tdest <= in_channel;
+    end
+  end
+
   // Beat
   always_ff @(posedge clk) begin
     m_tdata <= in_data;
-    m_tdest <= in_channel;
   end
 
 endmodule
