@@ -1,0 +1,172 @@
+# Checks of the layouts beside sign-off
+
+include tools/verify.mk
+
+CHECK_THREADS := 4
+CHECK_CLOCKS := core_clk fs_clk
+CHECK_ROOT := build/checks
+CHECK_DIR := $(CHECK_ROOT)/$(REV)
+FINAL_DEF := $(REV_DIR)/final/scr_top.def
+FINAL_GDS := $(REV_DIR)/final/scr_top.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+open_session = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(CHECK_THREADS) $(1)
+
+# Stop where an input is missing: $(call need,FILES)
+need = for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
+
+# A check's report starts with its title and ends with its run time:
+# $(call begin,REPORT,TITLE) and $(call finish,REPORT)
+begin = mkdir -p $(dir $(1)) && echo "$(2)" | tee $(1) && date +%s > $(1).start
+finish = echo "Run time: $$(( $$(date +%s) - $$(cat $(1).start) )) s" | tee -a $(1)
+
+# A run that must fail on a bad input, with the sign of its fault in the
+# log: $(call must_fail,LOG,PATTERN,REPORT)
+must_fail = if grep -q -- '$(2)' $(1); then \
+    echo "PASS: the check refused the bad input" | tee -a $(3); grep -m 3 -- '$(2)' $(1) | tee -a $(3); \
+  else \
+    echo "FAIL: the check passed the bad input, or failed without '$(2)'" | tee -a $(3); exit 1; \
+  fi
+
+.PHONY: checks scan-sim scan-sim-bad xprop xprop-bad pins pins-bad tm2 tm2-bad clock-report equiv
+
+checks: scan-sim scan-sim-bad xprop xprop-bad pins pins-bad tm2 tm2-bad clock-report equiv
+
+# Scan shift and reset simulation of the final netlist
+
+# Write the netlist of a layout: $(call final_netlist,DEF,NETLIST)
+final_netlist = mkdir -p $(dir $(2)) && NETLIST_DEF=$(1) NETLIST_OUT=$(2) \
+  $(call open_session,tests/netlist/final_netlist.tcl) > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+# Trace the chains of FOLDER/scr_top.final.v, then shift and reset it:
+# $(call scan_simulation,FOLDER)
+scan_simulation = SCAN_NETLIST=$(1)/scr_top.final.v SCAN_CHAINS_OUT=$(1)/scan_chains.txt \
+    $(call open_session,tests/scan_sim/chains.tcl) > $(1)/scan_chains.log 2>&1 \
+    || { tail -5 $(1)/scan_chains.log; exit 1; }; \
+  grep "^Chain\|^Traced" $(1)/scan_chains.log; \
+  printf '%s\n' $(KIT_MODELS) $(1)/scr_top.final.v tests/scan_sim/scan_tb.sv > $(1)/scan_files.f; \
+  echo "Simulating the netlist, log in $(1)/scan_sim.log"; \
+  $(call simulate_netlist,$(1)/scan_files.f,scan_tb,+chains=$(1)/scan_chains.txt) > $(1)/scan_sim.log 2>&1; \
+  status=$$?; grep "^Shift\|^Lane\|^Frame-store\|^SCAN SIM" $(1)/scan_sim.log; grep -m 6 ERROR $(1)/scan_sim.log; \
+  test $$status -eq 0 && tail -1 $(1)/scan_sim.log | grep -q "^SCAN SIM PASS"
+
+scan-sim:
+	@$(call begin,$(CHECK_DIR)/scan_sim.txt,Scan shift and reset simulation of revision $(REV))
+	@$(call need,$(FINAL_DEF))
+	@echo "Writing the netlist of $(FINAL_DEF)"
+	@$(call final_netlist,$(FINAL_DEF),$(CHECK_DIR)/scr_top.final.v)
+	@{ $(call scan_simulation,$(CHECK_DIR)); } | tee -a $(CHECK_DIR)/scan_sim.txt; \
+	  status=$$?; $(call finish,$(CHECK_DIR)/scan_sim.txt); exit $$status
+
+scan-sim-bad:
+	@$(call begin,$(CHECK_DIR)/scan_sim_bad.txt,Scan simulation of revision $(REV) with scan_in[2] and scan_in[3] swapped)
+	@$(call need,$(FINAL_DEF))
+	@$(call final_netlist,$(FINAL_DEF),$(CHECK_DIR)/scr_top.final.v)
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	@tclsh tests/scan_sim/swap_scan_inputs.tcl $(CHECK_DIR)/scr_top.final.v $(CHECK_DIR)/scan_bad/scr_top.final.v 2 3
+	@if { $(call scan_simulation,$(CHECK_DIR)/scan_bad); } > $(CHECK_DIR)/scan_bad/run.log 2>&1; then \
+	  echo "FAIL: the swapped chains passed" | tee -a $(CHECK_DIR)/scan_sim_bad.txt; exit 1; fi
+	@$(call must_fail,$(CHECK_DIR)/scan_bad/scan_sim.log,chain [23]: bit,$(CHECK_DIR)/scan_sim_bad.txt)
+	@$(call finish,$(CHECK_DIR)/scan_sim_bad.txt)
+
+# Unknowns after reset in the RTL
+
+XPROP_DIR := $(CHECK_ROOT)/rtl
+XPROP_BAD_FILE := rtl/scr_lane_output.sv
+
+# Simulate the RTL with one file replaced: $(call xprop_run,FOLDER,FILE,REPLACEMENT)
+xprop_run = printf '%s\n' $(KIT_MODELS) $(patsubst $(2),$(3),$(RTL_FILES)) tests/xprop/xprop_tb.sv > $(1)/xprop_files.f; \
+  $(call simulate_rtl,$(1)/xprop_files.f,xprop_tb,) > $(1)/xprop.log 2>&1; \
+  status=$$?; grep "^Checked\|^Unknown\|^XPROP" $(1)/xprop.log; grep -m 6 ERROR $(1)/xprop.log; \
+  test $$status -eq 0 && tail -1 $(1)/xprop.log | grep -q "^XPROP PASS"
+
+xprop:
+	@$(call begin,$(XPROP_DIR)/xprop.txt,Unknowns on the control outputs after a core reset of the RTL)
+	@{ $(call xprop_run,$(XPROP_DIR),,); } | tee -a $(XPROP_DIR)/xprop.txt; \
+	  status=$$?; $(call finish,$(XPROP_DIR)/xprop.txt); exit $$status
+
+# The east valid register of both lanes loses its reset
+xprop-bad:
+	@$(call begin,$(XPROP_DIR)/xprop_bad.txt,RTL with no reset on m_tvalid)
+	@mkdir -p $(XPROP_DIR)/bad
+	@sed "/m_tvalid <= 1'b0;/d" $(XPROP_BAD_FILE) > $(XPROP_DIR)/bad/$(notdir $(XPROP_BAD_FILE))
+	@! cmp -s $(XPROP_BAD_FILE) $(XPROP_DIR)/bad/$(notdir $(XPROP_BAD_FILE)) || { echo "FAIL: no reset to take out"; exit 1; }
+	@if { $(call xprop_run,$(XPROP_DIR)/bad,$(XPROP_BAD_FILE),$(XPROP_DIR)/bad/$(notdir $(XPROP_BAD_FILE))); } \
+	  > $(XPROP_DIR)/bad/run.log 2>&1; then echo "FAIL: the RTL without reset passed" | tee -a $(XPROP_DIR)/xprop_bad.txt; exit 1; fi
+	@$(call must_fail,$(XPROP_DIR)/bad/xprop.log,valid x,$(XPROP_DIR)/xprop_bad.txt)
+	@$(call finish,$(XPROP_DIR)/xprop_bad.txt)
+
+# Pins of revision B against revision A
+
+PINS_DEF_A ?= build/scr_a/final/scr_top.def
+PINS_DEF_B ?= build/scr_b/final/scr_top.def
+PINS_DIR := $(CHECK_ROOT)/b
+
+pins:
+	@$(call begin,$(PINS_DIR)/pins.txt,Pins of revision B against revision A)
+	@$(call need,$(PINS_DEF_A) $(PINS_DEF_B))
+	@tclsh tests/pins/compare_pins.tcl $(PINS_DEF_A) $(PINS_DEF_B) $(PINS_DIR)/pins.log; \
+	  status=$$?; cat $(PINS_DIR)/pins.log >> $(PINS_DIR)/pins.txt; $(call finish,$(PINS_DIR)/pins.txt); exit $$status
+
+pins-bad:
+	@$(call begin,$(PINS_DIR)/pins_bad.txt,Pins of revision B with a west pin moved up a row)
+	@$(call need,$(PINS_DEF_A) $(PINS_DEF_B))
+	@tclsh tests/pins/move_pin.tcl $(PINS_DEF_B) $(PINS_DIR)/pins_bad.def 's0_axis_tdata[0]' 3780
+	@if tclsh tests/pins/compare_pins.tcl $(PINS_DEF_A) $(PINS_DIR)/pins_bad.def $(PINS_DIR)/pins_bad.log > /dev/null; then \
+	  echo "FAIL: the moved pin passed" | tee -a $(PINS_DIR)/pins_bad.txt; exit 1; fi
+	@$(call must_fail,$(PINS_DIR)/pins_bad.log,FAIL s0_axis_tdata\[0\] (west),$(PINS_DIR)/pins_bad.txt)
+	@$(call finish,$(PINS_DIR)/pins_bad.txt)
+
+# TopMetal2 of the final GDS
+
+tm2:
+	@$(call begin,$(CHECK_DIR)/tm2.txt,TopMetal2 of revision $(REV))
+	@$(call need,$(FINAL_GDS))
+	@$(KLAYOUT_PYTHON) tests/tm2/check_tm2.py $(FINAL_GDS) scr_top $(LAYER_MAP) $(CHECK_DIR)/tm2.log; \
+	  status=$$?; cat $(CHECK_DIR)/tm2.log >> $(CHECK_DIR)/tm2.txt; $(call finish,$(CHECK_DIR)/tm2.txt); exit $$status
+
+tm2-bad:
+	@$(call begin,$(CHECK_DIR)/tm2_bad.txt,TopMetal2 of revision $(REV) with the lines of tests/cases/tm2_lines.txt)
+	@$(call need,$(FINAL_GDS))
+	@$(KLAYOUT_PYTHON) tests/tm2/add_lines.py $(FINAL_GDS) scr_top tests/cases/tm2_lines.txt $(CHECK_DIR)/tm2_bad.gds
+	@if $(KLAYOUT_PYTHON) tests/tm2/check_tm2.py $(CHECK_DIR)/tm2_bad.gds scr_top $(LAYER_MAP) $(CHECK_DIR)/tm2_bad.log; then \
+	  echo "FAIL: the added lines passed" | tee -a $(CHECK_DIR)/tm2_bad.txt; exit 1; fi
+	@$(call must_fail,$(CHECK_DIR)/tm2_bad.log,TM2.bR violations: 1 ,$(CHECK_DIR)/tm2_bad.txt)
+	@$(call finish,$(CHECK_DIR)/tm2_bad.txt)
+
+# Clock tree figures and utilization of the final layout. Both corners
+# read one copy of it, since the flow can write a new one meanwhile.
+
+# Measure one corner of the layout's copy: $(call clock_corner,CORNER,LIBRARIES)
+clock_corner = CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_DEF=$(CHECK_DIR)/clock_layout.def CLOCK_LAYOUT=$(FINAL_DEF) \
+  CLOCK_SIGNOFF_PARASITICS=build/signoff/scr_$(REV)/parasitics CLOCK_EXTRACTED=$(CHECK_DIR)/extracted.spef \
+  CLOCK_REPORT=$(CHECK_DIR)/clock_$(1).log $(call open_session,tests/clock_report/clock_report.tcl) \
+  > $(CHECK_DIR)/clock_$(1).run.log 2>&1; status=$$?; cat $(CHECK_DIR)/clock_$(1).log; \
+  test $$status -eq 0 || { tail -5 $(CHECK_DIR)/clock_$(1).run.log; exit 1; }
+
+clock-report:
+	@$(call begin,$(CHECK_DIR)/clock_report.txt,Clock trees of revision $(REV))
+	@$(call need,$(FINAL_DEF))
+	@cp $(FINAL_DEF) $(CHECK_DIR)/clock_layout.def && rm -f $(CHECK_DIR)/extracted.spef $(CHECK_DIR)/clock_*.log
+	@{ $(call clock_corner,slow,$(LIBS_SLOW)) && $(call clock_corner,fast,$(LIBS_FAST)); } \
+	  | tee -a $(CHECK_DIR)/clock_report.txt; status=$$?; $(call finish,$(CHECK_DIR)/clock_report.txt); exit $$status
+
+# Equivalence of the final netlist with the RTL
+
+EQUIV_DIR = $(or $(realpath build),$(error no build folder))/checks/$(REV)/equiv
+
+equiv:
+	@$(call begin,$(CHECK_DIR)/equiv.txt,Equivalence of the final netlist of revision $(REV) with the RTL)
+	@$(call need,$(FINAL_DEF))
+	@$(call final_netlist,$(FINAL_DEF),$(CHECK_DIR)/scr_top.final.v)
+	@mkdir -p $(EQUIV_DIR)/netlist
+	@tclsh tests/netlist/drop_ports.tcl $(CHECK_DIR)/scr_top.final.v $(EQUIV_DIR)/netlist/scr_top.v scan_out
+	@echo "Proving, log in $(EQUIV_DIR)"
+	@( $(call prove_equal,$(EQUIV_DIR),$(LIBS_SLOW),$(abspath $(RTL_FILES)),scan_out,$(CHECK_CLOCKS),scan_en 0 test_mode 0) ) \
+	  > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
+	  tail -1 $(EQUIV_DIR)/run.log | tee -a $(CHECK_DIR)/equiv.txt; \
+	  echo "Exit status $$status" | tee -a $(CHECK_DIR)/equiv.txt; $(call finish,$(CHECK_DIR)/equiv.txt); exit $$status

@@ -1,0 +1,157 @@
+# Clock tree figures of a final layout at one corner
+
+set corner $::env(CLOCK_CORNER)
+set def $::env(CLOCK_DEF)
+
+# Read the layout and its constraints with the tree built
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CLOCK_LIBS) {
+  read_liberty $lib
+}
+read_def $def
+
+set clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Print and keep each line of the report
+set report [open $::env(CLOCK_REPORT) w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+# Read sign-off's parasitics of this corner where they are newer than the
+# layout, else extract at nominal RC once for both corners
+set signoff_spef [lindex [glob -nocomplain [file join $::env(CLOCK_SIGNOFF_PARASITICS) ${corner}_*.spef]] 0]
+set own_spef $::env(CLOCK_EXTRACTED)
+if {$signoff_spef ne "" && [file mtime $signoff_spef] > [file mtime $::env(CLOCK_LAYOUT)]} {
+  read_spef $signoff_spef
+  note "Corner $corner, parasitics from sign-off: $signoff_spef"
+} elseif {[file exists $own_spef]} {
+  read_spef $own_spef
+  note "Corner $corner, parasitics extracted at nominal RC: $own_spef"
+} else {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $own_spef
+  read_spef $own_spef
+  note "Corner $corner, parasitics extracted at nominal RC, written to $own_spef"
+}
+
+# Count loaded drivers without parasitics. A parasitics file of another
+# layout leaves some, while a driver with no load has no wire to annotate.
+set block [ord::get_db_block]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  note "FAIL: unreadable annotation report"
+  exit 1
+}
+set unloaded 0
+set unannotated 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  if {![regexp {^\s*(\S+)/([^/\s]+)$} $line -> instance pin]} {
+    continue
+  }
+  set iterm [[$block findInst $instance] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    incr unloaded
+  } else {
+    incr unannotated
+  }
+}
+note "Drivers without parasitics: $unannotated, in part: $partial, with no load: $unloaded"
+set failures 0
+if {$unannotated || $partial} {
+  note "FAIL: parasitics missing on loaded nets"
+  incr failures
+}
+
+# Mean, least and greatest of a list
+proc spread {values} {
+  set sum [tcl::mathop::+ {*}$values]
+  list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# Measure each clock at its register and SRAM clock pins, clock gates
+# being nodes of the tree. A pin's arrival is taken midway between early
+# and late, which takes the derates out.
+foreach clock $::env(CLOCK_NAMES) {
+  set arrivals {register {} sram {}}
+  set on_port 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[string match *lgcp* [$master getName]]} {
+      continue
+    }
+    set kind [expr {[$master isBlock] ? "sram" : "register"}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      note "FAIL $clock: no arrival at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    dict lappend arrivals $kind [expr {($early + $late) / 2}]
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      incr on_port
+    }
+  }
+
+  set registers [dict get $arrivals register]
+  if {![llength $registers]} {
+    note "FAIL $clock: no register clock pins"
+    incr failures
+    continue
+  }
+  lassign [spread $registers] low mean high
+  note [format "%s %s registers: %d pins, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
+    $corner $clock [llength $registers] $low $mean $high [expr {$high - $low}]]
+  set srams [dict get $arrivals sram]
+  if {[llength $srams]} {
+    lassign [spread $srams] sram_low sram_mean sram_high
+    note [format "%s %s SRAMs: %d pins, insertion delay min %.3f mean %.3f max %.3f ns, %.3f ns ahead of the registers' mean" \
+      $corner $clock [llength $srams] $sram_low $sram_mean $sram_high [expr {$mean - $sram_mean}]]
+  }
+  lassign [spread [concat $registers $srams]] all_low all_mean all_high
+  note [format "%s %s all sinks: skew %.3f ns" $corner $clock [expr {$all_high - $all_low}]]
+
+  # Fail a clock with sinks on its port's own net
+  if {$on_port} {
+    note "FAIL $clock: $on_port sinks hang on the clock port with no tree"
+    incr failures
+  }
+}
+
+# Measure the utilization, fill left out
+set dbu [$block getDbUnitsPerMicron]
+set cells 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macros [expr {$macros + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+note [format "Utilization: cells %.0f um2, macros %.0f um2, core %.0f um2: %.1f %% of the core, %.1f %% of the core outside the macros" \
+  $cells $macros $core_area [expr {100 * ($cells + $macros) / $core_area}] [expr {100 * $cells / ($core_area - $macros)}]]
+
+close $report
+if {$failures} {
+  exit 1
+}
