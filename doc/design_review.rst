@@ -42,7 +42,7 @@ second review of the plan and were handled in the same way.
        is applied between taps 6 and 7, with a noise gain of 2.8.
      - The crossing waits three more samples, so the point lies between
        taps 3 and 4.
-     - Bench run ``sine``, interpolation error against the bound.
+     - Bench run ``interp``, interpolation error against the specification's bound.
    * - R4
      - serious
      - The comb output is centred on line n-1 while the notch filtered line
@@ -50,7 +50,7 @@ second review of the plan and were handled in the same way.
      - Output centred on line n-1 in every mode, the notch on line n-1,
        line flags carried with the store words, TVALID low for the first line
        after reset.
-     - Bench run ``edge`` (NTSC and PAL), run ``reset``.
+     - Bench run ``workload`` (vertical colour edges in NTSC and PAL, with a direct check of the lines used), run ``reset``.
    * - R5
      - serious
      - After a switch from L = 910 to 1135 in mid-line, words 304 to 378 were
@@ -133,7 +133,7 @@ second review of the plan and were handled in the same way.
        place every grid point up to a sample wrong.
      - Tap 0 multiplies the newest sample, and phase p is a grid point p/64
        of an interval before tap 3.
-     - Bench run ``sine`` with a table computed from that definition.
+     - Bench run ``interp`` with a table computed from that definition.
    * - S4
      - serious
      - After a write of L, unwritten or stale store words would leave as

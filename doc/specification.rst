@@ -186,6 +186,12 @@ multiplies the newest sample and a coefficient of 1024 is a gain of one. Phase
 p means a grid point p/64 of an input interval before the newer of the two
 samples around it, which is tap 3. Phase 0 puts the grid point on tap 3.
 
+With a Hann-windowed sinc table whose taps sum to 1024 in every phase, a sine
+of 300 codes amplitude up to 5 MHz is resampled with a peak error of at most
+10 codes and an RMS error of at most 4 codes against the ideal sine at the
+grid point. Most of that error is the rounding of the grid position down to
+1/64 of an input interval, which alone reaches 5.4 codes at 5 MHz.
+
 Step changes
 ~~~~~~~~~~~~
 

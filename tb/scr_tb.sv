@@ -1,0 +1,2173 @@
+// Sandstone-SCR testbench
+
+package scr_tb_pkg;
+
+  import scr_model_pkg::scr_beat_t;
+  import scr_model_pkg::scr_lane_model;
+
+  localparam bit [31:0] STEP_NTSC = 32'h21F07C1F;
+  localparam bit [31:0] STEP_PAL  = 32'h2A098ACB;
+  localparam bit [31:0] STEP_LOW  = 32'h1000_0000;
+  localparam bit [31:0] STEP_HIGH = 32'h3FFF_FFFF;
+  localparam real       PI        = 3.141592653589793;
+
+  // register indexes
+  localparam int INDEX_CTRL        = 0;
+  localparam int INDEX_LINE_LEN    = 1;
+  localparam int INDEX_STEP        = 2;
+  localparam int INDEX_LOOP        = 3;
+  localparam int INDEX_SYNC_LEVEL  = 4;
+  localparam int INDEX_BLANK_LEVEL = 5;
+  localparam int INDEX_BURST       = 6;
+  localparam int INDEX_THRESH      = 7;
+  localparam int INDEX_STATUS      = 8;
+  localparam int INDEX_SCH         = 9;
+  localparam int INDEX_MEASURE     = 10;
+  localparam int INDEX_STEP_CUR    = 11;
+  localparam int INDEX_INTEG       = 12;
+  localparam int INDEX_OVERFLOW    = 13;
+
+  localparam bit [31:0] BURST_DEFAULT  = 32'h0038_0096;
+  localparam bit [31:0] THRESH_DEFAULT = 32'h0100_0040;
+
+  // events that a configuration beat starts in its channel
+  localparam int TAG_NONE     = 0;
+  localparam int TAG_STANDARD = 1;
+  localparam int TAG_LENGTH   = 2;
+
+  class bench_log;
+    static int     errors;
+    static int     error_limit;
+    static longint cycle;
+
+    static function void error(string text);
+      errors++;
+      $display("ERROR [%0d] %s", cycle, text);
+      if (errors >= error_limit) begin
+        $display("stopped after %0d errors", errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    static function void note(string text);
+      $display("[%0d] %s", cycle, text);
+    endfunction
+  endclass
+
+  // xorshift generator, so that every simulator draws the same stimulus
+  class bench_random;
+    bit [63:0] state;
+
+    function new(longint seed);
+      state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 0) state = 64'd1;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      bit [31:0] span;
+      span = 32'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function bit [39:0] word40();
+      bit [31:0] low;
+      bit [31:0] high;
+      low = next();
+      high = next();
+      return {high[7:0], low};
+    endfunction
+
+    function bit [99:0] word100();
+      bit [127:0] word;
+      for (int i = 0; i < 4; i++) word[32 * i +: 32] = next();
+      return word[99:0];
+    endfunction
+  endclass
+
+  typedef struct packed {
+    bit [39:0] data;
+    bit [7:0]  tag;
+    bit        check;
+    bit [15:0] value;
+  } config_beat_t;
+
+  typedef struct packed {
+    bit           sample;
+    config_beat_t beat;
+    bit [15:0]    gap;
+  } script_item_t;
+
+  typedef struct packed {
+    bit        valid;
+    bit        user;
+    bit [39:0] data;
+  } west_beat_t;
+
+  typedef struct packed {
+    bit [5:0]  address;
+    bit        half;
+    bit        check;
+    bit [15:0] value;
+  } read_ticket_t;
+
+  class config_packet;
+    config_beat_t beats[$];
+  endclass
+
+  // configuration beats
+  function automatic config_beat_t write_beat(int channel, int index, bit [31:0] data, int tag = TAG_NONE);
+    config_beat_t beat;
+    beat = '0;
+    beat.data = {2'b00, 2'(channel), 4'(index), data};
+    beat.tag = 8'(tag);
+    return beat;
+  endfunction
+
+  function automatic config_beat_t read_beat(int channel, int index, bit half, bit check = 0,
+                                             bit [31:0] value = 0, bit [30:0] filler = 0);
+    config_beat_t beat;
+    beat = '0;
+    beat.data = {2'b10, 2'(channel), 4'(index), filler, half};
+    beat.check = check;
+    beat.value = half ? value[31:16] : value[15:0];
+    return beat;
+  endfunction
+
+  function automatic config_beat_t coefficient_beat(int phase, int tap, int value, bit [16:0] filler = 0);
+    config_beat_t beat;
+    beat = '0;
+    beat.data = {2'b01, 6'(phase), filler[16], 3'(tap), filler[15:0], 12'(value)};
+    return beat;
+  endfunction
+
+  function automatic config_beat_t no_operation_beat(bit [37:0] payload);
+    config_beat_t beat;
+    beat = '0;
+    beat.data = {2'b11, payload};
+    return beat;
+  endfunction
+
+  function automatic script_item_t script_beat(config_beat_t beat, int gap = 4);
+    script_item_t item;
+    item = '0;
+    item.beat = beat;
+    item.gap = 16'(gap);
+    return item;
+  endfunction
+
+  function automatic script_item_t script_sample(int gap = 4);
+    script_item_t item;
+    item = '0;
+    item.sample = 1;
+    item.gap = 16'(gap);
+    return item;
+  endfunction
+
+  // register values after a reset and after a write
+  function automatic bit [31:0] reset_value(int index);
+    case (index)
+      INDEX_CTRL:        return 32'h0000_0006;
+      INDEX_LINE_LEN:    return 32'd910;
+      INDEX_STEP:        return STEP_NTSC;
+      INDEX_LOOP:        return 32'h0000_0826;
+      INDEX_SYNC_LEVEL:  return 32'd128;
+      INDEX_BLANK_LEVEL: return 32'd240;
+      INDEX_BURST:       return BURST_DEFAULT;
+      INDEX_THRESH:      return THRESH_DEFAULT;
+      INDEX_STEP_CUR:    return STEP_NTSC;
+      default:           return 32'd0;
+    endcase
+  endfunction
+
+  function automatic bit writable(int index);
+    return index <= INDEX_THRESH;
+  endfunction
+
+  function automatic bit [31:0] written_value(int index, bit [31:0] data);
+    case (index)
+      INDEX_CTRL:        return data & 32'h0000_0007;
+      INDEX_LINE_LEN:    return (data[10:0] < 11'd16) ? 32'd16 : (data[10:0] > 11'd1137) ? 32'd1137 : 32'(data[10:0]);
+      INDEX_STEP:        return (data < STEP_LOW) ? STEP_LOW : (data > STEP_HIGH) ? STEP_HIGH : data;
+      INDEX_LOOP:        return data & 32'h0000_0FFF;
+      INDEX_SYNC_LEVEL:  return data & 32'h0000_03FF;
+      INDEX_BLANK_LEVEL: return data & 32'h0000_03FF;
+      INDEX_BURST:       return data & 32'h007F_07FF;
+      INDEX_THRESH:      return data & 32'hFFFF_07FF;
+      default:           return 32'd0;
+    endcase
+  endfunction
+
+  function automatic string describe(bit [1:0] dest, bit [31:0] data);
+    if (data[31])
+      return $sformatf("dest %0d response address %0d half %0d value %04h (%08h)",
+                       dest, data[29:24], data[30], data[15:0], data);
+    return $sformatf("dest %0d Y %0d C %0d line %0d field %0d lock %0d nonstd %0d notch %0d quad %0d vsw %0d (%08h)",
+                     dest, data[10:0], $signed(data[21:11]), data[22], data[23], data[24], data[25], data[26],
+                     data[28:27], data[29], data);
+  endfunction
+
+  // interpolation table: 8 taps, 64 phases, tap 3 at phase 0, DC gain exactly 1024
+  class coefficient_set;
+    int value[64][8];
+
+    function void windowed_sinc(bit lanczos);
+      for (int p = 0; p < 64; p++) begin
+        int  sum;
+        int  largest;
+        sum = 0;
+        largest = 0;
+        for (int t = 0; t < 8; t++) begin
+          real u;
+          real sinc;
+          real window;
+          u = real'(t) - 3.0 - real'(p) / 64.0;
+          sinc = (u == 0.0) ? 1.0 : $sin(PI * u) / (PI * u);
+          if (lanczos) window = (u == 0.0) ? 1.0 : $sin(PI * u / 4.0) / (PI * u / 4.0);
+          else window = $cos(PI * u / 8.0) * $cos(PI * u / 8.0);
+          value[p][t] = int'(1024.0 * sinc * window);
+          sum += value[p][t];
+          if (value[p][t] > value[p][largest]) largest = t;
+        end
+        value[p][largest] += 1024 - sum;
+      end
+    endfunction
+  endclass
+
+  typedef enum int {
+    PICTURE_LINES,
+    PICTURE_BARS,
+    PICTURE_SINE,
+    PICTURE_SQUARE
+  } picture_t;
+
+  // composite video of one channel at 27 MS/s
+  class video_source;
+    bit       pal;
+    picture_t picture;
+    int       nominal_length;
+    int       length_from[$];
+    int       length_value[$];
+    int       sync_at[int];
+    int       broad_at[int];
+    int       switch_line;
+    real      carrier;
+    real      carrier_phase;
+    int       burst_amplitude;
+    real      burst_turn;
+    real      burst_swing;
+    int       invert_from;
+    int       chroma_amplitude;
+    real      hue;
+    bit       colour_every_line;
+    int       fixed_level;
+
+    real      sine_cycles[2];
+    int       sine_switch;
+    int       sine_amplitude;
+    real      sine_start;
+
+    int       n;
+    int       line;
+    int       pos;
+    int       length;
+
+    function new(bit pal_source, picture_t kind);
+      pal = pal_source;
+      picture = kind;
+      nominal_length = pal ? 1728 : 1716;
+      switch_line = -1;
+      carrier = real'(pal ? STEP_PAL : STEP_NTSC) / 4294967296.0;
+      carrier_phase = 0.02;
+      burst_amplitude = 100;
+      burst_turn = 0.0;
+      burst_swing = pal ? 0.125 : 0.0;
+      invert_from = -1;
+      chroma_amplitude = 80;
+      hue = 0.1;
+      colour_every_line = 0;
+      fixed_level = -1;
+      sine_cycles[0] = 0.0;
+      sine_cycles[1] = 0.0;
+      sine_switch = 1 << 30;
+      sine_amplitude = 300;
+      sine_start = 0.0;
+      n = 0;
+      line = 0;
+      pos = 0;
+      length = nominal_length;
+    endfunction
+
+    function void lengths_from(int first_line, int samples);
+      length_from.push_back(first_line);
+      length_value.push_back(samples);
+      if (first_line == 0) length = length_of(0);
+    endfunction
+
+    function int length_of(int number);
+      int result;
+      result = nominal_length;
+      for (int i = 0; i < length_from.size(); i++)
+        if (length_from[i] <= number) result = length_value[i];
+      return result;
+    endfunction
+
+    // the subcarrier and the sample index restart with the core
+    function void restart();
+      n = 0;
+    endfunction
+
+    function int level(int number);
+      if (fixed_level >= 0) return fixed_level;
+      return 260 + 48 * (number % 10);
+    endfunction
+
+    function bit coloured(int number);
+      return colour_every_line || (number % 3) != 2;
+    endfunction
+
+    function int active_begin();
+      return pal ? 260 : 250;
+    endfunction
+
+    function int active_end();
+      return length - (pal ? 28 : 26);
+    endfunction
+
+    function real chroma(real cycles, real amplitude, real angle);
+      if (!pal) return amplitude * $sin(2.0 * PI * (cycles + angle));
+      return amplitude * ($cos(2.0 * PI * angle) * $sin(2.0 * PI * cycles)
+                          + ((line % 2) ? -1.0 : 1.0) * $sin(2.0 * PI * angle) * $cos(2.0 * PI * cycles));
+    endfunction
+
+    function real sine_phase(real position);
+      if (position < real'(sine_switch)) return sine_start + position * sine_cycles[0];
+      return sine_start + real'(sine_switch) * sine_cycles[0] + (position - real'(sine_switch)) * sine_cycles[1];
+    endfunction
+
+    function real sine_ideal(real position);
+      return 512.0 + real'(sine_amplitude) * $sin(2.0 * PI * sine_phase(position));
+    endfunction
+
+    function int value();
+      real cycles;
+      real result;
+      int  sync_length;
+      int  burst_begin;
+      int  burst_length;
+      cycles = carrier_phase + real'(n + 1) * carrier;
+      if (picture == PICTURE_SINE) return int'(sine_ideal(real'(n)));
+      sync_length = sync_at.exists(line) ? sync_at[line] : 127;
+
+      // Sync edges take a few samples. The samples next to the slicing level land on either side
+      // of it for nearby SYNC_LEVEL values, while the default of 128 keeps the line start at
+      // position 0.
+      if (broad_at.exists(line) && pos >= broad_at[line] && pos < broad_at[line] + 729) return 16;
+      if (pos == 0) return 70;
+      if (pos < sync_length) return 16;
+      if (pos == sync_length) return 60;
+      if (pos == sync_length + 1) return 129;
+      if (pos == sync_length + 2) return 190;
+      if (pos == length - 3) return 200;
+      if (pos == length - 2) return 160;
+      if (pos == length - 1) return 131;
+      burst_begin = pal ? 146 : 143;
+      burst_length = pal ? 62 : 68;
+      result = 240.0;
+      if (pos >= burst_begin && pos < burst_begin + burst_length) begin
+        real swing;
+        swing = (line % 2) ? burst_swing : -burst_swing;
+        if (invert_from >= 0 && line >= invert_from) swing += 0.5;
+        result = 240.0 + real'(burst_amplitude) * $sin(2.0 * PI * (cycles + burst_turn + swing));
+      end else if (pos >= active_begin() && pos < active_end()) begin
+        case (picture)
+          PICTURE_LINES: begin
+            result = real'(level(line));
+            if (coloured(line)) result += chroma(cycles, real'(chroma_amplitude), hue);
+          end
+          PICTURE_BARS: begin
+            int bar;
+            bar = (pos - active_begin()) * 8 / (active_end() - active_begin());
+            result = 300.0 + 50.0 * real'(bar) + chroma(cycles, real'(40 + 8 * bar), hue + real'(bar) / 8.0);
+          end
+          default: begin
+            if (pos < 1150) result = (((pos - active_begin()) / 23) % 2) ? 1023.0 : 0.0;
+          end
+        endcase
+      end
+      if (result < 0.0) return 0;
+      if (result > 1023.0) return 1023;
+      return int'(result);
+    endfunction
+
+    function int next_sample();
+      int x;
+      x = value();
+      n++;
+      pos++;
+      if (pos >= length) begin
+        line++;
+        pos = 0;
+        if (line == switch_line) change_standard();
+        length = length_of(line);
+      end
+      return x;
+    endfunction
+
+    // keep the subcarrier phase continuous across a change of standard
+    local function void change_standard();
+      real cycles;
+      cycles = carrier_phase + real'(n + 1) * carrier;
+      pal = !pal;
+      burst_swing = pal ? 0.125 : 0.0;
+      nominal_length = pal ? 1728 : 1716;
+      carrier = real'(pal ? STEP_PAL : STEP_NTSC) / 4294967296.0;
+      carrier_phase = cycles - real'(n + 1) * carrier;
+    endfunction
+  endclass
+
+  // stimulus, reference model and checks of one lane
+  class lane_agent;
+    int            lane;
+    scr_lane_model model;
+    video_source   source[4];
+    bench_random   random;
+
+    // beat on the west port
+    bit            drive_valid;
+    bit            drive_user;
+    bit [39:0]     drive_data;
+    config_beat_t  drive_beat;
+
+    // sample stream
+    bit            video_on;
+    int            samples_left;
+    longint        next_sample_cycle;
+    longint        schedule_base;
+    longint        schedule_index;
+    longint        last_sample_cycle;
+    bit            restart_pending;
+
+    // configuration packets
+    config_packet  packets[$];
+    config_packet  current;
+    int            current_position;
+    longint        last_packet_start;
+    int            packet_spacing;
+    int            idle_gap;
+    longint        next_idle_cycle;
+
+    // exact sequences of samples and configuration beats
+    script_item_t  script[$];
+    longint        script_next_cycle;
+    script_item_t  armed[$];
+    int            armed_channel;
+    int            armed_line;
+    int            armed_position;
+
+    // accepted beats
+    int            samples_since_reset;
+    longint        drops;
+    int            drops_since_clear;
+    bit            forbid_drops;
+    bit            measuring;
+    longint        measured_samples;
+    longint        measured_first;
+    longint        measured_last;
+
+    // east stream
+    longint        enqueued[$];
+    read_ticket_t  tickets[$];
+    int            latency[5];
+    bit            latency_known[5];
+    longint        video_beats;
+    longint        responses;
+    longint        flag_beats[8];
+    longint        comb_beats[4];
+    int            quiet_samples;
+
+    // direct checks, by channel
+    int            length[4];
+    bit [31:0]     step[4];
+    int            comb_thresh[4];
+    bit            guard_on[4];
+    int            guard_from[4];
+    int            guard_index[4];
+    int            guard_limit[4];
+    bit            gate_pending[4];
+    int            gate_samples[4];
+    bit            seen[4];
+    bit            last_nonstd[4];
+    int            last_sample[4];
+    longint        guarded_beats;
+    bit            line_check[4];
+    int            line_number[4];
+    int            line_grid[4];
+    int            line_chroma[4];
+    int            line_beats[4];
+    longint        line_checked;
+    bit            interp_check;
+    real           interp_peak[4];
+    real           interp_square[4];
+    int            interp_count[4];
+
+    function new(int number, int seed);
+      lane = number;
+      model = new();
+      random = new(longint'(seed) * 7 + number);
+      for (int ch = 0; ch < 4; ch++) source[ch] = new(number == 1, PICTURE_BARS);
+      drive_valid = 0;
+      drive_user = 0;
+      drive_data = '0;
+      drive_beat = '0;
+      video_on = 0;
+      samples_left = 0;
+      restart_pending = 1;
+      current = null;
+      current_position = 0;
+      last_packet_start = -1000;
+      packet_spacing = 128;
+      idle_gap = 4;
+      next_idle_cycle = 0;
+      script_next_cycle = 0;
+      armed_channel = 0;
+      armed_line = -1;
+      armed_position = 0;
+      drops = 0;
+      drops_since_clear = 0;
+      forbid_drops = 0;
+      measuring = 0;
+      measured_samples = 0;
+      measured_first = 0;
+      measured_last = 0;
+      video_beats = 0;
+      responses = 0;
+      for (int i = 0; i < 8; i++) flag_beats[i] = 0;
+      for (int i = 0; i < 4; i++) comb_beats[i] = 0;
+      guarded_beats = 0;
+      line_checked = 0;
+      interp_check = 0;
+      for (int i = 0; i < 5; i++) begin
+        latency[i] = 0;
+        latency_known[i] = 0;
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        line_check[ch] = 0;
+        interp_peak[ch] = 0.0;
+        interp_square[ch] = 0.0;
+        interp_count[ch] = 0;
+      end
+      core_reset();
+    endfunction
+
+    // core_rst_n fell: beats in flight are lost and every count restarts
+    function void core_reset();
+      model.reset();
+      model.expected.delete();
+      enqueued.delete();
+      tickets.delete();
+      current = null;
+      script.delete();
+      restart_pending = 1;
+      samples_since_reset = 0;
+      quiet_samples = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        source[ch].restart();
+        length[ch] = 910;
+        step[ch] = STEP_NTSC;
+        comb_thresh[ch] = 64;
+        guard_on[ch] = 0;
+        guard_from[ch] = 0;
+        guard_index[ch] = 0;
+        guard_limit[ch] = 0;
+        gate_pending[ch] = 0;
+        gate_samples[ch] = 0;
+        seen[ch] = 0;
+        last_nonstd[ch] = 0;
+        last_sample[ch] = 0;
+        line_number[ch] = 0;
+        line_grid[ch] = 0;
+        line_chroma[ch] = 0;
+        line_beats[ch] = 0;
+      end
+    endfunction
+
+    function void send(config_beat_t beat);
+      config_packet packet;
+      packet = new();
+      packet.beats.push_back(beat);
+      packets.push_back(packet);
+    endfunction
+
+    function void send_packet(config_beat_t beats[$]);
+      config_packet packet;
+      packet = new();
+      packet.beats = beats;
+      packets.push_back(packet);
+    endfunction
+
+    function void start_video(int samples, longint first_cycle);
+      video_on = 1;
+      samples_left = samples;
+      restart_schedule(first_cycle);
+    endfunction
+
+    function void arm(int channel, int line, int position, script_item_t items[$]);
+      if (source[channel].line > line || (source[channel].line == line && source[channel].pos > position))
+        bench_log::error($sformatf("lane %0d: sequence armed for line %0d position %0d of channel %0d, which has passed",
+                                   this.lane, line, position, channel));
+      armed_channel = channel;
+      armed_line = line;
+      armed_position = position;
+      armed = items;
+    endfunction
+
+    function bit config_done();
+      return packets.size() == 0 && current == null && script.size() == 0 && armed.size() == 0;
+    endfunction
+
+    function bit idle();
+      return config_done() && !video_on;
+    endfunction
+
+    // the model takes the edge with the port values that the design saw
+    function void accept(longint cycle);
+      int unsigned dropped;
+      int          queued;
+      dropped = model.beats_dropped;
+      queued = model.expected.size();
+      model.clock(drive_valid, drive_user, drive_data);
+      for (int i = queued; i < model.expected.size(); i++) enqueued.push_back(cycle);
+      if (!drive_valid) return;
+      if (model.beats_dropped != dropped) begin
+        drops++;
+        drops_since_clear++;
+        if (forbid_drops)
+          bench_log::error($sformatf("lane %0d dropped a %s beat", lane, drive_user ? "configuration" : "sample"));
+        return;
+      end
+      if (!drive_user) begin
+        samples_since_reset++;
+        if (measuring) begin
+          if (measured_samples == 0) measured_first = cycle;
+          measured_samples++;
+          measured_last = cycle;
+        end
+        return;
+      end
+      if (drive_data[39:38] == 2'b10) begin
+        read_ticket_t ticket;
+        ticket.address = drive_data[37:32];
+        ticket.half = drive_data[0];
+        ticket.check = drive_beat.check;
+        ticket.value = drive_beat.value;
+        tickets.push_back(ticket);
+      end
+      if (drive_data[39:38] == 2'b00) note_write(drive_beat);
+    endfunction
+
+    local function void note_write(config_beat_t beat);
+      int        ch;
+      int        index;
+      bit [31:0] data;
+      ch = int'(beat.data[37:36]);
+      index = int'(beat.data[35:32]);
+      data = beat.data[31:0];
+      case (index)
+        INDEX_LINE_LEN: length[ch] = int'(written_value(INDEX_LINE_LEN, data));
+        INDEX_THRESH:   comb_thresh[ch] = int'(data[10:0]);
+        INDEX_STEP:     if (written_value(INDEX_STEP, data) > step[ch]) step[ch] = written_value(INDEX_STEP, data);
+        default: ;
+      endcase
+      case (int'(beat.tag))
+        TAG_STANDARD: begin
+          guard_on[ch] = 1;
+          guard_from[ch] = samples_since_reset;
+          guard_index[ch] = 0;
+          guard_limit[ch] = 2 * length[ch] + 2;
+        end
+        TAG_LENGTH: begin
+          guard_on[ch] = 1;
+          guard_from[ch] = samples_since_reset;
+          guard_index[ch] = length[ch] + 4;
+          guard_limit[ch] = 2 * length[ch] + 2;
+          gate_pending[ch] = 1;
+          gate_samples[ch] = int'($floor(real'(length[ch] + 4) * 1073741824.0 / real'(step[ch]) * 0.995)) - 4;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void check_output(longint cycle, bit judging, bit active, bit valid, bit [31:0] data, bit [1:0] dest,
+                               bit unknown);
+      scr_beat_t beat;
+      longint    sent;
+      int        category;
+      longint    age;
+      if (!judging) return;
+      if (unknown) begin
+        bench_log::error($sformatf("lane %0d: unknown value on the east port", lane));
+        return;
+      end
+      if (!active) begin
+        if (valid) bench_log::error($sformatf("lane %0d: beat while the lane is held in reset: %s", lane, describe(dest, data)));
+        return;
+      end
+
+      // an expected beat that is overdue
+      if (!valid && enqueued.size() > 0) begin
+        category = category_of(model.expected[0]);
+        age = cycle - enqueued[0];
+        if (age > (latency_known[category] ? latency[category] : 2000)) begin
+          bench_log::error($sformatf("lane %0d: expected beat missing %0d cycles after its group: %s", lane, age,
+                                     describe(model.expected[0].tdest, model.expected[0].tdata)));
+          if (!model.expected[0].is_video && tickets.size() > 0) void'(tickets.pop_front());
+          void'(model.expected.pop_front());
+          void'(enqueued.pop_front());
+        end
+      end
+      if (!valid) return;
+
+      if (model.expected.size() == 0) begin
+        bench_log::error($sformatf("lane %0d: beat that the model does not expect: %s", lane, describe(dest, data)));
+        return;
+      end
+      beat = model.expected.pop_front();
+      sent = enqueued.pop_front();
+      if (beat.tdest != dest || beat.tdata != data) begin
+        bench_log::error($sformatf("lane %0d: beat differs from the model\n    expected %s\n    got      %s\n    channel sample %0d, position %.3f",
+                                   lane, describe(beat.tdest, beat.tdata), describe(dest, data), beat.channel_sample,
+                                   beat.position));
+        if (!beat.is_video && tickets.size() > 0) void'(tickets.pop_front());
+        return;
+      end
+
+      // fixed latency from the group
+      category = category_of(beat);
+      age = cycle - sent;
+      if (!latency_known[category]) begin
+        latency_known[category] = 1;
+        latency[category] = int'(age);
+        bench_log::note($sformatf("lane %0d: %s leave %0d cycles after their group starts", lane,
+                                  category == 4 ? "read responses" : $sformatf("channel %0d video beats", category), age));
+      end else if (age != latency[category]) begin
+        bench_log::error($sformatf("lane %0d: beat left %0d cycles after its group, not %0d: %s", lane, age,
+                                   latency[category], describe(dest, data)));
+      end
+
+      if (beat.is_video) check_video(beat, data);
+      else check_response(dest, data);
+    endfunction
+
+    local function int category_of(scr_beat_t beat);
+      return beat.is_video ? int'(beat.tdest) : 4;
+    endfunction
+
+    local function void check_response(bit [1:0] dest, bit [31:0] data);
+      read_ticket_t ticket;
+      responses++;
+      if (dest != data[29:28])
+        bench_log::error($sformatf("lane %0d: response tdest %0d is not the channel of address %0d", lane, dest, data[29:24]));
+      if (data[23:16] != 8'd0)
+        bench_log::error($sformatf("lane %0d: response bits 23:16 are %02h", lane, data[23:16]));
+      if (tickets.size() == 0) begin
+        bench_log::error($sformatf("lane %0d: response without a read: %s", lane, describe(dest, data)));
+        return;
+      end
+      ticket = tickets.pop_front();
+      if (data[29:24] != ticket.address || data[30] != ticket.half)
+        bench_log::error($sformatf("lane %0d: response for address %0d half %0d, the read was of address %0d half %0d",
+                                   lane, data[29:24], data[30], ticket.address, ticket.half));
+      else if (ticket.check && data[15:0] != ticket.value)
+        bench_log::error($sformatf("lane %0d: channel %0d register %0d half %0d reads %04h, expected %04h", lane,
+                                   ticket.address[5:4], ticket.address[3:0], ticket.half, data[15:0], ticket.value));
+    endfunction
+
+    local function void check_video(scr_beat_t beat, bit [31:0] data);
+      int ch;
+      int y;
+      int c;
+      bit nonstd;
+      bit notch;
+      ch = int'(beat.tdest);
+      y = int'(data[10:0]);
+      c = int'($signed(data[21:11]));
+      nonstd = data[25];
+      notch = data[26];
+      video_beats++;
+      for (int i = 0; i < 8; i++) if (data[22 + i]) flag_beats[i]++;
+      if (!notch) comb_beats[ch]++;
+
+      if (quiet_samples > 0 && samples_since_reset < quiet_samples)
+        bench_log::error($sformatf("lane %0d: video beat in the first line after reset, %0d samples after it: %s", lane,
+                                   samples_since_reset, describe(beat.tdest, data)));
+
+      // a change of NONSTD clears the comb count at this grid sample
+      if (seen[ch] && nonstd != last_nonstd[ch] && beat.channel_sample - last_sample[ch] <= 4) begin
+        guard_on[ch] = 1;
+        guard_from[ch] = beat.channel_sample;
+        guard_index[ch] = -1;
+        guard_limit[ch] = 2 * length[ch] + 2;
+      end
+      seen[ch] = 1;
+      last_nonstd[ch] = nonstd;
+      last_sample[ch] = beat.channel_sample;
+
+      // the comb waits for 2 L + 3 written grid samples after the event
+      if (guard_on[ch] && beat.channel_sample >= guard_from[ch]) begin
+        guard_index[ch]++;
+        if (gate_pending[ch]) begin
+          gate_pending[ch] = 0;
+          if (beat.channel_sample - guard_from[ch] < gate_samples[ch])
+            bench_log::error($sformatf("lane %0d channel %0d: video %0d samples after a LINE_LEN write, before L + 5 grid samples (%0d)",
+                                       lane, ch, beat.channel_sample - guard_from[ch], gate_samples[ch]));
+        end
+        if (guard_index[ch] > guard_limit[ch]) begin
+          guard_on[ch] = 0;
+        end else begin
+          guarded_beats++;
+          if (!notch)
+            bench_log::error($sformatf("lane %0d channel %0d: comb used %0d grid samples after its count was cleared: %s",
+                                       lane, ch, guard_index[ch], describe(beat.tdest, data)));
+        end
+      end
+
+      if (line_check[ch]) check_line(ch, y, c, data[22], notch, data);
+      if (interp_check) measure_interpolation(ch, beat.position, y, c);
+    endfunction
+
+    // Y and C of a flat line must come from the line that the LINE flags count
+    local function void check_line(int ch, int y, int c, bit line_flag, bit notch, bit [31:0] data);
+      video_source picture;
+      int          first;
+      int          last;
+      int          number;
+      int          y_error;
+      int          amplitude;
+      int          thresh;
+      int          chroma_limit;
+      picture = source[ch];
+      if (line_flag) begin
+        number = line_number[ch];
+        if (number >= 1 && line_beats[ch] > 100 && picture.coloured(number)
+            && line_chroma[ch] < picture.chroma_amplitude / 2)
+          bench_log::error($sformatf("lane %0d channel %0d: line %0d lost its colour (peak C %0d)", lane, ch, number,
+                                     line_chroma[ch]));
+        line_number[ch]++;
+        line_grid[ch] = 0;
+        line_chroma[ch] = 0;
+        line_beats[ch] = 0;
+      end else begin
+        line_grid[ch]++;
+      end
+      number = line_number[ch];
+      first = picture.pal ? 210 : 170;
+      last = picture.pal ? 1090 : 870;
+      if (number < 1 || line_grid[ch] < first || line_grid[ch] > last) return;
+
+      line_checked++;
+      line_beats[ch]++;
+      if ((c < 0 ? -c : c) > line_chroma[ch]) line_chroma[ch] = c < 0 ? -c : c;
+      y_error = y - 2 * picture.level(number);
+      if (y_error < 0) y_error = -y_error;
+      amplitude = picture.chroma_amplitude;
+      thresh = comb_thresh[ch];
+      if (notch) begin
+        chroma_limit = picture.coloured(number) ? amplitude + 8 : 4;
+        if (y_error > 12 || (c < 0 ? -c : c) > chroma_limit)
+          bench_log::error($sformatf("lane %0d channel %0d: notch output is not line %0d (luma %0d, colour %0d): %s", lane,
+                                     ch, number, picture.level(number), picture.coloured(number), describe(2'(ch), data)));
+      end else begin
+        chroma_limit = picture.coloured(number) ? amplitude + thresh / 2 + 8 : thresh / 2 + 4;
+        if (y_error > thresh + 12 || (!picture.pal && (c < 0 ? -c : c) > chroma_limit))
+          bench_log::error($sformatf("lane %0d channel %0d: comb output is not centred on line %0d (luma %0d, colour %0d): %s",
+                                     lane, ch, number, picture.level(number), picture.coloured(number),
+                                     describe(2'(ch), data)));
+      end
+    endfunction
+
+    // Y / 2 + C gives back b2 within rounding when the notch is used
+    local function void measure_interpolation(int ch, real position, int y, int c);
+      real error;
+      if (position < 12.0) return;
+      if (position > real'(source[ch].sine_switch) - 8.0 && position < real'(source[ch].sine_switch) + 8.0) return;
+      error = real'(y) / 2.0 + real'(c) - source[ch].sine_ideal(position);
+      if (error < 0.0) error = -error;
+      if (error > interp_peak[ch]) interp_peak[ch] = error;
+      interp_square[ch] += error * error;
+      interp_count[ch]++;
+    endfunction
+
+    // the beat for the next edge
+    function west_beat_t choose(longint next_cycle, bit next_active);
+      west_beat_t beat;
+      choose_beat(next_cycle, next_active);
+      beat.valid = drive_valid;
+      beat.user = drive_user;
+      beat.data = drive_data;
+      return beat;
+    endfunction
+
+    local function void choose_beat(longint next_cycle, bit next_active);
+      bit [31:0] filler;
+      filler = random.next();
+      drive_valid = 0;
+      drive_user = filler[0];
+      drive_data = random.word40();
+      drive_beat = '0;
+      if (!next_active) begin
+        // the lane must ignore tvalid while reset is acting
+        drive_valid = filler[1];
+        restart_pending = 1;
+        return;
+      end
+      if (restart_pending) begin
+        restart_pending = 0;
+        restart_schedule(next_cycle);
+        script_next_cycle = next_cycle;
+        next_idle_cycle = next_cycle;
+      end
+
+      if (script.size() > 0) begin
+        if (next_cycle >= script_next_cycle) present_item(next_cycle);
+        return;
+      end
+
+      if (current != null) begin
+        present_config(current.beats[current_position]);
+        current_position++;
+        if (current_position >= current.beats.size()) current = null;
+        return;
+      end
+
+      if (video_on && next_cycle >= next_sample_cycle) begin
+        if (armed.size() > 0 && source[armed_channel].line == armed_line && source[armed_channel].pos == armed_position) begin
+          script = armed;
+          armed.delete();
+          present_item(next_cycle);
+          return;
+        end
+        present_sample();
+        last_sample_cycle = next_cycle;
+        if (samples_left > 0) begin
+          samples_left--;
+          if (samples_left == 0) video_on = 0;
+        end
+        schedule_next();
+        return;
+      end
+
+      if (packets.size() == 0) return;
+      if (video_on) begin
+        // a whole packet in consecutive cycles, between two samples
+        if (next_cycle - last_packet_start < packet_spacing) return;
+        if (next_cycle + packets[0].beats.size() - 1 >= next_sample_cycle) return;
+        current = packets.pop_front();
+        last_packet_start = next_cycle;
+        present_config(current.beats[0]);
+        current_position = 1;
+        if (current_position >= current.beats.size()) current = null;
+      end else if (next_cycle >= next_idle_cycle) begin
+        present_config(packets[0].beats.pop_front());
+        if (packets[0].beats.size() == 0) void'(packets.pop_front());
+        next_idle_cycle = next_cycle + idle_gap;
+      end
+    endfunction
+
+    local function void present_item(longint next_cycle);
+      script_item_t item;
+      item = script.pop_front();
+      if (item.sample) present_sample();
+      else present_config(item.beat);
+      script_next_cycle = next_cycle + longint'(item.gap);
+      if (script.size() == 0) restart_schedule(script_next_cycle);
+    endfunction
+
+    local function void present_sample();
+      bit [39:0] data;
+      for (int ch = 0; ch < 4; ch++) data[10 * ch +: 10] = 10'(source[ch].next_sample());
+      drive_valid = 1;
+      drive_user = 0;
+      drive_data = data;
+    endfunction
+
+    local function void present_config(config_beat_t beat);
+      drive_valid = 1;
+      drive_user = 1;
+      drive_data = beat.data;
+      drive_beat = beat;
+    endfunction
+
+    local function void restart_schedule(longint first_cycle);
+      schedule_base = first_cycle;
+      schedule_index = 0;
+      next_sample_cycle = first_cycle;
+      last_sample_cycle = first_cycle - 5;
+    endfunction
+
+    // 27 MS/s on the core_clk grid, with a cycle of jitter and gaps of 3 to 6 cycles
+    local function void schedule_next();
+      longint ideal;
+      longint candidate;
+      schedule_index++;
+      ideal = schedule_base + (schedule_index * 125) / 27;
+      candidate = ideal;
+      if (samples_left != 1) candidate = ideal + random.range(-1, 1);
+      if (candidate - last_sample_cycle < 3 || candidate - last_sample_cycle > 6) candidate = ideal;
+      if (candidate - last_sample_cycle < 3) candidate = last_sample_cycle + 3;
+      next_sample_cycle = candidate;
+    endfunction
+
+    function real rate_msps(real period_ns);
+      if (measured_samples < 2 || measured_last == measured_first) return 0.0;
+      return real'(measured_samples - 1) * 1000.0 / (real'(measured_last - measured_first) * period_ns);
+    endfunction
+  endclass
+
+endpackage
+
+module scr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import scr_tb_pkg::*;
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        fs_clk;
+  logic        scan_en;
+  logic        test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [39:0] s0_axis_tdata;
+  logic        s0_axis_tvalid;
+  logic        s0_axis_tuser;
+  logic [39:0] s1_axis_tdata;
+  logic        s1_axis_tvalid;
+  logic        s1_axis_tuser;
+  logic [31:0] m0_axis_tdata;
+  logic        m0_axis_tvalid;
+  logic [1:0]  m0_axis_tdest;
+  logic [31:0] m1_axis_tdata;
+  logic        m1_axis_tvalid;
+  logic [1:0]  m1_axis_tdest;
+  logic [99:0] fsb_n2s_in;
+  logic [99:0] fsb_n2s_out;
+  logic [99:0] fsb_s2n_in;
+  logic [99:0] fsb_s2n_out;
+
+  scr_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fs_clk         (fs_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s0_axis_tdata  (s0_axis_tdata),
+    .s0_axis_tvalid (s0_axis_tvalid),
+    .s0_axis_tuser  (s0_axis_tuser),
+    .s1_axis_tdata  (s1_axis_tdata),
+    .s1_axis_tvalid (s1_axis_tvalid),
+    .s1_axis_tuser  (s1_axis_tuser),
+    .m0_axis_tdata  (m0_axis_tdata),
+    .m0_axis_tvalid (m0_axis_tvalid),
+    .m0_axis_tdest  (m0_axis_tdest),
+    .m1_axis_tdata  (m1_axis_tdata),
+    .m1_axis_tvalid (m1_axis_tvalid),
+    .m1_axis_tdest  (m1_axis_tdest),
+    .fsb_n2s_in     (fsb_n2s_in),
+    .fsb_n2s_out    (fsb_n2s_out),
+    .fsb_s2n_in     (fsb_s2n_in),
+    .fsb_s2n_out    (fsb_s2n_out)
+  );
+
+  string          test_name;
+  int             seed;
+  real            core_period;
+  real            fs_period;
+  longint         watchdog_cycles;
+  bit             started;
+  longint         cycle;
+  int             edges_after_release;
+  bit             edge_active;
+  bit             reset_seen;
+  bit             bypass;
+  lane_agent      agent[2];
+  bench_random    random;
+  bench_random    bus_random;
+  coefficient_set hann;
+  coefficient_set lanczos;
+  bit [31:0]      shadow[2][4][16];
+  longint         fs_edges;
+  longint         bus_words;
+  logic [99:0]    n2s_sent[2];
+  logic [99:0]    s2n_sent[2];
+  west_beat_t     lane0_beat;
+  west_beat_t     lane1_beat;
+
+  // set up and run the test named by +test
+  initial begin
+    bench_log::errors = 0;
+    bench_log::error_limit = 10;
+    bench_log::cycle = 0;
+    started = 0;
+    cycle = 0;
+    edges_after_release = 0;
+    edge_active = 0;
+    reset_seen = 0;
+    bypass = 0;
+    fs_edges = 0;
+    bus_words = 0;
+    core_clk = 0;
+    fs_clk = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    s0_axis_tdata = '0;
+    s0_axis_tvalid = 0;
+    s0_axis_tuser = 0;
+    s1_axis_tdata = '0;
+    s1_axis_tvalid = 0;
+    s1_axis_tuser = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.0;
+    fs_period = 7.518;
+    // core_rst_n starts high so that its assertion is a falling edge in every simulator
+    core_rst_n = 1;
+
+    random = new(longint'(seed) + 17);
+    bus_random = new(longint'(seed) + 1000);
+    agent[0] = new(0, seed);
+    agent[1] = new(1, seed);
+    hann = new();
+    hann.windowed_sinc(0);
+    lanczos = new();
+    lanczos.windowed_sinc(1);
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index < 16; index++) shadow[lane][ch][index] = reset_value(index);
+
+    n2s_sent[0] = bus_random.word100();
+    s2n_sent[0] = bus_random.word100();
+    n2s_sent[1] = '0;
+    s2n_sent[1] = '0;
+    fsb_n2s_in = n2s_sent[0];
+    fsb_s2n_in = s2n_sent[0];
+
+    case (test_name)
+      "workload":  watchdog_cycles = 120000;
+      "config":    watchdog_cycles = 80000;
+      "reset":     watchdog_cycles = 90000;
+      "events":    watchdog_cycles = 140000;
+      "interp":    watchdog_cycles = 40000;
+      "overflow":  watchdog_cycles = 150000;
+      "registers": watchdog_cycles = 60000;
+      default:     watchdog_cycles = 1000;
+    endcase
+    $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
+    started = 1;
+
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(1.3);
+        forever #(fs_period / 2.0) fs_clk = ~fs_clk;
+      end
+    join_none
+
+    case (test_name)
+      "workload":  run_workload();
+      "config":    run_config();
+      "reset":     run_reset();
+      "events":    run_events();
+      "interp":    run_interp();
+      "overflow":  run_overflow();
+      "registers": run_registers();
+      default:     bench_log::error($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    wait (started);
+    #(real'(watchdog_cycles) * core_period);
+    $display("ERROR watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // core_clk edges since the release of core_rst_n
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (!core_rst_n) edges_after_release = 0;
+    else if (edges_after_release < 1000) edges_after_release = edges_after_release + 1;
+    edge_active = reset_seen && core_rst_n && edges_after_release >= (bypass ? 1 : 3);
+  end
+
+  // Serve both lanes half a cycle after each edge: the model takes the edge's inputs, the east
+  // ports are checked, and the beats for the next edge are driven.
+  always @(negedge core_clk) begin
+    if (started) begin
+      bench_log::cycle = cycle;
+      lane0_beat = serve(0, m0_axis_tvalid, m0_axis_tdata, m0_axis_tdest);
+      lane1_beat = serve(1, m1_axis_tvalid, m1_axis_tdata, m1_axis_tdest);
+      s0_axis_tvalid = lane0_beat.valid;
+      s0_axis_tuser = lane0_beat.user;
+      s0_axis_tdata = lane0_beat.data;
+      s1_axis_tvalid = lane1_beat.valid;
+      s1_axis_tuser = lane1_beat.user;
+      s1_axis_tdata = lane1_beat.data;
+      if (cycle > 0 && cycle % 20000 == 0) progress();
+    end
+  end
+
+  // The beat for the next edge is passed back as the result: Verilator was seen to drive the
+  // port from the class member as it stood before the call.
+  function automatic west_beat_t serve(int lane, logic valid, logic [31:0] data, logic [1:0] dest);
+    bit active;
+    bit next_active;
+    bit unknown;
+    active = edge_active && core_rst_n;
+    next_active = reset_seen && core_rst_n && edges_after_release >= (bypass ? 0 : 2);
+    unknown = $isunknown(valid) || (valid === 1'b1 && ($isunknown(data) || $isunknown(dest)));
+    if (active) agent[lane].accept(cycle);
+    agent[lane].check_output(cycle, reset_seen, active, valid === 1'b1, data, dest, unknown);
+    return agent[lane].choose(cycle + 1, next_active);
+  endfunction
+
+  // frame-store bus: random words, each checked two fs_clk edges later
+  always @(posedge fs_clk) fs_edges = fs_edges + 1;
+
+  always @(negedge fs_clk) begin
+    if (started) begin
+      if (fs_edges >= 2) begin
+        if (fsb_n2s_out !== n2s_sent[1])
+          bench_log::error($sformatf("fsb_n2s_out is %025h, expected %025h", fsb_n2s_out, n2s_sent[1]));
+        if (fsb_s2n_out !== s2n_sent[1])
+          bench_log::error($sformatf("fsb_s2n_out is %025h, expected %025h", fsb_s2n_out, s2n_sent[1]));
+        bus_words = bus_words + 2;
+      end
+      n2s_sent[1] = n2s_sent[0];
+      s2n_sent[1] = s2n_sent[0];
+      n2s_sent[0] = bus_random.word100();
+      s2n_sent[0] = bus_random.word100();
+      fsb_n2s_in = n2s_sent[0];
+      fsb_s2n_in = s2n_sent[0];
+    end
+  end
+
+  function automatic void progress();
+    $display("[%0d] lane 0: %0d samples, %0d video, %0d responses; lane 1: %0d samples, %0d video, %0d responses; bus %0d words",
+             cycle, agent[0].samples_since_reset, agent[0].video_beats, agent[0].responses,
+             agent[1].samples_since_reset, agent[1].video_beats, agent[1].responses, bus_words);
+  endfunction
+
+  // test sequencing, a fraction of a cycle after each rising edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(core_period / 8.0);
+  endtask
+
+  task automatic wait_config(int lane);
+    while (!agent[lane].config_done()) wait_cycles(1);
+  endtask
+
+  task automatic wait_idle();
+    while (!agent[0].idle() || !agent[1].idle()) wait_cycles(1);
+  endtask
+
+  task automatic wait_video();
+    while (agent[0].video_on || agent[1].video_on) wait_cycles(16);
+  endtask
+
+  task automatic wait_position(int lane, int channel, int line, int position);
+    while (agent[lane].source[channel].line < line
+           || (agent[lane].source[channel].line == line && agent[lane].source[channel].pos < position))
+      wait_cycles(1);
+  endtask
+
+  task automatic wait_samples(int lane, int count);
+    while (agent[lane].samples_since_reset < count) wait_cycles(4);
+  endtask
+
+  // stop the stimulus and let both east streams empty
+  task automatic drain();
+    int count;
+    agent[0].video_on = 0;
+    agent[1].video_on = 0;
+    wait_idle();
+    count = 0;
+    while ((agent[0].model.expected.size() > 0 || agent[1].model.expected.size() > 0) && count < 4000) begin
+      wait_cycles(1);
+      count++;
+    end
+    wait_cycles(48);
+  endtask
+
+  // Assert core_rst_n at a fraction of a cycle after an edge, hold it for the given number of
+  // rising edges, and release it at a fraction of a cycle after the last of them.
+  task automatic apply_reset(int edges, real assert_at, real release_at);
+    // Let the synchronizer go high before the first reset, so that its output falls too. From a
+    // start of zeros it would otherwise stay low with no edge for the lanes' gated registers.
+    if (!reset_seen) repeat (4) @(posedge core_clk);
+    @(posedge core_clk);
+    #(assert_at * core_period);
+    core_rst_n = 0;
+    edge_active = 0;
+    reset_seen = 1;
+    agent[0].core_reset();
+    agent[1].core_reset();
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index < 16; index++) shadow[lane][ch][index] = reset_value(index);
+
+    bench_log::note($sformatf("core_rst_n low for %0d edges", edges));
+    repeat (edges) @(posedge core_clk);
+    #(release_at * core_period);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    #(core_period / 8.0);
+  endtask
+
+  // configuration
+  function automatic void load_table(int lane, coefficient_set set);
+    for (int p = 0; p < 64; p++)
+      for (int t = 0; t < 8; t++) agent[lane].send(coefficient_beat(p, t, set.value[p][t]));
+  endfunction
+
+  function automatic config_beat_t write_reg(int lane, int channel, int index, bit [31:0] data, int tag = TAG_NONE);
+    if (writable(index)) shadow[lane][channel][index] = written_value(index, data);
+    if (index == INDEX_STEP) shadow[lane][channel][INDEX_INTEG] = 0;
+    return write_beat(channel, index, data, tag);
+  endfunction
+
+  function automatic void set_register(int lane, int channel, int index, bit [31:0] data, int tag = TAG_NONE);
+    agent[lane].send(write_reg(lane, channel, index, data, tag));
+  endfunction
+
+  // a read of both halves, checked against the bench's own copy where it holds
+  function automatic void check_register(int lane, int channel, int index);
+    agent[lane].send(read_beat(channel, index, 0, 1, shadow[lane][channel][index]));
+    agent[lane].send(read_beat(channel, index, 1, 1, shadow[lane][channel][index]));
+  endfunction
+
+  function automatic void read_register(int lane, int channel, int index);
+    agent[lane].send(read_beat(channel, index, 0));
+    agent[lane].send(read_beat(channel, index, 1));
+  endfunction
+
+  function automatic void read_all(int lane);
+    for (int ch = 0; ch < 4; ch++)
+      for (int index = 0; index < 16; index++) read_register(lane, ch, index);
+  endfunction
+
+  function automatic void configure_pal(int lane, int channel);
+    set_register(lane, channel, INDEX_CTRL, 32'h7);
+    set_register(lane, channel, INDEX_LINE_LEN, 32'd1135);
+    set_register(lane, channel, INDEX_STEP, STEP_PAL);
+  endfunction
+
+  function automatic void status_packet(int lane);
+    int ch;
+    config_beat_t beats[$];
+    ch = random.range(0, 3);
+    beats.push_back(read_beat(ch, INDEX_STATUS, 0));
+    beats.push_back(read_beat(ch, INDEX_SCH, 0));
+    beats.push_back(read_beat(ch, INDEX_MEASURE, 0));
+    beats.push_back(read_beat(ch, random.chance(50) ? INDEX_INTEG : INDEX_STEP_CUR, random.range(0, 1)));
+    agent[lane].send_packet(beats);
+  endfunction
+
+  function automatic video_source new_source(bit pal, picture_t picture, int channel);
+    video_source source;
+    source = new(pal, picture);
+    source.hue = 0.1 + 0.2 * channel;
+    source.carrier_phase = 0.01 + 0.015 * channel;
+    return source;
+  endfunction
+
+  // end of every test: drain, check that nothing is left over, report
+  task automatic finish_run();
+    drain();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (agent[lane].model.expected.size() > 0)
+        bench_log::error($sformatf("lane %0d: %0d expected beats never left", lane, agent[lane].model.expected.size()));
+      if (agent[lane].tickets.size() > 0)
+        bench_log::error($sformatf("lane %0d: %0d reads without a response", lane, agent[lane].tickets.size()));
+      $display("lane %0d: %0d beats accepted, %0d dropped, %0d video beats and %0d responses checked, %0d beats under the notch guard, %0d line checks",
+               lane, agent[lane].model.beats_accepted, agent[lane].model.beats_dropped, agent[lane].video_beats,
+               agent[lane].responses, agent[lane].guarded_beats, agent[lane].line_checked);
+      $display("lane %0d: video beats with LINE %0d, FIELD %0d, LOCK %0d, NONSTD %0d, NOTCH %0d, VSW %0d", lane,
+               agent[lane].flag_beats[0], agent[lane].flag_beats[1], agent[lane].flag_beats[2], agent[lane].flag_beats[3],
+               agent[lane].flag_beats[4], agent[lane].flag_beats[7]);
+      $display("lane %0d: combed beats by channel %0d %0d %0d %0d", lane, agent[lane].comb_beats[0],
+               agent[lane].comb_beats[1], agent[lane].comb_beats[2], agent[lane].comb_beats[3]);
+    end
+    $display("frame-store bus: %0d words checked", bus_words);
+    if (agent[0].video_beats + agent[1].video_beats + agent[0].responses + agent[1].responses == 0)
+      bench_log::error("no east beat was checked");
+    if (bus_words == 0) bench_log::error("no frame-store word was checked");
+    $display("test %s: %0d cycles, %0d errors", test_name, cycle, bench_log::errors);
+    if (bench_log::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // eight channels at the full input rate, with vertical colour edges checked line by line
+  task automatic run_workload();
+    int        lines;
+    real       rate[2];
+    bit [31:0] levels[8] = '{32'd128, 32'd130, 32'd133, 32'd137, 32'd126, 32'd129, 32'd131, 32'd134};
+    if (!$value$plusargs("lines=%d", lines)) lines = 8;
+    bench_log::note($sformatf("workload: lane 0 NTSC, lane 1 PAL, %0d lines at 27 MS/s", lines));
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        agent[lane].source[ch] = new_source(lane == 1, ch < 2 ? PICTURE_LINES : PICTURE_BARS, ch);
+        if (ch == 1) agent[lane].source[ch].chroma_amplitude = 60;
+      end
+    agent[0].source[3].sync_at[7] = 300;
+
+    apply_reset(4, 0.3, 0.15);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) begin
+      set_register(0, ch, INDEX_THRESH, 32'h0100_0014);
+      set_register(0, ch, INDEX_SYNC_LEVEL, levels[ch]);
+      configure_pal(1, ch);
+      set_register(1, ch, INDEX_THRESH, 32'h0100_0014);
+      set_register(1, ch, INDEX_SYNC_LEVEL, levels[4 + ch]);
+    end
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index <= INDEX_THRESH; index++) check_register(lane, ch, index);
+    wait_idle();
+
+    bench_log::note("workload: video on");
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].line_check[0] = 1;
+      agent[lane].line_check[1] = 1;
+      agent[lane].forbid_drops = 1;
+      agent[lane].measuring = 1;
+    end
+    agent[0].start_video(lines * 1716, cycle + 1);
+    agent[1].start_video(lines * 1728, cycle + 1);
+    while (agent[0].video_on || agent[1].video_on) begin
+      wait_cycles(3000);
+      for (int lane = 0; lane < 2; lane++)
+        if (agent[lane].video_on && agent[lane].packets.size() == 0) status_packet(lane);
+    end
+    drain();
+    for (int lane = 0; lane < 2; lane++) read_all(lane);
+    drain();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      rate[lane] = agent[lane].rate_msps(core_period);
+      $display("lane %0d: %0d sample beats in %0d cycles, %.4f MS/s for each of its channels", lane,
+               agent[lane].measured_samples, agent[lane].measured_last - agent[lane].measured_first, rate[lane]);
+      if (agent[lane].line_checked == 0) bench_log::error($sformatf("lane %0d: no line was checked", lane));
+      if (agent[lane].flag_beats[2] == 0 || agent[lane].flag_beats[4] == agent[lane].video_beats)
+        bench_log::error($sformatf("lane %0d never locked and combed", lane));
+    end
+    $display("FIGURE channel_msps %.4f", rate[0] < rate[1] ? rate[0] : rate[1]);
+  endtask
+
+  // channel 3 of each lane runs the other standard
+  function automatic bit mixed_pal(int lane, int channel);
+    return (lane == 1) != (channel == 3);
+  endfunction
+
+  // configuration packets of four beats between the sample groups at full rate
+  function automatic config_beat_t random_config(int lane);
+    int        choice;
+    int        ch;
+    bit [31:0] nominal;
+    choice = random.range(0, 99);
+    ch = random.range(0, 3);
+    nominal = mixed_pal(lane, ch) ? STEP_PAL : STEP_NTSC;
+    if (choice < 28) begin
+      int p;
+      int t;
+      int value;
+      p = random.range(0, 63);
+      t = random.range(0, 7);
+      value = random.chance(8) ? random.range(-2048, 2047) : lanczos.value[p][t];
+      return coefficient_beat(p, t, value);
+    end
+    if (choice < 62) return read_beat(ch, random.range(0, 15), random.range(0, 1));
+    if (choice < 69) return write_reg(lane, ch, INDEX_STEP, nominal + 32'(random.range(-3000, 3000)));
+    if (choice < 74) return write_reg(lane, ch, INDEX_CTRL, {29'd0, random.range(0, 3) == 0 ? 1'b0 : 1'b1,
+                                                             random.range(0, 3) == 0 ? 1'b0 : 1'b1, mixed_pal(lane, ch)});
+    if (choice < 78) return write_reg(lane, ch, INDEX_THRESH, {16'(random.range(128, 300)), 16'(random.range(32, 255))});
+    if (choice < 81) return write_reg(lane, ch, INDEX_LOOP, {20'd0, 4'(random.range(6, 8)), 4'(random.range(0, 4)),
+                                                             4'(random.range(4, 8))});
+    if (choice < 84) return write_reg(lane, ch, INDEX_SYNC_LEVEL, 32'(random.range(112, 140)));
+    if (choice < 87) return write_reg(lane, ch, INDEX_BLANK_LEVEL, 32'(random.range(230, 250)));
+    if (choice < 89) return write_reg(lane, ch, INDEX_BURST, {9'd0, 7'(random.range(48, 56)), 5'd0, 11'(random.range(148, 152))});
+    if (choice < 94) return no_operation_beat({random.next(), 6'(random.range(0, 63))});
+    if (choice < 97) return read_beat(ch, INDEX_OVERFLOW, random.range(0, 1), 1, 32'd0);
+    return write_reg(lane, ch, INDEX_OVERFLOW, random.next());
+  endfunction
+
+  task automatic run_config();
+    int lines;
+    if (!$value$plusargs("lines=%d", lines)) lines = 7;
+    bench_log::note($sformatf("config: packets of four beats every 128 cycles during %0d lines at 27 MS/s", lines));
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) agent[lane].source[ch] = new_source(mixed_pal(lane, ch), ch % 2 ? PICTURE_BARS : PICTURE_LINES, ch);
+
+    apply_reset(4, 0.7, 0.3);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        if (mixed_pal(lane, ch)) configure_pal(lane, ch);
+    wait_idle();
+
+    for (int lane = 0; lane < 2; lane++) agent[lane].forbid_drops = 1;
+    agent[0].start_video(lines * 1716, cycle + 1);
+    agent[1].start_video(lines * 1728, cycle + 1);
+    while (agent[0].video_on || agent[1].video_on) begin
+      for (int lane = 0; lane < 2; lane++)
+        if (agent[lane].video_on && agent[lane].packets.size() == 0) begin
+          config_beat_t beats[$];
+          int           count;
+          int           kind;
+          kind = random.range(0, 19);
+          if (kind == 2 && agent[lane].samples_left < 3 * 1728) begin
+            for (int ch = 0; ch < 4; ch++)
+              beats.push_back(write_reg(lane, ch, INDEX_CTRL, {29'd0, 2'b11, mixed_pal(lane, ch)}));
+          end else if (kind == 0) begin
+            for (int ch = 0; ch < 4; ch++)
+              beats.push_back(write_reg(lane, ch, INDEX_STEP, (mixed_pal(lane, ch) ? STEP_PAL : STEP_NTSC)
+                                                              + 32'(random.range(-4000, 4000))));
+          end else if (kind == 1) begin
+            int        ch;
+            bit [31:0] nominal;
+            ch = random.range(0, 3);
+            nominal = mixed_pal(lane, ch) ? STEP_PAL : STEP_NTSC;
+            beats.push_back(write_reg(lane, ch, INDEX_STEP, nominal + 32'(random.range(-4000, 4000))));
+            beats.push_back(write_reg(lane, ch, INDEX_STEP, nominal + 32'(random.range(-4000, 4000))));
+            beats.push_back(read_beat(ch, INDEX_STEP_CUR, random.range(0, 1)));
+          end else begin
+            count = random.chance(75) ? 4 : random.range(1, 3);
+            for (int i = 0; i < count; i++) beats.push_back(random_config(lane));
+          end
+          agent[lane].send_packet(beats);
+        end
+      wait_cycles(8);
+    end
+    drain();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        check_register(lane, ch, INDEX_OVERFLOW);
+        for (int index = 0; index <= INDEX_THRESH; index++) check_register(lane, ch, index);
+      end
+      read_all(lane);
+    end
+    drain();
+  endtask
+
+  // core resets in mid-traffic, from a random start of the design
+  task automatic run_reset();
+    int  lengths[8]  = '{4, 5, 6, 7, 4, 8, 5, 9};
+    real asserts[8]  = '{0.15, 0.4, 0.65, 0.9, 0.3, 0.8, 0.55, 0.2};
+    real releases[8] = '{0.15, 0.7, 0.35, 0.9, 0.6, 0.25, 0.8, 0.45};
+    bench_log::note("reset: the design runs from its start state before the first reset");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) agent[lane].source[ch] = new_source(lane == 1, ch % 2 ? PICTURE_LINES : PICTURE_BARS, ch);
+    wait_cycles(24);
+
+    // minimum reset, then a coefficient write in the first cycle that takes a beat
+    apply_reset(4, 0.3, 0.15);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) configure_pal(1, ch);
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].quiet_samples = 1690;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+    wait_samples(0, 2300);
+
+    // Resets in mid-traffic at each phase of a sample group. Even rounds set L = 16 at once, so
+    // that video leaves soon after the release; the others keep every register at its reset value.
+    for (int round = 0; round < 8; round++) begin
+      bit short_line;
+      bit last;
+      last = round == 7;
+      short_line = round % 2 == 0;
+      while (!(agent[0].drive_valid && !agent[0].drive_user)) wait_cycles(1);
+      wait_cycles(round % 4);
+
+      // in round 2 test mode comes and goes while the reset is held
+      if (round == 2)
+        fork
+          begin
+            wait (core_rst_n == 0);
+            repeat (2) @(posedge core_clk);
+            #(0.3 * core_period);
+            test_mode = 1;
+            repeat (2) @(posedge core_clk);
+            #(0.3 * core_period);
+            test_mode = 0;
+          end
+        join_none
+      apply_reset(lengths[round], asserts[round], releases[round]);
+
+      for (int lane = 0; lane < 2; lane++) begin
+        config_beat_t beats[$];
+        if (short_line) begin
+          for (int ch = 0; ch < 4; ch++) beats.push_back(write_reg(lane, ch, INDEX_LINE_LEN, 32'd16));
+          agent[lane].send_packet(beats);
+        end else begin
+          agent[lane].quiet_samples = 1690;
+        end
+      end
+      if (round == 3 || last)
+        for (int lane = 0; lane < 2; lane++)
+          for (int index = 0; index < 16; index += 2) begin
+            config_beat_t beats[$];
+            for (int k = 0; k < 2; k++)
+              if (index + k <= INDEX_THRESH || index + k >= INDEX_OVERFLOW) begin
+                beats.push_back(read_beat(round % 4, index + k, 0, 1, shadow[lane][round % 4][index + k]));
+                beats.push_back(read_beat(round % 4, index + k, 1, 1, shadow[lane][round % 4][index + k]));
+              end
+            agent[lane].send_packet(beats);
+          end
+      wait_samples(0, last ? 3600 : short_line ? 300 : 600);
+      bench_log::note($sformatf("reset round %0d: %0d video beats so far", round, agent[0].video_beats + agent[1].video_beats));
+    end
+
+    // In test mode core_rst_n reaches the lanes directly, so they take a beat at the first edge
+    // after its release. A normal reset follows the end of test mode.
+    bench_log::note("reset: test mode");
+    drain();
+    test_mode = 1;
+    bypass = 1;
+    fork
+      begin
+        wait (core_rst_n == 0);
+        for (int lane = 0; lane < 2; lane++) begin
+          config_beat_t beats[$];
+          beats.push_back(read_beat(1, INDEX_CTRL, 0, 1, reset_value(INDEX_CTRL)));
+          for (int ch = 0; ch < 4; ch++) beats.push_back(write_reg(lane, ch, INDEX_LINE_LEN, 32'd16));
+          agent[lane].send_packet(beats);
+        end
+      end
+    join_none
+    apply_reset(4, 0.3, 0.2);
+    for (int lane = 0; lane < 2; lane++) agent[lane].start_video(-1, cycle + 1);
+    wait_samples(0, 200);
+    drain();
+    test_mode = 0;
+    bypass = 0;
+    apply_reset(5, 0.45, 0.35);
+    drain();
+    for (int lane = 0; lane < 2; lane++) begin
+      check_register(lane, 0, INDEX_OVERFLOW);
+      read_all(lane);
+    end
+    drain();
+  endtask
+
+  // standard switch, LINE_LEN change, lock loss and return, nonstandard source, pull range
+  task automatic run_events();
+    bench_log::note("events: lane 0 NTSC, lane 1 PAL, one event sequence in each channel");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) agent[lane].source[ch] = new_source(lane == 1, ch % 2 ? PICTURE_LINES : PICTURE_BARS, ch);
+
+    // Lane 0: nonstandard lines, standard switch, lock lost and regained, a slow NCO. The
+    // mismatching lines of channel 0 are 7 grid samples off L, one of them 256.
+    agent[0].source[0].lengths_from(0, 1214);
+    agent[0].source[0].lengths_from(2, 1684);
+    agent[0].source[0].lengths_from(3, 1214);
+    agent[0].source[0].lengths_from(4, 1202);
+    agent[0].source[1].switch_line = 6;
+    agent[0].source[2] = new_source(0, PICTURE_LINES, 2);
+    agent[0].source[2].fixed_level = 400;
+    agent[0].source[2].colour_every_line = 1;
+    agent[0].source[2].chroma_amplitude = 100;
+    agent[0].source[2].hue = 0.0;
+    agent[0].source[0].sync_at[8] = 300;
+
+    // Broad pulses from the middle of a line, as in the vertical interval: they run on past the
+    // earliest line start without making one.
+    agent[0].source[1].broad_at[7] = 864;
+
+    // Channel 3 runs close to the lowest step with L above three of its lines, so that the line
+    // flag queue fills. Its alternating bursts make VSW change from line to line.
+    agent[0].source[3].burst_swing = 0.125;
+    agent[0].source[3].lengths_from(0, 1201);
+    agent[0].source[3].sync_at[8] = 300;
+
+    // lane 1: standard switch, comb and loop switched off and on, pull range, a locked
+    // nonstandard source whose burst then turns over
+    agent[1].source[0] = new_source(1, PICTURE_LINES, 0);
+    agent[1].source[0].switch_line = 6;
+    agent[1].source[3] = new_source(1, PICTURE_SQUARE, 3);
+    agent[1].source[3].invert_from = 9;
+    agent[1].source[3].lengths_from(0, 1201);
+    agent[1].source[3].lengths_from(9, 3300);
+    agent[1].source[3].lengths_from(10, 1201);
+    agent[1].source[3].sync_at[8] = 600;
+    agent[1].source[1].broad_at[3] = 864;
+    agent[1].source[1].broad_at[7] = 864;
+
+    apply_reset(4, 0.4, 0.6);
+    load_table(0, hann);
+    load_table(1, hann);
+    set_register(0, 0, INDEX_LINE_LEN, 32'd637);
+    set_register(0, 3, INDEX_CTRL, 32'h7);
+    set_register(0, 3, INDEX_LINE_LEN, 32'd1137);
+    set_register(0, 3, INDEX_STEP, 32'h1100_0000);
+    set_register(0, 3, INDEX_THRESH, 32'h0000_0040);
+    for (int ch = 0; ch < 4; ch++) configure_pal(1, ch);
+    set_register(1, 3, INDEX_THRESH, 32'h0000_0040);
+    wait_idle();
+    agent[0].start_video(-1, cycle + 1);
+    agent[1].start_video(-1, cycle + 1);
+    fork
+      lane0_events();
+      lane1_events();
+    join
+    drain();
+    for (int lane = 0; lane < 2; lane++) read_all(lane);
+    drain();
+  endtask
+
+  task automatic lane0_events();
+    script_item_t items[$];
+
+    // Channel 3 runs slightly above the lowest step, so its NCO visits every sine table entry.
+    // One-sample windows with LOCK_AMP in the middle of their amplitudes make the good or bad
+    // decision of each window depend on the exact table value.
+    items.push_back(script_beat(write_reg(0, 3, INDEX_THRESH, 32'h0064_0040)));
+    for (int i = 0; i < 64; i++) begin
+      items.push_back(script_beat(write_reg(0, 3, INDEX_BURST, {9'd0, 7'd1, 5'd0, 11'(300 + 2 * i)})));
+      items.push_back(script_sample());
+      items.push_back(script_sample());
+    end
+
+    // A window set ahead and then moved behind the current sample neither clears nor takes the
+    // samples before the move. The integrator, restarted by the STEP write, sums the errors.
+    items.push_back(script_beat(write_reg(0, 3, INDEX_STEP, 32'h1100_0000)));
+    items.push_back(script_beat(write_reg(0, 3, INDEX_LOOP, 32'h0000_0800)));
+    items.push_back(script_beat(write_reg(0, 3, INDEX_THRESH, 32'h0000_0040)));
+    for (int i = 0; i < 16; i++) begin
+      items.push_back(script_beat(write_reg(0, 3, INDEX_BURST, {9'd0, 7'd2, 5'd0, 11'(440 + 6 * i)})));
+      items.push_back(script_sample());
+      items.push_back(script_sample());
+      items.push_back(script_beat(write_reg(0, 3, INDEX_BURST, {9'd0, 7'd3, 5'd0, 11'(429 + 6 * i)})));
+      for (int k = 0; k < 4; k++) items.push_back(script_sample());
+    end
+    items.push_back(script_beat(read_beat(3, INDEX_INTEG, 0)));
+    items.push_back(script_beat(read_beat(3, INDEX_INTEG, 1)));
+    items.push_back(script_beat(write_reg(0, 3, INDEX_LOOP, 32'h0000_0826)));
+    items.push_back(script_beat(write_reg(0, 3, INDEX_BURST, BURST_DEFAULT)));
+    agent[0].arm(3, 3, 300, items);
+    wait_config(0);
+    agent[0].send_packet('{read_beat(3, INDEX_STATUS, 0), read_beat(3, INDEX_INTEG, 0), read_beat(3, INDEX_INTEG, 1)});
+    items.delete();
+
+    // no burst of channel 3 reaches this LOCK_AMP
+    fork
+      begin
+        wait_position(0, 3, 6, 600);
+        agent[0].send(write_reg(0, 3, INDEX_THRESH, 32'hFFFF_0040));
+        wait_position(0, 3, 9, 600);
+        agent[0].send(write_reg(0, 3, INDEX_THRESH, 32'h0000_0040));
+      end
+    join_none
+
+    // Lock falls after 16 bad bursts. Moving the window makes a burst end at every sample, in
+    // turn of an empty window and of one that ends without a clear of the accumulators.
+    for (int i = 0; i < 34; i++) begin
+      if (i % 2) items.push_back(script_beat(write_reg(0, 2, INDEX_BURST, {9'd0, 7'd1, 5'd0, 11'(399 + i)})));
+      else items.push_back(script_beat(write_reg(0, 2, INDEX_BURST, {9'd0, 7'd0, 5'd0, 11'(400 + i)})));
+      items.push_back(script_sample());
+    end
+    items.push_back(script_beat(write_reg(0, 2, INDEX_BURST, BURST_DEFAULT)));
+    agent[0].arm(2, 5, 400, items);
+    wait_config(0);
+    bench_log::note("events: lane 0 channel 2 had 34 bad bursts");
+    agent[0].send_packet('{read_beat(2, INDEX_STATUS, 0), read_beat(3, INDEX_STATUS, 0)});
+
+    // NTSC to PAL in mid-line
+    wait_position(0, 1, 5, 900);
+    agent[0].send_packet('{write_reg(0, 1, INDEX_STEP, STEP_PAL), write_reg(0, 1, INDEX_CTRL, 32'h7, TAG_STANDARD),
+                           write_reg(0, 1, INDEX_LINE_LEN, 32'd1135, TAG_LENGTH)});
+    bench_log::note("events: lane 0 channel 1 switched to PAL");
+
+    // lock returns through 34 short bursts in the coloured picture of channel 2
+    items.delete();
+    items.push_back(script_beat(write_reg(0, 2, INDEX_THRESH, 32'h0018_0040)));
+    for (int i = 0; i < 34; i++) begin
+      items.push_back(script_beat(write_reg(0, 2, INDEX_BURST, {9'd0, 7'd15, 5'd0, 11'(300 + 16 * i)})));
+      for (int k = 0; k < 16; k++) items.push_back(script_sample());
+    end
+    items.push_back(script_beat(write_reg(0, 2, INDEX_BURST, BURST_DEFAULT)));
+    items.push_back(script_beat(write_reg(0, 2, INDEX_THRESH, THRESH_DEFAULT)));
+    agent[0].arm(2, 6, 300, items);
+    wait_config(0);
+    bench_log::note("events: lane 0 channel 2 had 34 good bursts");
+    agent[0].send_packet('{read_beat(2, INDEX_STATUS, 0), read_beat(2, INDEX_INTEG, 0), read_beat(2, INDEX_INTEG, 1)});
+
+    // a shorter L in mid-line
+    wait_position(0, 1, 8, 500);
+    agent[0].send(write_reg(0, 1, INDEX_LINE_LEN, 32'd300, TAG_LENGTH));
+
+    // channel 0 leaves its nonstandard state at line 12; two more lines show the notch
+    wait_position(0, 0, 12, 0);
+    bench_log::note("events: lane 0 channel 0 back to matching lines for 8 lines");
+    agent[0].send_packet('{read_beat(0, INDEX_STATUS, 0), read_beat(0, INDEX_MEASURE, 0)});
+    wait_position(0, 0, 14, 200);
+    agent[0].video_on = 0;
+    agent[1].video_on = 0;
+  endtask
+
+  task automatic lane1_events();
+    script_item_t items[$];
+
+    // pull range: strongest gains, steps at the clamps
+    wait_position(1, 2, 4, 600);
+    agent[1].send_packet('{write_reg(1, 2, INDEX_LOOP, 32'h0000_00FF), write_reg(1, 2, INDEX_THRESH, 32'h0000_0040),
+                           write_reg(1, 2, INDEX_STEP, 32'h3FFF_FF00), write_reg(1, 2, INDEX_BLANK_LEVEL, 32'd0)});
+
+    // The step is close to a quarter turn a sample, so windows four samples apart meet the NCO
+    // in one quadrant. Four groups of one-sample windows, each a sample later than the one
+    // before, give runs of large errors of one sign that saturate the integrator.
+    for (int group = 0; group < 4; group++) begin
+      for (int i = 0; i < 8; i++) begin
+        items.push_back(script_beat(write_reg(1, 2, INDEX_BURST, {9'd0, 7'd1, 5'd0, 11'(700 + 33 * group + 4 * i)})));
+        for (int k = 0; k < 4; k++) items.push_back(script_sample());
+      end
+      items.push_back(script_sample());
+    end
+
+    // Then, after a STEP write has cleared the integrator, windows of one sample that start
+    // behind the current one, so that nothing clears the accumulators between them. Small gains
+    // keep the integrator from saturating.
+    items.push_back(script_beat(write_reg(1, 2, INDEX_STEP, 32'h3FFF_FF00)));
+    items.push_back(script_beat(write_reg(1, 2, INDEX_LOOP, 32'h0000_0800)));
+    for (int i = 0; i < 16; i++) begin
+      items.push_back(script_beat(write_reg(1, 2, INDEX_BURST, {9'd0, 7'd2, 5'd0, 11'(831 + 5 * i)})));
+      for (int k = 0; k < 5; k++) items.push_back(script_sample());
+    end
+    items.push_back(script_beat(read_beat(2, INDEX_INTEG, 0)));
+    items.push_back(script_beat(read_beat(2, INDEX_INTEG, 1)));
+    items.push_back(script_beat(write_reg(1, 2, INDEX_LOOP, 32'h0000_00FF)));
+    items.push_back(script_beat(write_reg(1, 2, INDEX_BURST, BURST_DEFAULT)));
+    items.push_back(script_beat(write_reg(1, 2, INDEX_BLANK_LEVEL, 32'd240)));
+    agent[1].arm(2, 4, 700, items);
+    wait_config(1);
+    agent[1].send_packet('{read_beat(2, INDEX_INTEG, 0), read_beat(2, INDEX_INTEG, 1), read_beat(2, INDEX_STEP_CUR, 1)});
+    wait_position(1, 1, 5, 600);
+    agent[1].send(write_reg(1, 1, INDEX_CTRL, 32'h5));
+
+    // PAL to NTSC in mid-line
+    wait_position(1, 0, 5, 900);
+    agent[1].send_packet('{write_reg(1, 0, INDEX_STEP, STEP_NTSC), write_reg(1, 0, INDEX_CTRL, 32'h6, TAG_STANDARD),
+                           write_reg(1, 0, INDEX_LINE_LEN, 32'd910, TAG_LENGTH)});
+    bench_log::note("events: lane 1 channel 0 switched to NTSC");
+    wait_position(1, 1, 6, 600);
+    agent[1].send(write_reg(1, 1, INDEX_CTRL, 32'h7));
+    wait_position(1, 2, 6, 700);
+    agent[1].send(write_reg(1, 2, INDEX_STEP, 32'h1000_0100));
+    wait_position(1, 1, 6, 1200);
+    agent[1].send(write_reg(1, 1, INDEX_CTRL, 32'h3));
+    wait_position(1, 2, 7, 700);
+    agent[1].send_packet('{write_reg(1, 2, INDEX_STEP, 32'hFFFF_FFFF),
+                           read_beat(2, INDEX_STEP, 0, 1, STEP_HIGH), read_beat(2, INDEX_STEP, 1, 1, STEP_HIGH)});
+    wait_position(1, 1, 7, 1200);
+    agent[1].send(write_reg(1, 1, INDEX_CTRL, 32'h7));
+    wait_position(1, 0, 8, 500);
+    agent[1].send(write_reg(1, 0, INDEX_LINE_LEN, 32'd200, TAG_LENGTH));
+    wait_position(1, 2, 8, 700);
+    agent[1].send_packet('{write_reg(1, 2, INDEX_STEP, 32'h0),
+                           read_beat(2, INDEX_STEP, 0, 1, STEP_LOW), read_beat(2, INDEX_STEP, 1, 1, STEP_LOW),
+                           read_beat(2, INDEX_INTEG, 1)});
+    bench_log::note("events: lane 1 sequence done");
+  endtask
+
+  // interpolation error of a stepped sine, from the notch output with the comb off
+  task automatic run_interp();
+    real frequency[16] = '{0.3, 2.5, 1.0, 3.0, 1.5, 3.58, 2.0, 4.0, 0.5, 4.43, 3.2, 4.6, 2.8, 4.8, 3.9, 5.0};
+    real peak;
+    real square;
+    int  count;
+    bench_log::note("interp: sines of 0.3 to 5 MHz, two frequencies in each channel");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        video_source source;
+        source = new(lane == 1, PICTURE_SINE);
+        source.sine_cycles[0] = frequency[8 * lane + 2 * ch] / 27.0;
+        source.sine_cycles[1] = frequency[8 * lane + 2 * ch + 1] / 27.0;
+        source.sine_switch = 1200;
+        source.sine_start = real'(random.range(0, 999)) / 1000.0;
+        agent[lane].source[ch] = source;
+      end
+
+    apply_reset(5, 0.2, 0.8);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) begin
+      set_register(0, ch, INDEX_CTRL, 32'h0);
+      set_register(0, ch, INDEX_LINE_LEN, 32'd16);
+      set_register(1, ch, INDEX_CTRL, 32'h1);
+      set_register(1, ch, INDEX_LINE_LEN, 32'd16);
+      set_register(1, ch, INDEX_STEP, STEP_PAL);
+    end
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].interp_check = 1;
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(2400, cycle + 1);
+    end
+    wait_video();
+    drain();
+
+    peak = 0.0;
+    square = 0.0;
+    count = 0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        lane_agent target;
+        target = agent[lane];
+        $display("lane %0d channel %0d: %.2f then %.2f MHz, %0d grid samples, peak error %.2f, rms error %.2f", lane, ch,
+                 frequency[8 * lane + 2 * ch], frequency[8 * lane + 2 * ch + 1], target.interp_count[ch],
+                 target.interp_peak[ch], $sqrt(target.interp_square[ch] / real'(target.interp_count[ch] > 0 ? target.interp_count[ch] : 1)));
+        if (target.interp_count[ch] < 500)
+          bench_log::error($sformatf("lane %0d channel %0d: only %0d grid samples measured", lane, ch, target.interp_count[ch]));
+        if (target.interp_peak[ch] > peak) peak = target.interp_peak[ch];
+        square += target.interp_square[ch];
+        count += target.interp_count[ch];
+      end
+    $display("interpolation error for an amplitude of 300: peak %.2f, rms %.2f (bounds 10 and 4)", peak,
+             $sqrt(square / real'(count > 0 ? count : 1)));
+    if (peak > 10.0) bench_log::error($sformatf("peak interpolation error %.2f is above 10", peak));
+    if ($sqrt(square / real'(count > 0 ? count : 1)) > 4.0) bench_log::error("rms interpolation error is above 4");
+  endtask
+
+  // beats in consecutive cycles overfill the FIFO
+  function automatic void flood(int lane, int beats, int variant);
+    script_item_t items[$];
+    for (int i = 0; i < beats; i++) begin
+      config_beat_t beat;
+      bit           config_beat;
+      config_beat = 1;
+      case ((i + 7 * variant) % 16)
+        3:       beat = read_beat(i % 4, INDEX_OVERFLOW, 0);
+        4:       beat = read_beat(i % 4, INDEX_OVERFLOW, 1);
+        6:       beat = read_beat(i % 4, INDEX_STATUS, 1);
+        8:       beat = variant > 0 ? write_reg(lane, i % 4, INDEX_OVERFLOW, random.next()) : read_beat(i % 4, INDEX_STEP_CUR, 0);
+        9:       beat = read_beat(i % 4, INDEX_OVERFLOW, 0);
+        11:      beat = coefficient_beat(i % 64, i % 8, hann.value[i % 64][i % 8]);
+        13:      beat = no_operation_beat({random.next(), 6'd0});
+        default: config_beat = 0;
+      endcase
+      items.push_back(config_beat ? script_beat(beat, 1) : script_sample(1));
+    end
+    agent[lane].script = items;
+  endfunction
+
+  function automatic bit [31:0] overflow_value(int lane);
+    int count;
+    count = agent[lane].drops_since_clear;
+    return {count > 0, 15'd0, 16'(count > 65535 ? 65535 : count)};
+  endfunction
+
+  task automatic run_overflow();
+    int saturate;
+    if (!$value$plusargs("saturate=%d", saturate)) saturate = 1;
+    bench_log::note("overflow: beats in consecutive cycles into both lanes");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        agent[lane].source[ch] = new_source(lane == 1, lane == 1 && ch < 2 ? PICTURE_BARS : PICTURE_SINE, ch);
+        agent[lane].source[ch].sine_cycles[0] = real'(ch + 1) * 0.031 + 0.01 * real'(lane);
+      end
+
+    apply_reset(4, 0.25, 0.55);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) begin
+      set_register(0, ch, INDEX_LINE_LEN, 32'd16);
+      set_register(1, ch, INDEX_CTRL, 32'h7);
+      set_register(1, ch, INDEX_LINE_LEN, 32'd16);
+      set_register(1, ch, INDEX_STEP, STEP_PAL);
+    end
+    wait_idle();
+    agent[0].start_video(-1, cycle + 1);
+    agent[1].start_video(-1, cycle + 1);
+    wait_cycles(600);
+
+    // count and sticky bit after a first flood
+    flood(0, 48, 0);
+    wait_config(0);
+    wait_cycles(200);
+    bench_log::note($sformatf("overflow: lane 0 dropped %0d beats", agent[0].drops_since_clear));
+    if (agent[0].drops_since_clear == 0) bench_log::error("lane 0 did not overflow");
+    agent[0].send_packet('{read_beat(0, INDEX_OVERFLOW, 0, 1, overflow_value(0)), read_beat(0, INDEX_OVERFLOW, 1, 1, overflow_value(0)),
+                           read_beat(2, INDEX_OVERFLOW, 0, 1, overflow_value(0)), read_beat(3, INDEX_STATUS, 0)});
+    agent[1].send_packet('{read_beat(1, INDEX_OVERFLOW, 0, 1, 32'd0), read_beat(1, INDEX_OVERFLOW, 1, 1, 32'd0),
+                           read_beat(1, INDEX_STATUS, 0)});
+    wait_config(0);
+    wait_config(1);
+    wait_cycles(150);
+
+    // a write of any value clears both
+    agent[0].send_packet('{write_reg(0, 1, INDEX_OVERFLOW, random.next()), read_beat(0, INDEX_OVERFLOW, 0, 1, 32'd0),
+                           read_beat(0, INDEX_OVERFLOW, 1, 1, 32'd0), read_beat(0, INDEX_STATUS, 1)});
+    wait_config(0);
+    agent[0].drops_since_clear = 0;
+    wait_cycles(150);
+
+    // reads and clears that meet drops, in both lanes at once
+    flood(0, 80, 1);
+    flood(1, 80, 2);
+    wait_config(0);
+    wait_config(1);
+    wait_cycles(200);
+    bench_log::note($sformatf("overflow: %0d and %0d beats dropped so far", agent[0].drops, agent[1].drops));
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].send_packet('{read_beat(0, INDEX_OVERFLOW, 0), read_beat(1, INDEX_OVERFLOW, 1), read_beat(2, INDEX_STATUS, 1)});
+      agent[lane].send_packet('{write_reg(lane, 3, INDEX_OVERFLOW, 32'd0), read_beat(3, INDEX_OVERFLOW, 0, 1, 32'd0),
+                                read_beat(3, INDEX_OVERFLOW, 1, 1, 32'd0)});
+    end
+    wait_config(0);
+    wait_config(1);
+    agent[0].drops_since_clear = 0;
+    agent[1].drops_since_clear = 0;
+
+    // the count saturates at 65535
+    if (saturate) begin
+      script_item_t items[$];
+      bench_log::note("overflow: 88000 beats in consecutive cycles into lane 1");
+      wait_cycles(150);
+      for (int i = 0; i < 88000; i++) items.push_back(script_beat(no_operation_beat({random.next(), 6'd1}), 1));
+      agent[1].script = items;
+      wait_config(1);
+      wait_cycles(150);
+      bench_log::note($sformatf("overflow: lane 1 dropped %0d beats", agent[1].drops_since_clear));
+      agent[1].send_packet('{read_beat(2, INDEX_OVERFLOW, 0, 1, overflow_value(1)), read_beat(2, INDEX_OVERFLOW, 1, 1, overflow_value(1))});
+      agent[1].send_packet('{write_reg(1, 0, INDEX_OVERFLOW, 32'hFFFF_FFFF), read_beat(0, INDEX_OVERFLOW, 0, 1, 32'd0)});
+    end
+    wait_cycles(400);
+    drain();
+    for (int lane = 0; lane < 2; lane++) read_all(lane);
+    drain();
+  endtask
+
+  // every register, both halves, clamps, unnamed bits, then video with random settings
+  task automatic run_registers();
+    bit [31:0] lengths[10] = '{32'd0, 32'd15, 32'd16, 32'd17, 32'd1136, 32'd1137, 32'd1138, 32'd2047, 32'hFFFF_F9F4, 32'd910};
+    bit [31:0] steps[10]   = '{32'h0, 32'h0FFF_FFFF, 32'h1000_0000, 32'h1000_0001, 32'h3FFF_FFFE, 32'h3FFF_FFFF,
+                               32'h4000_0000, 32'hFFFF_FFFF, 32'h8000_0000, STEP_NTSC};
+    bench_log::note("registers: reset values");
+    apply_reset(4, 0.6, 0.2);
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index < 16; index++) check_register(lane, ch, index);
+    for (int lane = 0; lane < 2; lane++)
+      for (int i = 0; i < 4; i++) agent[lane].send(no_operation_beat({random.next(), 6'(random.range(0, 63))}));
+    wait_idle();
+
+    bench_log::note("registers: random writes to every index, read back");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index < 16; index++) set_register(lane, ch, index, random.next());
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index < 16; index++) begin
+          bit [30:0] filler;
+          filler = 31'(random.next());
+          agent[lane].send(read_beat(ch, index, 0, 1, shadow[lane][ch][index], filler));
+          agent[lane].send(read_beat(ch, index, 1, 1, shadow[lane][ch][index], filler));
+        end
+    wait_idle();
+
+    bench_log::note("registers: clamps of LINE_LEN and STEP");
+    for (int i = 0; i < 10; i++)
+      for (int lane = 0; lane < 2; lane++) begin
+        set_register(lane, (i + lane) % 4, INDEX_LINE_LEN, lengths[i]);
+        check_register(lane, (i + lane) % 4, INDEX_LINE_LEN);
+        set_register(lane, (i + 2) % 4, INDEX_STEP, steps[i]);
+        check_register(lane, (i + 2) % 4, INDEX_STEP);
+        check_register(lane, (i + 2) % 4, INDEX_INTEG);
+      end
+    wait_idle();
+
+    bench_log::note("registers: video with random settings in every channel");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) agent[lane].source[ch] = new_source(lane == 1, ch % 2 ? PICTURE_BARS : PICTURE_LINES, ch);
+    for (int lane = 0; lane < 2; lane++)
+      for (int p = 0; p < 64; p++)
+        for (int t = 0; t < 8; t++) agent[lane].send(coefficient_beat(p, t, hann.value[p][t], 17'(random.next())));
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        bit pal;
+        pal = random.chance(50) ? 1'(lane) : 1'(random.range(0, 1));
+        set_register(lane, ch, INDEX_CTRL, {29'd0, random.chance(70), random.chance(70), pal});
+        set_register(lane, ch, INDEX_LINE_LEN, 32'(random.range(16, 300)));
+        set_register(lane, ch, INDEX_STEP, (pal ? STEP_PAL : STEP_NTSC) + 32'(random.range(-20000, 20000)));
+        set_register(lane, ch, INDEX_SYNC_LEVEL, 32'(random.range(100, 160)));
+        set_register(lane, ch, INDEX_BLANK_LEVEL, 32'(random.range(200, 280)));
+        set_register(lane, ch, INDEX_BURST, {9'd0, 7'(random.range(20, 80)), 5'd0, 11'(random.range(100, 200))});
+        set_register(lane, ch, INDEX_THRESH, {16'(random.range(0, 600)), 16'(random.range(0, 300))});
+        set_register(lane, ch, INDEX_LOOP, {20'd0, 4'(random.range(4, 12)), 4'(random.range(0, 8)), 4'(random.range(0, 10))});
+      end
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) agent[lane].start_video(3000, cycle + 1);
+    while (agent[0].video_on || agent[1].video_on) begin
+      wait_cycles(600);
+      for (int lane = 0; lane < 2; lane++)
+        if (agent[lane].video_on && agent[lane].packets.size() == 0) status_packet(lane);
+    end
+
+    // Step requests of every channel, then again after a few samples, at the highest sample rate:
+    // the step and its reciprocal must still change together 32 samples later.
+    bench_log::note("registers: step requests at the highest sample rate");
+    for (int lane = 0; lane < 2; lane++) begin
+      script_item_t items[$];
+      for (int round = 0; round < 12; round++) begin
+        for (int again = 0; again < 2; again++) begin
+          for (int ch = 0; ch < 4; ch++) begin
+            int        target;
+            bit [31:0] nominal;
+            target = (ch + round) % 4;
+            nominal = shadow[lane][target][INDEX_CTRL][0] ? STEP_PAL : STEP_NTSC;
+            items.push_back(script_beat(write_reg(lane, target, INDEX_STEP, nominal + 32'(random.range(-40000, 40000)))));
+          end
+          for (int k = 0; k < (again ? 40 : round % 6); k++) items.push_back(script_sample());
+        end
+      end
+      agent[lane].script = items;
+      agent[lane].start_video(600, cycle + 1);
+    end
+    wait_video();
+    drain();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int ch = 0; ch < 4; ch++)
+        for (int index = 0; index <= INDEX_THRESH; index++) check_register(lane, ch, index);
+      read_all(lane);
+    end
+    drain();
+  endtask
+
+endmodule
