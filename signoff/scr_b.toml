@@ -7,6 +7,11 @@ synth = "build/synth/scr_top.synth.v"
 def = "build/scr_b/final/scr_top.def"
 gds = "build/scr_b/final/scr_top.gds"
 
+# The kit's extra rules run on one core and are left out at a release over
+# 10,000 cells, so the whole run keeps to the release deck.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -1,0 +1,196 @@
+# Sandstone-SCR build
+
+REV ?= a
+THREADS ?= 8
+PYTHON ?= python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+SYNTH_DIR := build/synth
+REV_DIR := build/scr_$(REV)
+NETLIST := $(SYNTH_DIR)/scr_top.synth.v
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FUNC_SDC := flow/constraints/scr_func.sdc
+export SHIFT_SDC := flow/constraints/scr_shift.sdc
+export REV
+
+include flow/config.mk
+include tools/tools.mk
+
+# Open tools for the views of a saved layout
+view = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) $(1)
+merge_gds = klayout -zz -r flow/scripts/merge_gds.py
+
+# Steps of each stage, in order
+FLOORPLAN_STEPS := floorplan macros pins scan_swap regions power report
+PLACE_STEPS := global_place scan_stitch detail_place report
+CTS_STEPS := cts report
+GROUTE_STEPS := global_route report
+ROUTE_STEPS := detail_route report
+FINAL_STEPS := fill final report
+
+# Settings that each stage reads
+COMMON_SETTINGS = $(CORNERS) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(DONT_USE_CELLS) $(RC_SETTINGS)
+FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT) $(TRACK_PITCH_X) $(TRACK_PITCH_Y) \
+  $(SIGNAL_LAYERS) $(MACRO_HALO) $(CENTRE_ROW_GAP) $(RAIL_WIDTH) $(TOP_STRAP_WIDTH) $(TOP_STRAP_PITCH) $(TOP_STRAP_OFFSET) \
+  $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH) $(MACRO_STRAP_OFFSET) $(PASS_BANK_HEIGHT)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN) $(CAP_MARGIN)
+CTS_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
+GROUTE_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTE_SETTINGS = $(SIGNAL_LAYERS)
+FINAL_SETTINGS = $(FILL_CELLS) $(KLAYOUT_TECH) $(CELL_GDS)
+
+# Chains are stitched on revision A and revision B takes over their order
+export SCAN_ORDER := build/scr_a/scan_order.txt
+ifneq ($(REV),a)
+SCAN_ORDER_INPUT := $(SCAN_ORDER)
+endif
+
+.PHONY: all synth floorplan place cts groute route final picture check-floorplan clean-rev FORCE
+
+all: final
+
+synth: $(NETLIST)
+floorplan: $(REV_DIR)/floorplan.odb
+place: $(REV_DIR)/place.odb
+cts: $(REV_DIR)/cts.odb
+groute: $(REV_DIR)/groute.odb
+route: $(REV_DIR)/route.odb
+final: $(REV_DIR)/final/scr_top.def
+
+# A stage reruns when the content of its inputs or settings changes, not
+# their dates: its stamp holds their sums and is rewritten only on a change.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE %.odb,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+stage_scripts = flow/scripts/stage.tcl $(foreach step,$(1),flow/scripts/$(step).tcl)
+
+# Synthesis
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sum
+	$(call synthesize,$@,$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan
+$(REV_DIR)/floorplan.sum: $(FUNC_SDC) $(call stage_scripts,$(FLOORPLAN_STEPS)) $(NETLIST) FORCE
+	$(call stamp,$(REV) $(FLOORPLAN_STEPS) $(FLOORPLAN_SETTINGS))
+
+$(REV_DIR)/floorplan.odb: $(REV_DIR)/floorplan.sum
+	@mkdir -p $(REV_DIR)/logs $(REV_DIR)/reports
+	$(call lay_out,floorplan,$(NETLIST),$(FLOORPLAN_STEPS)) 2>&1 | tee $(REV_DIR)/logs/floorplan.log
+
+# Placement
+$(REV_DIR)/place.sum: $(REV_DIR)/floorplan.sum $(call stage_scripts,$(PLACE_STEPS)) $(SCAN_ORDER_INPUT) $(REV_DIR)/floorplan.odb FORCE
+	$(call stamp,$(REV) $(PLACE_STEPS) $(PLACE_SETTINGS))
+
+$(REV_DIR)/place.odb: $(REV_DIR)/place.sum
+	SCAN_ORDER_INPUT='$(SCAN_ORDER_INPUT)' $(call lay_out,place,$(REV_DIR)/floorplan.odb,$(PLACE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/place.log
+
+ifneq ($(REV),a)
+$(SCAN_ORDER): FORCE
+	$(MAKE) REV=a place
+endif
+
+# Clock tree
+$(REV_DIR)/cts.sum: $(REV_DIR)/place.sum $(call stage_scripts,$(CTS_STEPS)) $(REV_DIR)/place.odb FORCE
+	$(call stamp,$(REV) $(CTS_STEPS) $(CTS_SETTINGS))
+
+$(REV_DIR)/cts.odb: $(REV_DIR)/cts.sum
+	CLOCK_TREE_BUILT=0 $(call lay_out,cts,$(REV_DIR)/place.odb,$(CTS_STEPS)) 2>&1 | tee $(REV_DIR)/logs/cts.log
+
+# Global routing, where the layout is judged before detailed routing
+$(REV_DIR)/groute.sum: $(REV_DIR)/cts.sum $(call stage_scripts,$(GROUTE_STEPS)) $(REV_DIR)/cts.odb FORCE
+	$(call stamp,$(REV) $(GROUTE_STEPS) $(GROUTE_SETTINGS))
+
+$(REV_DIR)/groute.odb: $(REV_DIR)/groute.sum
+	CLOCK_TREE_BUILT=1 $(call lay_out,groute,$(REV_DIR)/cts.odb,$(GROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/groute.log
+
+# Detailed routing
+$(REV_DIR)/route.sum: $(REV_DIR)/groute.sum $(call stage_scripts,$(ROUTE_STEPS)) $(REV_DIR)/groute.odb FORCE
+	$(call stamp,$(REV) $(ROUTE_STEPS) $(ROUTE_SETTINGS))
+
+$(REV_DIR)/route.odb: $(REV_DIR)/route.sum
+	CLOCK_TREE_BUILT=1 $(call lay_out,route,$(REV_DIR)/groute.odb,$(ROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/route.log
+
+# Fill and the final views
+$(REV_DIR)/final.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(FINAL_STEPS)) $(REV_DIR)/route.odb FORCE
+	$(call stamp,$(REV) $(FINAL_STEPS) $(FINAL_SETTINGS))
+
+$(REV_DIR)/final/scr_top.def: $(REV_DIR)/final.sum
+	@mkdir -p $(REV_DIR)/final
+	CLOCK_TREE_BUILT=1 $(call lay_out,final,$(REV_DIR)/route.odb,$(FINAL_STEPS),$(REV_DIR)/final/scr_top) 2>&1 | tee $(REV_DIR)/logs/final.log
+	GDS_DEF=$@ GDS_OUT=$(REV_DIR)/final/scr_top.gds $(merge_gds) 2>&1 | tee $(REV_DIR)/logs/gds.log
+
+# Picture of the latest layout
+LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/final/scr_top.def) 2>/dev/null))
+
+picture:
+	@test -n "$(LATEST_DEF)" || { echo "No layout of revision $(REV) yet"; exit 1; }
+	PICTURE_DEF=$(LATEST_DEF) PICTURE_PNG=$(REV_DIR)/scr_top.png $(call view,flow/scripts/picture.tcl)
+
+# Floorplan and scan targets, then the same check on a copy with a north pin
+# moved out of the spine, which it must refuse
+CHECK_LAYOUT = $(or $(LATEST_DEF),$(REV_DIR)/place.def)
+
+check-floorplan: $(REV_DIR)/place.odb
+	CHECK_DEF=$(CHECK_LAYOUT) $(call view,flow/scripts/check_floorplan.tcl)
+	sed '/^ *- fsb_n2s_in\[0\] /,/;$$/ s/\( FIXED ( \)[0-9]*/\1400000/' $(CHECK_LAYOUT) > $(REV_DIR)/bad_pin.def
+	@if CHECK_DEF=$(REV_DIR)/bad_pin.def $(call view,flow/scripts/check_floorplan.tcl) > $(REV_DIR)/logs/check_bad_pin.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a north pin outside the spine"; exit 1; \
+	else \
+	  grep -m1 "FAIL" $(REV_DIR)/logs/check_bad_pin.log; echo "PASS: the floorplan check refuses a north pin outside the spine"; \
+	fi
+
+FORCE:
+
+clean-rev:
+	rm -rf $(REV_DIR)
+
+include tests/checks.mk
+
+# Continuous integration: function checks, both revisions to GDS, their
+# early and layout sign-off groups, equivalence and the own checks
+SIGNOFF_OUT := build/signoff
+CI_FUNCTION := lock,design,bench,mutants,coverage
+CI_LAYOUT := placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+.PHONY: ci ci-function ci-layout ci-checks signoff
+
+ci: ci-function ci-layout ci-checks
+
+ci-function:
+	signoff run signoff/scr_a.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
+
+ci-layout: synth
+	$(MAKE) REV=a place
+	$(MAKE) REV=a THREADS=7 final > build/ci_final_a.log 2>&1 & \
+	  $(MAKE) REV=b THREADS=7 final > build/ci_final_b.log 2>&1; status_b=$$?; \
+	  wait $$!; status_a=$$?; tail -3 build/ci_final_a.log build/ci_final_b.log; \
+	  test $$status_a -eq 0 -a $$status_b -eq 0
+	$(MAKE) REV=a check-floorplan
+	$(MAKE) REV=b check-floorplan
+	signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a
+	signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b
+	signoff run signoff/scr_a.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a
+	signoff run signoff/scr_b.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b
+
+ci-checks:
+	$(MAKE) REV=a equiv
+	$(MAKE) REV=b equiv
+	$(MAKE) xprop xprop-bad pins pins-bad
+	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
+	$(MAKE) REV=b scan-sim tm2
+
+# Whole sign-off of both revisions, one at a time, from the built layouts
+signoff: ci-layout
+	signoff run signoff/scr_a.toml --out $(SIGNOFF_OUT)/scr_a
+	signoff run signoff/scr_b.toml --out $(SIGNOFF_OUT)/scr_b
+	$(MAKE) ci-checks
+	$(MAKE) REV=a clock-report
+	$(MAKE) REV=b clock-report

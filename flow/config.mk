@@ -1,0 +1,76 @@
+# Layout settings of Sandstone-SCR, by stage
+
+# Kit and views, the ones that sign-off reads: the platform's standard
+# cells and macros where it has them, else the kit's
+export KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)) $(KIT_REF)/sg13g2_sram/$(2)/$(1))
+export SRAM_LEFS := $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).lef,lef))
+export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Timing corners, the slow one first. The SRAMs' timing comes from the kit:
+# the platform's copy of the 64x64 view writes the A_DOUT capacitance limit
+# as the string "6.4e-14", which not every reader takes for 64 fF, and the
+# kit's copy gives 0.064 pF with the same tables.
+export CORNERS := slow fast
+export LIBS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+export LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
+
+# Floorplan
+DIE_WIDTH_a := 2600
+DIE_WIDTH_b := 2418
+export DIE_WIDTH := $(DIE_WIDTH_$(REV))
+export DIE_HEIGHT := 1852.2
+export TRACK_PITCH_X := 0.48
+export TRACK_PITCH_Y := 0.42
+export SIGNAL_LAYERS := Metal2-Metal5
+export MACRO_HALO := 20
+export CENTRE_ROW_GAP := 2.0
+export REVISION_A_WIDTH := 2600
+export MAX_UTILIZATION := 65
+
+# Power grid
+export RAIL_WIDTH := 0.44
+export TOP_STRAP_WIDTH := 3.0
+export TOP_STRAP_PITCH := 75.6
+export TOP_STRAP_OFFSET := 18.9
+export MACRO_STRAP_WIDTH := 1.5
+export MACRO_STRAP_PITCH := 12.0
+export MACRO_STRAP_OFFSET := 2.0
+
+# Placement
+export PLACE_DENSITY := 0.62
+export PASS_BANK_HEIGHT := 90
+export SCAN_CHAINS := 16
+export SYNC_FIRST_STAGES := *u_reset_sync.stage1_q*
+
+# Clock tree
+export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 100
+export CTS_MAX_SKEW := 0.15
+export SRAM_CLOCK_LEAD := 0.4
+
+# Timing repair; the slew and load margins cover what extraction adds to
+# the estimates
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.1
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 10
+
+# Routing
+export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final views
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+  $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).gds,gds))

@@ -1,0 +1,69 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set halo $::env(MACRO_HALO)
+
+proc macros_of {cell pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+
+# Line-store rows, south to north: lower edge, orientation, lane, channel
+# west of the spine and channel east of it. The two centre rows stand back
+# to back about y = 926.14 with a gap between them, since the macros' NWell
+# and Metal2 reach their top edge and abutting copies break the kit's NW.b1
+# and M2.b rules.
+set middle 926.14
+set gap $::env(CENTRE_ROW_GAP)
+set store_rows [list \
+  [list 0.0 MX 1 0 1] \
+  [list [expr {$middle - $gap / 2 - 191.34}] R0 1 2 3] \
+  [list [expr {$middle + $gap / 2}] MX 0 2 3] \
+  [list 1660.86 R0 0 0 1]]
+
+# Each channel's first store stands next to the spine, its second outside
+set store_x {west {496.64 60.0} east {1320.0 1756.64}}
+
+foreach row $store_rows {
+  lassign $row y orientation lane west east
+  foreach side {west east} channel [list $west $east] {
+    set stores [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist "*u_lane${lane}.*line_store${channel}*"]
+    if {[llength $stores] != 2} {
+      error "lane $lane channel $channel has [llength $stores] line-store macros"
+    }
+    foreach name $stores x [dict get $store_x $side] {
+      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    }
+  }
+}
+
+# Coefficient macros face each other across the interpolator in the west
+# half of each lane band: lower edge and orientation of each
+set coefficient_rows {
+  1 {{302.4 MX} {548.1 R0}}
+  0 {{1220.94 MX} {1466.64 R0}}
+}
+
+foreach {lane places} $coefficient_rows {
+  set tables [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist "*u_lane${lane}.*u_interp*"]
+  if {[llength $tables] != 2} {
+    error "lane $lane has [llength $tables] coefficient macros"
+  }
+  foreach name $tables place $places {
+    lassign $place y orientation
+    place_macro -macro_name $name -location [list 60.0 $y] -orientation $orientation -exact
+  }
+}
+
+# Keep cells out of the halo round every macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -1,0 +1,11 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 1.2 $::env(PICTURE_PNG)
+puts "Wrote $::env(PICTURE_PNG)"

@@ -1,0 +1,31 @@
+# Pass-through register banks
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {$::env(PASS_BANK_HEIGHT) / 2.0}]
+
+# Each register stage stands in the spine at one third or two thirds of the
+# height: north to south stage 1 at 1235 and stage 2 at 617, south to north
+# the other way round.
+set banks {
+  617  {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*}
+  1235 {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}
+}
+
+foreach {y patterns} $banks {
+  set region [odb::dbRegion_create $block "pass_bank_$y"]
+  odb::dbBox_create $region [expr {round(1010 * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+    [expr {round(1290 * $dbu)}] [expr {round(($y + $half) * $dbu)}]
+  set group [odb::dbGroup_create $region "pass_bank_$y"]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "Bank at y = $y holds $count registers"
+}

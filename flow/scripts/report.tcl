@@ -1,0 +1,69 @@
+# Stage report
+
+set stage $::env(FLOW_STAGE)
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Estimate wires from the routes once they exist, else from the placement
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Area and utilization of the core, macros included
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+
+set summary [open $reports/$stage.summary.txt w]
+puts $summary "stage $stage"
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "free_utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+
+# Worst and total slack of each clock at each corner
+foreach corner $::env(CORNERS) {
+  foreach clock {core_clk fs_clk} {
+    foreach side {max min} {
+      set worst 1e30
+      set total 0.0
+      foreach path [find_timing_paths -path_group $clock -path_delay $side -scene $corner -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+      }
+      set kind [expr {$side eq "max" ? "setup" : "hold"}]
+      puts $summary [format "%s %s %s worst %.3f total %.3f" $corner $clock $kind $worst $total]
+    }
+  }
+}
+close $summary
+set stream [open $reports/$stage.summary.txt]
+puts [read $stream]
+close $stream
+
+# Worst paths
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -scene $corner -group_path_count 5 -fields {fanout capacitance slew} -format full_clock_expanded > $reports/$stage.$corner.setup.txt
+  report_checks -path_delay min -scene $corner -group_path_count 5 -format full_clock_expanded > $reports/$stage.$corner.hold.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
