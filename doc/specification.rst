@@ -351,11 +351,16 @@ Row, south to north        y (um)            Contents
 =========================  ================  ===============================================
 South line-store row       0 to 191.34       Lane 1, channels 0 and 1, MX (pins face north)
 Lane 1 band                211.7 to 714.4    Lane 1 logic and coefficient SRAMs
-Centre rows                734.8 to 1117.4   Lane 1 channels 2 and 3 (R0) and lane 0
-                                             channels 2 and 3 (MX), meeting at y = 926.1
+Centre rows                733.8 to 1118.48  Lane 1 channels 2 and 3 (R0, to 925.14) and
+                                             lane 0 channels 2 and 3 (MX, from 927.14)
 Lane 0 band                1137.8 to 1640.5  Lane 0 logic and coefficient SRAMs
 North line-store row       1660.9 to 1852.2  Lane 0, channels 0 and 1, R0 (pins face south)
 =========================  ================  ===============================================
+
+The two centre rows stand 2 um apart about y = 926.14. The 512x32 macro has
+NWell and Metal2 up to its edge, and two copies back to back break the kit's
+NW.b1 and M2.b rules. The innermost standard-cell row of each lane band falls
+inside a 20 um halo and is left empty.
 
 In each row one channel's two stores stand west of the spine (x = 60 to 913)
 and the other channel's east of it (x = 1320 to 2173), 20 um apart. Each

@@ -7,5 +7,6 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 1.2 $::env(PICTURE_PNG)
+# Keep the picture small enough to commit: 3 um a pixel
+save_image -resolution 3 $::env(PICTURE_PNG)
 puts "Wrote $::env(PICTURE_PNG)"
