@@ -35,7 +35,7 @@ Placing the block
 * ``core_clk`` enters on the west edge between the two lanes.
 * The supply pins are the vertical TopMetal1 straps, VDD and VSS. TopMetal2
   carries no shape of the block and is free for the chip. The block's own
-  static drop is 0.16% with the straps fed over their full length, which
+  static drop is 0.09% with the straps fed over their full length, which
   leaves most of the 2.5% budget to the chip's grid.
 * Signal routing uses Metal1 to Metal5 only.
 

@@ -1,0 +1,141 @@
+Runs
+====
+
+Every run of the layout flow that decided something is listed here, failed
+ones too. Runs A1 to A6 are revision A and B1 to B3 revision B. A record of
+each deciding run follows the table. Slack is the slow corner's unless a
+column says otherwise, in ns, with OCV derates and clock uncertainty in.
+Hold is at the fast corner from the clock tree on, and under ideal clocks
+before it. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS core_clk
+     - TNS core_clk
+     - WNS fs_clk
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - A1
+     - placement (lane stand-in)
+     - +0.416
+     - 0
+     - +2.05
+     - -0.79 (ideal)
+     - n/a
+     - n/a
+     - 37,061
+     - 43.4%
+   * - A2
+     - placement
+     - +0.259
+     - 0
+     - +1.54
+     - -0.54 (ideal)
+     - n/a
+     - n/a
+     - 51,927
+     - 51.1%
+   * - A3
+     - placement
+     - +0.543
+     - 0
+     - +1.56
+     - -0.53 (ideal)
+     - n/a
+     - n/a
+     - about 52,000
+     - 51.4%
+   * - B1
+     - placement
+     - -0.139
+     - -0.191
+     - +1.63
+     - -0.53 (ideal)
+     - n/a
+     - n/a
+     - 51,889
+     - 55.0%
+   * - A4
+     - final, electrical fails
+     - +0.541
+     - 0
+     - +2.19
+     - +0.062
+     - 1 edge, 1 track
+     - 0
+     - n/a
+     - n/a
+   * - A5
+     - final, electrical fails
+     - +0.608
+     - 0
+     - n/a
+     - +0.014
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - B2
+     - final
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - A6
+     - final
+     - +0.572
+     - 0
+     - n/a
+     - +0.023
+     - none
+     - 0
+     - 54,318
+     - 52.8%
+   * - B3
+     - final
+     - +0.722
+     - 0
+     - n/a
+     - +0.069
+     - none
+     - 0
+     - 54,619
+     - 56.8%
+   * - A7
+     - final, whole sign-off
+     - +0.808
+     - 0
+     - n/a
+     - +0.036
+     - none
+     - 0
+     - 54,212
+     - 52.7%
+   * - B4
+     - final, whole sign-off
+     - +0.695
+     - 0
+     - n/a
+     - +0.100
+     - none
+     - 0
+     - n/a
+     - n/a
+
+Runs A4 to B3 were judged with the sign-off command's timing and layout
+groups (``--only``) on the final database, and A7 and B4 by its whole run. Their utilization counts
+standard cells and macros over the core, fill left out.
+
+The records: :doc:`a2_first_placement`, :doc:`b1_narrow_outline`,
+:doc:`a4_reset_slew`, :doc:`a5_clock_leaf_fanout`, :doc:`a6_centre_row_drc`,
+:doc:`signoff_a7_b4`.
