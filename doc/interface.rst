@@ -125,21 +125,21 @@ part of this interface.
 
 Video beat (``tdata[31]`` = 0)
 
-==========  ======  ===========================================================
-Bits        Name    Meaning
-==========  ======  ===========================================================
-``[10:0]``  Y       Luma, unsigned, twice the scale of an input sample
-``[21:11]`` C       Chroma, two's complement, the scale of an input sample
-``[22]``    LINE    First grid sample of a line
-``[23]``    FIELD   Field of the line
-``[24]``    LOCK    Burst lock of the line
-``[25]``    NONSTD  Nonstandard source, at the time the beat is formed
-``[26]``    NOTCH   Y and C come from the notch and not from the comb
-``[28:27]`` QUAD    Subcarrier quadrant of the grid sample
-``[29]``    VSW     PAL V-switch state of the line (0 in NTSC)
-``[30]``            0
-``[31]``            0
-==========  ======  ===========================================================
+===========  ======  ===========================================================
+Bits         Name    Meaning
+===========  ======  ===========================================================
+``[10:0]``   Y       Luma, unsigned, twice the scale of an input sample
+``[21:11]``  C       Chroma, two's complement, the scale of an input sample
+``[22]``     LINE    First grid sample of a line
+``[23]``     FIELD   Field of the line
+``[24]``     LOCK    Burst lock of the line
+``[25]``     NONSTD  Nonstandard source, at the time the beat is formed
+``[26]``     NOTCH   Y and C come from the notch and not from the comb
+``[28:27]``  QUAD    Subcarrier quadrant of the grid sample
+``[29]``     VSW     PAL V-switch state of the line (0 in NTSC)
+``[30]``             0
+``[31]``             0
+===========  ======  ===========================================================
 
 QUAD counts in steps of 90 degrees of the recovered subcarrier and rises by
 one from each grid sample of a channel to the next. It already allows for the
@@ -147,14 +147,14 @@ line-store delay L, so it gives the quadrant of the output sample itself.
 
 Read response (``tdata[31]`` = 1)
 
-==========  =========================================
-Bits        Meaning
-==========  =========================================
-``[15:0]``  The requested half of the register
-``[23:16]`` 0
-``[29:24]`` Register address
-``[30]``    Half, as requested
-==========  =========================================
+===========  =========================================
+Bits         Meaning
+===========  =========================================
+``[15:0]``   The requested half of the register
+``[23:16]``  0
+``[29:24]``  Register address
+``[30]``     Half, as requested
+===========  =========================================
 
 ``tdest`` of a response is the channel field of its address.
 

@@ -266,14 +266,14 @@ predicted too.
 Memories
 --------
 
-=================  =====  ==================================  =====================================
-Memory             Count  Macro                               Use
-=================  =====  ==================================  =====================================
-Line store         16     ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Delay of L grid samples, three
-                                                              samples a word
-Coefficient table  4      ``RM_IHPSG13_1P_64x64_c2_bm_bist``   Phase-addressed, taps 0 to 3 in one
-                                                              macro, 4 to 7 in the other
-=================  =====  ==================================  =====================================
+=================  =====  ====================================  =====================================
+Memory             Count  Macro                                 Use
+=================  =====  ====================================  =====================================
+Line store         16     ``RM_IHPSG13_1P_512x32_c2_bm_bist``   Delay of L grid samples, three
+                                                                samples a word
+Coefficient table  4      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    Phase-addressed, taps 0 to 3 in one
+                                                                macro, 4 to 7 in the other
+=================  =====  ====================================  =====================================
 
 A line-store word holds samples at ``[9:0]``, ``[19:10]`` and ``[29:20]`` and
 in ``[31:30]`` the slot of a line start plus one (0 for none). L is at most
@@ -287,12 +287,12 @@ BIST port is held inactive.
 Clocks, resets and modes
 ------------------------
 
-===========  ==============  =================================================
-Clock        Period          Drives
-===========  ==============  =================================================
-``core_clk`` 8.0 ns          Both lanes, all SRAMs, west and east ports
-``fs_clk``   7.518 ns        The frame-store bus registers only
-===========  ==============  =================================================
+============  ==============  =================================================
+Clock         Period          Drives
+============  ==============  =================================================
+``core_clk``  8.0 ns          Both lanes, all SRAMs, west and east ports
+``fs_clk``    7.518 ns        The frame-store bus registers only
+============  ==============  =================================================
 
 The two clocks are asynchronous and no signal crosses between them.
 ``core_rst_n`` is asserted asynchronously and released through

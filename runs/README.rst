@@ -136,6 +136,6 @@ Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run. Their utilization counts
 standard cells and macros over the core, fill left out.
 
-The records: :doc:`a2_first_placement`, :doc:`b1_narrow_outline`,
-:doc:`a4_reset_slew`, :doc:`a5_clock_leaf_fanout`, :doc:`a6_centre_row_drc`,
-:doc:`signoff_a7_b4`.
+The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
+``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
+``signoff_a7_b4.rst``.
