@@ -51,3 +51,18 @@ What these runs left out or estimated, from their notes:
   a coefficient SRAM read enable during writes, a crossing delay register
   and a line-store slot register without reset, the hold path of TDEST
   while TVALID is low, and the divider's abort compare.
+
+The project's own checks ran on the same final layouts:
+
+::
+
+    equiv a   Verdict: EQUIVALENT (exit 0), 20 boxes compared at their pins, 98 s
+    equiv b   Verdict: EQUIVALENT (exit 0), 20 boxes compared at their pins, 62 s
+    pins      120 west, 201 north, 200 south, 70 east; north and south pins end
+              at x = 1294.18 um, limit 2318.00 um; PINS PASS
+    tm2 a, b  0 TopMetal2 shapes, 0 TM2.bR violations; TM2 PASS
+    scan-sim  chains 0 to 14 of 626 or 627 flip-flops, chain 15 of 400, every
+              bit checked at scan_out, then reset and register reads; SCAN SIM
+              PASS on both revisions
+    xprop     valid, channel, beat and frame-store bus never unknown after
+              reset; XPROP PASS
