@@ -64,8 +64,8 @@ final: $(REV_DIR)/final/scr_top.def
 # their dates: its stamp holds their sums and is rewritten only on a change.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE %.odb,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE %.odb,$^); echo '$(1)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $@ changed"; fi
 endef
 
 stage_scripts = flow/scripts/stage.tcl $(foreach step,$(1),flow/scripts/$(step).tcl)

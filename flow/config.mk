@@ -10,7 +10,6 @@ export SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_b
 sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)) $(KIT_REF)/sg13g2_sram/$(2)/$(1))
 export SRAM_LEFS := $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).lef,lef))
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
-export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Timing corners, the slow one first. The SRAMs' timing comes from the kit:
 # the platform's copy of the 64x64 view writes the A_DOUT capacitance limit
