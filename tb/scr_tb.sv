@@ -493,6 +493,7 @@ package scr_tb_pkg;
     bit            latency_known[5];
     longint        video_beats;
     longint        responses;
+    longint        channel_beats[4];
     longint        flag_beats[8];
     longint        comb_beats[4];
     int            quiet_samples;
@@ -596,6 +597,7 @@ package scr_tb_pkg;
         seen[ch] = 0;
         last_nonstd[ch] = 0;
         last_sample[ch] = 0;
+        channel_beats[ch] = 0;
         line_number[ch] = 0;
         line_grid[ch] = 0;
         line_chroma[ch] = 0;
@@ -685,7 +687,10 @@ package scr_tb_pkg;
       index = int'(beat.data[35:32]);
       data = beat.data[31:0];
       case (index)
-        INDEX_LINE_LEN: length[ch] = int'(written_value(INDEX_LINE_LEN, data));
+        INDEX_LINE_LEN: begin
+          length[ch] = int'(written_value(INDEX_LINE_LEN, data));
+          channel_beats[ch] = 0;
+        end
         INDEX_THRESH:   comb_thresh[ch] = int'(data[10:0]);
         INDEX_STEP:     if (written_value(INDEX_STEP, data) > step[ch]) step[ch] = written_value(INDEX_STEP, data);
         default: ;
@@ -806,6 +811,7 @@ package scr_tb_pkg;
       nonstd = data[25];
       notch = data[26];
       video_beats++;
+      channel_beats[ch]++;
       for (int i = 0; i < 8; i++) if (data[22 + i]) flag_beats[i]++;
       if (!notch) comb_beats[ch]++;
 
@@ -1177,6 +1183,7 @@ module scr_tb;
       "interp":    watchdog_cycles = 40000;
       "overflow":  watchdog_cycles = 150000;
       "registers": watchdog_cycles = 60000;
+      "stores":    watchdog_cycles = 300000;
       default:     watchdog_cycles = 1000;
     endcase
     $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
@@ -1198,6 +1205,7 @@ module scr_tb;
       "interp":    run_interp();
       "overflow":  run_overflow();
       "registers": run_registers();
+      "stores":    run_stores();
       default:     bench_log::error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -1608,6 +1616,8 @@ module scr_tb;
 
     // Resets in mid-traffic at each phase of a sample group. Even rounds set L = 16 at once, so
     // that video leaves soon after the release; the others keep every register at its reset value.
+    // Round 6 sets L = 1137 and runs until the store pointers have passed 910, the L that the
+    // reset of round 7 brings back, so that a pointer kept through that reset would show.
     for (int round = 0; round < 8; round++) begin
       bit short_line;
       bit last;
@@ -1634,7 +1644,7 @@ module scr_tb;
       for (int lane = 0; lane < 2; lane++) begin
         config_beat_t beats[$];
         if (short_line) begin
-          for (int ch = 0; ch < 4; ch++) beats.push_back(write_reg(lane, ch, INDEX_LINE_LEN, 32'd16));
+          for (int ch = 0; ch < 4; ch++) beats.push_back(write_reg(lane, ch, INDEX_LINE_LEN, round == 6 ? 32'd1137 : 32'd16));
           agent[lane].send_packet(beats);
         end else begin
           agent[lane].quiet_samples = 1690;
@@ -1651,8 +1661,37 @@ module scr_tb;
               end
             agent[lane].send_packet(beats);
           end
-      wait_samples(0, last ? 3600 : short_line ? 300 : 600);
+      wait_samples(0, last ? 3600 : round == 6 ? 2000 : short_line ? 300 : 600);
       bench_log::note($sformatf("reset round %0d: %0d video beats so far", round, agent[0].video_beats + agent[1].video_beats));
+    end
+
+    // A read stands in a different stage of the pipeline at each of these resets and must not
+    // leave. The read queued at the assertion is the beat taken at the third edge after the
+    // release, and its response keeps the latency seen before the reset.
+    bench_log::note("reset: reads in flight");
+    drain();
+    for (int offset = 0; offset < 16; offset++) begin
+      int channel;
+      channel = offset % 4;
+      for (int lane = 0; lane < 2; lane++)
+        agent[lane].send_packet('{write_reg(lane, channel, INDEX_LINE_LEN, 32'(100 + offset)),
+                                  read_beat(channel, INDEX_LINE_LEN, 0, 1, 32'(100 + offset)),
+                                  read_beat(channel, INDEX_STATUS, 0)});
+      wait_config(0);
+      wait_config(1);
+      wait_cycles(offset);
+      fork
+        begin
+          wait (core_rst_n == 0);
+          for (int lane = 0; lane < 2; lane++)
+            agent[lane].send_packet('{read_beat(channel, INDEX_LINE_LEN, 0, 1, reset_value(INDEX_LINE_LEN)),
+                                      read_beat(3 - channel, INDEX_STEP_CUR, 1, 1, reset_value(INDEX_STEP_CUR))});
+        end
+      join_none
+      apply_reset(4 + offset % 3, asserts[offset % 8], releases[(offset + 3) % 8]);
+      wait_config(0);
+      wait_config(1);
+      wait_cycles(24);
     end
 
     // In test mode core_rst_n reaches the lanes directly, so they take a beat at the first edge
@@ -1718,14 +1757,14 @@ module scr_tb;
     agent[0].source[3].sync_at[8] = 300;
 
     // lane 1: standard switch, comb and loop switched off and on, pull range, a locked
-    // nonstandard source whose burst then turns over
+    // nonstandard source that L then matches, and whose burst turns over after NONSTD falls
     agent[1].source[0] = new_source(1, PICTURE_LINES, 0);
     agent[1].source[0].switch_line = 6;
     agent[1].source[3] = new_source(1, PICTURE_SQUARE, 3);
-    agent[1].source[3].invert_from = 9;
+    agent[1].source[3].invert_from = 13;
     agent[1].source[3].lengths_from(0, 1201);
-    agent[1].source[3].lengths_from(9, 3300);
-    agent[1].source[3].lengths_from(10, 1201);
+    agent[1].source[3].lengths_from(13, 3300);
+    agent[1].source[3].lengths_from(14, 1201);
     agent[1].source[3].sync_at[8] = 600;
     agent[1].source[1].broad_at[3] = 864;
     agent[1].source[1].broad_at[7] = 864;
@@ -1844,6 +1883,17 @@ module scr_tb;
 
   task automatic lane1_events();
     script_item_t items[$];
+
+    // Lines of 1201 input samples are 788 or 789 grid samples long at the PAL step. Once NONSTD
+    // is set, L takes that length, and NONSTD falls at the eighth matching line.
+    fork
+      begin
+        wait_position(1, 3, 4, 600);
+        agent[1].send(write_reg(1, 3, INDEX_LINE_LEN, 32'd788, TAG_LENGTH));
+        wait_position(1, 3, 12, 100);
+        agent[1].send_packet('{read_beat(3, INDEX_STATUS, 0), read_beat(3, INDEX_MEASURE, 0)});
+      end
+    join_none
 
     // pull range: strongest gains, steps at the clamps
     wait_position(1, 2, 4, 600);
@@ -2074,6 +2124,163 @@ module scr_tb;
     drain();
   endtask
 
+  function automatic bit combed_all();
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++)
+        if (agent[lane].comb_beats[ch] == 0) return 0;
+    return 1;
+  endfunction
+
+  // Restart the stores of each channel of a lane while its store pointer stands far from word 0,
+  // so that a store that missed the restart reads words of the old circle.
+  task automatic restart_stores(int lane, int lengths[4]);
+    bit pending[4] = '{1, 1, 1, 1};
+    int left;
+    left = 4;
+    while (left > 0) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        int pointer;
+        pointer = int'((agent[lane].channel_beats[ch] + agent[lane].length[ch] + 4) % agent[lane].length[ch]);
+        if (pending[ch] && agent[lane].packets.size() == 0 && pointer >= lengths[ch] + 40
+            && pointer < agent[lane].length[ch] - 40) begin
+          agent[lane].send(write_reg(lane, ch, INDEX_LINE_LEN, 32'(lengths[ch]), TAG_LENGTH));
+          bench_log::note($sformatf("stores: lane %0d channel %0d restarts at L = %0d, store pointer near %0d", lane, ch,
+                                    lengths[ch], pointer));
+          pending[ch] = 0;
+          left--;
+        end
+      end
+      wait_cycles(8);
+    end
+    wait_config(lane);
+  endtask
+
+  // Lines of 1201 input samples at the lowest steps are about 300 grid samples long, so with
+  // L = 1137 up to four line flags wait in a channel's queue. Two lines of 2401 samples in every
+  // six let it empty to one or two entries, so that flags are pushed at every fill. LOCK stays
+  // low until line 7, FIELD flips in line 8 and the PAL bursts swing VSW from line to line, so
+  // that every queue entry carries both values of each flag. Then the lines keep one length and
+  // the stores restart at the L that matches it, with the store pointer far beyond that L, so
+  // that NONSTD falls and the comb takes over. A reset with flags queued ends the run.
+  task automatic run_stores();
+    bit [31:0] steps[4]      = '{32'h1000_0000, 32'h1068_0000, 32'h10D0_0000, 32'h1138_0000};
+    int        phases[4]     = '{3, 0, 1, 1};
+    int        lengths[2][4];
+    int        restart_line[2][4];
+    bench_log::note("stores: line flags queued at every fill in every channel, then LINE_LEN restarts");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        video_source source;
+        bit [31:0]   chosen;
+        chosen = steps[(ch + lane) % 4];
+        source = new_source(1, PICTURE_LINES, ch);
+        for (int line = 0; line < 40; line++)
+          source.lengths_from(line, ((line + phases[ch]) % 6 >= 4 ? 2401 : 1201) + 6 * lane);
+        source.carrier = real'(chosen) / 4294967296.0;
+        // Align the burst with the NCO, whose first 32 samples still run at the reset step.
+        source.carrier_phase = real'(32 * (longint'(STEP_NTSC) - longint'(chosen)) % 64'h1_0000_0000) / 4294967296.0;
+        source.broad_at[8] = 300;
+        agent[lane].source[ch] = source;
+      end
+
+    apply_reset(4, 0.35, 0.5);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        set_register(lane, ch, INDEX_CTRL, 32'h7);
+        set_register(lane, ch, INDEX_LINE_LEN, 32'd1137);
+        set_register(lane, ch, INDEX_STEP, steps[(ch + lane) % 4]);
+        set_register(lane, ch, INDEX_THRESH, 32'hFFFF_0040);
+      end
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+
+    // bursts count as good from line 4 on
+    wait_position(0, 0, 3, 700);
+    for (int lane = 0; lane < 2; lane++) begin
+      config_beat_t beats[$];
+      for (int ch = 0; ch < 4; ch++) beats.push_back(write_reg(lane, ch, INDEX_THRESH, THRESH_DEFAULT));
+      agent[lane].send_packet(beats);
+    end
+    wait_position(0, 0, 8, 0);
+    for (int lane = 0; lane < 2; lane++) agent[lane].send_packet('{read_beat(0, INDEX_STATUS, 0), read_beat(1, INDEX_STATUS, 0),
+                                                                   read_beat(2, INDEX_STATUS, 0), read_beat(3, INDEX_STATUS, 0)});
+
+    // By this sample every channel has pushed flags at each fill, with both values of each
+    // flag, and has popped them.
+    wait_samples(0, 23800);
+
+    // lines of one length from the next on, and L to match
+    bench_log::note("stores: lines of one length, and restarts at the L that they match");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        video_source source;
+        source = agent[lane].source[ch];
+        source.lengths_from(source.line + 1, 1201 + 6 * lane);
+        lengths[lane][ch] = int'($floor(real'(1201 + 6 * lane) * real'(steps[(ch + lane) % 4]) / 1073741824.0 + 0.5));
+      end
+    fork
+      restart_stores(0, lengths[0]);
+      restart_stores(1, lengths[1]);
+    join
+
+    // NONSTD falls at the eighth matching line, the comb 2 L + 3 grid samples later
+    wait_samples(0, agent[0].samples_since_reset + 9000);
+    while (agent[0].samples_since_reset < 40000 && !combed_all()) wait_cycles(64);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int ch = 0; ch < 4; ch++)
+        if (agent[lane].comb_beats[ch] == 0)
+          bench_log::error($sformatf("lane %0d channel %0d: no comb after its lines matched L", lane, ch));
+      if (agent[lane].flag_beats[1] == 0 || agent[lane].flag_beats[2] == 0 || agent[lane].flag_beats[7] == 0
+          || agent[lane].flag_beats[1] == agent[lane].video_beats || agent[lane].flag_beats[2] == agent[lane].video_beats
+          || agent[lane].flag_beats[7] == agent[lane].video_beats)
+        bench_log::error($sformatf("lane %0d: FIELD, LOCK and VSW did not all take both values", lane));
+    end
+
+    // Every queue takes a line flag again at L = 1137, and a reset comes while each channel is
+    // locked and in field 1, with flags queued and its pointers far from 0. The lanes restart
+    // with the settings of the start, and all state must start afresh: LOCK rises at the fourth
+    // good burst and the first flags popped are those of the new lines.
+    bench_log::note("stores: reset with flags queued and the bursts locked");
+    for (int lane = 0; lane < 2; lane++) begin
+      config_beat_t beats[$];
+      for (int ch = 0; ch < 4; ch++) beats.push_back(write_reg(lane, ch, INDEX_LINE_LEN, 32'd1137, TAG_LENGTH));
+      agent[lane].send_packet(beats);
+    end
+    wait_config(0);
+    wait_config(1);
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) restart_line[lane][ch] = agent[lane].source[ch].line;
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) wait_position(lane, ch, restart_line[lane][ch] + 1, 200);
+    agent[0].video_on = 0;
+    agent[1].video_on = 0;
+    apply_reset(5, 0.6, 0.3);
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        set_register(lane, ch, INDEX_CTRL, 32'h7);
+        set_register(lane, ch, INDEX_LINE_LEN, 32'd16);
+        set_register(lane, ch, INDEX_STEP, steps[(ch + lane) % 4]);
+      end
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].start_video(-1, cycle + 1);
+      for (int ch = 0; ch < 4; ch++) restart_line[lane][ch] = agent[lane].source[ch].line;
+    end
+    for (int line = 1; line <= 5; line++) begin
+      for (int lane = 0; lane < 2; lane++)
+        for (int ch = 0; ch < 4; ch++) wait_position(lane, ch, restart_line[lane][ch] + line, 260);
+      for (int lane = 0; lane < 2; lane++)
+        agent[lane].send_packet('{read_beat(0, INDEX_STATUS, 0), read_beat(1, INDEX_STATUS, 0), read_beat(2, INDEX_STATUS, 0),
+                                  read_beat(3, INDEX_STATUS, 0)});
+    end
+    wait_cycles(400);
+  endtask
+
   // every register, both halves, clamps, unnamed bits, then video with random settings
   task automatic run_registers();
     bit [31:0] lengths[10] = '{32'd0, 32'd15, 32'd16, 32'd17, 32'd1136, 32'd1137, 32'd1138, 32'd2047, 32'hFFFF_F9F4, 32'd910};
@@ -2144,6 +2351,7 @@ module scr_tb;
     // the step and its reciprocal must still change together 32 samples later.
     bench_log::note("registers: step requests at the highest sample rate");
     for (int lane = 0; lane < 2; lane++) begin
+      int order[12] = '{0, 2, 3, 1, 2, 0, 1, 3, 2, 1, 0, 3};
       script_item_t items[$];
       for (int round = 0; round < 12; round++) begin
         for (int again = 0; again < 2; again++) begin
@@ -2152,10 +2360,21 @@ module scr_tb;
             bit [31:0] nominal;
             target = (ch + round) % 4;
             nominal = shadow[lane][target][INDEX_CTRL][0] ? STEP_PAL : STEP_NTSC;
+            // Steps far apart give reciprocals far apart, so that a lost or late division shows.
+            if (round % 3 == 1) nominal = 32'(random.range(32'h1000_0000, 32'h3FFF_FFFF));
             items.push_back(script_beat(write_reg(lane, target, INDEX_STEP, nominal + 32'(random.range(-40000, 40000)))));
           end
           for (int k = 0; k < (again ? 40 : round % 6); k++) items.push_back(script_sample());
         end
+      end
+
+      // Then single requests with the loops off, each one, two or three channels after the one
+      // divided before it, so that a division that never starts leaves a stale reciprocal.
+      for (int ch = 0; ch < 4; ch++)
+        items.push_back(script_beat(write_reg(lane, ch, INDEX_CTRL, shadow[lane][ch][INDEX_CTRL] & 32'h3)));
+      foreach (order[i]) begin
+        items.push_back(script_beat(write_reg(lane, order[i], INDEX_STEP, 32'(random.range(32'h1000_0000, 32'h3FFF_FFFF)))));
+        for (int k = 0; k < 48; k++) items.push_back(script_sample());
       end
       agent[lane].script = items;
       agent[lane].start_video(600, cycle + 1);
