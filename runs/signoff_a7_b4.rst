@@ -5,7 +5,11 @@ The sign-off command ran whole on the final layouts of runs A7 and B4, one
 after the other, from the files of commit 49122f3. Both passed every check
 that applies. The first run of revision A failed only ``record``, because
 ``runs/signoff.csv`` did not exist yet. It was run again with ``--record``,
-as revision B was.
+as revision B was, and then gave SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS scr_a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ::
 
