@@ -167,10 +167,12 @@ ci: ci-function ci-layout ci-checks
 ci-function:
 	signoff run signoff/scr_a.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
 
+# Both revisions build at the thread count that the signed-off layouts used,
+# since the router repeats exactly only at a fixed count.
 ci-layout: synth
 	$(MAKE) REV=a place
-	$(MAKE) REV=a THREADS=7 final > build/ci_final_a.log 2>&1 & \
-	  $(MAKE) REV=b THREADS=7 final > build/ci_final_b.log 2>&1; status_b=$$?; \
+	$(MAKE) REV=a final > build/ci_final_a.log 2>&1 & \
+	  $(MAKE) REV=b final > build/ci_final_b.log 2>&1; status_b=$$?; \
 	  wait $$!; status_a=$$?; tail -3 build/ci_final_a.log build/ci_final_b.log; \
 	  test $$status_a -eq 0 -a $$status_b -eq 0
 	$(MAKE) REV=a check-floorplan
