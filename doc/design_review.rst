@@ -101,15 +101,16 @@ second review of the plan and were handled in the same way.
    * - R11
      - minor
      - A 191 um row for a 191.34 um macro put the north row outside the die.
-     - Rows derived from 191.34 um and the 3.78 um row grid, die 1852.2 um
-       tall.
+     - Rows derived from 191.34 um and the 3.78 um row grid. The frozen die
+       is 468 rows (1769.04 um) tall, with the north row from 1577.7 um.
      - Floorplan check in CI.
    * - R12
      - minor
      - The fixed pin rule and revision B's east margin hold only if the die
        stays at least about 2450 um wide.
      - The pin rule is stated against the outline (west of 0.93 W - 100 um),
-       and rows are rearranged at freeze if the die is narrower.
+       and rows are rearranged at freeze if the die is narrower. The frozen
+       revision A is 2476.8 um wide, so the rows stand as planned.
      - Floorplan check and the pin comparison of both revisions
        (``make pins``).
    * - S1

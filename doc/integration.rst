@@ -11,13 +11,13 @@ Revisions
 ==========  ===================  ===================================================
 Revision    Die (um)             East neighbour
 ==========  ===================  ===================================================
-A           2600 x 1852.2        The chroma demodulator and output scaler of the
+A           2476.8 x 1769.04     The chroma demodulator and output scaler of the
                                  present stepping
-B           2418 x 1852.2        The grown chroma demodulator and output scaler of
+B           2303.4 x 1769.04     The grown chroma demodulator and output scaler of
                                  the next stepping, once its floorplan is approved
 ==========  ===================  ===================================================
 
-In revision B the east edge lies 182 um further west. West, north and south
+In revision B the east edge lies 173.4 um further west. West, north and south
 pins keep their coordinates, and east pins keep their order and their y
 offsets on the new edge, so the north, south and west neighbours see the same
 block in both revisions. ``make pins`` compares the two final layouts.

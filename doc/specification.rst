@@ -323,7 +323,7 @@ Last register to east output  8.0     3.6 out    4.15 ns
 
 Port budgets count from the mean clock arrival at the registers, so the
 registers at ports stand beside their pins. The pass-through's middle segment
-is a register-to-register path of about 620 um over the SRAM rows, in the
+is a register-to-register path of about 590 um over the SRAM rows, in the
 spine.
 
 The 512x32 read path binds: clock to data out is 6.4 to 6.6 ns at the slow
@@ -335,10 +335,18 @@ paths.
 Floorplan
 ---------
 
-The die is 2600 x 1852.2 um in revision A and 2418 x 1852.2 um in revision B
-(east edge in by 182 um, 7%). The height is 490 rows of 3.78 um. The macros
-fill 1.477 mm2 (16 x 0.0797 and 4 x 0.0505), so 58% utilization of
-4.82 mm2 leaves about 1.32 mm2 for standard cells. The outline is set again from the measured area at RTL freeze.
+The die is 2476.8 x 1769.04 um (4.382 mm2) in revision A and
+2303.4 x 1769.04 um (4.075 mm2) in revision B, whose east edge lies 173.4 um
+(7%) further in. The height is 468 rows of 3.78 um.
+
+The outline was set from the measured area at RTL freeze. The first floorplan
+took the estimated 4.8 mm2 at 1.4 to 1 (2600 x 1852.2 um). Its final layout
+held 1.062 mm2 of standard cells besides the macros' 1.477 mm2
+(16 x 0.0797 and 4 x 0.0505), so 58% utilization needs a core of 4.379 mm2.
+At 1.4 to 1 that is 2476 x 1769 um, which rounds to 468 rows and a width of
+1.4 times their height. Revision A at 2476.8 um wide keeps the row
+arrangement below, since it needs at least 2450 um, and revision B keeps
+130 um for the output logic east of the last line stores.
 
 The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal
 crosses a macro north to south. A macro-free column, the spine, runs the full
@@ -346,18 +354,18 @@ height at x = 1000 to 1300 um. All north and south pins and both pass-through
 register banks stand in it, and no north or south pin lies east of
 0.93 W - 100 um, where W is revision A's width.
 
-=========================  ================  ===============================================
-Row, south to north        y (um)            Contents
-=========================  ================  ===============================================
-South line-store row       0 to 191.34       Lane 1, channels 0 and 1, MX (pins face north)
-Lane 1 band                211.7 to 714.4    Lane 1 logic and coefficient SRAMs
-Centre rows                733.8 to 1118.48  Lane 1 channels 2 and 3 (R0, to 925.14) and
-                                             lane 0 channels 2 and 3 (MX, from 927.14)
-Lane 0 band                1137.8 to 1640.5  Lane 0 logic and coefficient SRAMs
-North line-store row       1660.9 to 1852.2  Lane 0, channels 0 and 1, R0 (pins face south)
-=========================  ================  ===============================================
+=========================  ====================  ===============================================
+Row, south to north        y (um)                Contents
+=========================  ====================  ===============================================
+South line-store row       0 to 191.34           Lane 1, channels 0 and 1, MX (pins face north)
+Lane 1 band                211.7 to 672.82       Lane 1 logic and coefficient SRAMs
+Centre rows                692.22 to 1076.9      Lane 1 channels 2 and 3 (R0, to 883.56) and
+                                                 lane 0 channels 2 and 3 (MX, from 885.56)
+Lane 0 band                1096.22 to 1557.34    Lane 0 logic and coefficient SRAMs
+North line-store row       1577.7 to 1769.04     Lane 0, channels 0 and 1, R0 (pins face south)
+=========================  ====================  ===============================================
 
-The two centre rows stand 2 um apart about y = 926.14. The 512x32 macro has
+The two centre rows stand 2 um apart about y = 884.56. The 512x32 macro has
 NWell and Metal2 up to its edge, and two copies back to back break the kit's
 NW.b1 and M2.b rules. The innermost standard-cell row of each lane band falls
 inside a 20 um halo and is left empty.
@@ -366,8 +374,8 @@ In each row one channel's two stores stand west of the spine (x = 60 to 913)
 and the other channel's east of it (x = 1320 to 2173), 20 um apart. Each
 lane's coefficient SRAMs face each other across the interpolator in the west
 half of the lane band, at least 100 um from the line-store pins. The
-pass-through registers stand at y = 617 and 1235 um, so each of the three
-segments is about 620 um long. In revision B the SRAMs, the spine and every
+pass-through registers stand at y = 589.7 and 1179.4 um, so each of the three
+segments is about 590 um long. In revision B the SRAMs, the spine and every
 west, north and south pin keep their coordinates, and the east pins keep their
 order and offsets on the new edge.
 
@@ -383,3 +391,11 @@ The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, which are the block's supply pins. Metal5 straps cross every SRAM's
 Metal4 supply pins. TopMetal2 carries no shape of this block. Static drop is
 at most 2.5% on each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a4ac742, the last change to rtl/. The outline
+above was set from the area measured on that RTL. A later change to rtl/ needs
+a reason from a sign-off report, a review finding or a failing test, and that
+reason is given in its commit message and in the design review table.

@@ -24,16 +24,16 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
   sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 
 # Floorplan
-DIE_WIDTH_a := 2600
-DIE_WIDTH_b := 2418
+DIE_WIDTH_a := 2476.8
+DIE_WIDTH_b := 2303.4
 export DIE_WIDTH := $(DIE_WIDTH_$(REV))
-export DIE_HEIGHT := 1852.2
+export DIE_HEIGHT := 1769.04
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
 export SIGNAL_LAYERS := Metal2-Metal5
 export MACRO_HALO := 20
 export CENTRE_ROW_GAP := 2.0
-export REVISION_A_WIDTH := 2600
+export REVISION_A_WIDTH := 2476.8
 export MAX_UTILIZATION := 65
 
 # Power grid

@@ -44,13 +44,13 @@ proc overlaps {a b} {
 }
 
 # Lane bands and line-store rows of the floorplan
-set lane_band {0 {1137.8 1640.5} 1 {211.7 714.4}}
+set lane_band {0 {1096.22 1557.34} 1 {211.7 672.82}}
 set gap $::env(CENTRE_ROW_GAP)
 set store_rows [dict create \
   0.0 {MX 1 0 1} \
-  [expr {926.14 - $gap / 2 - 191.34}] {R0 1 2 3} \
-  [expr {926.14 + $gap / 2}] {MX 0 2 3} \
-  1660.86 {R0 0 0 1}]
+  [expr {884.56 - $gap / 2 - 191.34}] {R0 1 2 3} \
+  [expr {884.56 + $gap / 2}] {MX 0 2 3} \
+  1577.70 {R0 0 0 1}]
 set spine {1000.0 1300.0}
 set west_span {60.0 913.28}
 set east_span {1320.0 2173.28}
@@ -60,7 +60,7 @@ result [regexp {^Metal[1-5]-Metal[1-5]$} $::env(SIGNAL_LAYERS)] settings/layers 
 result [expr {$halo >= 20}] settings/halo "macro halo $halo um"
 result [expr {$gap >= 1.8 && $gap <= 4.0}] settings/centre_gap "centre rows $gap um apart"
 result [expr {$::env(SCAN_CHAINS) == 16}] settings/chains "$::env(SCAN_CHAINS) scan chains"
-result [expr {abs($height - 1852.2) < 0.01 && abs($width - $::env(DIE_WIDTH)) < 0.01}] die "$width x $height um"
+result [expr {abs($height - $::env(DIE_HEIGHT)) < 0.01 && abs($width - $::env(DIE_WIDTH)) < 0.01}] die "$width x $height um"
 
 # Macros and their halos
 set macros {}
@@ -204,7 +204,7 @@ foreach bterm [$block getBTerms] {
     set ok [expr {$ok && $y >= $low && $y <= $high}]
   }
   if {$name eq "core_clk"} {
-    set ok [expr {$ok && $y > 714.4 && $y < 1137.8}]
+    set ok [expr {$ok && $y > 672.82 && $y < 1096.22}]
   }
   if {!$ok} {
     result 0 pins/side [format "%s at (%.2f, %.2f) on the %s edge: it belongs on the %s edge, in its band or the spine" $name $x $y $edge $want]
@@ -243,7 +243,7 @@ close $stream
 result [expr {$high_shapes == 0}] layers "$high_shapes wires on TopMetal2, or signal wires above Metal5"
 
 # Pass-through register banks in the spine
-set banks {617 {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*} 1235 {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}}
+set banks {589.7 {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*} 1179.4 {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}}
 dict for {y patterns} $banks {
   set count 0
   set stray 0

@@ -15,16 +15,16 @@ proc macros_of {cell pattern} {
 
 # Line-store rows, south to north: lower edge, orientation, lane, channel
 # west of the spine and channel east of it. The two centre rows stand back
-# to back about y = 926.14 with a gap between them, since the macros' NWell
+# to back about y = 884.56 with a gap between them, since the macros' NWell
 # and Metal2 reach their top edge and abutting copies break the kit's NW.b1
 # and M2.b rules.
-set middle 926.14
+set middle 884.56
 set gap $::env(CENTRE_ROW_GAP)
 set store_rows [list \
   [list 0.0 MX 1 0 1] \
   [list [expr {$middle - $gap / 2 - 191.34}] R0 1 2 3] \
   [list [expr {$middle + $gap / 2}] MX 0 2 3] \
-  [list 1660.86 R0 0 0 1]]
+  [list 1577.70 R0 0 0 1]]
 
 # Each channel's first store stands next to the spine, its second outside
 set store_x {west {496.64 60.0} east {1320.0 1756.64}}
@@ -45,8 +45,8 @@ foreach row $store_rows {
 # Coefficient macros face each other across the interpolator in the west
 # half of each lane band: lower edge and orientation of each
 set coefficient_rows {
-  1 {{302.4 MX} {548.1 R0}}
-  0 {{1220.94 MX} {1466.64 R0}}
+  1 {{302.4 MX} {506.52 R0}}
+  0 {{1179.36 MX} {1383.48 R0}}
 }
 
 foreach {lane places} $coefficient_rows {

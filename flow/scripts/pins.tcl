@@ -40,7 +40,7 @@ proc interleave {first second} {
 }
 
 # Lane bands of the floorplan, with a margin to their rows
-set lane_band {1 {221.7 704.4} 0 {1147.8 1630.5}}
+set lane_band {1 {221.7 662.82} 0 {1106.22 1547.34}}
 
 # West edge: each lane's input stream and half of the core_clk scan chains
 # in its band
@@ -55,7 +55,7 @@ foreach lane {1 0} {
 }
 
 # West edge between the lanes: the clock, reset and test pins and chain 15
-place_row {scan_en test_mode core_rst_n core_clk {scan_in[15]} {scan_out[15]}} west 896.1 956.1
+place_row {scan_en test_mode core_rst_n core_clk {scan_in[15]} {scan_out[15]}} west 854.52 914.52
 
 # East edge: each lane's output stream in its band
 foreach lane {1 0} {

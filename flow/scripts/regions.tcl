@@ -5,11 +5,11 @@ set dbu [$block getDbUnitsPerMicron]
 set half [expr {$::env(PASS_BANK_HEIGHT) / 2.0}]
 
 # Each register stage stands in the spine at one third or two thirds of the
-# height: north to south stage 1 at 1235 and stage 2 at 617, south to north
+# height: north to south stage 1 at 1179.4 and stage 2 at 589.7, south to north
 # the other way round.
 set banks {
-  617  {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*}
-  1235 {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}
+  589.7  {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*}
+  1179.4 {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}
 }
 
 foreach {y patterns} $banks {
