@@ -32,6 +32,7 @@ export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
 export SIGNAL_LAYERS := Metal2-Metal5
 export MACRO_HALO := 20
+export CORE_MARGIN_Y := 3.78
 export CENTRE_ROW_GAP := 2.0
 export REVISION_A_WIDTH := 2476.8
 export MAX_UTILIZATION := 65

@@ -155,8 +155,7 @@ foreach inst [$block getInsts] {
 }
 result [expr {$intruders == 0}] halo/cells "$intruders cells in a macro halo"
 
-# Utilization of the core, macros included
-set core [$block getCoreArea]
+# Utilization of the outline, macros included
 set area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -169,8 +168,8 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
 }
-set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-result [expr {$utilization <= $::env(MAX_UTILIZATION)}] utilization [format "%.1f %% of the core (at most %s)" $utilization $::env(MAX_UTILIZATION)]
+set utilization [expr {100.0 * $area / ($width * $height)}]
+result [expr {$utilization <= $::env(MAX_UTILIZATION)}] utilization [format "%.1f %% of the outline (at most %s)" $utilization $::env(MAX_UTILIZATION)]
 result [expr {$unplaced == 0}] placed "$unplaced cells unplaced"
 
 # Pin sides and the spine
@@ -219,6 +218,31 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {$failures == 0}] pins "sides, lane bands, spine (x 1000 to 1300, west of $spine_limit um) and layers"
+
+# Supply wires and pins inside the outline
+set outside 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape xMin] < 0 || [$shape yMin] < 0 || [$shape xMax] > [$die xMax] || [$shape yMax] > [$die yMax]} {
+        incr outside
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[$shape xMin] < 0 || [$shape yMin] < 0 || [$shape xMax] > [$die xMax] || [$shape yMax] > [$die yMax]} {
+        incr outside
+      }
+    }
+  }
+}
+result [expr {$outside == 0}] outline "$outside supply or pin shapes beyond the die"
 
 # No TopMetal2 shape and no signal wire above Metal5, read from the DEF's
 # net sections

@@ -45,10 +45,13 @@ proc net_loads {net} {
 # which has time to spare, pays for it.
 set block [ord::get_db_block]
 set lead $::env(SRAM_CLOCK_LEAD)
+set srams {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
   }
+}
+foreach inst $srams {
   set name [$inst getName]
   set clock_pin [$inst findITerm A_CLK]
 
@@ -99,9 +102,29 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {$best ne [$clock_pin getNet]} {
+  set old_net [$clock_pin getNet]
+  if {$best ne $old_net} {
     $clock_pin disconnect
     $clock_pin connect $best
+
+    # Remove the tree buffers that drove only this pin
+    set net $old_net
+    while {[net_loads $net] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      puts "Removed [$buffer getName], left without a load"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      if {$upper eq "NULL"} {
+        break
+      }
+      set net $upper
+    }
   }
   estimate_parasitics -placement
   puts [format "%s: clock at %.3f ns, was %.3f, aim %.3f" $name [clock_arrival [get_pins $name/A_CLK]] $before $target]

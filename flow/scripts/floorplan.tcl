@@ -3,8 +3,11 @@
 set width $::env(DIE_WIDTH)
 set height $::env(DIE_HEIGHT)
 
-# Fill the die with rows, so that the macro rows touch its edges
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+# Rows span the die but for one row at the north and south edges. The
+# macro rows still touch those edges, while the outermost supply rails and
+# their via stacks stay inside the outline.
+set margin $::env(CORE_MARGIN_Y)
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $margin $width [expr {$height - $margin}]] -site CoreSite
 
 # Put tracks of every signal layer on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

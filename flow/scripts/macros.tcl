@@ -13,6 +13,17 @@ proc macros_of {cell pattern} {
   return [lsort $found]
 }
 
+# Place a macro with the lower left of its box at x y. The line-store rows
+# reach the die edges outside the core, where place_macro refuses them.
+proc place_exact {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
 # Line-store rows, south to north: lower edge, orientation, lane, channel
 # west of the spine and channel east of it. The two centre rows stand back
 # to back about y = 884.56 with a gap between them, since the macros' NWell
@@ -37,7 +48,7 @@ foreach row $store_rows {
       error "lane $lane channel $channel has [llength $stores] line-store macros"
     }
     foreach name $stores x [dict get $store_x $side] {
-      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+      place_exact $name $x $y $orientation
     }
   }
 }
@@ -56,7 +67,7 @@ foreach {lane places} $coefficient_rows {
   }
   foreach name $tables place $places {
     lassign $place y orientation
-    place_macro -macro_name $name -location [list 60.0 $y] -orientation $orientation -exact
+    place_exact $name 60.0 $y $orientation
   }
 }
 

@@ -12,10 +12,10 @@ if {[grt::have_routes]} {
   estimate_parasitics -placement
 }
 
-# Area and utilization of the core, macros included
-set core [$block getCoreArea]
+# Area and utilization of the outline, macros included
+set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -35,8 +35,8 @@ puts $summary "stage $stage"
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "macro_area_um2 %.0f" $macro_area]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-puts $summary [format "free_utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $die_area}]]
+puts $summary [format "free_utilization_pct %.1f" [expr {100.0 * $cell_area / ($die_area - $macro_area)}]]
 
 # Worst and total slack of each clock at each corner
 foreach corner $::env(CORNERS) {

@@ -146,10 +146,10 @@ foreach inst [$block getInsts] {
     set cells [expr {$cells + $area}]
   }
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-note [format "Utilization: cells %.0f um2, macros %.0f um2, core %.0f um2: %.1f %% of the core, %.1f %% of the core outside the macros" \
-  $cells $macros $core_area [expr {100 * ($cells + $macros) / $core_area}] [expr {100 * $cells / ($core_area - $macros)}]]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+note [format "Utilization: cells %.0f um2, macros %.0f um2, outline %.0f um2: %.1f %% of the outline, %.1f %% of the outline outside the macros" \
+  $cells $macros $die_area [expr {100 * ($cells + $macros) / $die_area}] [expr {100 * $cells / ($die_area - $macros)}]]
 
 close $report
 if {$failures} {
