@@ -155,7 +155,8 @@ clean-rev:
 include tests/checks.mk
 
 # Continuous integration: function checks, both revisions to GDS, their
-# early and layout sign-off groups, equivalence and the own checks
+# early and layout sign-off groups, equivalence, the own checks and the
+# hand-off views
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_LAYOUT := placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
@@ -188,6 +189,8 @@ ci-checks:
 	$(MAKE) xprop xprop-bad pins pins-bad
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
 	$(MAKE) REV=b scan-sim tm2
+	$(MAKE) REV=a handoff handoff-bad
+	$(MAKE) REV=b handoff
 
 # Whole sign-off of both revisions, one at a time, from the built layouts
 signoff: ci-layout
@@ -196,3 +199,5 @@ signoff: ci-layout
 	$(MAKE) ci-checks
 	$(MAKE) REV=a clock-report
 	$(MAKE) REV=b clock-report
+
+include flow/handoff.mk

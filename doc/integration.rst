@@ -51,3 +51,71 @@ Resets and test
   pass-through registers) on ``fs_clk``. Shift runs at 25 MHz with
   ``scan_en`` and ``test_mode`` high. Both revisions share one scan netlist
   and one pattern set.
+
+Hand-off views
+--------------
+
+``make REV=a handoff`` (or ``REV=b``) writes the views of a revision to
+``build/scr_a/handoff/`` from its final layout, and then reads them back.
+
+=================  ==============================  ==================================================  ==================
+View               File                            Made by                                             Corner
+=================  ==============================  ==================================================  ==================
+Layout             ``scr_top.gds``                 The final GDS, cells and SRAMs merged
+Abstract           ``scr_top.lef``                 ``write_abstract_lef -bloat_occupied_layers``
+Netlist            ``scr_top.v``                   ``write_verilog``, without fill cells and supply
+                                                   connections
+Parasitics         ``scr_top.spef``                ``extract_parasitics`` with the platform's RC       Nominal
+                                                   rules
+Timing, slow       ``scr_top_slow.lib``            ``write_timing_model``, function mode               1.08 V, 125 C
+Timing, fast       ``scr_top_fast.lib``            ``write_timing_model``, function mode               1.32 V, -40 C
+Constraints        ``scr_top_func.sdc``,           The mode constraints, with ``set_propagated_clock``
+                   ``scr_top_shift.sdc``           after the clocks
+=================  ==============================  ==================================================  ==================
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
+can route across the block on TopMetal2 only. It has the 591 signal pins and
+the supply pins VDD and VSS, the upright TopMetal1 straps, which end at the
+north and south edges of the outline.
+
+Each timing view is written in a session with only its own corner's
+libraries loaded. With both corners loaded, the fast view would get the slow
+corner's clock-to-output and hide hold misses at the chip. The clocks are
+propagated, so the views carry the block's clock insertion delay. The views
+are written from the function-mode constraints without ``set_driving_cell``,
+which names a slow-corner cell and would be counted into every arc.
+
+Note the following limits of the views:
+
+* ``scan_en`` and ``test_mode`` are held low, so the views have no shift-mode
+  arcs. To time shift mode at the chip, use the netlist with the SPEF and
+  ``scr_top_shift.sdc``.
+* ``scan_in`` and ``core_rst_n`` have setup checks but no hold checks, and
+  the bound on ``scan_out`` is not carried into the views, so its arcs are
+  plain clock-to-output arcs.
+* The SPEF is one nominal extraction, used for both views. Sign-off extracts
+  each corner on its own, so slack read from the views is close to the
+  block's sign-off figures but not equal.
+* Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
+  measures the port budgets from the routed clock tree. In the layout tool,
+  set ``::clock_tree_built`` to 1 before you read them.
+
+The read-back check loads the netlist, the slow Liberty of the cells and
+SRAMs and the SPEF in the open timer, reads ``scr_top_func.sdc`` and fails
+unless the following hold:
+
+=====================  ============================================================
+Check                  Requirement
+=====================  ============================================================
+Link                   ``scr_top`` links, and every instance has a library cell
+Parasitics             Every driver with a load is annotated in full, and at most
+                       80 drivers without a load lack parasitics (the unused SRAM
+                       outputs)
+Constraints            ``scr_top_func.sdc`` reads without error
+Abstract               Every netlist port is a pin, and VDD and VSS stand on
+                       TopMetal1
+Timing views           Each has exactly the netlist's ports
+=====================  ============================================================
+
+``make handoff-bad`` runs the same check on an abstract without
+``m0_axis_tvalid`` and passes only if the check refuses it.
