@@ -70,7 +70,8 @@ export CAP_MARGIN := 10
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Final views
+# Final views; the extraction rules serve the hand-off SPEF and the clock report
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).gds,gds))

@@ -5,7 +5,6 @@ HANDOFF_GDS ?= $(REV_DIR)/final/scr_top.gds
 HANDOFF_DIR ?= $(REV_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast
-export EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # Drivers that may lack parasitics because they drive nothing: the unused
 # SRAM outputs

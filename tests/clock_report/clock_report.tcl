@@ -38,7 +38,7 @@ if {$signoff_spef ne "" && [file mtime $signoff_spef] > [file mtime $::env(CLOCK
   note "Corner $corner, parasitics extracted at nominal RC: $own_spef"
 } else {
   define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $own_spef
   read_spef $own_spef
   note "Corner $corner, parasitics extracted at nominal RC, written to $own_spef"
