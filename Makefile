@@ -29,6 +29,7 @@ PLACE_STEPS := global_place scan_stitch detail_place report
 CTS_STEPS := cts report
 GROUTE_STEPS := global_route report
 ROUTE_STEPS := detail_route report
+ECO_STEPS := eco report
 FINAL_STEPS := fill final report
 
 # Settings that each stage reads
@@ -40,6 +41,7 @@ PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SLEW_MAR
 CTS_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
 GROUTE_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 ROUTE_SETTINGS = $(SIGNAL_LAYERS)
+ECO_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(EXTRACTION_RULES)
 FINAL_SETTINGS = $(FILL_CELLS) $(KLAYOUT_TECH) $(CELL_GDS)
 
 # Chains are stitched on revision A and revision B takes over their order
@@ -48,7 +50,7 @@ ifneq ($(REV),a)
 SCAN_ORDER_INPUT := $(SCAN_ORDER)
 endif
 
-.PHONY: all synth floorplan place cts groute route final picture check-floorplan clean-rev FORCE
+.PHONY: all synth floorplan place cts groute route eco final picture check-floorplan clean-rev FORCE
 
 all: final
 
@@ -58,6 +60,7 @@ place: $(REV_DIR)/place.odb
 cts: $(REV_DIR)/cts.odb
 groute: $(REV_DIR)/groute.odb
 route: $(REV_DIR)/route.odb
+eco: $(REV_DIR)/eco.odb
 final: $(REV_DIR)/final/scr_top.def
 
 # A stage reruns when the content of its inputs or settings changes, not
@@ -118,17 +121,24 @@ $(REV_DIR)/route.sum: $(REV_DIR)/groute.sum $(call stage_scripts,$(ROUTE_STEPS))
 $(REV_DIR)/route.odb: $(REV_DIR)/route.sum
 	CLOCK_TREE_BUILT=1 $(call lay_out,route,$(REV_DIR)/groute.odb,$(ROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/route.log
 
+# Repair on the extracted routes, and routing of the nets it changed
+$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) $(REV_DIR)/route.odb FORCE
+	$(call stamp,$(REV) $(ECO_STEPS) $(ECO_SETTINGS))
+
+$(REV_DIR)/eco.odb: $(REV_DIR)/eco.sum
+	CLOCK_TREE_BUILT=1 $(call lay_out,eco,$(REV_DIR)/route.odb,$(ECO_STEPS)) 2>&1 | tee $(REV_DIR)/logs/eco.log
+
 # Fill and the final views
-$(REV_DIR)/final.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(FINAL_STEPS)) $(REV_DIR)/route.odb FORCE
+$(REV_DIR)/final.sum: $(REV_DIR)/eco.sum $(call stage_scripts,$(FINAL_STEPS)) $(REV_DIR)/eco.odb FORCE
 	$(call stamp,$(REV) $(FINAL_STEPS) $(FINAL_SETTINGS))
 
 $(REV_DIR)/final/scr_top.def: $(REV_DIR)/final.sum
 	@mkdir -p $(REV_DIR)/final
-	CLOCK_TREE_BUILT=1 $(call lay_out,final,$(REV_DIR)/route.odb,$(FINAL_STEPS),$(REV_DIR)/final/scr_top) 2>&1 | tee $(REV_DIR)/logs/final.log
+	CLOCK_TREE_BUILT=1 $(call lay_out,final,$(REV_DIR)/eco.odb,$(FINAL_STEPS),$(REV_DIR)/final/scr_top) 2>&1 | tee $(REV_DIR)/logs/final.log
 	GDS_DEF=$@ GDS_OUT=$(REV_DIR)/final/scr_top.gds $(merge_gds) 2>&1 | tee $(REV_DIR)/logs/gds.log
 
 # Picture of the latest layout
-LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/final/scr_top.def) 2>/dev/null))
+LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/eco.def $(REV_DIR)/final/scr_top.def) 2>/dev/null))
 
 picture:
 	@test -n "$(LATEST_DEF)" || { echo "No layout of revision $(REV) yet"; exit 1; }

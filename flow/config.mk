@@ -66,6 +66,12 @@ export HOLD_MARGIN := 0.1
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 10
 
+# Repair on the extracted routes. Its hold margin is smaller than the
+# earlier stages', since it works on extracted wires: it mends the endpoints
+# that extraction puts near a miss, while the earlier margin would pad every
+# short scan link once more.
+export ECO_HOLD_MARGIN := 0.05
+
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -5,8 +5,13 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
 
-# Estimate wires from the routes once they exist, else from the placement
-if {[grt::have_routes]} {
+# Time the wires as extracted once the repair on extracted routes has run,
+# else estimate them from the routes or the placement
+if {$stage eq "final"} {
+  read_spef [file rootname $::env(FLOW_INPUT)].spef
+} elseif {$stage eq "eco"} {
+  puts "Parasitics extracted in this stage"
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

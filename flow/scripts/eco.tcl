@@ -1,0 +1,78 @@
+# Repair on the extracted routed layout
+
+set reports $::env(FLOW_REPORTS)
+set block [ord::get_db_block]
+set spef $::env(FLOW_OUTPUT).spef
+
+# Time the routed nets with their extracted parasitics
+proc extract_routes {spef} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+define_process_corner -ext_model_index 0 nominal
+extract_routes $spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.txt
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew and load, then hold. Sign-off reads 12% more capacitance at
+# the slow corner and 12% less at the fast one than this nominal extraction,
+# which the margins cover.
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legalize the new and resized cells around the others, which stay put
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose cells are new, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+# Route them again
+global_route -end_incremental -allow_congestion
+if {[dict size $touched]} {
+  detailed_route -output_drc $reports/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+}
+check_antennas -report_file $reports/eco.antenna.rpt
+
+# Report the limits on the new extraction
+extract_routes $spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.electrical.txt
