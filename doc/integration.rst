@@ -69,8 +69,8 @@ Parasitics         ``scr_top.spef``                ``extract_parasitics`` with t
                                                    rules
 Timing, slow       ``scr_top_slow.lib``            ``write_timing_model``, function mode               1.08 V, 125 C
 Timing, fast       ``scr_top_fast.lib``            ``write_timing_model``, function mode               1.32 V, -40 C
-Constraints        ``scr_top_func.sdc``,           The mode constraints, with ``set_propagated_clock``
-                   ``scr_top_shift.sdc``           after the clocks
+Constraints        ``scr_top_func.sdc``,           The mode constraints, and
+                   ``scr_top_shift.sdc``           ``set_propagated_clock`` after the clocks
 =================  ==============================  ==================================================  ==================
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip

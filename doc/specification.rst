@@ -365,7 +365,10 @@ Lane 0 band                1096.22 to 1557.34    Lane 0 logic and coefficient SR
 North line-store row       1577.7 to 1769.04     Lane 0, channels 0 and 1, R0 (pins face south)
 =========================  ====================  ===============================================
 
-The two centre rows stand 2 um apart about y = 884.56. The 512x32 macro has
+The standard-cell rows leave one row free at the north and south edges, so
+that the outermost supply rails and their vias stay inside the outline,
+while the line-store macros reach both edges. The two centre rows stand
+2 um apart about y = 884.56. The 512x32 macro has
 NWell and Metal2 up to its edge, and two copies back to back break the kit's
 NW.b1 and M2.b rules. The innermost standard-cell row of each lane band falls
 inside a 20 um halo and is left empty.

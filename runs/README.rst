@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run of the layout flow that decided something is listed here, failed
-ones too. Runs A1 to A6 are revision A and B1 to B3 revision B. A record of
+ones too. Runs A1 to A11 are revision A and B1 to B8 revision B. A record of
 each deciding run follows the table. Slack is the slow corner's unless a
 column says otherwise, in ns, with OCV derates and clock uncertainty in.
 Hold is at the fast corner from the clock tree on, and under ideal clocks
@@ -131,11 +131,96 @@ before it. Area is the standard-cell area without fill.
      - 0
      - n/a
      - n/a
+   * - A8
+     - final, frozen outline
+     - +0.752
+     - 0
+     - n/a
+     - +0.099
+     - none
+     - 0
+     - 53,783
+     - 57.9%
+   * - B5
+     - final, frozen outline
+     - +0.698
+     - 0
+     - n/a
+     - +0.097
+     - none
+     - 0
+     - 54,765
+     - 62.5%
+   * - A9
+     - final, whole sign-off, electrical fails
+     - +0.674
+     - 0
+     - n/a
+     - +0.061
+     - none
+     - 0
+     - 54,980
+     - 58.1%
+   * - B6
+     - final
+     - +0.878
+     - 0
+     - n/a
+     - +0.098
+     - none
+     - 0
+     - n/a
+     - 62.3%
+   * - A10
+     - final, ECO hold margin 0.1
+     - +0.678
+     - 0
+     - n/a
+     - +0.112
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - B7
+     - final, ECO hold margin 0.1
+     - +0.794
+     - 0
+     - n/a
+     - +0.110
+     - none
+     - 0
+     - n/a
+     - n/a
+   * - A11
+     - final, ECO, whole sign-off
+     - +0.674
+     - 0
+     - n/a
+     - +0.081
+     - none
+     - 0
+     - 55,107
+     - 58.2%
+   * - B8
+     - final, ECO, whole sign-off
+     - +0.796
+     - 0
+     - n/a
+     - +0.068
+     - none
+     - 0
+     - 54,075
+     - 62.3%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
-groups (``--only``) on the final database, and A7 and B4 by its whole run. Their utilization counts
-standard cells and macros over the core, fill left out.
+groups (``--only``) on the final database, and A7 and B4 by its whole run.
+Their utilization counts standard cells and macros over the core, fill left
+out, and the core was the whole die. From A8 on the die is the frozen
+outline (2476.8 x 1769.04 um for A, 2303.4 x 1769.04 um for B), utilization
+is counted over the outline, and the slack of A8, B5 and B6 is the flow's
+own, on estimated wires. A9, A11 and B8 were judged by whole sign-off runs,
+A10 and B7 by the slack and electrical groups.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
-``signoff_a7_b4.rst``.
+``signoff_a7_b4.rst``, ``a8_frozen_outline.rst``, ``signoff_a11_b8.rst``.

@@ -14,38 +14,40 @@ built in two revisions that differ in the position of the east edge.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit 49122f3 on runs A7 and
-B4 (records in [runs/](runs/README.rst)), slow corner 1.08 V, 125 C unless
+Figures come from the whole sign-off runs of commit f9178da on runs A11 and
+B8 (records in [runs/](runs/README.rst)), slow corner 1.08 V, 125 C unless
 stated, with extracted parasitics, 5% OCV and the specification's clock
-uncertainty. The testbench has since gained an eighth run (`stores`), and
-with it bench, coverage, gatesim and mutants pass again on revision A's
-layout (`signoff run --only`, same figures).
+uncertainty. The RTL is frozen at commit a4ac742.
 
-| Target | Specification | Revision A (run A7) | Revision B (run B4) |
+| Target | Specification | Revision A (run A11) | Revision B (run B8) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| `core_clk` setup, 125 MHz | slack >= 0 | +0.808 ns (func) | +0.677 ns (func) |
+| `core_clk` setup, 125 MHz | slack >= 0 | +0.674 ns (func) | +0.796 ns (func) |
 | `fs_clk`, 133 MHz | slack >= 0 | met (all 36 slack items pass) | met |
-| Hold, fast corner | slack >= 0 | +0.036 ns | +0.055 ns |
-| Shift mode, 25 MHz | slack >= 0 | setup +1.506, hold +0.036 ns | setup +2.442, hold +0.055 ns |
-| Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.105 ns | met, port skew 0.075 ns |
+| Hold, fast corner | slack >= 0 | +0.081 ns | +0.068 ns |
+| Shift mode, 25 MHz | slack >= 0 | setup +2.430, hold +0.081 ns | setup +2.391, hold +0.068 ns |
+| Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.047 ns | met, port skew 0.078 ns |
 | Sustained rate a channel | >= 27 MS/s | 27.0 MS/s (bench workload) | same RTL |
-| Static IR drop a rail | <= 2.5% | 0.09% | 0.09% |
-| Power on the workload | | 70.8 mW | 71.0 mW |
+| Static IR drop a rail | <= 2.5% | 0.09% | 0.11% |
+| Power on the workload | | 70.6 mW | 70.9 mW |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no TopMetal | same |
 | TopMetal2 shapes | none | none (own check) | none |
-| Outline | about 1.4 : 1 | 2600 x 1852.2 um (1.40 : 1) | 2418 x 1852.2 um |
-| Utilization | 58% (A), about 65% (B) | 52.7%, open | 56.8%, open |
-| Cells | about 95,000 (estimate) | 41,692 synthesized, 54,212 placed | same netlist |
+| Outline | about 1.4 : 1 | 2476.8 x 1769.04 um (1.40 : 1), 4.382 mm2 | 2303.4 x 1769.04 um, 4.075 mm2 |
+| Utilization | 58% (A), about 65% (B) | 58.4% of the core, 58.2% of the outline | 62.6% of the core, 62.3% of the outline |
+| Cells | about 95,000 (estimate) | 41,692 synthesized, 55,107 placed | same netlist, 54,075 placed |
 | SRAMs | 16 x 512x32, 4 x 64x64 | 16 + 4 | 16 + 4 |
 | DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Equivalence to the RTL | proved | proved | proved |
 | Pins of B against A | N, S, W identical, E in order | | identical, E in order (own check) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back | built and read back |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL |
 | Mutants caught | 85% all, 70% control | 86.7% and 85% | same RTL |
 
-
 ## Status
+
+RTL freeze is declared at commit a4ac742, the last change to `rtl/`, and
+the outline is set from the area measured on it. A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Closed, with the figures above:
 
@@ -55,37 +57,38 @@ Closed, with the figures above:
   and the self-checking testbench with eight runs.
 * Constraints of the `func` and `shift` modes, synthesis, floorplan, pins,
   macro rows, power grid, scan (16 chains, stitched once on revision A),
-  placement, clock trees with the SRAM clock lead, routing and GDS of both
-  revisions.
-* The whole sign-off of both revisions gives SIGNOFF PASS (runs A7 and B4).
+  placement, clock trees with the SRAM clock lead, routing, an ECO stage on
+  the extracted routes, and GDS of both revisions.
+* The frozen outline: 2476.8 x 1769.04 um for revision A and
+  2303.4 x 1769.04 um for revision B, with the same rows.
+* The whole sign-off of both revisions gives SIGNOFF PASS (runs A11 and B8).
   The kit's extra DRC rules are left out of these runs, as at a release of
-  over 10,000 cells (`[decks] extra_rules = false`). An earlier run with the
-  extra rules (A6) found the centre-row markers that A7 fixed.
+  over 10,000 cells (`[decks] extra_rules = false`). The kit's NWell table,
+  with its connectivity rules, was run alone on both final layouts and found
+  no marker.
+* Hand-off views of each revision (`make REV=a handoff`): GDS, LEF abstract,
+  netlist, SPEF, a Liberty view for each corner and the two mode SDCs,
+  read back by the open timer. See the integration notes in
+  [doc/integration.rst](doc/integration.rst).
 * Own checks, each seen to fail on a bad input: scan shift through every
   chain of both final netlists followed by a reset and a functional run,
   four-state reset simulation of the RTL, pin comparison of the revisions,
-  TopMetal2 shapes and spacing, the floorplan check, and equivalence of both
-  final netlists to the RTL.
+  TopMetal2 shapes and spacing, the floorplan check (which includes supply
+  and pin shapes beyond the outline), the hand-off read-back, and
+  equivalence of both final netlists to the RTL.
 * The design is flat, so there is no timing across a hierarchy to check.
 
-Open, listed in [signoff/pending](signoff/pending):
-
-* Utilization. The outline is still the first floorplan's, 2600 x 1852.2 um,
-  at 52.7% against the specification's 58%. Setting it again from the
-  measured area (about 2477 x 1769 um at 1.4 : 1) and declaring RTL freeze is
-  the next step, so RTL freeze is not declared yet, and the figures above are
-  not those of a frozen outline.
-* Hand-off views. The Makefile builds GDS and DEF of each revision, not yet
-  the LEF abstract, Liberty views, netlist, SPEF and SDC.
-* The design has 41,692 synthesized cells against the estimate of about
-  95,000 with `LANES` at its largest value, 2. Nothing was added to reach the
-  estimate.
+Open: no sign-off item is open, so there is no `signoff/pending`. The design has 41,692
+synthesized cells against the plan's estimate of about 95,000 with `LANES`
+at its largest value, 2. Nothing was added to reach the estimate.
 
 Known weaknesses:
 
-* A run of the kit's DRC deck on revision A found 1,040 NW.b1 markers inside
-  the centre-row line-store macros, which sign-off treats as black boxes and
-  does not count. A macro alone is clean, and the cause is not found.
+* An earlier run of the kit's DRC deck on revision A (before the outline was
+  frozen) found 1,040 NW.b1 markers inside the centre-row line-store macros,
+  which sign-off treats as black boxes. The NWell table found none on the
+  frozen layouts, and the cause of the earlier markers is not known. The
+  other tables of the extra rules were not run on the frozen layouts.
 * The mutant draws leave survivors in reset-only and saturation logic that
   the testbench does not yet observe (4 of 30 and 3 of 20 in the default
   draw).
@@ -95,6 +98,9 @@ Known weaknesses:
 * Sign-off's rtl check left 340 of 33,284 compare points (the phase index
   multiplier) to random cycles; the own equivalence run proves both final
   netlists equal to the RTL in full.
+* The hand-off timing views use one nominal SPEF and carry no shift-mode
+  arcs, and their SDCs source the sign-off command's helper for the port
+  budgets.
 
 ## Building and testing
 
@@ -103,12 +109,13 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, mutants,
-coverage), synthesis, both revisions through detailed routing to GDS, the
-floorplan check, the early and layout sign-off groups of both revisions, the
-equivalence proof of both final netlists and the project's own checks. `make
-signoff` adds the whole sign-off of each revision, one after the other, and
-the clock reports. Single stages are `make synth`, `make REV=a floorplan`,
-`place`, `cts`, `groute`, `route` and `final` (REV is `a` or `b`).
+coverage), synthesis, both revisions through detailed routing and the ECO
+stage to GDS, the floorplan check, the early and layout sign-off groups of
+both revisions, the equivalence proof of both final netlists, the project's
+own checks and the hand-off views of both revisions. `make signoff` adds the
+whole sign-off of each revision, one after the other, and the clock
+reports. Single stages are `make synth`, `make REV=a floorplan`, `place`,
+`cts`, `groute`, `route`, `eco`, `final` and `handoff` (REV is `a` or `b`).
 
 The project needs the installed `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
