@@ -117,11 +117,12 @@ East output beats
 -----------------
 
 An east beat is offered for one cycle with ``mN_axis_tvalid`` high.
-``mN_axis_tdest`` carries the channel. Beats of one lane leave in the order
-of the input beats that caused them: within a sample group in channel order,
-and a read response in the place of its configuration beat. At most one beat
-leaves a lane in a cycle. The latency from input to output is fixed but is not
-part of this interface.
+``mN_axis_tdest`` carries the channel. Between beats it holds the channel of
+the lane's last beat, and it is 0 from a core reset until the first beat.
+Beats of one lane leave in the order of the input beats that caused them:
+within a sample group in channel order, and a read response in the place of
+its configuration beat. At most one beat leaves a lane in a cycle. The
+latency from input to output is fixed but is not part of this interface.
 
 Video beat (``tdata[31]`` = 0)
 

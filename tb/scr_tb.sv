@@ -444,6 +444,9 @@ package scr_tb_pkg;
     video_source   source[4];
     bench_random   random;
 
+    // TDEST between beats: 0 from a reset, then the channel of the last beat
+    bit [1:0]      held_dest;
+
     // beat on the west port
     bit            drive_valid;
     bit            drive_user;
@@ -727,8 +730,15 @@ package scr_tb_pkg;
       end
       if (!active) begin
         if (valid) bench_log::error($sformatf("lane %0d: beat while the lane is held in reset: %s", lane, describe(dest, data)));
+        if (dest != 2'd0) bench_log::error($sformatf("lane %0d: TDEST is %0d in reset, not 0", lane, dest));
+        held_dest = 2'd0;
         return;
       end
+
+      // TDEST holds between beats
+      if (!valid && dest != held_dest)
+        bench_log::error($sformatf("lane %0d: TDEST changed to %0d between beats, after a beat of channel %0d", lane, dest, held_dest));
+      if (valid) held_dest = dest;
 
       // an expected beat that is overdue
       if (!valid && enqueued.size() > 0) begin
