@@ -56,7 +56,8 @@ What these runs left out or estimated, from their notes:
 * Mutant survivors of the default draw: the divider's channel arithmetic,
   a coefficient SRAM read enable during writes, a crossing delay register
   and a line-store slot register without reset, the hold path of TDEST
-  while TVALID is low, and the divider's abort compare.
+  while TVALID is low, and the divider's abort compare. The TDEST ones are
+  caught since commit 28e3110 (see below).
 
 The project's own checks ran on the same final layouts with ``make
 ci-checks`` and ``make clock-report``, and passed:
@@ -76,3 +77,48 @@ ci-checks`` and ``make clock-report``, and passed:
   of ``core_clk`` see 0.235 ns of skew in revision A and 0.217 ns in B, and
   the SRAM clock pins are 0.352 ns and 0.393 ns ahead of the registers'
   mean arrival. ``fs_clk`` has 0.030 ns and 0.022 ns of skew.
+
+Mutant survivors
+----------------
+
+Each survivor of the default draw was applied by hand to a copy of the RTL,
+and also taken from sign-off's own mutated netlist, and run through all
+eight runs of the testbench with a probe that records the east beats and how
+often the fault fires. Two survivors changed TDEST only while TVALID was low,
+which the interface left free. The interface now states that TDEST holds the
+last beat's channel between beats and is 0 after a reset, and the testbench
+checks it (commit 28e3110). Sign-off's bench, coverage, gatesim and mutants
+groups then passed on revision A's final layout with mutants at 90% of all
+and 90% of control, coverage still 100% of lines and branches.
+
+The other five make no difference at the ports with TVALID high, in any run:
+
+======  ==========================================================================
+Mutant  Why the ports do not show it
+======  ==========================================================================
+0       Only the divider's offset-3 channel adder is faulted. It can start one
+        spare division for a channel whose reciprocal is current, so a waiting
+        channel is served at most about 73 cycles after its request, against
+        the 127 cycles or more before a step change applies. Longest wait
+        seen: 72 cycles.
+13      The coefficient SRAM is read during a write too. A write never shares
+        a cycle with a grid sample's read, so the read data of the write cycle
+        is never used, and the stored contents do not change.
+15      The drawn fault takes the reset off one bit of channel 2's second
+        waiting crossing, its line flag. The entry's valid bit is still reset,
+        and the flag is only used with a valid crossing.
+92      Without the abort, an overtaken division runs to its end and writes a
+        stale reciprocal, and the channel's division is repeated at most about
+        90 cycles after the request, before the step applies.
+106     A line store's slot pointer keeps its value through a reset. That only
+        moves where the circle of L words starts. Each sample is still read
+        back exactly L samples later, and the stale words are ones that the
+        specification ignores until V reaches L + 5.
+======  ==========================================================================
+
+Broader faults on the same lines are caught by the present runs: all of
+channel 2's waiting crossings without reset, and every channel adder of the
+divider faulted. The divider's margin is adequate but not large: the
+registers run waited 72 of the 127 cycles. Most resets in the runs are
+followed by a LINE_LEN write, which restarts the stores, so a store's state
+kept through a reset is exercised in one round of the reset run only.

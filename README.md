@@ -17,7 +17,10 @@ built in two revisions that differ in the position of the east edge.
 Figures come from the whole sign-off runs of commit f9178da on runs A11 and
 B8 (records in [runs/](runs/README.rst)), slow corner 1.08 V, 125 C unless
 stated, with extracted parasitics, 5% OCV and the specification's clock
-uncertainty. The RTL is frozen at commit a4ac742.
+uncertainty. The RTL is frozen at commit a4ac742. The testbench has since
+checked TDEST between beats too (commit 28e3110), and with it sign-off's
+bench, coverage, gatesim and mutants groups pass again on revision A's
+layout, with the mutant figures below.
 
 | Target | Specification | Revision A (run A11) | Revision B (run B8) |
 |---|---|---|---|
@@ -41,7 +44,7 @@ uncertainty. The RTL is frozen at commit a4ac742.
 | Pins of B against A | N, S, W identical, E in order | | identical, E in order (own check) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back | built and read back |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL |
-| Mutants caught | 85% all, 70% control | 86.7% and 85% | same RTL |
+| Mutants caught | 85% all, 70% control | 90% and 90% (commit 28e3110) | same RTL |
 
 ## Status
 
@@ -89,9 +92,13 @@ Known weaknesses:
   which sign-off treats as black boxes. The NWell table found none on the
   frozen layouts, and the cause of the earlier markers is not known. The
   other tables of the extra rules were not run on the frozen layouts.
-* The mutant draws leave survivors in reset-only and saturation logic that
-  the testbench does not yet observe (4 of 30 and 3 of 20 in the default
-  draw).
+* The default mutant draw leaves 3 of 30 and 2 of 20 survivors: two in the
+  burst PLL's reciprocal divider, a coefficient SRAM read during writes, and
+  two registers whose stale value after a reset is never used. Each was
+  simulated and makes no difference at the ports
+  ([runs/signoff_a11_b8.rst](runs/signoff_a11_b8.rst)). The divider serves a
+  waiting channel within 72 of the 127 cycles it has, a margin that is
+  adequate but not large.
 * The clock gates of the register banks reset their registers only on an edge
   of the lane reset in a two-state simulation, so the testbench asserts
   `core_rst_n` after a few clock edges, as a real power-up sequence does.
