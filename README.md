@@ -81,6 +81,11 @@ Closed, with the figures above:
   equivalence of both final netlists to the RTL.
 * The design is flat, so there is no timing across a hierarchy to check.
 
+Revision B's utilization, 62.6% of the core, is what the same cells give in
+a die 7% narrower than revision A's at 58% (58 / 0.93 = 62.4% of the
+outline). It is short of the specification's "about 65%", which the same
+netlist cannot reach in that outline.
+
 Open: no sign-off item is open, so there is no `signoff/pending`. The design has 41,692
 synthesized cells against the plan's estimate of about 95,000 with `LANES`
 at its largest value, 2. Nothing was added to reach the estimate.
