@@ -171,7 +171,14 @@ SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_LAYOUT := placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
-.PHONY: ci ci-function ci-layout ci-checks signoff
+.PHONY: ci ci-function ci-layout ci-checks ci-checks-a ci-checks-b signoff
+
+# Run two commands side by side, each with its own log, and fail if either
+# fails: $(call side_by_side,COMMAND_A,COMMAND_B,LOG)
+side_by_side = { $(1); } > build/$(3)_a.log 2>&1 & \
+  { $(2); } > build/$(3)_b.log 2>&1; status_b=$$?; \
+  wait $$!; status_a=$$?; cat build/$(3)_a.log build/$(3)_b.log; \
+  test $$status_a -eq 0 -a $$status_b -eq 0
 
 ci: ci-function ci-layout ci-checks
 
@@ -182,24 +189,27 @@ ci-function:
 # since the router repeats exactly only at a fixed count.
 ci-layout: synth
 	$(MAKE) REV=a place
-	$(MAKE) REV=a final > build/ci_final_a.log 2>&1 & \
-	  $(MAKE) REV=b final > build/ci_final_b.log 2>&1; status_b=$$?; \
-	  wait $$!; status_a=$$?; tail -3 build/ci_final_a.log build/ci_final_b.log; \
-	  test $$status_a -eq 0 -a $$status_b -eq 0
+	@$(call side_by_side,$(MAKE) REV=a final,$(MAKE) REV=b final,ci_final)
 	$(MAKE) REV=a check-floorplan
 	$(MAKE) REV=b check-floorplan
-	signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a
-	signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b
-	signoff run signoff/scr_a.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a
-	signoff run signoff/scr_b.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b
+	@$(call side_by_side,signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
+	  signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)
+	@$(call side_by_side,signoff run signoff/scr_a.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a,\
+	  signoff run signoff/scr_b.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b,ci_layout)
 
+# The checks of each revision run side by side
 ci-checks:
-	$(MAKE) REV=a equiv
-	$(MAKE) REV=b equiv
+	@$(call side_by_side,$(MAKE) ci-checks-a,$(MAKE) ci-checks-b,ci_checks)
 	$(MAKE) xprop xprop-bad pins pins-bad
+
+ci-checks-a:
+	$(MAKE) REV=a equiv
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
-	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=a handoff handoff-bad
+
+ci-checks-b:
+	$(MAKE) REV=b equiv
+	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=b handoff
 
 # Whole sign-off of both revisions, one at a time, from the built layouts
