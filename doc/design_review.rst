@@ -82,8 +82,9 @@ second review of the plan and were handled in the same way.
        hold without about 1,700 delay cells.
      - SRAM clock pins are clocked about 0.4 ns early, the rest repaired
        with delay cells at the macro pins, read data registered at once.
-     - Sign-off timing of runs A7 and B4 at both corners: SRAM clocks
-       0.36 ns ahead of their registers, hold +0.036 ns; record of run A2.
+     - Sign-off timing of runs A11 and B8 at both corners: SRAM clocks
+       0.35 and 0.39 ns ahead of their registers, hold +0.081 and
+       +0.068 ns; record of run A2.
    * - R9
      - minor
      - A step change used at once with a reciprocal that follows later gives
