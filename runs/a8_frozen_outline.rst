@@ -71,15 +71,26 @@ hold buffers. Before the hold repair was part of the ECO, a run with slew repair
 missed hold by 0.015 ns at two SRAM address pins of revision B. B8 meets it
 by +0.068 ns. The router left no violation after any of these ECOs.
 
-The figures of A9 come from a whole sign-off run, and those of A10, A11 and
-B8 in this table from sign-off's slack and electrical groups.
+The figures of A9 come from a whole sign-off run, and those of A10 from
+sign-off's slack and electrical groups. Those of A11 were first read the
+same way and then equalled by its whole run (``signoff_a11_b8.rst``).
 
-NWell spacing
--------------
+The kit's DRC deck with its extra rules
+---------------------------------------
 
 The kit's NWell table, with its connectivity rules, was run alone on the
 final GDS of A9 and B6, the runs before the ECO stage, and again on A11 and
 B8 (10 to 13 minutes each). It found no NW.b1 marker in any of them. The
 1,040 markers reported on an earlier layout of revision A were not seen
-again, and their cause was not found. The other tables of the kit's extra
-rules were not run on these layouts.
+again, and their cause was not found.
+
+The kit's whole deck, extra rules and all but density, was then started on
+A11's GDS with the deck split in six parts. Its 37 rule tables finished in
+under 25 minutes each and found 12,288 markers, all of them
+``metal1_pin_Offgrid`` on Metal1 pin shapes inside the 20 SRAM macros (512
+in each line-store macro, 1,024 in each coefficient macro). These come from
+the kit's macro layouts, which the block places on the 0.005 um grid and
+sign-off reads as black boxes. No other table found a marker, NW.b1
+included. The deck's remaining part, ``sg13g2_maximal``, which runs on one
+core, had not ended when this record was written, and its result is not
+known.

@@ -95,8 +95,12 @@ Known weaknesses:
 * An earlier run of the kit's DRC deck on revision A (before the outline was
   frozen) found 1,040 NW.b1 markers inside the centre-row line-store macros,
   which sign-off treats as black boxes. The NWell table found none on the
-  frozen layouts, and the cause of the earlier markers is not known. The
-  other tables of the extra rules were not run on the frozen layouts.
+  frozen layouts, and the cause of the earlier markers is not known.
+* The kit's whole deck with its extra rules, run on revision A's final
+  layout, found only off-grid Metal1 pin shapes inside the kit's SRAM
+  layouts (12,288) in its 37 tables; its single-core part had not ended,
+  and its result is not known
+  ([runs/a8_frozen_outline.rst](runs/a8_frozen_outline.rst)).
 * The default mutant draw leaves 3 of 30 and 2 of 20 survivors: two in the
   burst PLL's reciprocal divider, a coefficient SRAM read during writes, and
   two registers whose stale value after a reset is never used. Each was
