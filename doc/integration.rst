@@ -96,9 +96,10 @@ Note the following limits of the views:
 * The SPEF is one nominal extraction, used for both views. Sign-off extracts
   each corner on its own, so slack read from the views is close to the
   block's sign-off figures but not equal.
-* Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
-  measures the port budgets from the routed clock tree. In the layout tool,
-  set ``::clock_tree_built`` to 1 before you read them.
+* Both SDC files source the sign-off command's procedures in
+  ``/opt/signoff/sdc.tcl``, which measure the port budgets from the routed
+  clock tree. In the layout tool, set ``::clock_tree_built`` to 1 before you
+  read them.
 
 The read-back check loads the netlist, the slow Liberty of the cells and
 SRAMs and the SPEF in the open timer, reads ``scr_top_func.sdc`` and fails

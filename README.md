@@ -115,8 +115,8 @@ Known weaknesses:
   multiplier) to random cycles; the own equivalence run proves both final
   netlists equal to the RTL in full.
 * The hand-off timing views use one nominal SPEF and carry no shift-mode
-  arcs, and their SDCs source the sign-off command's helper for the port
-  budgets.
+  arcs, and their SDCs source the sign-off command's SDC procedures for
+  the port budgets.
 
 ## Building and testing
 
