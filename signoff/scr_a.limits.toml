@@ -58,3 +58,19 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_channel_msps"
 min = 27.0
+
+# Outline frozen at RTL freeze: 58% utilization at 1.4 to 1
+[[goal]]
+figure = "die_width_um"
+min = 2476.3
+max = 2477.3
+
+[[goal]]
+figure = "die_height_um"
+min = 1768.54
+max = 1769.54
+
+[[goal]]
+figure = "die_area_um2"
+min = 4380000.0
+max = 4383000.0

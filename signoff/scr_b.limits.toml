@@ -58,3 +58,19 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_channel_msps"
 min = 27.0
+
+# Outline frozen at RTL freeze: revision A's height, east edge 7% of its width further in
+[[goal]]
+figure = "die_width_um"
+min = 2302.9
+max = 2303.9
+
+[[goal]]
+figure = "die_height_um"
+min = 1768.54
+max = 1769.54
+
+[[goal]]
+figure = "die_area_um2"
+min = 4073500.0
+max = 4076100.0
