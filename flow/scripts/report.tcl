@@ -61,6 +61,26 @@ foreach corner $::env(CORNERS) {
     }
   }
 }
+# Insertion delay of core_clk at its registers at the slow corner, clock
+# gates and SRAMs left out, once the tree is built
+if {$::clock_tree_built} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match *gcp* [$master getName]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no core_clk arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts $summary [format "core_clk registers %d insertion min %.3f mean %.3f max %.3f skew %.3f" [llength $arrivals] \
+    $low [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $high [expr {$high - $low}]]
+}
 close $summary
 set stream [open $reports/$stage.summary.txt]
 puts [read $stream]
