@@ -9,6 +9,8 @@ export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)) $(KIT_REF)/sg13g2_sram/$(2)/$(1))
 export SRAM_LEFS := $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).lef,lef))
+export LINE_STORE_CELL := RM_IHPSG13_1P_512x32_c2_bm_bist
+export COEFFICIENT_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 
 # Timing corners, the slow one first. The SRAMs' timing comes from the kit:
@@ -54,10 +56,17 @@ export SYNC_FIRST_STAGES := *u_reset_sync.stage1_q*
 
 # Clock tree
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TRUNK_BUFFER := sg13g2_buf_16
+export CLOCK_DELAY_BUFFER := sg13g2_buf_8
+export CLOCK_TRIM_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export CLOCK_TAP_TOLERANCE := 0.05
+export CLOCK_EAST_TAPS := 3
+export CLOCK_FANOUT_REACH := 150
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
 export CTS_MAX_SKEW := 0.15
 export SRAM_CLOCK_LEAD := 0.4
+export SRAM_CLOCK_REACH := 300
 
 # Timing repair; the slew and load margins cover what extraction adds to
 # the estimates
@@ -74,6 +83,7 @@ export ECO_HOLD_MARGIN := 0.05
 
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export PORT_DIODE := sg13g2_antennanp
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Final views; the extraction rules serve the hand-off SPEF and the clock report

@@ -1,138 +1,161 @@
 # Clock tree and timing repair
 
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+
+# Lane bands and spine from the line-store macros: the bands lie between the
+# store rows, and the spine between the west and east stores
+set rows {}
+set west_edge 0.0
+set east_edge $width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(LINE_STORE_CELL)} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set x_low [expr {[$box xMin] / double($dbu)}]
+  set x_high [expr {[$box xMax] / double($dbu)}]
+  if {$x_high < $width / 2 && $x_high > $west_edge} {
+    set west_edge $x_high
+  }
+  if {$x_low > $width / 2 && $x_low < $east_edge} {
+    set east_edge $x_low
+  }
+}
+set rows [lsort -unique -real -index 0 $rows]
+if {[llength $rows] != 4} {
+  error "expected four line-store rows, found [llength $rows]"
+}
+set spine [expr {($west_edge + $east_edge) / 2}]
+set lane1 [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}]
+set lane0 [expr {([lindex $rows 2 1] + [lindex $rows 3 0]) / 2}]
+set centre [expr {([lindex $rows 1 1] + [lindex $rows 2 0]) / 2}]
+puts [format "Spine at x = %.1f, lane bands at y = %.1f and %.1f, centre rows at y = %.1f" $spine $lane1 $lane0 $centre]
+
+# Add a trunk buffer at x y (um) on a net, and return the net it drives
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+proc trunk_buffer {name x y input} {
+  global block dbu trunk_master
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block clock_$name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Coefficient macros cut the west part of each lane band into strips
+# that no clock wire crosses north to south
+set halo $::env(MACRO_HALO)
+set coefficient {1 {} 0 {}}
+set macro_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(COEFFICIENT_CELL)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y_low [expr {[$box yMin] / double($dbu)}]
+  dict lappend coefficient [expr {$y_low < $centre ? 1 : 0}] [list $y_low [expr {[$box yMax] / double($dbu)}]]
+  set macro_east [expr {max($macro_east, [$box xMax] / double($dbu) + $halo)}]
+}
+
+# Group the clock's sinks: in each lane, one group for each strip west of
+# the coefficient macros, and the sinks east of them in groups of equal
+# count from west to east
+set clock_net [$block findNet core_clk]
+set groups {}
+foreach iterm [$clock_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set lane [expr {$y < $centre ? 1 : 0}]
+  if {$x < $macro_east} {
+    set strip 0
+    foreach macro [lsort -real -index 0 [dict get $coefficient $lane]] {
+      if {$y > [lindex $macro 0]} {
+        incr strip
+      }
+    }
+    dict lappend groups lane${lane}_west$strip [list $x $y $iterm]
+  } else {
+    dict lappend groups lane${lane}_east [list $x $y $iterm]
+  }
+}
+foreach lane {1 0} {
+  set east [lsort -real -index 0 [dict get $groups lane${lane}_east]]
+  dict unset groups lane${lane}_east
+  set size [expr {double([llength $east]) / $::env(CLOCK_EAST_TAPS)}]
+  for {set tap 0} {$tap < $::env(CLOCK_EAST_TAPS)} {incr tap} {
+    dict set groups lane${lane}_east$tap [lrange $east [expr {round($tap * $size)}] [expr {round(($tap + 1) * $size) - 1}]]
+  }
+}
+
+# Middle of a group of sinks
+proc group_middle {group} {
+  set xs [lmap sink $group {lindex $sink 0}]
+  set ys [lmap sink $group {lindex $sink 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Trunk from the west pin: root, centre of the die in the spine, one buffer
+# on each lane band's centre line, one for each lane's west and east groups
+# and a tap at the middle of each group
+set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
+set pin_y [expr {[$pin_box yMin] / double($dbu)}]
+set root [trunk_buffer root 2.0 $pin_y $clock_net]
+set middle [trunk_buffer centre [expr {$width / 2}] $centre $root]
+set taps {}
+foreach lane {1 0} y [list $lane1 $lane0] {
+  set branch [trunk_buffer lane$lane [expr {$width / 2}] $y $middle]
+  foreach side {west east} {
+    set names [lsort [dict keys $groups lane${lane}_$side*]]
+    set all {}
+    foreach name $names {
+      lappend all {*}[dict get $groups $name]
+    }
+    lassign [group_middle $all] side_x
+    if {$side eq "west"} {
+      set side_x $macro_east
+    }
+    set half [trunk_buffer lane${lane}_$side $side_x $y $branch]
+    foreach name $names {
+      set group [dict get $groups $name]
+      lassign [group_middle $group] tap_x tap_y
+      set net [trunk_buffer $name $tap_x $tap_y $half]
+      dict set taps $name $net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "Tap %s at %.1f %.1f: %d sinks" $name $tap_x $tap_y [llength $group]]
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# Build the local trees with a clock defined at each tap in place of
+# core_clk. The tree builder then sees each tap as a root and balances the
+# clock gates' own trees below it, which it does not do for nets that are
+# only listed.
+delete_clock [get_clocks core_clk]
+foreach name [dict keys $taps] {
+  create_clock -name tap_$name -period 8.0 [get_pins clock_trunk_$name/X]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(CTS_MAX_SKEW)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels
+foreach name [dict keys $taps] {
+  delete_clock [get_clocks tap_$name]
+}
 
 # Read the constraints again, so that the port budgets count from the tree
 set ::env(CLOCK_TREE_BUILT) 1
 read_constraints
 estimate_parasitics -placement
-
-# Clock arrival at a pin at the slow corner, midway between early and late
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no core_clk arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# Driver of a net among instance pins, or NULL
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Loads of a net
-proc net_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Hang each SRAM's clock pin on the tree net whose arrival comes nearest to
-# the mean arrival at its read-data registers less SRAM_CLOCK_LEAD. The read
-# path and the SRAM input hold gain that lead, and the SRAM input setup,
-# which has time to spare, pays for it.
-set block [ord::get_db_block]
-set lead $::env(SRAM_CLOCK_LEAD)
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-  }
-}
-foreach inst $srams {
-  set name [$inst getName]
-  set clock_pin [$inst findITerm A_CLK]
-
-  # Mean arrival at the registers that take the read data
-  set arrivals {}
-  foreach iterm [$inst getITerms] {
-    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D"} {
-        lappend arrivals [clock_arrival [get_pins "[[$load getInst] getName]/CLK"]]
-      }
-    }
-  }
-  if {![llength $arrivals]} {
-    error "$name has no read-data registers"
-  }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
-
-  # Walk up the tree from the pin and pick the nearest net
-  set before [clock_arrival [get_pins $name/A_CLK]]
-  set best [$clock_pin getNet]
-  set best_gap [expr {abs($before - $target)}]
-  set net $best
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-    set upper [net_driver $net]
-    if {$upper eq "NULL"} {
-      break
-    }
-    set at [clock_arrival [get_pins "[[$upper getInst] getName]/[[$upper getMTerm] getName]"]]
-
-    # Keep every tree net within the kit's fanout limit of 8
-    if {abs($at - $target) < $best_gap && [net_loads $net] < 8} {
-      set best $net
-      set best_gap [expr {abs($at - $target)}]
-    }
-    if {$at < $target} {
-      break
-    }
-  }
-  set old_net [$clock_pin getNet]
-  if {$best ne $old_net} {
-    $clock_pin disconnect
-    $clock_pin connect $best
-
-    # Remove the tree buffers that drove only this pin
-    set net $old_net
-    while {[net_loads $net] == 0} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set buffer [$driver getInst]
-      set input [$buffer findITerm A]
-      set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-      puts "Removed [$buffer getName], left without a load"
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      if {$upper eq "NULL"} {
-        break
-      }
-      set net $upper
-    }
-  }
-  estimate_parasitics -placement
-  puts [format "%s: clock at %.3f ns, was %.3f, aim %.3f" $name [clock_arrival [get_pins $name/A_CLK]] $before $target]
-}
-
-# Repair setup, then hold at both corners
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose

@@ -24,6 +24,37 @@ foreach inst [$block getInsts] {
 # the slow corner and 12% less at the fast one than this nominal extraction,
 # which the margins cover.
 global_route -start_incremental
+
+# Centre the core_clk taps on the extracted routes. A tap that the routes
+# moved more than half a delay buffer away from the mean of all taps gains
+# or loses delay buffers at its input.
+source $here/clock_procs.tcl
+set samples [tap_samples]
+set means {}
+foreach name [dict keys $taps] {
+  dict set means $name [mean_arrival [dict get $samples $name]]
+}
+set aim [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+set steps {}
+foreach net [$block getNets] {
+  if {[string match clock_delayed_* [$net getName]]} {
+    set buffer [[net_driver $net] getInst]
+    lappend steps [expr {[arrival_of $net] - [arrival_of [[$buffer findITerm A] getNet]]}]
+  }
+}
+set step [expr {[llength $steps] ? [tcl::mathop::+ {*}$steps] / [llength $steps] : 0.1}]
+foreach name [dict keys $taps] {
+  set count [expr {round(($aim - [dict get $means $name]) / $step)}]
+  for {set index 0} {$index < $count} {incr index} {
+    add_tap_delay $name
+  }
+  for {set index 0} {$index < -$count && [llength [tap_delays $name]]} {incr index} {
+    remove_tap_delay $name
+  }
+  puts [format "Tap %s at %.3f ns, aim %.3f, %+d delay buffers of %.3f ns" $name [dict get $means $name] $aim $count $step]
+}
+global_connect
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

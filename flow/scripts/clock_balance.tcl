@@ -1,0 +1,204 @@
+# Clock balance: tap delays and SRAM clock lead
+
+source $here/clock_procs.tcl
+
+# Balance the taps. Each tap's mean register arrival is measured on a
+# sample of its registers. A buffer is added at the input of a tap that is
+# more than half a buffer's delay ahead of the aim, and one is taken out of
+# a tap that is as far behind it. The aim is the latest tap that has no
+# delay buffer.
+set samples [tap_samples]
+set tolerance $::env(CLOCK_TAP_TOLERANCE)
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals {}
+  set free {}
+  foreach name [dict keys $taps] {
+    dict set arrivals $name [mean_arrival [dict get $samples $name]]
+    if {![llength [tap_delays $name]]} {
+      lappend free [dict get $arrivals $name]
+    }
+  }
+  set target [tcl::mathfunc::max {*}$free]
+  puts [format "Tap balance, round %d, aim %.3f: %s" $round $target [join [lmap {name at} $arrivals {format "%s %.3f" $name $at}] ", "]]
+  set changed 0
+  begin_change
+  foreach name [dict keys $taps] {
+    set gap [expr {$target - [dict get $arrivals $name]}]
+    if {$gap > $tolerance} {
+      add_tap_delay $name
+      incr changed
+    } elseif {$gap < -$tolerance && [llength [tap_delays $name]]} {
+      remove_tap_delay $name
+      incr changed
+    }
+  }
+  end_change
+  if {!$changed} {
+    break
+  }
+}
+puts "Taps: [join [lmap name [dict keys $taps] {format "%s %d" $name [llength [tap_delays $name]]}] {, }] delay buffers"
+
+# Keep every tree net within the kit's fanout limit of 8. The tree builder
+# can leave a tap's top net with more loads, the clock gates that it puts
+# there besides the buffers. Buffers among the loads move to the net of the
+# same tree, within reach, whose arrival is nearest.
+begin_change
+set split 0
+foreach name [dict keys $taps] {
+  foreach root [concat [list [dict get $taps $name]] [gate_nets_below [dict get $taps $name]]] {
+    set nets [tree_nets $root]
+    foreach net $nets {
+      while {[net_loads $net] > 8} {
+        set net_arrival [arrival_of $net]
+        set best ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {![string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+          }
+          set below [tree_nets [output_net [$iterm getInst]]]
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          foreach candidate $nets {
+            if {$candidate eq $net || [lsearch -exact $below $candidate] >= 0 || [net_loads $candidate] >= 8} {
+              continue
+            }
+            lassign [[[net_driver $candidate] getInst] getLocation] x y
+            if {abs($x - $load_x) + abs($y - $load_y) > $::env(CLOCK_FANOUT_REACH) * $dbu} {
+              continue
+            }
+            set gap [expr {abs([arrival_of $candidate] - $net_arrival)}]
+            if {$best eq "" || $gap < [lindex $best 2]} {
+              set best [list $iterm $candidate $gap]
+            }
+          }
+        }
+        if {$best eq ""} {
+          error "[$net getName] has [net_loads $net] loads and no net in reach takes one"
+        }
+        lassign $best iterm candidate
+        $iterm disconnect
+        $iterm connect $candidate
+        incr split
+      }
+    }
+  }
+}
+end_change
+puts "Moved $split loads off tree nets over the fanout limit"
+
+# Trim each delayed tap by the strength of the delay buffer next to it,
+# which drives only the tap buffer and so moves the tap by a fraction of a
+# buffer's delay
+set trims [lmap cell $::env(CLOCK_TRIM_BUFFERS) {[ord::get_db] findMaster $cell}]
+begin_change
+foreach name [dict keys $taps] {
+  set delays [tap_delays $name]
+  if {![llength $delays]} {
+    continue
+  }
+  set buffer [lindex $delays 0]
+  set best [$buffer getMaster]
+  set best_gap [expr {abs($target - [mean_arrival [dict get $samples $name]])}]
+  foreach master $trims {
+    $buffer swapMaster $master
+    estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+    set gap [expr {abs($target - [mean_arrival [dict get $samples $name]])}]
+    if {$gap < $best_gap} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  $buffer swapMaster $best
+  puts [format "Tap %s: last delay buffer %s, %.3f ns from the aim" $name [$best getName] $best_gap]
+}
+end_change
+
+# Hang each SRAM's clock pin on the tree net whose arrival comes nearest to
+# the mean arrival at its read-data registers less SRAM_CLOCK_LEAD. The read
+# path and the SRAM input hold gain that lead, and the SRAM input setup,
+# which has time to spare, pays for it.
+set lead $::env(SRAM_CLOCK_LEAD)
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+begin_change
+foreach inst $srams {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+
+  # Mean arrival at the registers that take the read data
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend arrivals [clock_arrival [get_pins "[[$load getInst] getName]/CLK"]]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "$name has no read-data registers"
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
+
+  # Pick the net of the SRAM's tap tree, above or below its pin, whose
+  # arrival comes nearest the aim and which stays within the kit's fanout
+  # limit of 8 and within reach of the pin
+  set before [clock_arrival [get_pins $name/A_CLK]]
+  set best [$clock_pin getNet]
+  set best_gap [expr {abs($before - $target)}]
+  lassign [$inst getLocation] pin_x pin_y
+  foreach net [tree_nets [tap_net_of [$clock_pin getNet]]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [net_loads $net] >= 8} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $::env(SRAM_CLOCK_REACH) * $dbu} {
+      continue
+    }
+    set at [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    if {abs($at - $target) < $best_gap} {
+      set best $net
+      set best_gap [expr {abs($at - $target)}]
+    }
+  }
+  set old_net [$clock_pin getNet]
+  if {$best ne $old_net} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+
+    # Remove the tree buffers that drove only this pin
+    set net $old_net
+    while {[net_loads $net] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      puts "Removed [$buffer getName], left without a load"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      if {$upper eq "NULL"} {
+        break
+      }
+      set net $upper
+    }
+  }
+  puts [format "%s: clock from %.3f ns, aim %.3f" $name $before $target]
+}
+end_change
+foreach inst $srams {
+  set name [$inst getName]
+  puts [format "%s: clock at %.3f ns" $name [clock_arrival [get_pins $name/A_CLK]]]
+}
