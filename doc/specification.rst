@@ -382,13 +382,104 @@ segments is about 590 um long. In revision B the SRAMs, the spine and every
 west, north and south pin keep their coordinates, and the east pins keep their
 order and offsets on the new edge.
 
-Clock tree and power
---------------------
+Clock distribution
+------------------
 
-``core_clk`` enters on the west edge between the lanes and reaches about 12,000
-registers and 20 SRAM clock pins. ``fs_clk`` enters in the spine at the north
-edge and reaches only the two pass-through banks. Leaves drive at most 8 sinks,
-the kit's fanout limit.
+``core_clk`` enters on the west edge at y = 889.56 um, between the line
+stores of the centre rows, and reaches 9,402 registers, 240 clock gates and
+20 SRAM clock pins. Its registers lie mostly in the two lane bands (4,477 in
+lane 1 and 4,370 in lane 0, their spine parts included), with 473 in the
+spine's centre, north and south rows and 82 beside the line stores. The
+distribution is a buffered trunk, designed from this floorplan, that ends
+in 12 tap buffers, with a local tree below each tap.
+
+The coefficient macros cut the west part of each lane band into three
+strips that no clock wire crosses north to south. Each lane therefore has
+one tap for each strip west of the macros and three taps for the sinks east
+of them, which are split into three groups of equal count from west to
+east. A tap stands at the middle of its group.
+
+==========  ===========================================  ===================
+Level       Position                                     Drives
+==========  ===========================================  ===================
+Root        Beside the pin, west edge                    Centre buffer
+Centre      x = W/2 in the spine, centre rows            Two lane buffers
+Lane        x = W/2, on each lane band's centre line     West and east
+                                                         buffers
+West        East end of the coefficient macros           Three strip taps
+East        Middle of the lane's east sinks              Three taps
+Tap         Middle of its group of sinks                 Local tree
+==========  ===========================================  ===================
+
+W is the die width of the revision, so both revisions have mirror-equal
+trunk wire down to the lane buffers. Trunk buffers are ``sg13g2_buf_16``,
+placed by script, and every sink is assigned to its group by query from the
+clock's sinks. The tree builder then builds the local trees with a clock
+defined at each tap, so that it balances the clock gates' own trees below
+each tap. A clock gate and its tree add 0.15 to 0.25 ns at the slow corner,
+which the builder matches by the depth of the free branches.
+
+The local trees differ in size, so the taps differ in delay. Each tap's
+mean register arrival is measured at the slow corner on a sample of 40 of
+its registers, and ``sg13g2_buf_8`` delay buffers are added at the input of
+a tap while it is more than half a buffer's delay (0.05 ns) ahead of the
+latest tap. The buffer next to each delayed tap is then sized down where
+that brings the tap nearer. This is done after the tree on the placement,
+again on the global routes, and once more on the extracted routes in the
+ECO stage, where a tap that the routes moved by more than half a buffer
+gains or loses one. A tree net that the tree builder leaves with more than
+8 loads gives its extra buffers to the nearest net of the same tree.
+
+The SRAM clock pins are then moved within their tap's tree to the net whose
+arrival comes nearest to the mean arrival at their read-data registers less
+0.4 ns (see Timing budgets), within 300 um of the pin and the fanout limit.
+
+The target is a register skew of at most 0.15 ns for ``core_clk`` at the
+slow corner, in both revisions, measured as the spread of insertion delay
+over all register clock pins with sign-off's parasitics. The run records
+give the figures reached, and the README lists the miss.
+
+``fs_clk`` enters in the spine at the north edge and reaches only the two
+pass-through banks, 400 registers in two groups, through a tree that the
+tree builder balances by itself.
+
+Spare cells
+-----------
+
+Spare cells allow a fix in the metal layers once the base layers are fixed.
+Both revisions carry the same set, about 1% of the placed cells, in clusters
+of 20 cells:
+
+================================  =====  ==========================================
+Cell                              Count  Inputs
+================================  =====  ==========================================
+``sg13g2_sdfrbpq_1``              2      D, SCD and SCE low, RESET_B high, CLK on
+                                         ``core_clk``
+``sg13g2_nand2_1``                4      Low
+``sg13g2_nor2_1``                 4      Low
+``sg13g2_inv_2``                  4      Low
+``sg13g2_mux2_1``                 2      Low
+``sg13g2_buf_2``                  2      Low
+``sg13g2_buf_8``                  2      Low
+================================  =====  ==========================================
+
+Each cluster ties its inputs through its own ``sg13g2_tielo`` and
+``sg13g2_tiehi`` cells, at most 8 inputs on each, and nothing reads a spare
+output. The spare flip-flops stay out of the scan chains. Their clock pins
+are sinks of the ``core_clk`` tree, so that a fix has a balanced clock at
+hand, and their reset is held inactive, since a fix that needs the reset
+connects it in metal.
+
+There are 28 clusters. Each lane band holds ten, two rows of five spread
+over its width, and the spine holds four (one in each lane band's spine part
+and one in each centre row's spine part). The output logic near the east
+edge holds four, two in each lane band within 150 um of the east edge. A
+script places them after global placement, at positions derived from the
+band and spine bounds that it finds by query, and marks them so that the
+timing repair leaves them alone. The integration notes list the clusters.
+
+Power
+-----
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, which are the block's supply pins. Metal5 straps cross every SRAM's
