@@ -5,19 +5,56 @@ HANDOFF_GDS ?= $(REV_DIR)/final/scr_top.gds
 HANDOFF_DIR ?= $(REV_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_SDC_func := $(FUNC_SDC)
+HANDOFF_SDC_shift := $(SHIFT_SDC)
+HANDOFF_LIBS_slow := $(LIBS_SLOW)
+HANDOFF_LIBS_fast := $(LIBS_FAST)
 
 # Drivers that may lack parasitics because they drive nothing: the unused
 # SRAM outputs
 HANDOFF_UNLOADED := 80
 
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/scr_top,.spef .lef .v)
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scr_top_$(corner).lib)
-HANDOFF_SDC := $(HANDOFF_DIR)/scr_top_func.sdc $(HANDOFF_DIR)/scr_top_shift.sdc
-HANDOFF_VIEWS := $(HANDOFF_DIR)/scr_top.gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_SDC)
+# The platform's extraction rules hold one model, the nominal one. Each
+# timing corner takes its RC corner by the spread of the kit's own maximum
+# and minimum rules against its nominal ones: sign-off times the slow corner
+# at maximum RC and the fast corner at minimum RC.
+HANDOFF_RC_slow := max
+HANDOFF_RC_fast := min
+HANDOFF_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$(1).magic.rules
 
-.PHONY: handoff handoff-bad
+# The hand-off constraints give the flow's port slacks to within 5 ps. The
+# timing views give the flat block's boundary to within the second limit.
+HANDOFF_SDC_LIMIT := 0.005
+HANDOFF_BOUNDARY_LIMIT := 0.020
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check.txt
+# The layout and checkout that the constraints are made from
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+HANDOFF_MADE_FROM := the final layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
+
+handoff_case = $(if $(filter shift,$(1)),shift_)$(2)
+handoff_view = $(HANDOFF_DIR)/scr_top_$(call handoff_case,$(1),$(2)).lib
+handoff_sdc = $(HANDOFF_DIR)/scr_top_$(1)_$(2).sdc
+handoff_pairs := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+
+HANDOFF_LAYOUT := $(HANDOFF_DIR)/scr_top.v $(HANDOFF_WORK)/scr_top_nominal.spef $(HANDOFF_DIR)/scr_top.lef
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scr_top_$(corner).spef)
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner))))
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner))))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/scr_top.gds $(HANDOFF_DIR)/scr_top.lef $(HANDOFF_DIR)/scr_top.v $(HANDOFF_SPEF) $(HANDOFF_TIMING) $(HANDOFF_SDC)
+HANDOFF_CHECKS := $(HANDOFF_WORK)/check.txt $(foreach pair,$(handoff_pairs),$(HANDOFF_WORK)/$(pair)/constraints.txt $(HANDOFF_WORK)/$(pair)/boundary.txt)
+
+handoff_timer = sta -no_splash -exit -threads $(THREADS)
+
+# Run a step with its log, and show the log's end if it fails: $(call logged,LOG,COMMAND)
+logged = { $(2); } > $(1) 2>&1 || { tail -20 $(1); echo "FAIL: see $(1)"; exit 1; }
+
+.PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad \
+  handoff-boundary-bad
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@echo "Hand-off views of revision $(REV) in $(HANDOFF_DIR):"
+	@grep -h "^PASS\|^FAIL" $(HANDOFF_CHECKS)
 
 # Take the final layout and its GDS from the final stage
 $(REV_DIR)/final/scr_top.odb $(REV_DIR)/final/scr_top.gds: $(REV_DIR)/final/scr_top.def ;
@@ -27,59 +64,124 @@ $(HANDOFF_DIR)/scr_top.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Write the abstract, netlist and parasitics
+# Write the netlist, the abstract and the nominal parasitics
 $(HANDOFF_LAYOUT) &: $(HANDOFF_INPUT) flow/scripts/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NOMINAL_SPEF=$(HANDOFF_WORK)/scr_top_nominal.spef \
+	  HANDOFF_WRITTEN_LEF=$(HANDOFF_DIR)/scr_top.lef \
 	  $(call lay_out_script,flow/scripts/handoff_layout.tcl) 2>&1 | tee $(HANDOFF_WORK)/layout.log
 
-# The mode constraints of the routed block, with the clocks propagated
-# right after they are created: $(call propagated,SDC)
-propagated = { echo "\# From $(1) by flow/handoff.mk, with the clocks of the built tree propagated"; \
-  awk 'FNR == NR { if (/^create_clock/) last = FNR; next } { print } \
-  FNR == last { print "set_propagated_clock [all_clocks]" }' $(1) $(1); }
+# Scale the nominal parasitics to each corner's RC
+$(HANDOFF_DIR)/scr_top_%.spef: $(HANDOFF_WORK)/scr_top_nominal.spef flow/scripts/handoff_rc.tcl
+	@echo "Writing the parasitics of the $* corner at $(HANDOFF_RC_$*) RC"
+	@$(call logged,$(HANDOFF_WORK)/rc_$*.log,HANDOFF_RC_CORNER=$(HANDOFF_RC_$*) tclsh flow/scripts/handoff_rc.tcl \
+	  $(call HANDOFF_RC_RULES,nom) $(call HANDOFF_RC_RULES,$(HANDOFF_RC_$*)) $< $@)
+	@cat $(HANDOFF_WORK)/rc_$*.log
 
-$(HANDOFF_DIR)/scr_top_func.sdc: $(FUNC_SDC) flow/handoff.mk
-	@mkdir -p $(@D)
-	$(call propagated,$<) > $@
+# Constraints, timing view and checks of one mode and corner:
+# $(call handoff_mode_corner,MODE,CORNER)
+define handoff_mode_corner
+$(HANDOFF_WORK)/$(1)_$(2)/flow.slacks $(HANDOFF_WORK)/$(1)_$(2)/boundary.sdc $(call handoff_sdc,$(1),$(2)) &: \
+    $(HANDOFF_SDC_$(1)) $(HANDOFF_DIR)/scr_top.v $(HANDOFF_DIR)/scr_top_$(2).spef flow/scripts/handoff_sdc.tcl flow/scripts/handoff_slacks.tcl
+	@mkdir -p $(HANDOFF_WORK)/$(1)_$(2)
+	@echo "Writing the $(1) constraints of the $(2) corner from the flow's"
+	@$$(call logged,$(HANDOFF_WORK)/$(1)_$(2)/constraints.log,HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_NETLIST=$(HANDOFF_DIR)/scr_top.v HANDOFF_SPEF=$(HANDOFF_DIR)/scr_top_$(2).spef \
+	  HANDOFF_MADE_FROM="$$(HANDOFF_MADE_FROM)" HANDOFF_FLOW_SLACKS=$(HANDOFF_WORK)/$(1)_$(2)/flow.slacks \
+	  HANDOFF_SDC=$(call handoff_sdc,$(1),$(2)) HANDOFF_BOUNDARY_SDC=$(HANDOFF_WORK)/$(1)_$(2)/boundary.sdc \
+	  $(handoff_timer) flow/scripts/handoff_sdc.tcl)
+	@grep "reaches\|^Wrote" $(HANDOFF_WORK)/$(1)_$(2)/constraints.log
 
-$(HANDOFF_DIR)/scr_top_shift.sdc: $(SHIFT_SDC) flow/handoff.mk
-	@mkdir -p $(@D)
-	$(call propagated,$<) > $@
+# The views take their constraints without the driving cell, which names a
+# slow-corner cell and would be counted into every arc
+$(HANDOFF_WORK)/$(1)_$(2)/model.sdc: $(HANDOFF_WORK)/$(1)_$(2)/boundary.sdc
+	sed '/^set_driving_cell/d' $$< > $$@
+	@! grep -q set_driving_cell $$@ || { echo "FAIL: $$@ still sets a driving cell"; exit 1; }
 
-# The timing views take their constraints without the driving cell, which
-# names a slow-corner cell and would be counted into every arc
-$(HANDOFF_WORK)/scr_top_model.sdc: $(HANDOFF_DIR)/scr_top_func.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-	@! grep -q set_driving_cell $@ || { echo "FAIL: $@ still sets a driving cell"; exit 1; }
+$(HANDOFF_WORK)/$(1)_$(2)/written.lib: $(HANDOFF_INPUT) $(HANDOFF_DIR)/scr_top_$(2).spef $(HANDOFF_WORK)/$(1)_$(2)/model.sdc \
+    flow/scripts/handoff_model.tcl
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_SPEF=$(HANDOFF_DIR)/scr_top_$(2).spef \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)/model.sdc HANDOFF_LIBRARY=scr_top_$(call handoff_case,$(1),$(2)) \
+	  HANDOFF_WRITTEN_VIEW=$$@ $(call lay_out_script,flow/scripts/handoff_model.tcl) 2>&1 | tee $(HANDOFF_WORK)/$(1)_$(2)/model.log
 
-# Write each corner's timing view in a session of its own
-$(HANDOFF_DIR)/scr_top_%.lib: $(HANDOFF_INPUT) $(HANDOFF_DIR)/scr_top.spef $(HANDOFF_WORK)/scr_top_model.sdc flow/scripts/handoff_model.tcl
-	HANDOFF_CORNER=$* HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/scr_top_model.sdc \
-	  $(call lay_out_script,flow/scripts/handoff_model.tcl) 2>&1 | tee $(HANDOFF_WORK)/model_$*.log
+$(call handoff_view,$(1),$(2)): $(HANDOFF_WORK)/$(1)_$(2)/written.lib
+	cp $$< $$@
 
-# Read the views back in the open timer: $(call read_back,ABSTRACT)
-read_back = CHECK_NETLIST=$(HANDOFF_DIR)/scr_top.v CHECK_SPEF=$(HANDOFF_DIR)/scr_top.spef CHECK_LEF=$(1) \
-  CHECK_SDC=$(HANDOFF_DIR)/scr_top_func.sdc CHECK_VIEWS="$(HANDOFF_TIMING)" CHECK_UNLOADED=$(HANDOFF_UNLOADED) \
-  sta -no_splash -exit -threads $(THREADS) flow/scripts/handoff_check.tcl
+# The hand-off constraints against the flow's on the flat block
+$(HANDOFF_WORK)/$(1)_$(2)/constraints.txt: $(HANDOFF_WORK)/$(1)_$(2)/flow.slacks $(call handoff_sdc,$(1),$(2)) \
+    flow/scripts/handoff_timing.tcl flow/scripts/handoff_compare.tcl
+	@echo "Timing the flat block with $(notdir $(call handoff_sdc,$(1),$(2)))"
+	@$$(call logged,$(HANDOFF_WORK)/$(1)_$(2)/handoff.log,$$(call handoff_flat,$(2),$(call handoff_sdc,$(1),$(2)),$(HANDOFF_WORK)/$(1)_$(2)/handoff.slacks))
+	tclsh flow/scripts/handoff_compare.tcl ports "constraints $(1) $(2)" $(HANDOFF_SDC_LIMIT) \
+	  $(HANDOFF_WORK)/$(1)_$(2)/flow.slacks $(HANDOFF_WORK)/$(1)_$(2)/handoff.slacks $$@
+
+# The boundary of the timing view against the flat block
+$(HANDOFF_WORK)/$(1)_$(2)/flat.slacks: $(HANDOFF_WORK)/$(1)_$(2)/boundary.sdc $(HANDOFF_DIR)/scr_top.v \
+    $(HANDOFF_DIR)/scr_top_$(2).spef flow/scripts/handoff_timing.tcl
+	@echo "Timing the flat block at the boundary, $(1) mode, $(2) corner"
+	@$$(call logged,$(HANDOFF_WORK)/$(1)_$(2)/flat.log,$$(call handoff_flat,$(2),$$<,$$@))
+
+$(HANDOFF_WORK)/$(1)_$(2)/view.slacks: $(HANDOFF_WORK)/$(1)_$(2)/boundary.sdc $(call handoff_view,$(1),$(2)) \
+    flow/scripts/handoff_timing.tcl
+	@echo "Timing $(notdir $(call handoff_view,$(1),$(2))) at the boundary"
+	@$$(call logged,$(HANDOFF_WORK)/$(1)_$(2)/view.log,HANDOFF_LIBS="$(firstword $(HANDOFF_LIBS_$(2)))" \
+	  HANDOFF_VIEW=$(call handoff_view,$(1),$(2)) HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_$(2)/view.v \
+	  HANDOFF_TIMED_SDC=$$< HANDOFF_SLACKS=$$@ $(handoff_timer) flow/scripts/handoff_timing.tcl)
+
+$(HANDOFF_WORK)/$(1)_$(2)/boundary.txt: $(HANDOFF_WORK)/$(1)_$(2)/flat.slacks $(HANDOFF_WORK)/$(1)_$(2)/view.slacks \
+    flow/scripts/handoff_compare.tcl
+	tclsh flow/scripts/handoff_compare.tcl groups "boundary $(1) $(2)" $(HANDOFF_BOUNDARY_LIMIT) \
+	  $(HANDOFF_WORK)/$(1)_$(2)/flat.slacks $(HANDOFF_WORK)/$(1)_$(2)/view.slacks $$@
+endef
+
+# Time the flat block with an SDC: $(call handoff_flat,CORNER,SDC,SLACKS)
+handoff_flat = HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_NETLIST=$(HANDOFF_DIR)/scr_top.v HANDOFF_SPEF=$(HANDOFF_DIR)/scr_top_$(1).spef \
+  HANDOFF_TIMED_SDC=$(2) HANDOFF_SLACKS=$(3) $(handoff_timer) flow/scripts/handoff_timing.tcl
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_corner,$(mode),$(corner)))))
+
+# Read the views back in the open timer: $(call read_back,ABSTRACT,VIEWS)
+read_back = CHECK_NETLIST=$(HANDOFF_DIR)/scr_top.v CHECK_SPEFS="$(HANDOFF_SPEF)" CHECK_LEF=$(1) \
+  CHECK_SDC=$(call handoff_sdc,func,slow) CHECK_VIEWS="$(2)" CHECK_UNLOADED=$(HANDOFF_UNLOADED) $(handoff_timer) flow/scripts/handoff_check.tcl
 
 # Check the views before they are handed off
 $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) flow/scripts/handoff_check.tcl
 	@echo "Reading back the views in $(HANDOFF_DIR)"
-	$(call read_back,$(HANDOFF_DIR)/scr_top.lef) > $(HANDOFF_WORK)/check.log 2>&1; \
+	$(call read_back,$(HANDOFF_DIR)/scr_top.lef,$(HANDOFF_TIMING)) > $(HANDOFF_WORK)/check.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^worst\|^Netlist\|^HANDOFF" $(HANDOFF_WORK)/check.log | tee $@; exit $$status
 
-# The same check on an abstract without the pin m0_axis_tvalid, which it
-# must refuse
-handoff-bad: $(HANDOFF_VIEWS)
+# Each check of the hand-off, seen to refuse a bad input
+handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-boundary-bad
+
+# Run a check that must fail, and find the sign of its fault in the log:
+# $(call refused,COMMAND,LOG,PATTERN,WHAT)
+refused = if { $(1); } > $(2) 2>&1; then \
+    echo "FAIL: the check passed $(4)"; exit 1; \
+  else \
+    grep -m1 -- '$(3)' $(2) || { echo "FAIL: the check failed, but not on $(4)"; tail -5 $(2); exit 1; }; \
+    echo "PASS: the check refuses $(4)"; \
+  fi
+
+# The read-back of an abstract without the pin m0_axis_tvalid
+handoff-abstract-bad: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)/bad
-	sed '/^ *PIN m0_axis_tvalid$$/,/^ *END m0_axis_tvalid$$/d' $(HANDOFF_DIR)/scr_top.lef > $(HANDOFF_WORK)/bad/scr_top.lef
-	@! cmp -s $(HANDOFF_DIR)/scr_top.lef $(HANDOFF_WORK)/bad/scr_top.lef || { echo "FAIL: no pin to take out"; exit 1; }
-	@if $(call read_back,$(HANDOFF_WORK)/bad/scr_top.lef) > $(HANDOFF_WORK)/bad/check.log 2>&1; then \
-	  echo "FAIL: the read-back passed an abstract without m0_axis_tvalid"; exit 1; \
-	else \
-	  grep -m1 "^FAIL abstract.*m0_axis_tvalid" $(HANDOFF_WORK)/bad/check.log \
-	    || { echo "FAIL: the read-back failed, but not on the missing pin"; tail -5 $(HANDOFF_WORK)/bad/check.log; exit 1; }; \
-	  echo "PASS: the read-back refuses an abstract without m0_axis_tvalid"; \
-	fi
+	sed '/^ *PIN m0_axis_tvalid$$/,/^ *END m0_axis_tvalid$$/d' $(HANDOFF_DIR)/scr_top.lef > $(HANDOFF_WORK)/bad/no_pin.lef
+	@! cmp -s $(HANDOFF_DIR)/scr_top.lef $(HANDOFF_WORK)/bad/no_pin.lef || { echo "FAIL: no pin to take out"; exit 1; }
+	@$(call refused,$(call read_back,$(HANDOFF_WORK)/bad/no_pin.lef,$(HANDOFF_TIMING)),$(HANDOFF_WORK)/bad/no_pin.log,^FAIL abstract.*m0_axis_tvalid,an abstract without m0_axis_tvalid)
+
+# The constraints check on a hand-off SDC whose west inputs arrive 100 ps later
+handoff-constraints-bad: $(HANDOFF_WORK)/func_slow/constraints.txt
+	@mkdir -p $(HANDOFF_WORK)/bad
+	awk '/^set_input_delay .*-max .*\$$west_inputs/ { $$5 = sprintf("%.4f", $$5 + 0.1) } { print }' \
+	  $(call handoff_sdc,func,slow) > $(HANDOFF_WORK)/bad/late_west.sdc
+	@! cmp -s $(call handoff_sdc,func,slow) $(HANDOFF_WORK)/bad/late_west.sdc || { echo "FAIL: no west input delay to change"; exit 1; }
+	@$(call refused,$(call handoff_flat,slow,$(HANDOFF_WORK)/bad/late_west.sdc,$(HANDOFF_WORK)/bad/late_west.slacks) \
+	  && tclsh flow/scripts/handoff_compare.tcl ports "constraints func slow" $(HANDOFF_SDC_LIMIT) $(HANDOFF_WORK)/func_slow/flow.slacks \
+	  $(HANDOFF_WORK)/bad/late_west.slacks $(HANDOFF_WORK)/bad/late_west.txt,$(HANDOFF_WORK)/bad/late_west.log,^FAIL constraints.*s[01]_axis_.*setup,a west input delay 100 ps late)
+
+# The boundary comparison of the fast function view against the slow flat block
+handoff-boundary-bad: $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func_fast/view.slacks
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@$(call refused,tclsh flow/scripts/handoff_compare.tcl groups "boundary func slow" $(HANDOFF_BOUNDARY_LIMIT) \
+	  $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func_fast/view.slacks \
+	  $(HANDOFF_WORK)/bad/boundary.txt,$(HANDOFF_WORK)/bad/boundary.log,^FAIL boundary,the fast view against the slow block)

@@ -32,37 +32,42 @@ set unknown [lmap inst $instances {
 }]
 result [expr {![llength $unknown]}] cells "[llength $instances] instances, [llength $unknown] without a library cell [lsort -unique $unknown]"
 
-# Read the parasitics and list the drivers that they leave out
-read_spef $::env(CHECK_SPEF)
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-regexp {Found (\d+) partially unannotated} $annotation -> partial
-set unloaded 0
-set loaded {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  set driver [get_pins -quiet $name]
-  if {![llength $driver]} {
-    set driver [get_ports -quiet $name]
+# Read the parasitics of each corner and list the drivers that they leave out
+foreach spef $::env(CHECK_SPEFS) {
+  read_spef $spef
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+    result 0 parasitics "[file tail $spef]: no annotation report"
+    continue
   }
-  set net [get_nets -quiet -of_objects $driver]
-  set loads 0
-  if {[llength $net]} {
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  set unloaded 0
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads 0
+    if {[llength $net]} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
   }
-  if {$loads} {
-    lappend loaded $name
-  } else {
-    incr unloaded
-  }
+  result [expr {![llength $loaded] && $partial == 0}] parasitics \
+    "[file tail $spef]: [llength $loaded] drivers with a load and no parasitics [lrange $loaded 0 9], $partial in part"
+  result [expr {$unloaded <= $::env(CHECK_UNLOADED)}] unloaded \
+    "[file tail $spef]: $unloaded drivers without a load and without parasitics, at most $::env(CHECK_UNLOADED)"
 }
-result [expr {![llength $loaded] && $partial == 0}] parasitics \
-  "[llength $loaded] drivers with a load and no parasitics [lrange $loaded 0 9], $partial in part"
-result [expr {$unloaded <= $::env(CHECK_UNLOADED)}] unloaded \
-  "$unloaded drivers without a load and without parasitics, at most $::env(CHECK_UNLOADED)"
 
-# Read the constraints of function mode
+# Read the stand-alone constraints of function mode
 set read [expr {![catch {read_sdc $::env(CHECK_SDC)} message]}]
 result $read constraints "[file tail $::env(CHECK_SDC)] $message"
 if {$read} {
@@ -120,6 +125,7 @@ foreach view $::env(CHECK_VIEWS) {
   }]
   result [expr {![llength $missing] && ![llength $extra]}] view \
     "[file tail $view]: [llength $missing] netlist ports missing [lrange $missing 0 9], [llength $extra] pins not in the netlist [lrange $extra 0 9]"
+
 }
 
 if {$failures} {
