@@ -10,6 +10,7 @@ HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_LIBS_slow := $(LIBS_SLOW)
 HANDOFF_LIBS_fast := $(LIBS_FAST)
+HANDOFF_PORT_TABLE := doc/interface.rst
 
 # Drivers that may lack parasitics because they drive nothing: the unused
 # SRAM outputs
@@ -49,7 +50,7 @@ handoff_timer = sta -no_splash -exit -threads $(THREADS)
 # Run a step with its log, and show the log's end if it fails: $(call logged,LOG,COMMAND)
 logged = { $(2); } > $(1) 2>&1 || { tail -20 $(1); echo "FAIL: see $(1)"; exit 1; }
 
-.PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad \
+.PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad handoff-order-bad \
   handoff-boundary-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
@@ -104,8 +105,9 @@ $(HANDOFF_WORK)/$(1)_$(2)/written.lib: $(HANDOFF_INPUT) $(HANDOFF_DIR)/scr_top_$
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_$(2)/model.sdc HANDOFF_LIBRARY=scr_top_$(call handoff_case,$(1),$(2)) \
 	  HANDOFF_WRITTEN_VIEW=$$@ $(call lay_out_script,flow/scripts/handoff_model.tcl) 2>&1 | tee $(HANDOFF_WORK)/$(1)_$(2)/model.log
 
-$(call handoff_view,$(1),$(2)): $(HANDOFF_WORK)/$(1)_$(2)/written.lib
-	cp $$< $$@
+$(call handoff_view,$(1),$(2)): $(HANDOFF_WORK)/$(1)_$(2)/written.lib $(HANDOFF_PORT_TABLE) flow/scripts/handoff_pin_order.tcl \
+    flow/scripts/handoff_ports.tcl
+	tclsh flow/scripts/handoff_pin_order.tcl $$< $(HANDOFF_PORT_TABLE) $$@
 
 # The hand-off constraints against the flow's on the flat block
 $(HANDOFF_WORK)/$(1)_$(2)/constraints.txt: $(HANDOFF_WORK)/$(1)_$(2)/flow.slacks $(call handoff_sdc,$(1),$(2)) \
@@ -142,16 +144,17 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # Read the views back in the open timer: $(call read_back,ABSTRACT,VIEWS)
 read_back = CHECK_NETLIST=$(HANDOFF_DIR)/scr_top.v CHECK_SPEFS="$(HANDOFF_SPEF)" CHECK_LEF=$(1) \
-  CHECK_SDC=$(call handoff_sdc,func,slow) CHECK_VIEWS="$(2)" CHECK_UNLOADED=$(HANDOFF_UNLOADED) $(handoff_timer) flow/scripts/handoff_check.tcl
+  CHECK_SDC=$(call handoff_sdc,func,slow) CHECK_VIEWS="$(2)" CHECK_UNLOADED=$(HANDOFF_UNLOADED) \
+  CHECK_PORT_TABLE=$(HANDOFF_PORT_TABLE) $(handoff_timer) flow/scripts/handoff_check.tcl
 
 # Check the views before they are handed off
-$(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) flow/scripts/handoff_check.tcl
+$(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_PORT_TABLE) flow/scripts/handoff_check.tcl flow/scripts/handoff_ports.tcl
 	@echo "Reading back the views in $(HANDOFF_DIR)"
 	$(call read_back,$(HANDOFF_DIR)/scr_top.lef,$(HANDOFF_TIMING)) > $(HANDOFF_WORK)/check.log 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^worst\|^Netlist\|^HANDOFF" $(HANDOFF_WORK)/check.log | tee $@; exit $$status
 
 # Each check of the hand-off, seen to refuse a bad input
-handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-boundary-bad
+handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-boundary-bad
 
 # Run a check that must fail, and find the sign of its fault in the log:
 # $(call refused,COMMAND,LOG,PATTERN,WHAT)
@@ -178,6 +181,11 @@ handoff-constraints-bad: $(HANDOFF_WORK)/func_slow/constraints.txt
 	@$(call refused,$(call handoff_flat,slow,$(HANDOFF_WORK)/bad/late_west.sdc,$(HANDOFF_WORK)/bad/late_west.slacks) \
 	  && tclsh flow/scripts/handoff_compare.tcl ports "constraints func slow" $(HANDOFF_SDC_LIMIT) $(HANDOFF_WORK)/func_slow/flow.slacks \
 	  $(HANDOFF_WORK)/bad/late_west.slacks $(HANDOFF_WORK)/bad/late_west.txt,$(HANDOFF_WORK)/bad/late_west.log,^FAIL constraints.*s[01]_axis_.*setup,a west input delay 100 ps late)
+
+# The read-back of a timing view in the order that the writer gives
+handoff-order-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@$(call refused,$(call read_back,$(HANDOFF_DIR)/scr_top.lef,$(HANDOFF_WORK)/func_slow/written.lib),$(HANDOFF_WORK)/bad/order.log,^FAIL order,a view with the pins in the written order)
 
 # The boundary comparison of the fast function view against the slow flat block
 handoff-boundary-bad: $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func_fast/view.slacks

@@ -1,5 +1,6 @@
 # Read-back of the hand-off views
 
+source [file join [file dirname [info script]] handoff_ports.tcl]
 set failures 0
 
 proc result {ok name detail} {
@@ -97,6 +98,7 @@ foreach supply {VDD VSS} {
   result $top supply "$supply on TopMetal1 in the abstract"
 }
 
+set table [port_table $::env(CHECK_PORT_TABLE)]
 foreach view $::env(CHECK_VIEWS) {
   set library ""
   set stream [open $view]
@@ -126,6 +128,13 @@ foreach view $::env(CHECK_VIEWS) {
   result [expr {![llength $missing] && ![llength $extra]}] view \
     "[file tail $view]: [llength $missing] netlist ports missing [lrange $missing 0 9], [llength $extra] pins not in the netlist [lrange $extra 0 9]"
 
+  # Pins and buses stand in the order of the port table
+  set stream [open $view]
+  set order [lmap group [liberty_pin_groups [read $stream] scr_top] {lindex $group 0}]
+  close $stream
+  set first [lsearch -exact [lmap name $order position $table {expr {$name eq $position}}] 0]
+  result [expr {$order eq $table}] order \
+    "[file tail $view]: [expr {$first < 0 ? "pins in the order of the port table" : "pin [expr {$first + 1}] is [lindex $order $first], the table has [lindex $table $first]"}]"
 }
 
 if {$failures} {
