@@ -29,6 +29,11 @@ HANDOFF_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
 HANDOFF_SDC_LIMIT := 0.005
 HANDOFF_BOUNDARY_LIMIT := 0.020
 
+# The kit's ratio of cumulative metal area to gate area without a diode,
+# that of the routing layers
+HANDOFF_ANTENNA_RATIO := $(shell awk '/^LAYER/ { layer = $$2 } /TYPE[ \t]+ROUTING/ { routing[layer] = 1 } \
+  /ANTENNACUMAREARATIO/ && routing[layer] { print $$2; exit }' $(TECH_LEF))
+
 # The layout and checkout that the constraints are made from
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 HANDOFF_MADE_FROM := the final layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
@@ -38,7 +43,7 @@ handoff_view = $(HANDOFF_DIR)/scr_top_$(call handoff_case,$(1),$(2)).lib
 handoff_sdc = $(HANDOFF_DIR)/scr_top_$(1)_$(2).sdc
 handoff_pairs := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 
-HANDOFF_LAYOUT := $(HANDOFF_DIR)/scr_top.v $(HANDOFF_WORK)/scr_top_nominal.spef $(HANDOFF_DIR)/scr_top.lef
+HANDOFF_LAYOUT := $(HANDOFF_DIR)/scr_top.v $(HANDOFF_WORK)/scr_top_nominal.spef $(HANDOFF_WORK)/scr_top_written.lef
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scr_top_$(corner).spef)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner))))
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner))))
@@ -50,11 +55,12 @@ handoff_timer = sta -no_splash -exit -threads $(THREADS)
 # Run a step with its log, and show the log's end if it fails: $(call logged,LOG,COMMAND)
 logged = { $(2); } > $(1) 2>&1 || { tail -20 $(1); echo "FAIL: see $(1)"; exit 1; }
 
-.PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad handoff-order-bad \
+.PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-antenna-bad \
   handoff-boundary-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "Hand-off views of revision $(REV) in $(HANDOFF_DIR):"
+	@cat $(HANDOFF_WORK)/antenna.txt
 	@grep -h "^PASS\|^FAIL" $(HANDOFF_CHECKS)
 
 # Take the final layout and its GDS from the final stage
@@ -65,12 +71,19 @@ $(HANDOFF_DIR)/scr_top.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Write the netlist, the abstract and the nominal parasitics
+# Write the netlist, the written abstract and the nominal parasitics
 $(HANDOFF_LAYOUT) &: $(HANDOFF_INPUT) flow/scripts/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NOMINAL_SPEF=$(HANDOFF_WORK)/scr_top_nominal.spef \
-	  HANDOFF_WRITTEN_LEF=$(HANDOFF_DIR)/scr_top.lef \
+	  HANDOFF_WRITTEN_LEF=$(HANDOFF_WORK)/scr_top_written.lef \
 	  $(call lay_out_script,flow/scripts/handoff_layout.tcl) 2>&1 | tee $(HANDOFF_WORK)/layout.log
+
+# Put the antenna data of the final layout on the abstract's signal pins
+$(HANDOFF_DIR)/scr_top.lef $(HANDOFF_WORK)/antenna.txt &: $(HANDOFF_INPUT) $(HANDOFF_WORK)/scr_top_written.lef flow/scripts/handoff_antenna.tcl
+	@test -n "$(HANDOFF_ANTENNA_RATIO)" || { echo "FAIL: no ANTENNACUMAREARATIO in $(TECH_LEF)"; exit 1; }
+	HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_WRITTEN_LEF=$(HANDOFF_WORK)/scr_top_written.lef HANDOFF_LEF=$(HANDOFF_DIR)/scr_top.lef \
+	  HANDOFF_ANTENNA_RATIO=$(HANDOFF_ANTENNA_RATIO) HANDOFF_ANTENNA_REPORT=$(HANDOFF_WORK)/antenna.txt \
+	  $(call lay_out_script,flow/scripts/handoff_antenna.tcl) 2>&1 | tee $(HANDOFF_WORK)/antenna.log
 
 # Scale the nominal parasitics to each corner's RC
 $(HANDOFF_DIR)/scr_top_%.spef: $(HANDOFF_WORK)/scr_top_nominal.spef flow/scripts/handoff_rc.tcl
@@ -154,7 +167,7 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_PORT_TABLE) flow/scripts/h
 	  status=$$?; grep "^PASS\|^FAIL\|^worst\|^Netlist\|^HANDOFF" $(HANDOFF_WORK)/check.log | tee $@; exit $$status
 
 # Each check of the hand-off, seen to refuse a bad input
-handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-boundary-bad
+handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-antenna-bad handoff-boundary-bad
 
 # Run a check that must fail, and find the sign of its fault in the log:
 # $(call refused,COMMAND,LOG,PATTERN,WHAT)
@@ -186,6 +199,13 @@ handoff-constraints-bad: $(HANDOFF_WORK)/func_slow/constraints.txt
 handoff-order-bad: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)/bad
 	@$(call refused,$(call read_back,$(HANDOFF_DIR)/scr_top.lef,$(HANDOFF_WORK)/func_slow/written.lib),$(HANDOFF_WORK)/bad/order.log,^FAIL order,a view with the pins in the written order)
+
+# The read-back of an abstract without antenna data on s0_axis_tvalid
+handoff-antenna-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)/bad
+	sed '/^ *PIN s0_axis_tvalid$$/,/^ *END s0_axis_tvalid$$/{/ANTENNA/d}' $(HANDOFF_DIR)/scr_top.lef > $(HANDOFF_WORK)/bad/no_antenna.lef
+	@! cmp -s $(HANDOFF_DIR)/scr_top.lef $(HANDOFF_WORK)/bad/no_antenna.lef || { echo "FAIL: no antenna data to take out"; exit 1; }
+	@$(call refused,$(call read_back,$(HANDOFF_WORK)/bad/no_antenna.lef,$(HANDOFF_TIMING)),$(HANDOFF_WORK)/bad/no_antenna.log,^FAIL antenna.*s0_axis_tvalid,an abstract without antenna data on s0_axis_tvalid)
 
 # The boundary comparison of the fast function view against the slow flat block
 handoff-boundary-bad: $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func_fast/view.slacks

@@ -98,6 +98,39 @@ foreach supply {VDD VSS} {
   result $top supply "$supply on TopMetal1 in the abstract"
 }
 
+# Every signal pin carries antenna data: the gate area behind an input,
+# the diffusion area behind an output
+set bare {}
+set pin ""
+foreach line [split $lef "\n"] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    set use ""
+    set direction ""
+    set gate 0
+    set model 0
+    set diffusion 0
+  } elseif {$pin eq ""} {
+    continue
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+    set given [expr {$direction eq "INPUT" ? $model && $gate : ($direction eq "OUTPUT" ? $diffusion : $gate || $diffusion)}]
+    if {$use eq "SIGNAL" && !$given} {
+      lappend bare $pin
+    }
+    set pin ""
+  } else {
+    regexp {^\s*USE\s+(\w+)} $line -> use
+    regexp {^\s*DIRECTION\s+(\w+)} $line -> direction
+    set model [expr {$model || [regexp {^\s*ANTENNAMODEL\s+OXIDE\d} $line]}]
+    if {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area] && $area > 0} {
+      set gate 1
+    }
+    if {[regexp {^\s*ANTENNADIFFAREA\s+(\S+)} $line -> area] && $area > 0} {
+      set diffusion 1
+    }
+  }
+}
+result [expr {![llength $bare]}] antenna "[llength $bare] signal pins without antenna data [lrange $bare 0 9]"
+
 set table [port_table $::env(CHECK_PORT_TABLE)]
 foreach view $::env(CHECK_VIEWS) {
   set library ""
