@@ -56,7 +56,7 @@ handoff_timer = sta -no_splash -exit -threads $(THREADS)
 logged = { $(2); } > $(1) 2>&1 || { tail -20 $(1); echo "FAIL: see $(1)"; exit 1; }
 
 .PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-antenna-bad \
-  handoff-boundary-bad
+  handoff-boundary-bad handoff-rc-compare
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "Hand-off views of revision $(REV) in $(HANDOFF_DIR):"
@@ -213,3 +213,13 @@ handoff-boundary-bad: $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func
 	@$(call refused,tclsh flow/scripts/handoff_compare.tcl groups "boundary func slow" $(HANDOFF_BOUNDARY_LIMIT) \
 	  $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func_fast/view.slacks \
 	  $(HANDOFF_WORK)/bad/boundary.txt,$(HANDOFF_WORK)/bad/boundary.log,^FAIL boundary,the fast view against the slow block)
+
+# Each corner's parasitics against sign-off's, when its folder is there
+HANDOFF_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
+HANDOFF_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
+handoff-rc-compare: $(HANDOFF_SPEF)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) theirs=$(HANDOFF_SIGNOFF_SPEF_slow);; fast) theirs=$(HANDOFF_SIGNOFF_SPEF_fast);; esac; \
+	  tclsh tests/handoff/compare_parasitics.tcl $(HANDOFF_DIR)/scr_top_$$corner.spef \
+	    build/signoff/scr_$(REV)/parasitics/$$theirs $(HANDOFF_WORK)/rc_compare_$$corner.txt || exit 1; \
+	done
