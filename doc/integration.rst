@@ -56,67 +56,253 @@ Hand-off views
 --------------
 
 ``make REV=a handoff`` (or ``REV=b``) writes the views of a revision to
-``build/scr_a/handoff/`` from its final layout, and then reads them back.
+``build/scr_a/handoff/`` from its final layout, checks them and reads them
+back. Every view is made by a script from the final database, so a rebuilt
+layout gets its views from the same command.
 
-=================  ==============================  ==================================================  ==================
-View               File                            Made by                                             Corner
-=================  ==============================  ==================================================  ==================
-Layout             ``scr_top.gds``                 The final GDS, cells and SRAMs merged
-Abstract           ``scr_top.lef``                 ``write_abstract_lef -bloat_occupied_layers``
-Netlist            ``scr_top.v``                   ``write_verilog``, without fill cells and supply
-                                                   connections
-Parasitics         ``scr_top.spef``                ``extract_parasitics`` with the platform's RC       Nominal
-                                                   rules
-Timing, slow       ``scr_top_slow.lib``            ``write_timing_model``, function mode               1.08 V, 125 C
-Timing, fast       ``scr_top_fast.lib``            ``write_timing_model``, function mode               1.32 V, -40 C
-Constraints        ``scr_top_func.sdc``,           The mode constraints, and
-                   ``scr_top_shift.sdc``           ``set_propagated_clock`` after the clocks
-=================  ==============================  ==================================================  ==================
+================  ===========================  ===============================================  =============
+View              File                         Made from                                        Corner
+================  ===========================  ===============================================  =============
+Layout            ``scr_top.gds``              The final GDS, cells and SRAMs merged
+Abstract          ``scr_top.lef``              ``write_abstract_lef -bloat_occupied_layers``,
+                                               with the antenna data of the final layout
+Netlist           ``scr_top.v``                ``write_verilog``, without fill cells and
+                                               supply connections
+Parasitics        ``scr_top_slow.spef``        One extraction with the platform's rules,        1.08 V, 125 C
+                                               scaled to maximum RC
+\                 ``scr_top_fast.spef``        The same extraction, scaled to minimum RC        1.32 V, -40 C
+Timing, function  ``scr_top_slow.lib``,        ``write_timing_model``, one session a view,      Both
+                  ``scr_top_fast.lib``         from that corner's parasitics
+Timing, shift     ``scr_top_shift_slow.lib``,  The same, with the shift-mode constraints        Both
+                  ``scr_top_shift_fast.lib``
+Constraints       ``scr_top_func_slow.sdc``,   The mode constraints, with each port budget      Both
+                  ``scr_top_func_fast.sdc``,   a number
+                  ``scr_top_shift_slow.sdc``,
+                  ``scr_top_shift_fast.sdc``
+================  ===========================  ===============================================  =============
+
+The figures below come from the final layouts of runs A11 and B8 (commit
+f9178da), made into views by the hand-off scripts of commit ee230fb.
+
+Abstract
+~~~~~~~~
 
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip
 can route across the block on TopMetal2 only. It has the 591 signal pins and
 the supply pins VDD and VSS, the upright TopMetal1 straps, which end at the
-north and south edges of the outline.
+north and south edges of the outline. The netlist and the abstract list the
+ports in the writers' order, so connect them by name.
 
-Each timing view is written in a session with only its own corner's
-libraries loaded. With both corners loaded, the fast view would get the slow
-corner's clock-to-output and hide hold misses at the chip. The clocks are
-propagated, so the views carry the block's clock insertion delay. The views
-are written from the function-mode constraints without ``set_driving_cell``,
-which names a slow-corner cell and would be counted into every arc.
+Each signal pin carries the antenna data of the kit's model ``OXIDE1``. The
+gate area behind an input (``ANTENNAGATEAREA``) is the sum over the gates
+that the pin's net reaches inside the block, and the diffusion area behind an
+output (``ANTENNADIFFAREA``) is that of its driver's pin in the cells' LEF.
+Both are computed from the final database by ``handoff_antenna.tcl`` and
+given on the highest layer of the pin's net inside the block, from which on
+a chip wire at the pin reaches them. The kit's rules are cumulative over the
+metal layers (``ANTENNACUMAREARATIO 200`` in the technology LEF, Ant.b in
+the kit's antenna deck), so the abstract also keeps the writer's metal and
+cut areas of each pin's net and the cumulative ratio that the block's own
+wires reach (``ANTENNAMAXAREACAR``). The writer gives the same gate and
+diffusion areas.
 
-Note the following limits of the views:
+=======  =====  ===========================  ===================================
+Pins     Count  Area                         Ratio reached inside the block
+=======  =====  ===========================  ===================================
+Inputs   305    Gate, 0.1807 to 1.4508 um2,  Up to 198.5 (A) and 195.7 (B) on
+                one input cell a pin         the inputs without a diode
+Outputs  286    Diffusion, 0.6772 to 0.7086  None, no gate on the net
+                um2, one driver a pin
+=======  =====  ===========================  ===================================
 
-* ``scan_en`` and ``test_mode`` are held low, so the views have no shift-mode
-  arcs. To time shift mode at the chip, use the netlist with the SPEF and
-  ``scr_top_shift.sdc``.
-* ``scan_in`` and ``core_rst_n`` have setup checks but no hold checks, and
-  the bound on ``scan_out`` is not carried into the views, so its arcs are
-  plain clock-to-output arcs.
-* The SPEF is one nominal extraction, used for both views. Sign-off extracts
-  each corner on its own, so slack read from the views is close to the
-  block's sign-off figures but not equal.
-* Both SDC files source the sign-off command's procedures in
-  ``/opt/signoff/sdc.tcl``, which measure the port budgets from the routed
-  clock tree. In the layout tool, set ``::clock_tree_built`` to 1 before you
-  read them.
+Each input reaches the gate of exactly one cell, and on many inputs the wire
+from the pin to that cell already holds almost the whole ratio of 200: 198.5
+on ``s1_axis_tdata[3]`` of revision A, a single 160 um Metal3 wire to a
+buffer of 0.1807 um2. A chip wire that reaches such a pin before its driver
+joins it may add 0.26 um2, a little over 1 um of Metal3. A wire on one layer
+joins the driver at the same step, and a drain of 0.68 um2, such as the
+block's own output drivers have, then raises the limit to about 13,000
+(``ANTENNACUMDIFFAREARATIO``). A route that changes layers near the pin gets
+no such help. The flow's antenna repair judges the block alone and mends
+only a net over the ratio. It put one ``sg13g2_antennanp`` (2.0154 um2) on
+``test_mode`` of revision B, whose 1,090 um wire inside the block reaches a
+ratio of 444, and the abstract gives that diode as a diffusion area on the
+input.
 
-The read-back check loads the netlist, the slow Liberty of the cells and
-SRAMs and the SPEF in the open timer, reads ``scr_top_func.sdc`` and fails
-unless the following hold:
+The inputs therefore need diodes inside the block: every input net gets an
+``sg13g2_antennanp`` beside its input cell when the layout is rebuilt. A
+diode there protects the gate whatever the chip routes, adds 1.1 fF to the
+port's load, and needs no room outside the outline, where the neighbours
+abut. Apart from ``test_mode`` of revision B, the layouts of runs A11 and
+B8 have no such diodes. Until the rebuild, run the chip's antenna check with
+this abstract, which shows the ratio that each input has left, and place a
+diode beside each input pin that it flags.
+
+Parasitics
+~~~~~~~~~~
+
+The platform's extraction rules hold one model, the kit's nominal one, so
+``define_process_corner`` has no maximum or minimum model to choose. The
+block is extracted once with these rules, and each corner's SPEF is the
+nominal one scaled by the spread of the kit's own maximum and minimum rule
+tables against its nominal table (``ihp-sg13g2.max.magic.rules`` and
+``ihp-sg13g2.min.magic.rules`` against ``ihp-sg13g2.nom.magic.rules``). The
+factor of each quantity is the median ratio over all table entries.
+
+======================  =====================  =====================
+Quantity                Slow, maximum RC       Fast, minimum RC
+======================  =====================  =====================
+Resistance              x1.1705                x0.8295
+Ground capacitance      x1.1539                x0.8533
+Coupling capacitance    x1.1050                x0.8958
+======================  =====================  =====================
+
+The extraction takes the cut resistance of the kit's technology LEF, 20 ohms
+a cut on Via1 to Via4, as sign-off does. The final database holds the
+platform's estimate of 2 ohms, which the flow's RC settings put there. With
+it the long nets had a third of sign-off's resistance.
+
+``make REV=a handoff-rc-compare`` compares each corner's SPEF with the one
+that sign-off extracted, where its run folder is there. The wire delay is
+the Elmore delay from the driver to the farthest load of the five nets of
+the largest capacitance.
+
+========  ======  ===========================  =======================
+Revision  Corner  Total wire capacitance       Wire delay, largest nets
+========  ======  ===========================  =======================
+A         Slow    653.6 pF, 3.4% over 632.2    7% to 16% longer
+A         Fast    506.7 pF, 2.0% over 496.7    17% to 23% shorter
+B         Slow    700.4 pF, 2.9% over 680.6    10% to 15% longer
+B         Fast    543.7 pF, 1.7% over 534.8    18% to 21% shorter
+========  ======  ===========================  =======================
+
+Sign-off scales the capacitance alone (x1.12 and x0.88) and keeps the
+resistance, so the slow SPEF's wires are slower and the fast SPEF's faster
+than sign-off's by about the kit's resistance spread. At the nominal corner
+the same five nets of revision A come within 8% of sign-off's delay. The
+port nets' wires take under 1 ps in both.
+
+Constraints
+~~~~~~~~~~~
+
+The mode SDCs source the sign-off command's SDC procedures to count the port
+budgets from the mean clock arrival. The hand-off SDCs need no other file.
+``handoff_sdc.tcl`` reads the flow's SDC on the flat block in the open
+timer, measures the clock arrival at the register that the budgets count
+from and writes each budget as a number. The timer counts a ``-max`` delay
+from the late arrival at that register and a ``-min`` delay from the early
+one, so an input delay is the budget plus the arrival and an output delay
+the budget less it. The arrival differs by corner, so there is one SDC for
+each mode and corner. The shift-mode SDC has no budget that depends on the
+layout, so its two files differ only in their second line. That line names
+the layout and the commit of the checkout that made the file, for example::
+
+    # Made by handoff_sdc.tcl from scr_func.sdc on the final layout of revision A, commit ee230fb, slow corner
+
+=========  ========  ======  =================  =================
+Revision   Clock     Corner  Early arrival, ns  Late arrival, ns
+=========  ========  ======  =================  =================
+A          core_clk  Slow    1.7496             1.9337
+A          core_clk  Fast    0.7459             0.8245
+A          fs_clk    Slow    0.7285             0.8052
+A          fs_clk    Fast    0.3122             0.3450
+B          core_clk  Slow    1.6383             1.8108
+B          core_clk  Fast    0.6824             0.7542
+B          fs_clk    Slow    0.7387             0.8164
+B          fs_clk    Fast    0.3175             0.3509
+=========  ========  ======  =================  =================
+
+``make handoff`` times the flat block with the flow's SDC and with the
+hand-off SDC of each mode and corner, and fails if the setup or hold slack
+of any port differs by more than 5 ps. On both revisions the largest
+difference is 0.0 ps.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is written in a session with only its own corner's libraries and
+parasitics loaded. With both corners loaded, the fast view would get the
+slow corner's clock-to-output and hide hold misses at the chip. The clocks
+are propagated, so the views carry the block's clock insertion delay, and
+their pins stand in the order of the port table in the interface
+description.
+
+Shift mode has views of its own rather than arcs to select, because the
+writer puts one set of constraints into a view, and with ``scan_en`` and
+``test_mode`` high the reset bypass and the open clock gates change the
+arcs. The setup of ``core_rst_n``, for example, is -1.0 ns in function
+mode and 4.0 ns in shift mode, where the pin reaches every register's reset
+directly. Load the views of the mode that you time, with the SDC of the same
+mode and corner.
+
+The views are written from a boundary copy of the mode's SDC, without
+``set_driving_cell``, which names a slow-corner cell and would be counted
+into every arc. The copy leaves out the mode's exceptions and times each
+port that only an exception bounded against both clocks, so the views have
+setup, hold and clock-to-output arcs on ``scan_in``, ``scan_out`` and
+``core_rst_n`` in both modes. The exceptions of the hand-off SDC bound paths
+without the clock latency, which a view holds inside its arcs, so they
+cannot be carried into it. Time these pins with the chip's own exceptions.
+The views' delay arcs hold no derate, so time them with the 5% derates of
+the hand-off SDC, as the comparison below does.
+
+``make handoff`` times each view and the flat block against the same
+boundary SDC and fails if any port's setup or hold slack differs by more
+than 20 ps. The table gives the largest difference of each port group, the
+worse of setup and hold.
+
+========  =====  ======  =======  ========  ======  =======  ====  =====
+Revision  Mode   Corner  West in  East out  Bus in  Bus out  Scan  Reset
+========  =====  ======  =======  ========  ======  =======  ====  =====
+A         func   Slow    10.9     15.2      2.3     3.3      12.9  7.8
+A         func   Fast    6.5      7.9       1.0     1.5      7.0   5.2
+A         shift  Slow    10.9     15.2      2.3     3.3      12.9  7.8
+A         shift  Fast    6.5      7.9       1.0     1.4      7.0   5.2
+B         func   Slow    3.2      3.1       2.0     3.8      3.8   5.3
+B         func   Fast    1.2      1.4       1.0     1.5      1.6   2.2
+B         shift  Slow    3.2      3.0       2.0     3.8      3.8   5.7
+B         shift  Fast    1.2      1.4       1.0     1.5      1.5   2.4
+========  =====  ======  =======  ========  ======  =======  ====  =====
+
+The differences are in ps, and the scan column covers ``scan_in`` and
+``scan_out``. The largest is 15.2 ps, on the setup of ``m1_axis_tdata[0]``
+of revision A at the slow corner. Revision A's
+``core_clk`` pin reaches the root buffer of its tree over 450 um of wire,
+which the view lumps into the pin's capacitance. In revision B that buffer
+stands at the pin, and every group comes within 6 ps.
+
+Read-back
+~~~~~~~~~
+
+The read-back check loads the netlist and the slow Liberty of the cells and
+SRAMs in the open timer and fails unless the following hold:
 
 =====================  ============================================================
 Check                  Requirement
 =====================  ============================================================
 Link                   ``scr_top`` links, and every instance has a library cell
-Parasitics             Every driver with a load is annotated in full, and at most
-                       80 drivers without a load lack parasitics (the unused SRAM
-                       outputs)
-Constraints            ``scr_top_func.sdc`` reads without error
+Parasitics             In each corner's SPEF every driver with a load is annotated
+                       in full, and at most 80 drivers without a load lack
+                       parasitics (the unused SRAM outputs)
+Constraints            ``scr_top_func_slow.sdc`` reads without error
 Abstract               Every netlist port is a pin, and VDD and VSS stand on
                        TopMetal1
-Timing views           Each has exactly the netlist's ports
+Antenna                Every signal input has a model and a gate area, and every
+                       signal output a diffusion area
+Timing views           Each has exactly the netlist's ports, in the order of the
+                       port table
 =====================  ============================================================
 
-``make handoff-bad`` runs the same check on an abstract without
-``m0_axis_tvalid`` and passes only if the check refuses it.
+``make handoff-bad`` shows each check of the hand-off refusing a bad input,
+and passes only if every one does:
+
+===========================  ======================================================
+Target                       Bad input
+===========================  ======================================================
+``handoff-abstract-bad``     An abstract without the pin ``m0_axis_tvalid``
+``handoff-constraints-bad``  The function SDC of the slow corner with the west
+                             input delay 100 ps later
+``handoff-order-bad``        A timing view with its pins in the writer's order
+``handoff-antenna-bad``      An abstract without antenna data on ``s0_axis_tvalid``
+``handoff-boundary-bad``     The fast function view against the slow flat block
+===========================  ======================================================
