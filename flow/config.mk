@@ -52,6 +52,9 @@ export PASS_BANK_HEIGHT := 90
 export SCAN_CHAINS := 16
 export SYNC_FIRST_STAGES := *u_reset_sync.stage1_q*
 
+# Spare cells; the east clusters stand within this distance of the east edge
+export SPARE_EAST_REACH := 150
+
 # Clock tree
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8

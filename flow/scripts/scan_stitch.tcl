@@ -4,6 +4,11 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set core_chains [expr {$chains - 1}]
 
+# Spare flip-flops (spare_*) stay off the chains, so a metal fix can use them
+proc scan_flop {inst} {
+  expr {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]}
+}
+
 # Trace a clock pin back through buffers and clock gates to its port
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -103,7 +108,7 @@ if {$::env(SCAN_ORDER_INPUT) ne ""} {
   set listed [concat {*}[dict values $order]]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[scan_flop $inst]} {
       lappend flops [$inst getName]
     }
   }
@@ -117,8 +122,7 @@ if {$::env(SCAN_ORDER_INPUT) ne ""} {
   set core_flops {}
   set bus_flops {}
   foreach inst [$block getInsts] {
-    set scd [$inst findITerm SCD]
-    if {$scd eq "NULL"} {
+    if {![scan_flop $inst]} {
       continue
     }
     set source [clock_source [$inst findITerm CLK]]
