@@ -25,12 +25,12 @@ merge_gds = klayout -zz -r flow/scripts/merge_gds.py
 
 # Steps of each stage, in order
 FLOORPLAN_STEPS := floorplan macros pins scan_swap regions power report
-PLACE_STEPS := global_place scan_stitch spares detail_place report
-CTS_STEPS := cts report
-GROUTE_STEPS := global_route report
+PLACE_STEPS := global_place scan_stitch spares detail_place spares_check report
+CTS_STEPS := cts spares_check report
+GROUTE_STEPS := global_route spares_check report
 ROUTE_STEPS := detail_route report
-ECO_STEPS := eco report
-FINAL_STEPS := fill final report
+ECO_STEPS := eco spares_check report
+FINAL_STEPS := fill final report spares_check
 
 # Settings that each stage reads
 COMMON_SETTINGS = $(CORNERS) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(DONT_USE_CELLS) $(RC_SETTINGS)
