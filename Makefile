@@ -157,6 +157,19 @@ check-floorplan: $(REV_DIR)/place.odb
 	  grep -m1 "FAIL" $(REV_DIR)/logs/check_bad_pin.log; echo "PASS: the floorplan check refuses a north pin outside the spine"; \
 	fi
 
+# The same check on a copy with one spare flip-flop put on chain 0
+.PHONY: check-spares-bad
+check-spares-bad: $(REV_DIR)/place.odb
+	SPARE_DEF=$(CHECK_LAYOUT) SPARE_BAD_DEF=$(REV_DIR)/bad_spare.def $(call view,tests/spares/chain_spare.tcl) > $(REV_DIR)/logs/chain_spare.log 2>&1 \
+	  || { tail -5 $(REV_DIR)/logs/chain_spare.log; exit 1; }
+	@if CHECK_DEF=$(REV_DIR)/bad_spare.def $(call view,flow/scripts/check_floorplan.tcl) > $(REV_DIR)/logs/check_bad_spare.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a spare flip-flop on a chain"; exit 1; \
+	elif grep -q "FAIL scan/spares" $(REV_DIR)/logs/check_bad_spare.log && grep -q "FAIL spares/pins" $(REV_DIR)/logs/check_bad_spare.log; then \
+	  grep "FAIL" $(REV_DIR)/logs/check_bad_spare.log; echo "PASS: the floorplan check refuses a spare flip-flop on a chain"; \
+	else \
+	  grep "FAIL" $(REV_DIR)/logs/check_bad_spare.log; echo "FAIL: the floorplan check failed, but not on the chained spare"; exit 1; \
+	fi
+
 FORCE:
 
 clean-rev:
@@ -190,7 +203,7 @@ ci-function:
 ci-layout: synth
 	$(MAKE) REV=a place
 	@$(call side_by_side,$(MAKE) REV=a final,$(MAKE) REV=b final,ci_final)
-	$(MAKE) REV=a check-floorplan
+	$(MAKE) REV=a check-floorplan check-spares-bad
 	$(MAKE) REV=b check-floorplan
 	@$(call side_by_side,signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
 	  signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)

@@ -315,12 +315,12 @@ proc output_net {inst {pin ""}} {
 
 set flops_total 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr flops_total
   }
 }
 set chained 0
-set chains_ok 0
+set spares_chained 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -355,6 +355,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     incr length
     set last [$next getName]
+    if {[string match spare_* $last]} {
+      incr spares_chained
+    }
     set net [output_net $next Q]
   }
   set ending_ok [expr {![string match $::env(SYNC_FIRST_STAGES) $last]}]
@@ -362,6 +365,80 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   incr chained $length
 }
 result [expr {$chained == $flops_total}] scan/all "$chained of $flops_total scan flip-flops on a chain"
+result [expr {$spares_chained == 0}] scan/spares "$spares_chained spare flip-flops on a chain"
+
+# Spare cells: every input on a tie cell of its own cluster, flops held
+# out of scan and reset, and no output read
+proc tie_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match spare_* [$driver getName]]} {
+    return ""
+  }
+  return [[$driver getMaster] getName]
+}
+
+set spare_cells [dict create]
+set spare_faults 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  regexp {^(spare_[^_]+)_} $name -> cluster
+  dict lappend spare_cells $cluster $master
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set want [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      if {$pin eq "CLK"} {
+        set ok [expr {$net ne "NULL" && [tie_driver $iterm] eq ""}]
+      } else {
+        set ok [expr {[tie_driver $iterm] eq $want}]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set ok 1
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+            if {![string match spare_* [[$other getInst] getName]] || $master ni {sg13g2_tielo sg13g2_tiehi}} {
+              set ok 0
+            }
+          }
+        }
+      }
+      if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+        set ok [expr {$ok && $loads >= 1 && $loads <= 8}]
+      } else {
+        set ok [expr {$loads == 0}]
+      }
+    } else {
+      continue
+    }
+    if {!$ok} {
+      result 0 spares/pins "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      incr spare_faults
+    }
+  }
+}
+set mixes [lsort -unique [lmap mix [dict values $spare_cells] {lsort $mix}]]
+set spare_count [llength [concat {*}[dict values $spare_cells]]]
+result [expr {[dict size $spare_cells] > 0 && [llength $mixes] == 1}] spares/clusters \
+  "[dict size $spare_cells] clusters, $spare_count cells, [llength $mixes] kinds of cluster"
+result [expr {$spare_faults == 0}] spares/ties "$spare_faults spare pins off their ties or read"
 
 if {$failures} {
   puts "Floorplan check: $failures failures in $::env(CHECK_DEF)"

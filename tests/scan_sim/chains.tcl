@@ -49,10 +49,10 @@ proc next_stop {net} {
   return {}
 }
 
-# Count the scan flip-flops
+# Count the scan flip-flops; the spares stay off the chains
 set flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }
