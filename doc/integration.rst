@@ -52,6 +52,67 @@ Resets and test
   ``scan_en`` and ``test_mode`` high. Both revisions share one scan netlist
   and one pattern set.
 
+Spare cells
+-----------
+
+Both revisions carry 24 clusters of spare cells for a fix in the metal
+layers. The specification gives their contents. The cluster centres below
+are typed from the list that the placement step writes
+(``build/scr_a/reports/spares.txt``). Only the x of the clusters east of the
+spine follows the east edge. Each cluster spans two rows and reaches at
+most 27 um from its centre.
+
+==========  ==========  ==========  ==========  =========
+Cluster     Place       x, A (um)   x, B (um)   y (um)
+==========  ==========  ==========  ==========  =========
+c00         Lane band   252.50      252.50      436.64
+c01         Lane band   757.50      757.50      436.64
+c02         Lane band   1549.20     1505.85     436.64
+c03         Lane band   2067.60     1937.55     436.64
+c04         Lane band   252.50      252.50      631.55
+c05         Lane band   757.50      757.50      631.55
+c06         Lane band   1549.20     1505.85     631.55
+c07         Lane band   2067.60     1937.55     631.55
+c08         East edge   2401.80     2228.40     436.64
+c09         East edge   2401.80     2228.40     631.55
+c10         Spine       1150.00     1150.00     378.02
+c11         Lane band   252.50      252.50      1313.60
+c12         Lane band   757.50      757.50      1313.60
+c13         Lane band   1549.20     1505.85     1313.60
+c14         Lane band   2067.60     1937.55     1313.60
+c15         Lane band   252.50      252.50      1512.77
+c16         Lane band   757.50      757.50      1512.77
+c17         Lane band   1549.20     1505.85     1512.77
+c18         Lane band   2067.60     1937.55     1512.77
+c19         East edge   2401.80     2228.40     1313.60
+c20         East edge   2401.80     2228.40     1512.77
+c21         Spine       1150.00     1150.00     1391.05
+c22         Spine       1150.00     1150.00     787.89
+c23         Spine       1150.00     1150.00     981.23
+==========  ==========  ==========  ==========  =========
+
+Clusters 10, 21, 22 and 23 stand in the spine, next to the pass-through
+banks, and their first flip-flop (``spare_cNN_sdfrbpq_1_0``) is clocked by
+``fs_clk``. Every other spare flip-flop is clocked by ``core_clk``.
+
+To use a spare cell in a metal-only change:
+
+* Take each input that the fix needs off its tie net
+  (``spare_cNN_tielo_K_low``) and connect it to the logic net, then connect
+  the output. Leave unused inputs on their tie.
+* A spare flip-flop already has a leaf of its clock tree. Keep SCE and SCD
+  low, since it is not on a scan chain and is not tested by the scan
+  patterns.
+* Its RESET_B is held high by ``spare_cNN_tiehi_0``. If the fix needs the
+  asynchronous core reset, connect RESET_B to a net that drives the resets
+  of the registers near the cluster. ``build/scr_a/reports/final.spare_clusters.txt``
+  names the nearest such driver of each cluster in the final layout, since
+  the repair buffers of the reset tree are named by the flow and change
+  with each layout.
+* The floorplan check refuses a spare whose inputs are off their ties or
+  whose output is read, so a used spare must leave the ``spare_`` prefix or
+  the check must be given its name.
+
 Hand-off views
 --------------
 

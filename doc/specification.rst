@@ -395,6 +395,60 @@ straps, which are the block's supply pins. Metal5 straps cross every SRAM's
 Metal4 supply pins. TopMetal2 carries no shape of this block. Static drop is
 at most 2.5% on each rail.
 
+Spare cells
+-----------
+
+Spare cells allow a logic fix in the metal layers once the base layers are
+fixed. Both revisions carry the same 24 clusters. Each cluster holds the 24
+cells below, side by side in two rows, and 6 ``sg13g2_tielo`` and 1
+``sg13g2_tiehi`` cells that tie their inputs, at most 8 inputs on each tie
+cell. That gives 744 spare cells (168 of them tie cells), 1.4% of the placed
+cells.
+
+================================  =====  ==========================================
+Cell                              Count  Inputs
+================================  =====  ==========================================
+``sg13g2_sdfrbpq_1``              2      D, SCD and SCE low, RESET_B high, CLK on
+                                         ``core_clk`` (one on ``fs_clk`` in the
+                                         spine clusters)
+``sg13g2_nand2_1``                4      Low
+``sg13g2_nor2_1``                 4      Low
+``sg13g2_inv_2``                  4      Low
+``sg13g2_mux2_1``                 2      Low
+``sg13g2_xor2_1``                 2      Low
+``sg13g2_a21oi_1``                2      Low
+``sg13g2_buf_2``                  2      Low
+``sg13g2_buf_8``                  2      Low
+================================  =====  ==========================================
+
+Nothing reads a spare output. Every spare instance and net is named
+``spare_c<cluster>_...``, and the scan stitch, revision B's chain-order
+check, the floorplan check and the scan simulation leave out that prefix,
+so the spare flip-flops stay out of the scan chains. Their clock pins are
+sinks of the clock trees, so that a fix finds a balanced clock at hand. The
+spine clusters stand next to the pass-through banks and give one flip-flop to
+``fs_clk`` for a fix there. The reset is held inactive, and a fix that needs
+it connects the spare to a reset net in metal.
+
+The clusters are placed after the scan stitch and before detailed
+placement, at positions found from the floorplan of each revision:
+
+* In each lane band, the two widest strips clear of the macro halos hold a
+  row of clusters each. A row has two clusters west of the spine, at 1/4 and
+  3/4 of the width from the west edge to the spine, two east of it, at 1/4
+  and 3/4 of the width from the spine to 150 um short of the east edge, and
+  one in the output logic 75 um from the east edge.
+* The spine holds four clusters at the centre of the pass-through bank
+  regions in x: one in each lane band, in its widest part clear of the
+  banks, and one in each centre row.
+
+Every spare cell is FIRM, so that detailed placement and the repair steps
+leave it in place. The gates and tie cells are also dont_touch. The
+flip-flops are not, since the tree builder must connect their clock pins.
+After the clock tree, global routing, the ECO stage and the final views the
+flow compares every spare's cell, place and input nets with the list that
+placement wrote, and stops on a difference.
+
 RTL freeze
 ----------
 
