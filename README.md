@@ -80,6 +80,11 @@ Closed, with the figures above:
   and pin shapes beyond the outline), the hand-off read-back, and
   equivalence of both final netlists to the RTL.
 * The design is flat, so there is no timing across a hierarchy to check.
+* Spare cells for metal-only changes: 24 clusters with 744 cells (48
+  flip-flops, 528 gates, 168 tie cells, 9,928 um2) in both revisions, off
+  the scan chains, placed FIRM after the scan stitch and compared with
+  their list after every repair stage
+  ([runs/spares_a12_b9.rst](runs/spares_a12_b9.rst)).
 
 Revision B's utilization, 62.6% of the core, is what the same cells give in
 a die 7% narrower than revision A's at 58% (58 / 0.93 = 62.4% of the
@@ -114,6 +119,14 @@ Known weaknesses:
 * Sign-off's rtl check left 340 of 33,284 compare points (the phase index
   multiplier) to random cycles; the own equivalence run proves both final
   netlists equal to the RTL in full.
+* The figures in the table above come from layouts without the spare
+  cells. The layouts with spares (runs A12 and B9) pass sign-off's
+  structure, equiv, crossings, placement, electrical and slack groups, but
+  the whole sign-off, the hand-off views and the clock report have not been
+  run on them.
+* A spare cluster reaches 27 um from its centre, since it spans two rows.
+  A used spare fails the floorplan check's spare rules until it leaves the
+  `spare_` prefix.
 * The hand-off timing views use one nominal SPEF and carry no shift-mode
   arcs, and their SDCs source the sign-off command's SDC procedures for
   the port budgets.
