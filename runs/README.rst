@@ -211,6 +211,26 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 54,075
      - 62.3%
+   * - A12
+     - final, ECO, spare cells, sign-off groups
+     - +0.831
+     - 0
+     - n/a
+     - +0.073
+     - not read
+     - 0 (router)
+     - 55,247
+     - 58.3%
+   * - B9
+     - final, ECO, spare cells, sign-off groups
+     - +0.575
+     - 0
+     - n/a
+     - +0.079
+     - not read
+     - 0 (router)
+     - 55,207
+     - 62.7%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -219,8 +239,11 @@ out, and the core was the whole die. From A8 on the die is the frozen
 outline (2476.8 x 1769.04 um for A, 2303.4 x 1769.04 um for B), utilization
 is counted over the outline, and the slack of A8, B5 and B6 is the flow's
 own, on estimated wires. A9, A11 and B8 were judged by whole sign-off runs,
-A10 and B7 by the slack and electrical groups.
+A10 and B7 by the slack and electrical groups, A12 and B9 (with spare
+cells) by the structure, equiv, rtl, crossings, placement, electrical and
+slack groups.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
-``signoff_a7_b4.rst``, ``a8_frozen_outline.rst``, ``signoff_a11_b8.rst``.
+``signoff_a7_b4.rst``, ``a8_frozen_outline.rst``, ``signoff_a11_b8.rst``,
+``spares_a12_b9.rst``.

@@ -121,7 +121,7 @@ Known weaknesses:
   netlists equal to the RTL in full.
 * The figures in the table above come from layouts without the spare
   cells. The layouts with spares (runs A12 and B9) pass sign-off's
-  structure, equiv, crossings, placement, electrical and slack groups, but
+  structure, equiv, rtl, crossings, placement, electrical and slack groups, but
   the whole sign-off, the hand-off views and the clock report have not been
   run on them.
 * A spare cluster reaches 27 um from its centre, since it spans two rows.
