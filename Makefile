@@ -25,19 +25,19 @@ merge_gds = klayout -zz -r flow/scripts/merge_gds.py
 
 # Steps of each stage, in order
 FLOORPLAN_STEPS := floorplan macros pins scan_swap regions power report
-PLACE_STEPS := global_place scan_stitch detail_place report
-CTS_STEPS := cts clock_balance cts_repair report
-GROUTE_STEPS := global_route clock_balance global_repair report
+PLACE_STEPS := global_place scan_stitch spares detail_place spares_check report
+CTS_STEPS := cts clock_balance cts_repair spares_check report
+GROUTE_STEPS := global_route clock_balance global_repair spares_check report
 ROUTE_STEPS := detail_route report
-ECO_STEPS := eco report
-FINAL_STEPS := fill final report
+ECO_STEPS := eco spares_check report
+FINAL_STEPS := fill final report spares_check
 
 # Settings that each stage reads
 COMMON_SETTINGS = $(CORNERS) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(DONT_USE_CELLS) $(RC_SETTINGS)
 FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT) $(TRACK_PITCH_X) $(TRACK_PITCH_Y) \
   $(SIGNAL_LAYERS) $(MACRO_HALO) $(CORE_MARGIN_Y) $(CENTRE_ROW_GAP) $(RAIL_WIDTH) $(TOP_STRAP_WIDTH) $(TOP_STRAP_PITCH) $(TOP_STRAP_OFFSET) \
   $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH) $(MACRO_STRAP_OFFSET) $(PASS_BANK_HEIGHT)
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN) $(CAP_MARGIN)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN) $(CAP_MARGIN) $(MACRO_HALO) $(SPARE_EAST_REACH)
 CLOCK_BALANCE_SETTINGS = $(CLOCK_FANOUT_REACH) $(CLOCK_TRUNK_BUFFER) $(CLOCK_DELAY_BUFFER) $(CLOCK_TRIM_BUFFERS) $(CLOCK_TAP_TOLERANCE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH)
 CTS_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(LINE_STORE_CELL) $(COEFFICIENT_CELL) $(MACRO_HALO) $(CLOCK_EAST_TAPS) $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN)
 GROUTE_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(PORT_DIODE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
@@ -158,6 +158,19 @@ check-floorplan: $(REV_DIR)/place.odb
 	  grep -m1 "FAIL" $(REV_DIR)/logs/check_bad_pin.log; echo "PASS: the floorplan check refuses a north pin outside the spine"; \
 	fi
 
+# The same check on a copy with one spare flip-flop put on chain 0
+.PHONY: check-spares-bad
+check-spares-bad: $(REV_DIR)/place.odb
+	SPARE_DEF=$(CHECK_LAYOUT) SPARE_BAD_DEF=$(REV_DIR)/bad_spare.def $(call view,tests/spares/chain_spare.tcl) > $(REV_DIR)/logs/chain_spare.log 2>&1 \
+	  || { tail -5 $(REV_DIR)/logs/chain_spare.log; exit 1; }
+	@if CHECK_DEF=$(REV_DIR)/bad_spare.def $(call view,flow/scripts/check_floorplan.tcl) > $(REV_DIR)/logs/check_bad_spare.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a spare flip-flop on a chain"; exit 1; \
+	elif grep -q "FAIL scan/spares" $(REV_DIR)/logs/check_bad_spare.log && grep -q "FAIL spares/pins" $(REV_DIR)/logs/check_bad_spare.log; then \
+	  grep "FAIL" $(REV_DIR)/logs/check_bad_spare.log; echo "PASS: the floorplan check refuses a spare flip-flop on a chain"; \
+	else \
+	  grep "FAIL" $(REV_DIR)/logs/check_bad_spare.log; echo "FAIL: the floorplan check failed, but not on the chained spare"; exit 1; \
+	fi
+
 FORCE:
 
 clean-rev:
@@ -191,7 +204,7 @@ ci-function:
 ci-layout: synth
 	$(MAKE) REV=a place
 	@$(call side_by_side,$(MAKE) REV=a final,$(MAKE) REV=b final,ci_final)
-	$(MAKE) REV=a check-floorplan
+	$(MAKE) REV=a check-floorplan check-spares-bad
 	$(MAKE) REV=b check-floorplan
 	@$(call side_by_side,signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
 	  signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)
