@@ -183,7 +183,7 @@ include tests/checks.mk
 # hand-off views
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_LAYOUT := placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+CI_LAYOUT := bench,goals,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 .PHONY: ci ci-function ci-layout ci-checks ci-checks-a ci-checks-b signoff
 

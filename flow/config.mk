@@ -67,7 +67,6 @@ export CLOCK_EAST_TAPS := 3
 export CLOCK_FANOUT_REACH := 150
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
-export CTS_MAX_SKEW := 0.15
 export SRAM_CLOCK_LEAD := 0.4
 export SRAM_CLOCK_REACH := 300
 
