@@ -64,7 +64,6 @@ export CLOCK_DELAY_BUFFER := sg13g2_buf_8
 export CLOCK_TRIM_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export CLOCK_TAP_TOLERANCE := 0.05
 export CLOCK_EAST_TAPS := 3
-export CLOCK_FANOUT_REACH := 150
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
 export SRAM_CLOCK_LEAD := 0.4

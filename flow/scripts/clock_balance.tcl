@@ -41,53 +41,52 @@ puts "Taps: [join [lmap name [dict keys $taps] {format "%s %d" $name [llength [t
 
 # Keep every tree net within the kit's fanout limit of 8. The tree builder
 # can leave a tap's top net with more loads, the clock gates that it puts
-# there besides the buffers. Buffers among the loads move to the net of the
-# same tree, within reach, whose arrival is nearest.
+# there besides the buffers. The driver of such a net is cloned beside
+# itself and the clone takes the eastern half of the loads, so that no load
+# moves to another level of the tree.
 begin_change
-set split 0
-foreach name [dict keys $taps] {
-  foreach root [concat [list [dict get $taps $name]] [gate_nets_below [dict get $taps $name]]] {
-    set nets [tree_nets $root]
-    foreach net $nets {
-      while {[net_loads $net] > 8} {
-        set net_arrival [arrival_of $net]
-        set best ""
+set clones 0
+set over 1
+while {$over} {
+  set over 0
+  foreach name [dict keys $taps] {
+    foreach root [concat [list [dict get $taps $name]] [gate_nets_below [dict get $taps $name]]] {
+      foreach net [tree_nets $root] {
+        if {[net_loads $net] <= 8} {
+          continue
+        }
+        set over 1
+        set driver [[net_driver $net] getInst]
+        set suffix _clone
+        while {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} {
+          append suffix 1
+        }
+        set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+        lassign [$driver getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        set clone_net [odb::dbNet_create $block [$net getName]$suffix]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$driver findITerm A] getNet]
+        [$clone findITerm X] connect $clone_net
+        set loads {}
         foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          if {![string match *buf* [[[$iterm getInst] getMaster] getName]]} {
-            continue
-          }
-          set below [tree_nets [output_net [$iterm getInst]]]
-          lassign [[$iterm getInst] getLocation] load_x load_y
-          foreach candidate $nets {
-            if {$candidate eq $net || [lsearch -exact $below $candidate] >= 0 || [net_loads $candidate] >= 8} {
-              continue
-            }
-            lassign [[[net_driver $candidate] getInst] getLocation] x y
-            if {abs($x - $load_x) + abs($y - $load_y) > $::env(CLOCK_FANOUT_REACH) * $dbu} {
-              continue
-            }
-            set gap [expr {abs([arrival_of $candidate] - $net_arrival)}]
-            if {$best eq "" || $gap < [lindex $best 2]} {
-              set best [list $iterm $candidate $gap]
-            }
+          if {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
           }
         }
-        if {$best eq ""} {
-          error "[$net getName] has [net_loads $net] loads and no net in reach takes one"
+        foreach load [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
+          set iterm [lindex $load 1]
+          $iterm disconnect
+          $iterm connect $clone_net
         }
-        lassign $best iterm candidate
-        $iterm disconnect
-        $iterm connect $candidate
-        incr split
+        incr clones
       }
     }
   }
 }
 end_change
-puts "Moved $split loads off tree nets over the fanout limit"
+puts "Cloned $clones tree drivers over the fanout limit"
 
 # Trim each delayed tap by the strength of the delay buffer next to it,
 # which drives only the tap buffer and so moves the tap by a fraction of a

@@ -96,7 +96,7 @@ proc net_loads {net} {
 
 # Tap net above a tree net
 proc tap_net_of {net} {
-  while {![regexp {^clock_lane\d_(west|east)\d$} [$net getName]]} {
+  while {![regexp {^clock_lane\d_(west|east)\d(_clone)?$} [$net getName]]} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
@@ -175,6 +175,11 @@ proc add_tap_delay {name} {
   [$buffer findITerm A] connect $upper
   [$buffer findITerm X] connect $net
   $input connect $net
+  set clone [$::block findInst clock_trunk_${name}_clone]
+  if {$clone ne "NULL"} {
+    [$clone findITerm A] disconnect
+    [$clone findITerm A] connect $net
+  }
 }
 
 # Take out the delay buffer next to a tap
@@ -183,6 +188,11 @@ proc remove_tap_delay {name} {
   set buffer [lindex [tap_delays $name] 0]
   set net [$input getNet]
   set upper [[$buffer findITerm A] getNet]
+  set clone [$::block findInst clock_trunk_${name}_clone]
+  if {$clone ne "NULL"} {
+    [$clone findITerm A] disconnect
+    [$clone findITerm A] connect $upper
+  }
   $input disconnect
   [$buffer findITerm A] disconnect
   odb::dbInst_destroy $buffer
@@ -194,7 +204,12 @@ proc remove_tap_delay {name} {
 proc tap_samples {} {
   set samples {}
   foreach name [dict keys $::taps] {
-    set registers [lsort [registers_below [dict get $::taps $name]]]
+    set registers [registers_below [dict get $::taps $name]]
+    set clone [$::block findNet clock_${name}_clone]
+    if {$clone ne "NULL"} {
+      lappend registers {*}[registers_below $clone]
+    }
+    set registers [lsort $registers]
     set step [expr {max(1, [llength $registers] / 40)}]
     set sample {}
     for {set index 0} {$index < [llength $registers]} {incr index $step} {
