@@ -12,9 +12,9 @@ HANDOFF_LIBS_slow := $(LIBS_SLOW)
 HANDOFF_LIBS_fast := $(LIBS_FAST)
 HANDOFF_PORT_TABLE := doc/interface.rst
 
-# Drivers that may lack parasitics because they drive nothing: the unused
-# SRAM outputs
-HANDOFF_UNLOADED := 80
+# Drivers that may lack parasitics because they drive nothing: the 80
+# unused SRAM outputs and the 576 outputs of the spare cells
+HANDOFF_UNLOADED := 656
 
 # The platform's extraction rules hold one model, the nominal one. Each
 # timing corner takes its RC corner by the spread of the kit's own maximum

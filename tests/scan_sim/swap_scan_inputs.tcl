@@ -6,12 +6,13 @@ set stream [open $input]
 set text [read $stream]
 close $stream
 
-# Each scan input drives one pin of the netlist
+# Each scan input drives one pin of the netlist besides its antenna diode
 set one "scan_in\[$first\]"
 set other "scan_in\[$second\]"
+set cells [join [lsearch -all -inline -not [split $text \n] *antennanp*] \n]
 foreach name [list $one $other] {
   set pin "($name)"
-  set uses [expr {([string length $text] - [string length [string map [list $pin {}] $text]]) / [string length $pin]}]
+  set uses [expr {([string length $cells] - [string length [string map [list $pin {}] $cells]]) / [string length $pin]}]
   if {$uses != 1} {
     puts "$name is used $uses times in $input, not once"
     exit 1
