@@ -226,10 +226,14 @@ ci-checks-b:
 	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=b handoff
 
-# Whole sign-off of both revisions, one at a time, from the built layouts
+# Whole sign-off of both revisions at the release bars, one at a time, from
+# the built layouts. SIGNOFF_FLAGS="--release --record" also writes the
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release
+
 signoff: ci-layout
-	signoff run signoff/scr_a.toml --out $(SIGNOFF_OUT)/scr_a
-	signoff run signoff/scr_b.toml --out $(SIGNOFF_OUT)/scr_b
+	signoff run signoff/scr_a.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a
+	signoff run signoff/scr_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b
 	$(MAKE) ci-checks
 	$(MAKE) REV=a clock-report
 	$(MAKE) REV=b clock-report
