@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each finding below gives the failing case,
 its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Findings S1 to S4 come from a
-second review of the plan and were handled in the same way.
+second review of the plan and were handled in the same way. Findings S5 to
+S14 come from a review of the changed plan for the clock distribution and
+the spare cells, before either was built.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,86 @@ second review of the plan and were handled in the same way.
      - After a write of LINE_LEN the video-valid count V restarts, and TVALID
        stays low until L + 5 new grid samples are written.
      - Bench run ``events`` (LINE_LEN write in mid-line).
+   * - S5
+     - serious
+     - The centre and lane buffers stood at x = 1150, not at the middle of
+       revision A, so its east half-band legs were 33% longer, and a tap
+       early by 20 ps would take a whole buffer (at least 74 ps) and end
+       late. The balance held at the slow corner only.
+     - Centre and lane buffers stand at x = W/2 in both revisions. A delay
+       buffer is added only while a tap is more than half a buffer early,
+       the buffer next to the tap is then sized down where that is nearer,
+       and the balance runs again on the global routes and on the extracted
+       routes.
+     - Runs A14 and A16/B11 (tap means within 0.05 ns); fast-corner hold at
+       sign-off.
+   * - S6
+     - serious
+     - Taps at the eighths of a band and nearest-tap assignment put
+       registers south of a coefficient macro on a tap north of it, about
+       1,340 um of clock wire away.
+     - Each lane has one tap for each strip west of the coefficient macros,
+       found by query from the macro boxes, and three for the sinks east of
+       them.
+     - Run A14 (no west-strip tap spread over 0.09 ns).
+   * - S7
+     - serious
+     - Moving 240 gate clock pins up a full tree breaks the fanout limit of
+       8 and leaves no room for the SRAM lead; SRAM pins had no tap.
+     - No gate is moved. The tree builder balances each tap's gated trees,
+       with a clock defined at the tap. SRAM pins join their nearest tap and
+       then take the lead within it. A net over 8 loads gets its driver
+       cloned.
+     - Sign-off electrical group (fanout); SRAM lead in the clock report.
+   * - S8
+     - serious
+     - Spare flip-flops have SCD, so the stitch would chain them with SCE
+       tied low and break shift, or the chain count would fail.
+     - Spares are named ``spare_`` and placed after the stitch; the stitch,
+       revision B's order check, the floorplan check and the scan simulation
+       leave that prefix out, and the floorplan check fails a chained spare.
+     - ``make check-spares-bad``, ``make scan-sim`` on both revisions.
+   * - S9
+     - serious
+     - dont_touch on a spare flip-flop stops the tree builder.
+     - dont_touch on the spare gates and tie cells only; every spare is
+       FIRM, and a check after each stage compares the spares with their
+       list.
+     - Spare check in every stage log (744 of 744 unchanged).
+   * - S10
+     - serious
+     - Cluster rows derived from the band bounds fall on the coefficient
+       macros.
+     - Cluster rows stand in the two widest strips clear of the macro halos,
+       found by query.
+     - Spare check (no spare in a macro halo).
+   * - S11
+     - minor
+     - Skew over all registers at the slow corner does not show hold
+       between taps at the fast corner.
+     - The target stays as planned; fast-corner hold and insertion delay are
+       reported per revision.
+     - Whole sign-off runs (hold slack at the fast corner); clock report.
+   * - S12
+     - minor
+     - The mix lacked an XOR and a complex gate, no spare flip-flop was on
+       ``fs_clk``, and the tie cells make the set larger than 1%.
+     - Two ``xor2`` and two ``a21oi`` in each cluster, one ``fs_clk`` flip-flop
+       in each spine cluster; the count with tie cells (744, 1.35%) is
+       stated.
+     - Spare report of the final layouts.
+   * - S13
+     - minor
+     - The root wire runs about 1,100 um over the line stores with no place
+       for a repeater.
+     - Left as is. It is routed on Metal4 and Metal5; sign-off's clock slew
+       is 60 to 70 ps.
+     - Clocks group of the whole sign-off runs.
+   * - S14
+     - minor
+     - No run was planned to show the spares pass equivalence and the
+       structure check, and the integration notes lacked the new insertion
+       delays and cluster positions.
+     - The equivalence proof and sign-off's structure, equiv and rtl groups
+       run on the layouts with spares; the integration notes give both.
+     - Runs A12 and B9; whole sign-off runs.

@@ -51,6 +51,12 @@ Per-channel state sits in banks of four entries, read in the channel's turn
 and written back before its next turn. The multipliers, the interpolator, the
 comb and the SRAM ports are shared by the four channels of a lane.
 
+Synthesized at ``LANES`` = 2, the largest value, the design has 41,692 cells
+and 9,802 flip-flops (9,402 on ``core_clk`` and 400 on ``fs_clk``). The first
+estimate of about 95,000 cells assumed a datapath for each channel. Because
+four channels share one pipeline per lane, the planned size is the measured
+one, and nothing is added to reach the estimate.
+
 Data flow
 ---------
 
