@@ -1,0 +1,60 @@
+#!/bin/bash
+# The kit's whole DRC deck on a final GDS, outside CI: its rule tables split
+# over several processes, its density deck, and its extra rules
+# (sg13g2_maximal) run on their own so that their progress is logged rule
+# by rule. Writes OUT/summary.txt with each report's marker count by rule.
+#
+#   tests/kit_drc/run.sh GDS OUT [PARTS]
+#   tests/kit_drc/run.sh GDS OUT maximal     only the extra rules
+#   tests/kit_drc/run.sh GDS OUT tables      only the rule tables and density
+set -euo pipefail
+gds=$(readlink -f "$1"); out=$2; what=${3:-all}
+deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
+test -f "$gds" || { echo "FAIL: no GDS at $1"; exit 1; }
+test -f "$deck_dir/run_drc.py" || { echo "FAIL: no DRC deck under $deck_dir"; exit 1; }
+mkdir -p "$out"; out=$(readlink -f "$out")
+py=${PYTHON_EXE:-python3}
+json=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+tables() {
+  # the rule tables and density, four processes
+  "$py" "$deck_dir/run_drc.py" --path="$gds" --topcell=scr_top --run_dir="$out/tables" \
+    --mp=4 --disable_extra_rules > "$out/tables.log" 2>&1
+}
+
+maximal() {
+  # the extra rules, with the switches that the kit's runner gives them
+  mkdir -p "$out/maximal"
+  stdbuf -oL -eL klayout -b -r "$deck_dir/rule_decks/sg13g2_maximal.drc" \
+    -rd input="$gds" -rd topcell=scr_top -rd threads=4 -rd run_mode=deep \
+    -rd drc_json="$json" -rd no_recommended=false \
+    -rd report="$out/maximal/scr_top_maximal.lyrdb" -rd log="$out/maximal/maximal.log" \
+    > "$out/maximal.log" 2>&1
+}
+
+status=0
+case $what in
+  tables) tables || status=$? ;;
+  maximal) maximal || status=$? ;;
+  all) tables & t=$!; maximal || status=$?; wait $t || status=$? ;;
+  *) echo "FAIL: unknown part $what"; exit 1 ;;
+esac
+
+# Count the markers of every report, by rule
+"$py" - "$out" <<'PY' | tee "$out/summary.txt"
+import sys, glob, collections, xml.etree.ElementTree as ET
+out = sys.argv[1]
+reports = sorted(glob.glob(out + "/**/*.lyrdb", recursive=True))
+if not reports:
+    print("FAIL: no report under", out); sys.exit(1)
+total = 0
+for path in reports:
+    root = ET.parse(path).getroot()
+    counts = collections.Counter(i.findtext("category").strip("'") for i in root.iter("item"))
+    total += sum(counts.values())
+    print(f"{path[len(out)+1:]}: {sum(counts.values())} markers")
+    for rule, n in sorted(counts.items()):
+        print(f"  {rule}: {n}")
+print(f"total: {total} markers in {len(reports)} reports")
+PY
+[ $status -eq 0 ] || { echo "FAIL: a part of the deck ended with status $status"; exit $status; }
