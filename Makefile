@@ -227,8 +227,8 @@ ci-checks-b:
 	$(MAKE) REV=b handoff
 
 # Whole sign-off of both revisions at the release bars, one at a time, from
-# the built layouts. SIGNOFF_FLAGS="--release --record" also writes the
-# figures to runs/signoff.csv.
+# the built layouts. A release compares its figures with runs/signoff.csv,
+# which a run of its own writes (signoff run signoff/scr_a.toml --record).
 SIGNOFF_FLAGS ?= --release
 
 signoff: ci-layout
