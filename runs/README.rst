@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run of the layout flow that decided something is listed here, failed
-ones too. Runs A1 to A11 are revision A and B1 to B8 revision B. A record of
+ones too. Runs A1 to A16 are revision A and B1 to B11 revision B. A record of
 each deciding run follows the table. Slack is the slow corner's unless a
 column says otherwise, in ns, with OCV derates and clock uncertainty in.
 Hold is at the fast corner from the clock tree on, and under ideal clocks
@@ -231,6 +231,66 @@ before it. Area is the standard-cell area without fill.
      - 0 (router)
      - 55,207
      - 62.7%
+   * - A13
+     - clock tree (trunk, listed local trees)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - A14
+     - final, designed clock trunk, sign-off groups
+     - +0.641
+     - 0
+     - n/a
+     - +0.088
+     - none
+     - 0 (router)
+     - not kept
+     - not kept
+   * - B10
+     - final, designed clock trunk, sign-off groups
+     - +0.754
+     - 0
+     - n/a
+     - +0.074
+     - none
+     - 0 (router)
+     - 54,315
+     - 62.5%
+   * - A15
+     - global route and ECO, leaf moves (rejected)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A16
+     - final, ECO, whole sign-off and release
+     - +0.789
+     - 0
+     - +2.322
+     - +0.082
+     - none
+     - 0
+     - 55,377
+     - 58.6%
+   * - B11
+     - final, ECO, whole sign-off and release
+     - +0.732
+     - 0
+     - +2.225
+     - +0.081
+     - none
+     - 0
+     - 55,462
+     - 63.1%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -241,9 +301,14 @@ is counted over the outline, and the slack of A8, B5 and B6 is the flow's
 own, on estimated wires. A9, A11 and B8 were judged by whole sign-off runs,
 A10 and B7 by the slack and electrical groups, A12 and B9 (with spare
 cells) by the structure, equiv, rtl, crossings, placement, electrical and
-slack groups.
+slack groups. A13 to A15 were judged on the flow's own clock figures after
+the tree and at global route; A14 and B10 by the slack, clocks, electrical
+and parasitics groups (their fs_clk slack was not read). A16 and B11, at
+commit 1913dc8, by whole sign-off runs with ``--record`` and then at the
+release bars.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
 ``signoff_a7_b4.rst``, ``a8_frozen_outline.rst``, ``signoff_a11_b8.rst``,
-``spares_a12_b9.rst``.
+``spares_a12_b9.rst``, ``a13_clock_distribution.rst``, ``release_1_0.rst``,
+``kit_drc_a16_b11.rst``.
