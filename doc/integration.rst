@@ -33,11 +33,57 @@ Placing the block
   3.6 ns, counted from the block's mean clock arrival, so the neighbours must
   be adjacent.
 * ``core_clk`` enters on the west edge between the two lanes.
-* The supply pins are the vertical TopMetal1 straps, VDD and VSS. TopMetal2
-  carries no shape of the block and is free for the chip. The block's own
-  static drop is 0.09% with the straps fed over their full length, which
-  leaves most of the 2.5% budget to the chip's grid.
+* The supply pins are the vertical TopMetal1 straps, VDD and VSS (see
+  Power and supplies). TopMetal2 carries no shape of the block and is free
+  for the chip.
 * Signal routing uses Metal1 to Metal5 only.
+
+Clocks
+------
+
+``core_clk`` reaches its registers through a trunk of buffers from the west
+pin to 12 taps and a local tree below each tap, and ``fs_clk`` reaches the
+two pass-through banks through a tree of its own. Balance the chip's clocks
+to the block's insertion delay below, the mean arrival at the registers that
+the port budgets count from. The figures come from the whole sign-off runs
+of A16 and B11 at commit 1913dc8.
+
+========  ========  ==============  ==============  ==============
+Revision  Clock     Slow (ns)       Typical (ns)    Fast (ns)
+========  ========  ==============  ==============  ==============
+A         core_clk  1.969           1.263           0.866
+A         fs_clk    0.804           0.513           0.349
+B         core_clk  2.103           1.341           0.918
+B         fs_clk    0.825           0.543           0.382
+========  ========  ==============  ==============  ==============
+
+The SRAM clock pins are clocked about 0.4 ns before their registers at the
+slow corner, so the block's clock reaches them first. ``core_clk``'s
+register skew at the slow corner is 0.241 ns in revision A and 0.168 ns in
+revision B, and its edges at the registers are at most 63 ps (A) and 69 ps
+(B). Timing slack in these runs is +0.789 ns (A) and +0.732 ns (B) for
+``core_clk`` setup at the slow corner and +0.082 and +0.081 ns for hold at
+the fast corner. ``fs_clk`` has +2.322 and +2.225 ns of setup and +0.105 and
++0.130 ns of hold.
+
+Power and supplies
+------------------
+
+The supply pins are VDD and VSS, the upright TopMetal1 straps of the grid
+(103 VDD and 99 VSS pin shapes in revision A, 97 and 93 in revision B).
+Feed them over their full length from the chip's TopMetal2 grid. On the
+bench workload at 125 MHz, sign-off gives the power below at the typical
+corner, with the parasitics of the final layout.
+
+========  =========  =========  ===========  =========  ================
+Revision  Total      Clock      SRAMs        Leakage    Static drop
+========  =========  =========  ===========  =========  ================
+A         73.7 mW    20.8 mW    5.6 mW       0.02 mW    0.084% (1.0 mV)
+B         74.9 mW    21.6 mW    5.6 mW       0.02 mW    0.092% (1.1 mV)
+========  =========  =========  ===========  =========  ================
+
+The drop is the block's own with ideal supplies at the straps, which leaves
+nearly all of the 2.5% budget to the chip's grid.
 
 Resets and test
 ---------------
@@ -47,10 +93,37 @@ Resets and test
 * The frame-store bus has no reset and keeps running through a core reset.
 * In test mode ``core_rst_n`` acts without the synchronizer. A core reset must
   follow every end of test mode.
-* There are 16 scan chains: chains 0 to 14 on ``core_clk``, chain 15 (the
-  pass-through registers) on ``fs_clk``. Shift runs at 25 MHz with
-  ``scan_en`` and ``test_mode`` high. Both revisions share one scan netlist
-  and one pattern set.
+
+Scan chains
+-----------
+
+There are 16 scan chains, one from each ``scan_in[i]`` to ``scan_out[i]``.
+Shift runs at 25 MHz (both clocks at 40 ns) with ``scan_en`` and
+``test_mode`` high. Chains are stitched once on revision A and revision B
+takes over their order, so both revisions share one scan netlist order and
+one pattern set. The lengths below are those that ``make scan-sim`` traced
+through the final netlists of runs A16 and B11, and no chain inverts.
+
+==========  ==========  ====================================================
+Chains      Clock       Length
+==========  ==========  ====================================================
+0 to 14     core_clk    626 (chains 0, 5 and 10) or 627 flip-flops, 9,402
+                        in all
+15          fs_clk      400 flip-flops, the pass-through registers
+==========  ==========  ====================================================
+
+The 48 spare flip-flops are on no chain. The reset synchronizer is bypassed
+in test mode, so ``core_rst_n`` reaches every register's reset directly.
+
+Memory test
+-----------
+
+The block has no memory test of its own. The BIST ports of the 20 SRAMs are
+tied inactive, and the chip has no access to them. The SRAMs are not on a
+scan chain, and their contents are not kept through scan: with ``scan_en``
+high, shifting toggles the registers that drive the SRAMs' enables and
+addresses. After a test, reload the coefficient tables over the
+configuration beats and let the line stores refill, as after a reset.
 
 Spare cells
 -----------
