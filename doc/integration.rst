@@ -215,8 +215,8 @@ Constraints       ``scr_top_func_slow.sdc``,   The mode constraints, with each p
                   ``scr_top_shift_fast.sdc``
 ================  ===========================  ===============================================  =============
 
-The figures below come from the final layouts of runs A11 and B8 (commit
-f9178da), made into views by the hand-off scripts of commit ee230fb.
+The figures below come from the final layouts of runs A16 and B11, the
+layouts of release 1.0, made into views by ``make handoff``.
 
 Abstract
 ~~~~~~~~
@@ -243,34 +243,23 @@ diffusion areas.
 =======  =====  ===========================  ===================================
 Pins     Count  Area                         Ratio reached inside the block
 =======  =====  ===========================  ===================================
-Inputs   305    Gate, 0.1807 to 1.4508 um2,  Up to 198.5 (A) and 195.7 (B) on
-                one input cell a pin         the inputs without a diode
-Outputs  286    Diffusion, 0.6772 to 0.7086  None, no gate on the net
-                um2, one driver a pin
+Inputs   305    Gate, 0.1807 to 1.4508 um2,  Up to 282.9 (A) and 449.7 (B), each
+                one input cell a pin, and a  such input with a diode
+                diode on 304 of them
+Outputs  286    Diffusion, 0.6324 to 2.8272  None, no gate on the net
+                um2 (A), 0.7086 um2 (B), one
+                driver a pin
 =======  =====  ===========================  ===================================
 
 Each input reaches the gate of exactly one cell, and on many inputs the wire
-from the pin to that cell already holds almost the whole ratio of 200: 198.5
-on ``s1_axis_tdata[3]`` of revision A, a single 160 um Metal3 wire to a
-buffer of 0.1807 um2. A chip wire that reaches such a pin before its driver
-joins it may add 0.26 um2, a little over 1 um of Metal3. A wire on one layer
-joins the driver at the same step, and a drain of 0.68 um2, such as the
-block's own output drivers have, then raises the limit to about 13,000
-(``ANTENNACUMDIFFAREARATIO``). A route that changes layers near the pin gets
-no such help. The flow's antenna repair judges the block alone and mends
-only a net over the ratio. It put one ``sg13g2_antennanp`` (2.0154 um2) on
-``test_mode`` of revision B, whose 1,090 um wire inside the block reaches a
-ratio of 444, and the abstract gives that diode as a diffusion area on the
-input.
-
-The inputs therefore need diodes inside the block: every input net gets an
-``sg13g2_antennanp`` beside its input cell when the layout is rebuilt. A
-diode there protects the gate whatever the chip routes, adds 1.1 fF to the
-port's load, and needs no room outside the outline, where the neighbours
-abut. Apart from ``test_mode`` of revision B, the layouts of runs A11 and
-B8 have no such diodes. Until the rebuild, run the chip's antenna check with
-this abstract, which shows the ratio that each input has left, and place a
-diode beside each input pin that it flags.
+from the pin to that cell alone uses most of the ratio of 200, so a chip
+wire that reached such a pin before its driver joined it would break the
+rule. Every input therefore gets an ``sg13g2_antennanp`` (2.0154 um2 of
+diffusion) beside its input cell in the global-route stage, which protects
+the gate whatever the chip routes, adds 1.1 fF to the port's load and needs
+no room outside the outline, where the neighbours abut. The abstract gives
+the diode as a diffusion area on the pin. ``fs_clk``, a clock net whose wire
+inside the block reaches a ratio of 1.0, has none.
 
 Parasitics
 ~~~~~~~~~~
@@ -304,17 +293,17 @@ the largest capacitance.
 ========  ======  ===========================  =======================
 Revision  Corner  Total wire capacitance       Wire delay, largest nets
 ========  ======  ===========================  =======================
-A         Slow    653.6 pF, 3.4% over 632.2    7% to 16% longer
-A         Fast    506.7 pF, 2.0% over 496.7    17% to 23% shorter
-B         Slow    700.4 pF, 2.9% over 680.6    10% to 15% longer
-B         Fast    543.7 pF, 1.7% over 534.8    18% to 21% shorter
+A         Slow    652.9 pF, 3.3% over 632.1    8% to 13% longer
+A         Fast    506.3 pF, 1.9% over 496.6    19% to 23% shorter
+B         Slow    705.6 pF, 2.9% over 685.8    0% to 13% longer
+B         Fast    547.7 pF, 1.6% over 538.8    19% to 28% shorter
 ========  ======  ===========================  =======================
 
 Sign-off scales the capacitance alone (x1.12 and x0.88) and keeps the
 resistance, so the slow SPEF's wires are slower and the fast SPEF's faster
-than sign-off's by about the kit's resistance spread. At the nominal corner
-the same five nets of revision A come within 8% of sign-off's delay. The
-port nets' wires take under 1 ps in both.
+than sign-off's by about the kit's resistance spread. The port nets' wires
+take under 2 ps in both. The comparison was run against the parasitics of
+the whole sign-off runs of A16 and B11.
 
 Constraints
 ~~~~~~~~~~~
@@ -331,19 +320,19 @@ each mode and corner. The shift-mode SDC has no budget that depends on the
 layout, so its two files differ only in their second line. That line names
 the layout and the commit of the checkout that made the file, for example::
 
-    # Made by handoff_sdc.tcl from scr_func.sdc on the final layout of revision A, commit ee230fb, slow corner
+    # Made by handoff_sdc.tcl from scr_func.sdc on the final layout of revision A, commit 930086b, slow corner
 
 =========  ========  ======  =================  =================
 Revision   Clock     Corner  Early arrival, ns  Late arrival, ns
 =========  ========  ======  =================  =================
-A          core_clk  Slow    1.7496             1.9337
-A          core_clk  Fast    0.7459             0.8245
-A          fs_clk    Slow    0.7285             0.8052
-A          fs_clk    Fast    0.3122             0.3450
-B          core_clk  Slow    1.6383             1.8108
-B          core_clk  Fast    0.6824             0.7542
-B          fs_clk    Slow    0.7387             0.8164
-B          fs_clk    Fast    0.3175             0.3509
+A          core_clk  Slow    1.9134             2.1148
+A          core_clk  Fast    0.7969             0.8808
+A          fs_clk    Slow    0.7764             0.8582
+A          fs_clk    Fast    0.3226             0.3565
+B          core_clk  Slow    2.0353             2.2496
+B          core_clk  Fast    0.8498             0.9393
+B          fs_clk    Slow    0.8067             0.8916
+B          fs_clk    Fast    0.3458             0.3821
 =========  ========  ======  =================  =================
 
 ``make handoff`` times the flat block with the flow's SDC and with the
@@ -388,22 +377,22 @@ worse of setup and hold.
 ========  =====  ======  =======  ========  ======  =======  ====  =====
 Revision  Mode   Corner  West in  East out  Bus in  Bus out  Scan  Reset
 ========  =====  ======  =======  ========  ======  =======  ====  =====
-A         func   Slow    10.9     15.2      2.3     3.3      12.9  7.8
-A         func   Fast    6.5      7.9       1.0     1.5      7.0   5.2
-A         shift  Slow    10.9     15.2      2.3     3.3      12.9  7.8
-A         shift  Fast    6.5      7.9       1.0     1.4      7.0   5.2
-B         func   Slow    3.2      3.1       2.0     3.8      3.8   5.3
-B         func   Fast    1.2      1.4       1.0     1.5      1.6   2.2
-B         shift  Slow    3.2      3.0       2.0     3.8      3.8   5.7
-B         shift  Fast    1.2      1.4       1.0     1.5      1.5   2.4
+A         func   Slow    2.1      3.2       2.5     3.4      3.6   2.3
+A         func   Fast    1.0      1.8       0.9     1.4      1.5   0.7
+A         shift  Slow    2.1      3.2       2.5     3.4      3.6   3.2
+A         shift  Fast    1.0      1.8       0.9     1.4      1.5   0.8
+B         func   Slow    2.3      3.0       4.9     6.7      4.6   3.3
+B         func   Fast    1.2      1.6       2.4     3.0      2.3   1.1
+B         shift  Slow    2.3      3.0       4.9     6.7      4.6   2.3
+B         shift  Fast    1.2      1.6       2.4     3.0      2.3   1.8
 ========  =====  ======  =======  ========  ======  =======  ====  =====
 
 The differences are in ps, and the scan column covers ``scan_in`` and
-``scan_out``. The largest is 15.2 ps, on the setup of ``m1_axis_tdata[0]``
-of revision A at the slow corner. Revision A's
-``core_clk`` pin reaches the root buffer of its tree over 450 um of wire,
-which the view lumps into the pin's capacitance. In revision B that buffer
-stands at the pin, and every group comes within 6 ps.
+``scan_out``. The largest is 6.7 ps, on the setup of ``fsb_n2s_out[17]`` of
+revision B at the slow corner. The root buffer of ``core_clk`` now stands
+at its pin in both revisions, so the view no longer lumps a long clock wire
+into the pin's capacitance, as it did with the tree builder's own tree
+(15.2 ps on revision A's east outputs before).
 
 Read-back
 ~~~~~~~~~
@@ -416,8 +405,8 @@ Check                  Requirement
 =====================  ============================================================
 Link                   ``scr_top`` links, and every instance has a library cell
 Parasitics             In each corner's SPEF every driver with a load is annotated
-                       in full, and at most 80 drivers without a load lack
-                       parasitics (the unused SRAM outputs)
+                       in full, and at most 656 drivers without a load lack
+                       parasitics (80 unused SRAM outputs, 576 spare outputs)
 Constraints            ``scr_top_func_slow.sdc`` reads without error
 Abstract               Every netlist port is a pin, and VDD and VSS stand on
                        TopMetal1
