@@ -32,7 +32,7 @@ must_fail = if grep -q -- '$(2)' $(1); then \
     echo "FAIL: the check passed the bad input, or failed without '$(2)'" | tee -a $(3); exit 1; \
   fi
 
-.PHONY: checks scan-sim scan-sim-bad xprop xprop-bad pins pins-bad tm2 tm2-bad clock-report equiv
+.PHONY: checks scan-sim scan-sim-bad xprop xprop-bad pins pins-bad tm2 tm2-bad clock-report clock-sinks equiv
 
 checks: scan-sim scan-sim-bad xprop xprop-bad pins pins-bad tm2 tm2-bad clock-report equiv
 
@@ -154,6 +154,20 @@ clock-report:
 	@cp $(FINAL_DEF) $(CHECK_DIR)/clock_layout.def && rm -f $(CHECK_DIR)/extracted.spef $(CHECK_DIR)/clock_*.log
 	@{ $(call clock_corner,slow,$(LIBS_SLOW)) && $(call clock_corner,fast,$(LIBS_FAST)); } \
 	  | tee -a $(CHECK_DIR)/clock_report.txt; status=$$?; $(call finish,$(CHECK_DIR)/clock_report.txt); exit $$status
+
+# Every core_clk sink of the final layout with its place, slow-corner
+# arrival and tree drivers, timed with sign-off's parasitics where they are
+# newer than the layout, else with estimated ones
+CLOCK_SINKS_SPEF = build/signoff/scr_$(REV)/parasitics/slow_1p08V_125C.spef
+
+clock-sinks:
+	@$(call need,$(FINAL_DEF))
+	@echo "Writing $(CHECK_DIR)/clock_sinks.txt"
+	@CLOCK_CORNER=slow CLOCK_LIBS="$(LIBS_SLOW)" CLOCK_ODB=$(REV_DIR)/final/scr_top.odb CLOCK_SINKS=$(CHECK_DIR)/clock_sinks.txt \
+	  $(if $(shell test $(CLOCK_SINKS_SPEF) -nt $(REV_DIR)/final/scr_top.odb && echo newer),CLOCK_SPEF=$(CLOCK_SINKS_SPEF)) \
+	  $(call lay_out_script,tests/clock_report/clock_sinks.tcl) > $(CHECK_DIR)/clock_sinks.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/clock_sinks.log; exit 1; }
+	@echo "$$(($$(wc -l < $(CHECK_DIR)/clock_sinks.txt) - 1)) sinks, $$(wc -l < $(CHECK_DIR)/clock_sinks.txt.drivers) tree drivers"
 
 # Equivalence of the final netlist with the RTL
 
