@@ -388,6 +388,10 @@ segments is about 590 um long. In revision B the SRAMs, the spine and every
 west, north and south pin keep their coordinates, and the east pins keep their
 order and offsets on the new edge.
 
+Every input port but ``fs_clk`` has an ``sg13g2_antennanp`` diode beside
+its first cell, so that a chip wire into the pin cannot break the antenna
+rule at a gate inside the block.
+
 Clock distribution
 ------------------
 

@@ -20,3 +20,8 @@ y = 926.14 (lane 1's row from 733.80, lane 0's from 927.14). The pin-edge
 halos stay 20 um. The innermost standard-cell row of each lane band now falls
 inside the halo and is cut. A7 closed with +0.808 ns of setup and +0.036 ns
 of hold, and the decks of the whole run found no marker.
+
+The 1,040 NW.b1 markers that sign-off's wells table still reports inside
+the centre-row macros are a different set, present before and after the
+gap; the record of the kit's whole deck on A16 and B11 gives what is known
+of them.
