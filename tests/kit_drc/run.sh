@@ -57,4 +57,14 @@ for path in reports:
         print(f"  {rule}: {n}")
 print(f"total: {total} markers in {len(reports)} reports")
 PY
-[ $status -eq 0 ] || { echo "FAIL: a part of the deck ended with status $status"; exit $status; }
+# The kit's runner ends with status 1 when it finds markers; any other
+# ending of a part is a failure of the run itself
+if [ $status -ne 0 ]; then
+  if [ $status -eq 1 ] && grep -q "Violations were detected" "$out/tables.log" 2>/dev/null; then
+    echo "MARKERS: the deck ran to its end and found the markers above"
+    exit 1
+  fi
+  echo "FAIL: a part of the deck ended with status $status"
+  exit 2
+fi
+echo "CLEAN: the deck ran to its end and found no marker"

@@ -12,124 +12,138 @@ built in two revisions that differ in the position of the east edge.
 
 ![Revision A, routed](doc/scr_a_layout.png)
 
+Release 1.0 is commit 930086b: both revisions give SIGNOFF PASS at the
+sign-off command's release bars from a clean checkout
+([runs/release_1_0.rst](runs/release_1_0.rst), release notes in
+[doc/release_notes.rst](doc/release_notes.rst)).
+
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit f9178da on runs A11 and
-B8 (records in [runs/](runs/README.rst)), slow corner 1.08 V, 125 C unless
+Figures come from the whole sign-off runs of release 1.0 on runs A16 and
+B11 (layouts built from commit 1913dc8, which differs from 930086b only in
+the recorded figures and a comment), slow corner 1.08 V, 125 C unless
 stated, with extracted parasitics, 5% OCV and the specification's clock
-uncertainty. The RTL is frozen at commit a4ac742. The testbench has since
-checked TDEST between beats too (commit 28e3110), and with it sign-off's
-bench, coverage, gatesim and mutants groups pass again on revision A's
-layout, with the mutant figures below.
+uncertainty. Records are in [runs/](runs/README.rst). The RTL is frozen at
+commit a4ac742.
 
-| Target | Specification | Revision A (run A11) | Revision B (run B8) |
+| Target | Specification | Revision A (run A16) | Revision B (run B11) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| `core_clk` setup, 125 MHz | slack >= 0 | +0.674 ns (func) | +0.796 ns (func) |
-| `fs_clk`, 133 MHz | slack >= 0 | met (all 36 slack items pass) | met |
-| Hold, fast corner | slack >= 0 | +0.081 ns | +0.068 ns |
-| Shift mode, 25 MHz | slack >= 0 | setup +2.430, hold +0.081 ns | setup +2.391, hold +0.068 ns |
-| Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.047 ns | met, port skew 0.078 ns |
-| Sustained rate a channel | >= 27 MS/s | 27.0 MS/s (bench workload) | same RTL |
-| Static IR drop a rail | <= 2.5% | 0.09% | 0.11% |
-| Power on the workload | | 70.6 mW | 70.9 mW |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| `core_clk` setup, 125 MHz | slack >= 0 | +0.789 ns | +0.732 ns |
+| `core_clk` hold, fast corner | slack >= 0 | +0.082 ns | +0.081 ns |
+| `fs_clk` setup, 133 MHz | slack >= 0 | +2.322 ns | +2.225 ns |
+| `fs_clk` hold, fast corner | slack >= 0 | +0.105 ns | +0.130 ns |
+| Shift mode, 25 MHz | slack >= 0 | setup +2.345, hold +0.082 ns | setup +1.354, hold +0.081 ns |
+| Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.082 ns | met, port skew 0.077 ns |
+| `core_clk` register skew | 0.15 ns (plan) | 0.241 ns (missed) | 0.168 ns (missed) |
+| Sustained rate a channel | >= 27 MS/s | 27.0 MS/s (bench workload) | 27.0 MS/s |
+| Static IR drop a rail | <= 2.5% | 0.084% | 0.092% |
+| Power on the workload | | 73.7 mW (clock 20.8 mW) | 74.9 mW (clock 21.6 mW) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no TopMetal | same |
 | TopMetal2 shapes | none | none (own check) | none |
-| Outline | about 1.4 : 1 | 2476.8 x 1769.04 um (1.40 : 1), 4.382 mm2 | 2303.4 x 1769.04 um, 4.075 mm2 |
-| Utilization | 58% (A), about 65% (B) | 58.4% of the core, 58.2% of the outline | 62.6% of the core, 62.3% of the outline |
-| Cells | about 95,000 (estimate) | 41,692 synthesized, 55,107 placed | same netlist, 54,075 placed |
+| Outline (goals) | 2476.8 x 1769.04 um (A), 2303.4 x 1769.04 um (B) | 2476.8 x 1769.04 um, 4.382 mm2 | 2303.4 x 1769.04 um, 4.075 mm2 |
+| Utilization | 58% (A), about 65% (B) | 58.6% of the outline | 63.1% of the outline |
+| Cells | 41,692 synthesized at `LANES` = 2 | 55,377 placed | 55,462 placed |
+| Flip-flops | 9,802 | 9,802 and 48 spares | same |
 | SRAMs | 16 x 512x32, 4 x 64x64 | 16 + 4 | 16 + 4 |
-| DRC, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Spare cells | about 1% | 744 (1.35%, tie cells included) | same |
+| DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Equivalence to the RTL | proved | proved | proved |
 | Pins of B against A | N, S, W identical, E in order | | identical, E in order (own check) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back | built and read back |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL |
-| Mutants caught | 85% all, 70% control | 90% and 90% (commit 28e3110) | same RTL |
+| Mutants caught | 85% all, 70% control | 90% and 90% | same RTL |
 
 ## Status
 
-RTL freeze is declared at commit a4ac742, the last change to `rtl/`, and
-the outline is set from the area measured on it. A later RTL change needs a
-reason from a report, a review finding or a failing test.
-
-Closed, with the figures above:
+Closed:
 
 * Specification, interface description and design review table (findings
-  R1 to R12 and S1 to S4), in [doc/](doc/).
-* Reference model, RTL of every unit at full size (two lanes, 16 + 4 SRAMs)
-  and the self-checking testbench with eight runs.
+  R1 to R12 and S1 to S14), in [doc/](doc/). The specification gives the
+  planned size as the measured one: 41,692 synthesized cells at `LANES` = 2,
+  the largest value, against a first estimate of about 95,000 that assumed
+  a datapath for each channel, where four channels share one pipeline per
+  lane.
+* Reference model, RTL of every unit at full size and the self-checking
+  testbench with eight runs. RTL freeze at commit a4ac742.
 * Constraints of the `func` and `shift` modes, synthesis, floorplan, pins,
-  macro rows, power grid, scan (16 chains, stitched once on revision A),
-  placement, clock trees with the SRAM clock lead, routing, an ECO stage on
-  the extracted routes, and GDS of both revisions.
-* The frozen outline: 2476.8 x 1769.04 um for revision A and
-  2303.4 x 1769.04 um for revision B, with the same rows.
-* The whole sign-off of both revisions gives SIGNOFF PASS (runs A11 and B8).
-  The kit's extra DRC rules are left out of these runs, as at a release of
-  over 10,000 cells (`[decks] extra_rules = false`). The kit's NWell table,
-  with its connectivity rules, was run alone on both final layouts and found
-  no marker.
-* Hand-off views of each revision (`make REV=a handoff`): GDS, LEF abstract,
-  netlist, SPEF, a Liberty view for each corner and the two mode SDCs,
-  read back by the open timer. See the integration notes in
+  macro rows, power grid, scan (16 chains), placement, spare cells, the
+  designed `core_clk` distribution (trunk, 12 taps, local trees, tap balance,
+  SRAM clock lead), antenna diodes on the input ports, routing, an ECO stage
+  on the extracted routes, and GDS of both revisions.
+* The frozen outline, now also as goals in the locked limits, which CI
+  judges on both revisions.
+* Spare cells for metal-only changes: 24 clusters, 744 cells (48 flip-flops
+  off the scan chains, 528 gates, 168 tie cells) in both revisions
+  ([runs/spares_a12_b9.rst](runs/spares_a12_b9.rst)), shown equivalent by
+  the equivalence proof and sign-off's equiv and rtl checks.
+* Whole sign-off of both revisions with `--record` (runs A16 and B11, commit
+  1913dc8), and again at the release bars from a clean checkout (commit
+  930086b), all SIGNOFF PASS.
+* Hand-off views fit for integration (`make REV=a handoff`): GDS, an abstract
+  with antenna data, the netlist, a SPEF and a Liberty view for each corner
+  and mode, and stand-alone SDCs for each mode and corner, read back and
+  checked against the flat block. See
   [doc/integration.rst](doc/integration.rst).
 * Own checks, each seen to fail on a bad input: scan shift through every
-  chain of both final netlists followed by a reset and a functional run,
-  four-state reset simulation of the RTL, pin comparison of the revisions,
-  TopMetal2 shapes and spacing, the floorplan check (which includes supply
-  and pin shapes beyond the outline), the hand-off read-back, and
-  equivalence of both final netlists to the RTL.
-* The design is flat, so there is no timing across a hierarchy to check.
-* Spare cells for metal-only changes: 24 clusters with 744 cells (48
-  flip-flops, 528 gates, 168 tie cells, 9,928 um2) in both revisions, off
-  the scan chains, placed FIRM after the scan stitch and compared with
-  their list after every repair stage
-  ([runs/spares_a12_b9.rst](runs/spares_a12_b9.rst)).
+  chain of both final netlists, four-state reset simulation of the RTL, pin
+  comparison of the revisions, TopMetal2, the floorplan check (pins, outline,
+  chains, spare cells), the hand-off checks, and equivalence of both final
+  netlists to the RTL.
 
-Revision B's utilization, 62.6% of the core, is what the same cells give in
-a die 7% narrower than revision A's at 58% (58 / 0.93 = 62.4% of the
-outline). It is short of the specification's "about 65%", which the same
-netlist cannot reach in that outline.
+Open, with the reason:
 
-Open: no sign-off item is open, so there is no `signoff/pending`. The design has 41,692
-synthesized cells against the plan's estimate of about 95,000 with `LANES`
-at its largest value, 2. Nothing was added to reach the estimate.
+* `core_clk` register skew is 0.241 ns (A) and 0.168 ns (B) against the
+  plan's 0.15 ns. Three designed structures were tried; the kept one balances
+  the taps to within 0.05 ns on the nominal extraction, and what remains is
+  the interpolator's clock gates, whose 101 registers each spread over the
+  lane band, and a tap balance that shifts at sign-off's maximum RC
+  ([runs/a13_clock_distribution.rst](runs/a13_clock_distribution.rst)).
+  Hold is no worse than with the tree builder's own tree in either revision,
+  and revision A's setup slack rose from +0.674 to +0.789 ns, but revision
+  B's fell from +0.796 to +0.732 ns, which the plan's "no worse" does not
+  allow. Its worst path is the read path of lane 1's second south-west line
+  store, whose clock pin arrives 0.11 ns after its read-data register, with
+  the derates, at sign-off's slow corner instead of the planned 0.4 ns
+  before: the SRAM step, judged on estimated wires, found no tree net
+  nearer its aim within 300 um of the pin.
+* The kit's whole DRC deck: its rule tables find only the kit SRAMs'
+  off-grid Metal1 pins and the global density rules, which the block without
+  metal fill cannot meet (Metal1 to Metal5 at 12% to 28% against 35%,
+  TopMetal2 empty by design). Fill is left to the chip. Its extra rules
+  (`sg13g2_maximal`) ran to their end on run A11's layout in 3 h 6 min and
+  found no marker in 292 rules; on the release layouts they had not ended
+  when this was written, so their result there is not known
+  ([runs/kit_drc_a16_b11.rst](runs/kit_drc_a16_b11.rst)).
+* Sign-off's wells table (the kit's NWell rules with connectivity) reports
+  1,040 NW.b1 markers inside the line-store macros of the two centre rows on
+  every layout kept, which its drc check does not count since they lie
+  inside the kit's macros. They are not the 520 that the 2 um gap between
+  the centre rows removed in run A6, and their cause is not known
+  ([runs/kit_drc_a16_b11.rst](runs/kit_drc_a16_b11.rst)).
+* Revision B's utilization is 63.1% of the outline, short of the
+  specification's "about 65%", which the same netlist cannot reach in an
+  outline 7% narrower than revision A's at 58%.
+
+Sign-off has no open item, so there is no `signoff/pending`. The misses
+above are the project's own figures, which no sign-off check judges.
 
 Known weaknesses:
 
-* An earlier run of the kit's DRC deck on revision A (before the outline was
-  frozen) found 1,040 NW.b1 markers inside the centre-row line-store macros,
-  which sign-off treats as black boxes. The NWell table found none on the
-  frozen layouts, and the cause of the earlier markers is not known.
-* The kit's whole deck with its extra rules, run on revision A's final
-  layout, found only off-grid Metal1 pin shapes inside the kit's SRAM
-  layouts (12,288) in its 37 tables; its single-core part had not ended,
-  and its result is not known
-  ([runs/a8_frozen_outline.rst](runs/a8_frozen_outline.rst)).
-* The default mutant draw leaves 3 of 30 and 2 of 20 survivors: two in the
-  burst PLL's reciprocal divider, a coefficient SRAM read during writes, and
-  two registers whose stale value after a reset is never used. Each was
-  simulated and makes no difference at the ports
-  ([runs/signoff_a11_b8.rst](runs/signoff_a11_b8.rst)). The divider serves a
-  waiting channel within 72 of the 127 cycles it has, a margin that is
-  adequate but not large.
-* The clock gates of the register banks reset their registers only on an edge
-  of the lane reset in a two-state simulation, so the testbench asserts
-  `core_rst_n` after a few clock edges, as a real power-up sequence does.
-* Sign-off's rtl check left 340 of 33,284 compare points (the phase index
-  multiplier) to random cycles; the own equivalence run proves both final
-  netlists equal to the RTL in full.
-* The figures in the table above come from layouts without the spare
-  cells. The layouts with spares (runs A12 and B9) pass sign-off's
-  structure, equiv, rtl, crossings, placement, electrical and slack groups, but
-  the whole sign-off, the hand-off views and the clock report have not been
-  run on them.
-* A spare cluster reaches 27 um from its centre, since it spans two rows.
-  A used spare fails the floorplan check's spare rules until it leaves the
-  `spare_` prefix.
-* The hand-off timing views use one nominal SPEF and carry no shift-mode
-  arcs, and their SDCs source the sign-off command's SDC procedures for
-  the port budgets.
+* The default mutant draw leaves 3 of 30 and 2 of 20 survivors, each
+  simulated and shown to make no difference at the ports
+  ([runs/signoff_a11_b8.rst](runs/signoff_a11_b8.rst)).
+* The clock gates of the register banks reset their registers only on an
+  edge of the lane reset in a two-state simulation, so the testbench asserts
+  `core_rst_n` after a few clock edges.
+* Sign-off's rtl check leaves 340 of 33,284 compare points to random cycles;
+  the own equivalence run proves both final netlists in full.
+* The hand-off corner SPEFs scale resistance as well as capacitance, so the
+  slow views are a little slower and the fast views faster than sign-off's
+  timing; the views carry full arcs on `scan_in`, `scan_out` and
+  `core_rst_n`, which the chip must time with its own exceptions.
+* A used spare must leave the `spare_` prefix, or the floorplan check must be
+  given its name.
 
 ## Building and testing
 
@@ -140,11 +154,15 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks (lock, design, bench, mutants,
 coverage), synthesis, both revisions through detailed routing and the ECO
 stage to GDS, the floorplan check, the early and layout sign-off groups of
-both revisions, the equivalence proof of both final netlists, the project's
-own checks and the hand-off views of both revisions. `make signoff` adds the
-whole sign-off of each revision, one after the other, and the clock
-reports. Single stages are `make synth`, `make REV=a floorplan`, `place`,
-`cts`, `groute`, `route`, `eco`, `final` and `handoff` (REV is `a` or `b`).
+both revisions (the outline goals among them), the equivalence proof of both
+final netlists, the project's own checks and the hand-off views of both
+revisions. `make signoff` adds the whole sign-off of each revision at the
+release bars, one after the other, and the clock reports; a release compares
+its figures with `runs/signoff.csv`, which `signoff run signoff/scr_a.toml
+--record` writes in a run of its own. Single stages are `make synth`,
+`make REV=a floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `final`
+and `handoff` (REV is `a` or `b`). `tests/kit_drc/run.sh` runs the kit's
+whole DRC deck on a GDS, outside CI.
 
 The project needs the installed `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
