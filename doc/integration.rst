@@ -57,11 +57,12 @@ B         core_clk  2.103           1.341           0.918
 B         fs_clk    0.825           0.543           0.382
 ========  ========  ==============  ==============  ==============
 
-The SRAM clock pins are clocked about 0.4 ns before their registers at the
-slow corner, so the block's clock reaches them first. ``core_clk``'s
-register skew at the slow corner is 0.241 ns in revision A and 0.168 ns in
-revision B, and its edges at the registers are at most 63 ps (A) and 69 ps
-(B). Timing slack in these runs is +0.789 ns (A) and +0.732 ns (B) for
+At the slow corner the ``core_clk`` registers see the clock between 1.855
+and 2.095 ns in revision A and between 2.002 and 2.170 ns in revision B
+(0.816 to 0.924 and 0.882 to 0.964 ns at the fast corner), so the register
+skew is 0.241 and 0.168 ns. The SRAM clock pins lead the registers' mean by
+0.368 ns (A) and 0.329 ns (B) at the slow corner. Clock edges at the
+registers take at most 63 ps (A) and 69 ps (B). Timing slack in these runs is +0.789 ns (A) and +0.732 ns (B) for
 ``core_clk`` setup at the slow corner and +0.082 and +0.081 ns for hold at
 the fast corner. ``fs_clk`` has +2.322 and +2.225 ns of setup and +0.105 and
 +0.130 ns of hold.

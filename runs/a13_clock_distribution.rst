@@ -99,27 +99,29 @@ Before and after
 ----------------
 
 The before columns are runs A11 and B8 (commit f9178da), the after columns
-runs A16 and B11 (commit 1913dc8), all from whole sign-off runs with their
-parasitics. Insertion delay is the mean register arrival that sign-off
-reports at each corner; skew is its spread at the slow corner over all
-register clock pins, spare flip-flops included. Clock buffers are the
-instances of the tree and trunk (``clkbuf_*`` and ``clock_*``); hold
-buffers are the repair's ``hold*`` instances. Clock power is sign-off's, on
-the bench workload.
+runs A16 and B11 (release 1.0), all from the clock reports on sign-off's
+parasitics and from the whole sign-off runs. Insertion delay is given as
+least, mean and greatest over the register clock pins, spare flip-flops
+included; skew is the spread. Clock buffers are the instances of the tree
+and trunk (``clkbuf_*`` and ``clock_*``); hold buffers are the repair's
+``hold*`` instances. Clock power is sign-off's, on the bench workload.
 
-=================================  =========  =========  =========  =========
-Figure                             A11        A16        B8         B11
-=================================  =========  =========  =========  =========
-Insertion delay, slow (ns)         1.780      1.969      1.679      2.103
-Insertion delay, fast (ns)         0.824      0.866      0.745      0.918
-Register skew, slow (ns)           0.235      0.241      0.217      0.168
-Clock buffers                      2,400      2,564      2,426      2,610
-Hold buffers                       1,599      996        1,087      1,166
-Clock power (mW)                   17.9       20.8       17.9       21.6
-Setup slack, slow (ns)             +0.674     +0.789     +0.796     +0.732
-Hold slack, fast (ns)              +0.081     +0.082     +0.068     +0.081
-Port skew (ns)                     0.047      0.082      0.078      0.077
-=================================  =========  =========  =========  =========
+==================================  ===================  ===================  ===================  ===================
+Figure                              A11                  A16                  B8                   B11
+==================================  ===================  ===================  ===================  ===================
+``core_clk`` insertion, slow (ns)   1.689, 1.780, 1.924  1.855, 1.969, 2.095  1.588, 1.679, 1.805  2.002, 2.103, 2.170
+``core_clk`` insertion, fast (ns)   0.783, 0.824, 0.866  0.816, 0.866, 0.924  0.707, 0.745, 0.815  0.882, 0.918, 0.964
+``core_clk`` skew, slow (ns)        0.235                0.241                0.217                0.168
+``core_clk`` skew, fast (ns)        0.083                0.108                0.109                0.082
+SRAM lead, slow (ns)                0.352                0.368                0.393                0.329
+``fs_clk`` skew, slow (ns)          0.030                0.020                0.022                0.030
+Clock buffers                       2,400                2,564                2,426                2,610
+Hold buffers                        1,599                996                  1,087                1,166
+Clock power (mW)                    17.9                 20.8                 17.9                 21.6
+Setup slack, slow (ns)              +0.674               +0.789               +0.796               +0.732
+Hold slack, fast (ns)               +0.081               +0.082               +0.068               +0.081
+Port skew (ns)                      0.047                0.082                0.078                0.077
+==================================  ===================  ===================  ===================  ===================
 
 The designed tree took revision B's skew from 0.217 to 0.168 ns and left
 revision A's at 0.241 ns, against 0.235. Both miss 0.15 ns. At sign-off's
@@ -130,3 +132,13 @@ and the spare flip-flops of the east-edge clusters are among the earliest
 sinks (1.854 ns). The tree adds 0.19 to 0.42 ns of insertion delay and 3 to
 4 mW of clock power, mostly in the 54 (A) and 61 (B) delay buffers at the taps, and
 revision A needs 600 fewer hold buffers.
+
+``fs_clk`` kept its skew in revision A (0.030 to 0.020 ns) but not in
+revision B (0.022 to 0.030 ns), where its tree now also reaches the four
+spare flip-flops of the spine clusters; the tree builder builds that tree
+by itself in both layouts. Revision B's setup slack fell by 0.064 ns: its
+worst path is the read path of lane 1's second south-west line store,
+whose clock pin arrives 0.11 ns after its read-data register at the slow
+corner, with the derates, where the plan aims at 0.4 ns before. The SRAM
+step chose the nearest net within 300 um on estimated wires, and none
+nearer the aim was in reach.

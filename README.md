@@ -115,6 +115,9 @@ Open, with the reason:
   found no marker in 292 rules; on the release layouts they had not ended
   when this was written, so their result there is not known
   ([runs/kit_drc_a16_b11.rst](runs/kit_drc_a16_b11.rst)).
+* `fs_clk` skew rose in revision B from 0.022 to 0.030 ns, against the aim
+  of keeping it, with its tree now reaching the spare flip-flops of the
+  spine clusters; in revision A it fell from 0.030 to 0.020 ns.
 * Sign-off's wells table (the kit's NWell rules with connectivity) reports
   1,040 NW.b1 markers inside the line-store macros of the two centre rows on
   every layout kept, which its drc check does not count since they lie
