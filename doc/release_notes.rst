@@ -65,8 +65,9 @@ Open at this release
 * Sign-off's wells table reports 1,040 NW.b1 markers inside the centre-row
   line-store macros, which its drc check does not count. Their cause is not
   known.
-* The kit's extra DRC rules ran to their end with no marker on run A11's
-  layout; on the release layouts see the record of the kit's deck.
+* The kit's whole DRC deck, its extra rules included, finds on both release
+  layouts only the off-grid Metal1 pins inside the kit's SRAM layouts and
+  the global density rules.
 
 Known weaknesses
 ----------------

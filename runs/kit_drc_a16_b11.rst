@@ -65,11 +65,15 @@ one core and found no marker in any of their 292 rules::
    Number of DRC errors for maximum rule set: 0
    KLayout DRC run for maximum ruleSet completed in 11130.88 seconds
 
-On the GDS of A16 and B11 the extra rules were started at 08:12 and had
-not ended when this record was written, after more than 2 h 20 min each on
-one core with other runs beside them; their result on these layouts is not
-known. The layouts differ from A11 in the clock tree, the spare cells, the
-port diodes and the routes, not in the macros or their rows.
+On the GDS of A16 and B11 they ran to their end as well and found no
+marker in any of their 292 rules, in 10,246 s (A16) and 9,671 s (B11) of
+wall time, sharing the machine with other runs::
+
+   A16: Number of DRC errors for maximum rule set: 0
+   B11: Number of DRC errors for maximum rule set: 0
+
+So the whole deck, extra rules included, finds on both release layouts
+only the kit SRAMs' off-grid pins and the global density rules.
 
 NWell markers in sign-off's wells table
 ---------------------------------------

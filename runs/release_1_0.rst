@@ -91,5 +91,5 @@ to the last digit; the README's table gives them. The release bars left
 nothing open, and there is no ``signoff/pending``.
 
 The kit's extra DRC rules are left out, as at a release of over 10,000
-cells (``[decks] extra_rules = false``); the record of the kit's whole deck
-gives what they found on these layouts.
+cells (``[decks] extra_rules = false``). Run alone on the same layouts,
+they found no marker (record of the kit's whole deck).

@@ -111,9 +111,8 @@ Open, with the reason:
   off-grid Metal1 pins and the global density rules, which the block without
   metal fill cannot meet (Metal1 to Metal5 at 12% to 28% against 35%,
   TopMetal2 empty by design). Fill is left to the chip. Its extra rules
-  (`sg13g2_maximal`) ran to their end on run A11's layout in 3 h 6 min and
-  found no marker in 292 rules; on the release layouts they had not ended
-  when this was written, so their result there is not known
+  (`sg13g2_maximal`) ran to their end on both release layouts in under
+  3 h each and found no marker in their 292 rules
   ([runs/kit_drc_a16_b11.rst](runs/kit_drc_a16_b11.rst)).
 * `fs_clk` skew rose in revision B from 0.022 to 0.030 ns, against the aim
   of keeping it, with its tree now reaching the spare flip-flops of the
