@@ -93,3 +93,8 @@ nothing open, and there is no ``signoff/pending``.
 The kit's extra DRC rules are left out, as at a release of over 10,000
 cells (``[decks] extra_rules = false``). Run alone on the same layouts,
 they found no marker (record of the kit's whole deck).
+
+CI (``.ci/run``, which runs ``make ci``) passed from a clean clone of
+commit b1fddc2 with an empty HOME in 1,730 s, sharing the machine with the
+kit's DRC runs. Its final DEF files of both revisions equal the release
+ones. The commits after b1fddc2 change only documents and records.

@@ -79,7 +79,8 @@ Closed:
   the equivalence proof and sign-off's equiv and rtl checks.
 * Whole sign-off of both revisions with `--record` (runs A16 and B11, commit
   1913dc8), and again at the release bars from a clean checkout (commit
-  930086b), all SIGNOFF PASS.
+  930086b), all SIGNOFF PASS. CI passed from a clean clone of commit
+  b1fddc2 with an empty HOME in 1,730 s, with the same layouts.
 * Hand-off views fit for integration (`make REV=a handoff`): GDS, an abstract
   with antenna data, the netlist, a SPEF and a Liberty view for each corner
   and mode, and stand-alone SDCs for each mode and corner, read back and
