@@ -130,7 +130,8 @@ Video beat (``tdata[31]`` = 0)
 Bits         Name    Meaning
 ===========  ======  ===========================================================
 ``[10:0]``   Y       Luma, unsigned, twice the scale of an input sample
-``[21:11]``  C       Chroma, two's complement, the scale of an input sample
+``[21:11]``  C       Chroma, two's complement, the scale of an input sample;
+                     0 when LOCK is 0 (colour killer, from release 1.1)
 ``[22]``     LINE    First grid sample of a line
 ``[23]``     FIELD   Field of the line
 ``[24]``     LOCK    Burst lock of the line
@@ -141,6 +142,11 @@ Bits         Name    Meaning
 ``[30]``             0
 ``[31]``             0
 ===========  ======  ===========================================================
+
+The colour killer (release 1.1) sets C to 0 on every video beat whose LOCK
+is 0, so that a monochrome or unlocked source reaches the east neighbour with
+no chroma. Y, the other fields, ``tdest`` and read responses are the same as
+in release 1.0, and so is every beat with LOCK = 1.
 
 QUAD counts in steps of 90 degrees of the recovered subcarrier and rises by
 one from each grid sample of a channel to the next. It already allows for the

@@ -246,6 +246,12 @@ For each grid sample g of the channel, with its quadrant q and line flag lf:
    * LINE is the line flag of ``b2``, QUAD its quadrant; FIELD, LOCK and VSW
      come from the line flags last popped at or before ``b2``; NONSTD is
      ``nonstd`` now.
+   * Colour killer (release 1.1). If the beat's LOCK is 0, its C is 0,
+     whether it comes from the comb or the notch. Y, the flags, QUAD, VSW
+     and ``tdest`` are those of the steps above, and a beat with LOCK = 1 is
+     unchanged. The output unit applies it as the beat enters the east
+     register, from the beat's own bits 31 and 24, so read responses
+     (bit 31 = 1) pass unchanged.
 
 A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. A
 write of CTRL that changes STANDARD sets F to 0. A reset clears all of them.
@@ -518,7 +524,28 @@ placement wrote, and stops on a difference.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a4ac742, the last change to rtl/. The outline
-above was set from the area measured on that RTL. A later change to rtl/ needs
-a reason from a sign-off report, a review finding or a failing test, and that
-reason is given in its commit message and in the design review table.
+The RTL was frozen at commit a4ac742 for release 1.0, the last change to rtl/
+before it. The outline above was set from the area measured on that RTL. A
+later change to rtl/ needs a reason from a sign-off report, a review finding,
+a failing test or a change of this specification, and that reason is given in
+its commit message and in the design review table. The one change since is
+the colour killer of release 1.1 (Change history), made in the output unit of
+each lane and built in metal only on the release 1.0 layouts (see the change
+plan for release 1.1).
+
+Change history
+--------------
+
+===========  ==============================================================
+Release      Change and reason
+===========  ==============================================================
+1.0          First release.
+1.1          Colour killer: a video beat whose LOCK is 0 carries C = 0
+             (Channel algorithm, "Grid sample", step 7; interface description,
+             "Video beat"). On a line without burst lock the chroma comes
+             from the notch and is noise, which the east neighbour's
+             demodulator would show as coloured noise on a monochrome or
+             unlocked source. Y, the flags, QUAD, VSW, ``tdest``, read
+             responses and every beat with LOCK = 1 are unchanged. Built as
+             a metal-only change of the release 1.0 layouts with spare cells.
+===========  ==============================================================
