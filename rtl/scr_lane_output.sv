@@ -1,6 +1,8 @@
 // East port register stage
 
-module scr_lane_output (
+module scr_lane_output #(
+  parameter bit COLOUR_KILLER = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -30,9 +32,13 @@ module scr_lane_output (
     end
   end
 
+  // Clear C on a video beat without burst lock
+  logic kill;
+  assign kill = COLOUR_KILLER & ~in_data[31] & ~in_data[24];
+
   // Beat
   always_ff @(posedge clk) begin
-    m_tdata <= in_data;
+    m_tdata <= {in_data[31:22], in_data[21:11] & {11{~kill}}, in_data[10:0]};
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Sandstone-SCR top
 
 module scr_top #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  // 0 gives the release 1.0 function, for rebuilding its layouts
+  parameter bit COLOUR_KILLER = 1'b1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -44,7 +46,9 @@ module scr_top #(
     .rst_n_out (core_rst_sync_n)
   );
 
-  scr_lane u_lane0 (
+  scr_lane #(
+    .COLOUR_KILLER (COLOUR_KILLER)
+  ) u_lane0 (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
@@ -58,7 +62,9 @@ module scr_top #(
 
   // lane 1, or quiet outputs when one lane is built
   if (LANES > 1) begin : g_lane1
-    scr_lane u_lane1 (
+    scr_lane #(
+      .COLOUR_KILLER (COLOUR_KILLER)
+    ) u_lane1 (
       .clk      (core_clk),
       .rst_n    (core_rst_sync_n),
       .scan_en  (scan_en),
