@@ -1,6 +1,15 @@
 # Equivalence job of a final netlist
 
-lassign $argv job libraries clocks constants threads
+lassign $argv job libraries clocks constants threads reference
+
+# The golden design is the RTL's reference with its box list, or a netlist
+if {$reference eq ""} {
+  set designs "  - \['reference/scr_top.ref.v', 'reference/scr_top.ref.v.boxes'\]
+  - \['netlist/scr_top.v', 'reference/scr_top.ref.v.boxes'\]"
+} else {
+  set designs "  - \['$reference'\]
+  - \['netlist/scr_top.v'\]"
+}
 
 # Quote each word of a list
 proc quoted {words} {
@@ -12,8 +21,7 @@ proc quoted {words} {
 set held [join [lmap {name value} $constants {format "%s: %s" $name $value}] {, }]
 set stream [open $job w]
 puts $stream "input_paths:
-  - \['reference/scr_top.ref.v', 'reference/scr_top.ref.v.boxes'\]
-  - \['netlist/scr_top.v', 'reference/scr_top.ref.v.boxes'\]
+$designs
 verilog_design1_top: 'scr_top'
 verilog_design2_top: 'scr_top'
 liberty_files: \[[quoted $libraries]\]

@@ -24,3 +24,9 @@ prove_equal = mkdir -p $(1)/reference \
      -o $(1)/reference/scr_top.ref.v $(3) \
   && tclsh tools/equiv_job.tcl $(1)/job.yaml "$(2)" "$(5)" "$(6)" $(CHECK_THREADS) \
   && cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml
+
+# Equivalence of FOLDER/netlist/scr_top.v with the netlist
+# FOLDER/reference/scr_top.v, under the same rules as prove_equal:
+# $(call prove_netlists_equal,FOLDER,LIBERTY,CLOCKS,CONSTANTS)
+prove_netlists_equal = tclsh tools/equiv_job.tcl $(1)/job.yaml "$(2)" "$(3)" "$(4)" $(CHECK_THREADS) reference/scr_top.v \
+  && cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml
