@@ -1,8 +1,6 @@
 // One lane of four channels
 
-module scr_lane #(
-  parameter bit COLOUR_KILLER = 1'b1
-) (
+module scr_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -328,9 +326,7 @@ module scr_lane #(
     .out_data          (out_data)
   );
 
-  scr_lane_output #(
-    .COLOUR_KILLER (COLOUR_KILLER)
-  ) u_output (
+  scr_lane_output u_output (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (out_valid),

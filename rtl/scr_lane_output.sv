@@ -1,8 +1,6 @@
 // East port register stage
 
-module scr_lane_output #(
-  parameter bit COLOUR_KILLER = 1'b1
-) (
+module scr_lane_output (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -32,13 +30,9 @@ module scr_lane_output #(
     end
   end
 
-  // Clear C on a video beat without burst lock
-  logic kill;
-  assign kill = COLOUR_KILLER & ~in_data[31] & ~in_data[24];
-
   // Beat
   always_ff @(posedge clk) begin
-    m_tdata <= {in_data[31:22], in_data[21:11] & {11{~kill}}, in_data[10:0]};
+    m_tdata <= in_data;
   end
 
 endmodule

@@ -1,9 +1,7 @@
 // Sandstone-SCR top
 
 module scr_top #(
-  parameter int LANES = 2,
-  // 0 gives the release 1.0 function, for rebuilding its layouts
-  parameter bit COLOUR_KILLER = 1'b1
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -46,9 +44,7 @@ module scr_top #(
     .rst_n_out (core_rst_sync_n)
   );
 
-  scr_lane #(
-    .COLOUR_KILLER (COLOUR_KILLER)
-  ) u_lane0 (
+  scr_lane u_lane0 (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
@@ -62,9 +58,7 @@ module scr_top #(
 
   // lane 1, or quiet outputs when one lane is built
   if (LANES > 1) begin : g_lane1
-    scr_lane #(
-      .COLOUR_KILLER (COLOUR_KILLER)
-    ) u_lane1 (
+    scr_lane u_lane1 (
       .clk      (core_clk),
       .rst_n    (core_rst_sync_n),
       .scan_en  (scan_en),

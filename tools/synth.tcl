@@ -24,13 +24,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL and the function-mode constraints
-set parameters {}
-if {[info exists env(SYNTH_PARAMETERS)]} {
-  foreach parameter $env(SYNTH_PARAMETERS) {
-    lappend parameters -parameter $parameter
-  }
-}
-read_rtl -top scr_top {*}$parameters $rtl_files
+read_rtl -top scr_top $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize and report
