@@ -29,19 +29,21 @@ the same next-state functions.
 The start
 ---------
 
-* The release 1.0 layouts rebuild from committed files with the same DEF as
-  at commit 930086b. The project commits no netlist, so the release 1.0
-  netlist is synthesized again from the 1.1 RTL with the top parameter
-  ``COLOUR_KILLER`` at 0, which removes the killer and nothing else. That
-  netlist must equal the one synthesized at 930086b byte for byte; its
-  checksum is committed, and the build stops on a difference before any
-  layout stage runs.
-* The layout stages of both revisions read that release 1.0 netlist, so
-  that their databases, and the release 1.0 DEF files, stay those of
-  930086b. ``make synth`` synthesizes the 1.1 RTL (``COLOUR_KILLER`` = 1)
-  for the equivalence checks and sign-off's ``files.synth``.
-* The checksums of both release 1.0 DEF files are committed too and checked
-  after each rebuild.
+* rtl/, tb/ and the flow scripts stay as frozen for release 1.0, so that
+  make rebuilds the release 1.0 layouts from them with the same DEF as at
+  commit 930086b. The checksums of the release 1.0 synthesized netlist and
+  of both final DEF files are committed in eco/release_1_0.sha256, and the
+  build stops on a difference.
+* The RTL and testbench change of release 1.1 is the patch
+  eco/colour_killer.patch. Make applies it to a copy of rtl/ and tb/ under
+  build/release_1_1, synthesizes that copy for the equivalence checks
+  (build/synth_1_1) and runs the bench on it. The project commits no
+  netlist.
+* Release 1.1 has sign-off configurations of its own,
+  signoff/scr_a_1_1.toml and signoff/scr_b_1_1.toml, with the same limits
+  as release 1.0, the design file eco/design_1_1.json (the patched copy and
+  the new bench run), the ECO layouts and a ``[frozen]`` table. The release
+  1.0 configurations stay as they are.
 
 The change list
 ---------------
@@ -56,13 +58,18 @@ query:
   left on its tie-low net, S = kill) or an ``sg13g2_inv_2`` and an
   ``sg13g2_nor2_1`` (``~(~x | kill)``).
 * Each function takes the nearest free spares of its form to the registers
-  that it feeds (the mean of their D pins; for ``kill``, of all eleven C
-  registers). A form of one cell wins over a form of two at the same
+  that it feeds (the mean of their places; for ``kill``, of all eleven C
+  registers of the lane). The two cells of the INV2 and NOR2 form come from
+  one cluster. A form of one cell wins over a form of two at the same
   distance. Registers whose D pins share one net in release 1.0 share one
-  gate.
+  gate (bits 20 and 21, where C's sign is repeated), so a lane needs ten
+  gates and the kill gate. The functions are taken in the order of the
+  change list.
 * A new net whose farthest load lies more than 200 um from its driver is
-  driven by a free spare ``sg13g2_buf_8`` (else ``sg13g2_buf_2``) nearest
-  the driver, never by a new cell.
+  driven by a free spare ``sg13g2_buf_8`` (else ``sg13g2_buf_2``) of the
+  driver's own cluster, never by a new cell. A long net whose cluster has no
+  free buffer left is listed. The release 1.0 nets that gain a load (the C
+  data nets, bits 31 and 24) keep their drivers.
 * The stage writes the cells it chose (cluster, cell, function, distance to
   the registers it joins) and stops if a function finds no free spare.
 
@@ -73,23 +80,31 @@ The stage
 1.0 final database, applies the change list and writes the 1.1 layout in a
 folder of its own, next to the release 1.0 one:
 
-1. Each chosen spare loses its dont_touch, its used inputs leave their
-   tie-low nets, and its inputs and output are connected as listed; the C
+1. Each chosen spare and the tie-low nets it leaves lose their dont_touch
+   for the edit and get it back after. The used inputs leave their tie-low
+   nets, the inputs and output are connected as listed, and the C
    registers' D pins leave their release 1.0 nets for the new ones.
 2. Only the touched nets are routed again: the new nets, the release 1.0
    nets that lost or gained a pin (the C data nets, ``in_data[31]`` and
    ``in_data[24]``, and the tie-low nets) lose their wires and are routed by
-   an incremental global route and the detailed router, on Metal2 to Metal4.
-   Every other net is held as a special net while the router runs, so that
-   its wires stay exactly as in release 1.0, and is a plain net again
-   before the layout is written.
+   an incremental global route on Metal2 to Metal4 and the detailed router,
+   with Metal1 for the ways into pins. Every other net is held as a special
+   net while the router runs, and is a plain net again before the layout is
+   written. A trial on revision A showed the need: without the hold, the
+   router moved two untouched nets to make way for one new wire, one of
+   them 2 mm away; with it, only the touched nets changed. The router
+   mends antenna faults on the touched nets by their layers and adds no
+   diode, since no cell may be added.
 3. The stage checks that no cell was added, removed, moved or resized, and
-   that every net but the touched ones has the wires of release 1.0,
-   compares the DEF files net by net, and stops on a difference.
-4. It writes the DEF, the database and the GDS, with the same fill cells.
+   the DEF comparison that every net but the touched ones has the wires of
+   release 1.0, and stops on a difference.
+4. It writes the DEF, the database and the GDS, with the same fill cells,
+   and a spare list as the change leaves it, against which the flow's spare
+   check holds every spare.
 
 Pins, the power grid (Metal5 straps, TopMetal1) and all other nets stay as
-routed. Metal5, TopMetal1 and TopMetal2 with their vias are frozen.
+routed. Metal5, Via4, TopMetal1, TopVia1, TopMetal2 and TopVia2 are frozen;
+none of the touched nets has a shape on them in release 1.0.
 
 Sign-off
 --------
@@ -97,22 +112,27 @@ Sign-off
 * Sign-off's ``[frozen]`` group judges each 1.1 layout against its
   revision's rebuilt release 1.0 DEF: ``keep`` holds ports, placement,
   base_layers, pins, pin_order, outline and clock_tree (no spare flip-flop
-  is used); ``layers`` holds Metal5, TopMetal1 and TopMetal2. No ``except``
-  entry is planned.
+  is used); ``layers`` holds Metal5, Via4, TopMetal1, TopVia1, TopMetal2 and
+  TopVia2. No ``except`` entry is planned. Cells added, removed, resized and
+  moved must be 0, and nets rerouted equal to the stage's touched nets.
 * The floorplan check is given the list of used spares, so that a used spare
   is judged as logic and the unused ones still as spares.
-* Equivalence: the 1.1 layout's netlist against the 1.1 RTL (own proof, and
-  sign-off's equiv, with the resynthesized 1.1 netlist as ``files.synth``,
-  and rtl checks).
+* Equivalence: the 1.1 layout's netlist against the patched RTL (own proof,
+  and sign-off's equiv, with the synthesized copy as ``files.synth``, and
+  rtl checks).
 * Difference from 1.0: a proof that the 1.1 netlist equals the release 1.0
   final netlist at every output and every register next state, except the
-  22 C registers ``u_lane*.u_output.m_tdata[21:11]``, whose D inputs are cut
-  to a free input shared by both netlists. The same proof is run once on an
-  ECO that also kills bit 10 (Y) and must fail there.
+  22 C registers (``u_lane0.u_output.m_tdata[21:11]`` and
+  ``g_lane1.u_lane1.u_output.m_tdata[21:11]``), whose D inputs are cut to a
+  free input shared by both netlists; the cut stops unless it finds exactly
+  22. Scan ports and modes stay free, so the chains are compared too. The
+  same proof on an ECO that also clears bit 10 (Y) must fail.
 * Timing in every mode at every corner on the extracted layout, with no
-  resizing. If a path cannot be met with the spares in reach, other spares or
-  a spare buffer are tried; after three well-founded attempts the miss is
-  listed with its figure and cause.
+  resizing. The C registers of release 1.0 have 1.6 to 2.0 ns of setup
+  slack at the slow corner (nominal extraction), which the added gates and
+  up to 250 um of wire must not use up. If a path cannot be met with the
+  spares in reach, other spares or a spare buffer are tried; after three
+  well-founded attempts the miss is listed with its figure and cause.
 
 Records
 -------
@@ -130,6 +150,10 @@ Tests
   and C against the model on every beat.
 * A run removes one channel's burst for a stretch of lines (a monochrome
   source) and restores it, while the other channels of the lane stay locked,
-  so that both the kill and its release are seen.
-* The mutants of the new logic are caught; coverage and mutant figures stay
-  at or above their bars.
+  so that both the kill and its release are seen, with the first killed and
+  the first kept line checked against the model.
+* The mutants of the new logic are caught (the bit 31 term among them,
+  which only a read response with bit 24 low and bits 15 to 11 set shows);
+  coverage and mutant figures stay at or above their bars.
+* The bench compares ``tdata`` on beats only, since between beats it is not
+  part of the interface.

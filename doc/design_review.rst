@@ -7,7 +7,11 @@ its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Findings S1 to S4 come from a
 second review of the plan and were handled in the same way. Findings S5 to
 S14 come from a review of the changed plan for the clock distribution and
-the spare cells, before either was built.
+the spare cells, before either was built. Findings T1 to T13 come from a
+review of the colour killer of release 1.1 (specification and change plan),
+by a reviewer with no part in either, before the change was built. The
+colour killer is the one RTL change after the freeze of a4ac742; its reason
+is the change of the specification (Change history).
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +234,115 @@ the spare cells, before either was built.
      - The equivalence proof and sign-off's structure, equiv and rtl groups
        run on the layouts with spares; the integration notes give both.
      - Runs A12 and B9; whole sign-off runs.
+   * - T1
+     - serious
+     - The plan changed rtl/ and the synthesis script in place, with a
+       parameter to rebuild release 1.0, while the frozen design's RTL
+       and scripts must stay as they are so that make rebuilds its
+       database.
+     - rtl/, tb/ and the synthesis script are back at their release 1.0
+       content. The change is the patch eco/colour_killer.patch, which
+       make applies to a copy (build/release_1_1) for synthesis, bench
+       and proofs.
+     - ``git diff 930086b -- rtl tb tools/synth.tcl`` is empty; the committed
+       checksums of the release 1.0 netlist and DEF files hold on every
+       rebuild.
+   * - T2
+     - serious
+     - Release 1.0's sign-off configurations would have judged the 1.0 layouts
+       against the 1.1 RTL and netlist.
+     - Release 1.1 has its own configurations (scr_a_1_1, scr_b_1_1) with the
+       same limits, its own design file and ``[frozen]`` table; the
+       release 1.0 ones are unchanged.
+     - Whole sign-off runs of scr_a_1_1 and scr_b_1_1.
+   * - T3
+     - serious
+     - The difference proof named ``u_lane*.u_output.m_tdata[21:11]``, but lane
+       1's registers are
+       ``g_lane1.u_lane1.u_output.m_tdata[11]$_DFF_P_``, so its C
+       registers would not have been cut.
+     - The cut matches both lanes' names and stops unless it finds exactly 22
+       registers.
+     - ``make equiv-1.0`` (22 cut registers listed) and ``make equiv-1.0-bad``.
+   * - T4
+     - serious
+     - Holding the untouched nets as special nets was untried, Metal1 access
+       and Via4 were unstated, and a touched net with Metal5 wire would
+       change a frozen layer.
+     - Tried on revision A before the stage was built: without the hold two
+       untouched nets moved, with it none. Metal1 stays open for pin
+       access; Via4, TopVia1 and TopVia2 are frozen; the GDS layer
+       comparison fails on a frozen layer.
+     - The stage's DEF comparison, sign-off's frozen group and ``make gds-
+       layers`` / ``gds-layers-bad``.
+   * - T5
+     - moderate
+     - Tie nets are dont_touch too, and the flow's spare comparison and the
+       hand-off count would stop on used spares.
+     - The stage clears and restores dont_touch on the nets it edits, writes
+       the spare list as the change leaves it for the spare check, and
+       the floorplan check takes the list of used spares.
+     - Spare check of the stage; ``make check-floorplan`` on the 1.1 layouts;
+       hand-off check.
+   * - T6
+     - moderate
+     - The greedy choice could split an INV2 and NOR2 pair across clusters and
+       waste cells; bits 20 and 21 share one D net.
+     - A pair comes from one cluster, registers on one D net share one gate,
+       and functions are taken in the change list's order, so the choice
+       repeats. The used spares of each revision are recorded.
+     - Used-spare lists in the release 1.1 record.
+   * - T7
+     - moderate
+     - Existing nets that gain 150 to 250 um of wire are outside the buffer
+       rule, and the plan gave no timing budget.
+     - The release 1.0 slack of every touched register is recorded (1.6 to 2.0
+       ns setup at the C registers) and compared with release 1.1; sign-
+       off's slack and electrical groups judge every mode and corner.
+     - Slack tables of the stage; whole sign-off runs.
+   * - T8
+     - moderate
+     - No plan for antennas; a diode would be a new cell.
+     - The router mends antenna faults on the touched nets by their layers; the
+       stage stops on any new cell, and sign-off's antenna group judges
+       the result.
+     - Stage cell check; antenna group of the sign-off runs.
+   * - T9
+     - moderate
+     - The kill follows the line's LOCK flag, which lock sets only after 16 bad
+       bursts, so lines around a change of lock keep their C; the
+       specification did not say so.
+     - The specification states that the killer acts on the beat's own LOCK and
+       has no delay of its own, and that lines around a change of lock
+       may keep their C.
+     - Bench run ``monochrome``: every beat against the model, with the first
+       killed and kept lines counted.
+   * - T10
+     - moderate
+     - A mutant that drops the bit 31 term from the kill is seen only on a read
+       response with bit 24 low and bits 15 to 11 set, which few reset
+       values give.
+     - The bench reads such halves with lock low, so that the response must
+       pass unchanged.
+     - Sign-off's mutants group on the patched RTL.
+   * - T11
+     - minor
+     - A difference proof with scan_en and test_mode held would miss a spare
+       wired into a scan pin.
+     - The difference proof leaves scan ports and modes free, since both
+       netlists carry the same chains.
+     - ``make equiv-1.0``.
+   * - T12
+     - minor
+     - ``tdata`` between beats was unspecified, and the killer changes it on
+       idle cycles.
+     - The interface description states that ``tdata`` between beats is not
+       part of the interface; the bench compares beats only.
+     - Bench runs.
+   * - T13
+     - minor
+     - The frozen figures had no expected values.
+     - Expected: no cell added, removed, resized or moved, and nets rerouted
+       equal to the stage's touched nets.
+     - Frozen group of the whole sign-off runs against the stage's touched-net
+       list.

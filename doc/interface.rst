@@ -117,6 +117,8 @@ East output beats
 -----------------
 
 An east beat is offered for one cycle with ``mN_axis_tvalid`` high.
+Between beats ``mN_axis_tdata`` carries no beat, and its value is not part
+of this interface.
 ``mN_axis_tdest`` carries the channel. Between beats it holds the channel of
 the lane's last beat, and it is 0 from a core reset until the first beat.
 Beats of one lane leave in the order of the input beats that caused them:

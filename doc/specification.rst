@@ -252,6 +252,13 @@ For each grid sample g of the channel, with its quadrant q and line flag lf:
      unchanged. The output unit applies it as the beat enters the east
      register, from the beat's own bits 31 and 24, so read responses
      (bit 31 = 1) pass unchanged.
+   * The LOCK of a beat is the flag of its line, pushed in step 4 at the
+     line's start, so the killer starts with the first line whose flag is 0
+     and ends with the first line whose flag is 1 again, with no delay of
+     its own. Lock itself falls only after 16 bad bursts and rises after 4
+     good ones (step 5 of "Input sample"), so the first lines of a lost
+     burst still carry LOCK = 1, and a line formed by the notch around a
+     change of lock can carry LOCK = 1 and keep its C.
 
 A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. A
 write of CTRL that changes STANDARD sets F to 0. A reset clears all of them.
@@ -524,14 +531,18 @@ placement wrote, and stops on a difference.
 RTL freeze
 ----------
 
-The RTL was frozen at commit a4ac742 for release 1.0, the last change to rtl/
-before it. The outline above was set from the area measured on that RTL. A
-later change to rtl/ needs a reason from a sign-off report, a review finding,
-a failing test or a change of this specification, and that reason is given in
-its commit message and in the design review table. The one change since is
-the colour killer of release 1.1 (Change history), made in the output unit of
-each lane and built in metal only on the release 1.0 layouts (see the change
-plan for release 1.1).
+The RTL was frozen at commit a4ac742 for release 1.0, the last change to
+rtl/ before it. The outline above was set from the area measured on that RTL.
+A later change to rtl/ needs a reason from a sign-off report, a review
+finding, a failing test or a change of this specification, and that reason
+is given in its commit message and in the design review table.
+
+rtl/ and the flow scripts stay frozen for release 1.1, so that make rebuilds
+the release 1.0 layouts from them. The colour killer (Change history) is the
+RTL and testbench patch eco/colour_killer.patch, which make applies to a copy
+of rtl/ and tb/ for the release 1.1 synthesis, bench and proofs, and a
+metal-only change of the release 1.0 layouts (see the change plan for
+release 1.1).
 
 Change history
 --------------
