@@ -11,6 +11,11 @@ SHELL := /bin/bash
 SYNTH_DIR := build/synth
 REV_DIR := build/scr_$(REV)
 NETLIST := $(SYNTH_DIR)/scr_top.synth.v
+
+# Release 1.0 rebuilds from the frozen RTL and scripts. The checksums of its
+# synthesized netlist and final DEF files are committed, and a build that
+# differs stops.
+RELEASE_1_0_SUMS := eco/release_1_0.sha256
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FUNC_SDC := flow/constraints/scr_func.sdc
 export SHIFT_SDC := flow/constraints/scr_shift.sdc
@@ -78,8 +83,13 @@ stage_scripts = flow/scripts/stage.tcl $(foreach step,$(1),flow/scripts/$(step).
 $(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-$(NETLIST): $(SYNTH_DIR)/synth.sum
+$(NETLIST): $(SYNTH_DIR)/synth.sum $(RELEASE_1_0_SUMS)
 	$(call synthesize,$@,$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@$(call same_as_1_0,$@)
+
+# Compare a built file with its release 1.0 checksum: $(call same_as_1_0,FILE)
+same_as_1_0 = grep -F '  $(1)' $(RELEASE_1_0_SUMS) | sha256sum --check --strict - \
+  || { echo "$(1) differs from release 1.0"; exit 1; }
 
 # Floorplan
 $(REV_DIR)/floorplan.sum: $(FUNC_SDC) $(call stage_scripts,$(FLOORPLAN_STEPS)) $(NETLIST) FORCE
@@ -137,9 +147,65 @@ $(REV_DIR)/final/scr_top.def: $(REV_DIR)/final.sum
 	@mkdir -p $(REV_DIR)/final
 	CLOCK_TREE_BUILT=1 $(call lay_out,final,$(REV_DIR)/eco.odb,$(FINAL_STEPS),$(REV_DIR)/final/scr_top) 2>&1 | tee $(REV_DIR)/logs/final.log
 	GDS_DEF=$@ GDS_OUT=$(REV_DIR)/final/scr_top.gds $(merge_gds) 2>&1 | tee $(REV_DIR)/logs/gds.log
+	@$(call same_as_1_0,$@)
+
+# Release 1.1: the frozen RTL and testbench with the colour killer patch,
+# in a copy of their own, and its synthesis for the equivalence checks
+ECO_PATCH := eco/colour_killer.patch
+COPY_1_1 := build/release_1_1
+RTL_1_1_FILES := $(addprefix $(COPY_1_1)/,$(RTL_FILES))
+SYNTH_1_1_DIR := build/synth_1_1
+NETLIST_1_1 := $(SYNTH_1_1_DIR)/scr_top.synth.v
+
+.PHONY: copy-1.1 synth-1.1 colour-killer
+copy-1.1: $(COPY_1_1)/applied
+synth-1.1: $(NETLIST_1_1)
+
+$(COPY_1_1)/patch.sum: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*) FORCE
+	$(call stamp,copy)
+
+$(COPY_1_1)/applied: $(COPY_1_1)/patch.sum
+	rm -rf $(COPY_1_1)/rtl $(COPY_1_1)/tb
+	cp -r rtl tb $(COPY_1_1)/
+	patch --directory=$(COPY_1_1) --strip=1 --forward --batch < $(ECO_PATCH)
+	touch $@
+
+$(RTL_1_1_FILES): $(COPY_1_1)/applied ;
+
+$(SYNTH_1_1_DIR)/synth.sum: $(RTL_1_1_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(RTL_1_1_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+
+$(NETLIST_1_1): $(SYNTH_1_1_DIR)/synth.sum
+	$(call synthesize,$@,$(FUNC_SDC),$(RTL_1_1_FILES)) 2>&1 | tee $(SYNTH_1_1_DIR)/synth.log
+
+# The colour killer in spare cells and metal on the release 1.0 layout. The
+# stage routes only the nets that it touches and compares the result with
+# the release 1.0 DEF net by net.
+ECO_LIST ?= eco/colour_killer.eco
+ECO_DIR ?= $(REV_DIR)/colour_killer
+ECO_ROUTE ?= 1
+METAL_ECO_STEPS := metal_eco spares_check
+METAL_ECO_SETTINGS = $(ECO_LONG_NET) $(ECO_LAYERS) $(EXTRACTION_RULES) $(ECO_ROUTE)
+
+colour-killer: $(ECO_DIR)/scr_top.def
+
+$(ECO_DIR)/metal_eco.sum: $(REV_DIR)/final.sum $(call stage_scripts,$(METAL_ECO_STEPS)) $(ECO_LIST) flow/scripts/compare_layouts.py \
+  $(REV_DIR)/final/scr_top.def FORCE
+	$(call stamp,$(REV) $(METAL_ECO_STEPS) $(METAL_ECO_SETTINGS))
+
+$(ECO_DIR)/scr_top.def: $(ECO_DIR)/metal_eco.sum
+	@mkdir -p $(ECO_DIR)/reports
+	CLOCK_TREE_BUILT=1 ECO_LIST=$(ECO_LIST) ECO_ROUTE=$(ECO_ROUTE) ECO_SPARES=$(REV_DIR)/reports/spares.txt \
+	  FLOW_STAGE=metal_eco FLOW_INPUT=$(REV_DIR)/final/scr_top.odb FLOW_STEPS="$(METAL_ECO_STEPS)" \
+	  FLOW_OUTPUT=$(ECO_DIR)/scr_top FLOW_REPORTS=$(ECO_DIR)/reports \
+	  $(call lay_out_script,flow/scripts/stage.tcl) 2>&1 | tee $(ECO_DIR)/metal_eco.log
+	$(PYTHON) flow/scripts/compare_layouts.py $(REV_DIR)/final/scr_top.def $@ $(ECO_DIR)/touched_nets.txt | tee $(ECO_DIR)/compare.txt
+	GDS_DEF=$@ GDS_OUT=$(ECO_DIR)/scr_top.gds $(merge_gds) 2>&1 | tee $(ECO_DIR)/gds.log
+
+$(ECO_DIR)/scr_top.odb $(ECO_DIR)/scr_top.gds: $(ECO_DIR)/scr_top.def ;
 
 # Picture of the latest layout
-LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/eco.def $(REV_DIR)/final/scr_top.def) 2>/dev/null))
+LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/eco.def $(REV_DIR)/final/scr_top.def $(ECO_DIR)/scr_top.def) 2>/dev/null))
 
 picture:
 	@test -n "$(LATEST_DEF)" || { echo "No layout of revision $(REV) yet"; exit 1; }
@@ -148,6 +214,7 @@ picture:
 # Floorplan and scan targets, then the same check on a copy with a north pin
 # moved out of the spine, which it must refuse
 CHECK_LAYOUT = $(or $(LATEST_DEF),$(REV_DIR)/place.def)
+export CHECK_USED_SPARES = $(if $(filter $(ECO_DIR)/scr_top.def,$(CHECK_LAYOUT)),$(ECO_DIR)/used_spares.txt)
 
 check-floorplan: $(REV_DIR)/place.odb
 	CHECK_DEF=$(CHECK_LAYOUT) $(call view,flow/scripts/check_floorplan.tcl)
