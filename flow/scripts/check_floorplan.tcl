@@ -386,8 +386,26 @@ proc tie_driver {iterm} {
   return [[$driver getMaster] getName]
 }
 
+# A metal change lists the spares it has used, which are logic now. The
+# tie cells whose every load it took may then drive nothing.
+set used {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  set stream [open $::env(CHECK_USED_SPARES)]
+  while {[gets $stream line] >= 0} {
+    if {![string match "#*" $line] && [llength $line]} {
+      lappend used [lindex $line 0]
+    }
+  }
+  close $stream
+  if {![llength $used]} {
+    result 0 spares/used "$::env(CHECK_USED_SPARES) lists no spare"
+  }
+}
+set least_tie_loads [expr {[llength $used] ? 0 : 1}]
+
 set spare_cells [dict create]
 set spare_faults 0
+set used_found 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
@@ -396,6 +414,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   regexp {^(spare_[^_]+)_} $name -> cluster
   dict lappend spare_cells $cluster $master
+  if {$name in $used} {
+    incr used_found
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -421,7 +443,7 @@ foreach inst [$block getInsts] {
         }
       }
       if {$master in {sg13g2_tielo sg13g2_tiehi}} {
-        set ok [expr {$ok && $loads >= 1 && $loads <= 8}]
+        set ok [expr {$ok && $loads >= $least_tie_loads && $loads <= 8}]
       } else {
         set ok [expr {$loads == 0}]
       }
@@ -439,6 +461,9 @@ set spare_count [llength [concat {*}[dict values $spare_cells]]]
 result [expr {[dict size $spare_cells] > 0 && [llength $mixes] == 1}] spares/clusters \
   "[dict size $spare_cells] clusters, $spare_count cells, [llength $mixes] kinds of cluster"
 result [expr {$spare_faults == 0}] spares/ties "$spare_faults spare pins off their ties or read"
+if {[llength $used]} {
+  result [expr {$used_found == [llength $used]}] spares/used "$used_found of [llength $used] used spares found, left out of the tie check"
+}
 
 if {$failures} {
   puts "Floorplan check: $failures failures in $::env(CHECK_DEF)"
