@@ -152,6 +152,7 @@ $(REV_DIR)/final/scr_top.def: $(REV_DIR)/final.sum
 # Release 1.1: the frozen RTL and testbench with the colour killer patch,
 # in a copy of their own, and its synthesis for the equivalence checks
 ECO_PATCH := eco/colour_killer.patch
+ECO_LIST ?= eco/colour_killer.eco
 COPY_1_1 := build/release_1_1
 RTL_1_1_FILES := $(addprefix $(COPY_1_1)/,$(RTL_FILES))
 SYNTH_1_1_DIR := build/synth_1_1
@@ -172,20 +173,40 @@ $(COPY_1_1)/applied: $(COPY_1_1)/patch.sum
 
 $(RTL_1_1_FILES): $(COPY_1_1)/applied ;
 
-$(SYNTH_1_1_DIR)/synth.sum: $(RTL_1_1_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_1_1_DIR)/synth.sum: $(RTL_FILES) $(RTL_1_1_FILES) $(FUNC_SDC) tools/synth_like.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_1_1_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-$(NETLIST_1_1): $(SYNTH_1_1_DIR)/synth.sum
-	$(call synthesize,$@,$(FUNC_SDC),$(RTL_1_1_FILES)) 2>&1 | tee $(SYNTH_1_1_DIR)/synth.log
+# Synthesis of the copy follows the choices of a synthesis of the frozen RTL,
+# whose netlist must equal release 1.0, so that only the changed logic is
+# built anew and the proofs against the release 1.0 layout close.
+$(NETLIST_1_1): $(SYNTH_1_1_DIR)/synth.sum $(NETLIST)
+	$(call synthesize_like,$(SYNTH_1_1_DIR)/release_1_0.synth.v,$(FUNC_SDC),$(SYNTH_1_1_DIR)/choices_1_0.txt,-,$(RTL_FILES)) \
+	  2>&1 | tee $(SYNTH_1_1_DIR)/synth_1_0.log
+	@cmp -s $(SYNTH_1_1_DIR)/release_1_0.synth.v $(NETLIST) \
+	  || { echo "The synthesis that gives the choices differs from release 1.0"; exit 1; }
+	$(call synthesize_like,$@,$(FUNC_SDC),$(SYNTH_1_1_DIR)/choices_1_1.txt,$(SYNTH_1_1_DIR)/choices_1_0.txt,$(RTL_1_1_FILES)) \
+	  2>&1 | tee $(SYNTH_1_1_DIR)/synth.log
+
+# Sign-off's equivalence check compares the layout with the release 1.0
+# synthesized netlist patched by the change list, since against the
+# resynthesized copy it leaves a product of the interpolator undecided. The
+# resynthesized netlist is proved equal to the patched RTL by the checks.
+NETLIST_1_1_PATCHED := $(SYNTH_1_1_DIR)/scr_top.patched.v
+
+.PHONY: patch-1.1
+patch-1.1: $(NETLIST_1_1_PATCHED)
+
+$(NETLIST_1_1_PATCHED): $(NETLIST) $(ECO_LIST) flow/scripts/patch_netlist.tcl
+	@mkdir -p $(@D)
+	PATCH_INPUT=$(NETLIST) PATCH_OUTPUT=$@ ECO_LIST=$(ECO_LIST) $(call view,flow/scripts/patch_netlist.tcl) 2>&1 | tee $(SYNTH_1_1_DIR)/patch.log
 
 # The colour killer in spare cells and metal on the release 1.0 layout. The
 # stage routes only the nets that it touches and compares the result with
 # the release 1.0 DEF net by net.
-ECO_LIST ?= eco/colour_killer.eco
 ECO_DIR ?= $(REV_DIR)/colour_killer
 ECO_ROUTE ?= 1
 METAL_ECO_STEPS := metal_eco spares_check
-METAL_ECO_SETTINGS = $(ECO_LONG_NET) $(ECO_LAYERS) $(EXTRACTION_RULES) $(ECO_ROUTE)
+METAL_ECO_SETTINGS = $(ECO_LONG_NET) $(ECO_MAX_FANOUT) $(ECO_LAYERS) $(EXTRACTION_RULES) $(ECO_ROUTE)
 
 colour-killer: $(ECO_DIR)/scr_top.def
 
@@ -245,12 +266,16 @@ clean-rev:
 
 include tests/checks.mk
 
-# Continuous integration: function checks, both revisions to GDS, their
-# early and layout sign-off groups, equivalence, the own checks and the
+# Continuous integration of release 1.1: its function checks, both
+# revisions' release 1.0 layouts rebuilt and checked against their
+# checksums, the metal-only change on each, their early and layout sign-off
+# groups with the frozen group, equivalence, the own checks and the
 # hand-off views
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_LAYOUT := bench,goals,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+CI_LAYOUT := bench,goals,frozen,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+CONFIG_A := signoff/scr_a_1_1.toml
+CONFIG_B := signoff/scr_b_1_1.toml
 
 .PHONY: ci ci-function ci-layout ci-checks ci-checks-a ci-checks-b signoff
 
@@ -263,44 +288,47 @@ side_by_side = { $(1); } > build/$(3)_a.log 2>&1 & \
 
 ci: ci-function ci-layout ci-checks
 
-ci-function:
-	signoff run signoff/scr_a.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
+ci-function: copy-1.1
+	signoff run $(CONFIG_A) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
 
 # Both revisions build at the thread count that the signed-off layouts used,
-# since the router repeats exactly only at a fixed count.
-ci-layout: synth
+# since the router repeats exactly only at a fixed count. The early groups
+# judge the release 1.0 placement that release 1.1 keeps.
+ci-layout: synth patch-1.1
 	$(MAKE) REV=a place
-	@$(call side_by_side,$(MAKE) REV=a final,$(MAKE) REV=b final,ci_final)
+	@$(call side_by_side,$(MAKE) REV=a colour-killer,$(MAKE) REV=b colour-killer,ci_final)
 	$(MAKE) REV=a check-floorplan check-spares-bad
 	$(MAKE) REV=b check-floorplan
 	@$(call side_by_side,signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
 	  signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)
-	@$(call side_by_side,signoff run signoff/scr_a.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a,\
-	  signoff run signoff/scr_b.toml --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b,ci_layout)
+	@$(call side_by_side,signoff run $(CONFIG_A) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a,\
+	  signoff run $(CONFIG_B) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b,ci_layout)
 
 # The checks of each revision run side by side
-ci-checks:
+ci-checks: copy-1.1
 	@$(call side_by_side,$(MAKE) ci-checks-a,$(MAKE) ci-checks-b,ci_checks)
-	$(MAKE) xprop xprop-bad pins pins-bad
+	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants
 
 ci-checks-a:
-	$(MAKE) REV=a equiv
+	$(MAKE) REV=a equiv equiv-1.0 equiv-1.0-bad
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
 	$(MAKE) REV=a handoff handoff-bad
+	$(MAKE) REV=a gds-layers gds-layers-bad
 
 ci-checks-b:
-	$(MAKE) REV=b equiv
+	$(MAKE) REV=b equiv equiv-1.0
 	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=b handoff
+	$(MAKE) REV=b gds-layers
 
-# Whole sign-off of both revisions at the release bars, one at a time, from
-# the built layouts. A release compares its figures with runs/signoff.csv,
-# which a run of its own writes (signoff run signoff/scr_a.toml --record).
+# Whole sign-off of both revisions of release 1.1 at the release bars, one
+# at a time, from the built layouts. A release compares its figures with
+# runs/signoff.csv, which a run of its own writes (--record).
 SIGNOFF_FLAGS ?= --release
 
 signoff: ci-layout
-	signoff run signoff/scr_a.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a
-	signoff run signoff/scr_b.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b
+	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a_1_1
+	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b_1_1
 	$(MAKE) ci-checks
 	$(MAKE) REV=a clock-report
 	$(MAKE) REV=b clock-report

@@ -94,7 +94,9 @@ export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).gds,gds))
 
 # Metal-only change of release 1.1. A new net longer than this, from its
-# driver to its farthest load, is driven by a spare buffer. The touched nets
-# route below Metal5, so that Metal5 and the top metals keep their masks.
+# driver to its farthest load, or with more loads than Liberty's fanout
+# limit, is driven by spare buffers. The touched nets route below Metal5, so
+# that Metal5 and the top metals keep their masks.
 export ECO_LONG_NET := 200
+export ECO_MAX_FANOUT := 8
 export ECO_LAYERS := Metal2-Metal4

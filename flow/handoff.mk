@@ -1,7 +1,7 @@
 # Hand-off views of a revision
 
-HANDOFF_INPUT ?= $(REV_DIR)/final/scr_top.odb
-HANDOFF_GDS ?= $(REV_DIR)/final/scr_top.gds
+HANDOFF_INPUT ?= $(ECO_DIR)/scr_top.odb
+HANDOFF_GDS ?= $(ECO_DIR)/scr_top.gds
 HANDOFF_DIR ?= $(REV_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast

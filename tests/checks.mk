@@ -253,3 +253,26 @@ gds-layers-bad:
 	fi
 	@$(call must_fail,$(CHECK_DIR)/gds_layers_bad.log,FAIL: frozen layer TopMetal1,$(CHECK_DIR)/gds_layers_bad.txt)
 	@$(call finish,$(CHECK_DIR)/gds_layers_bad.txt)
+
+# Mutants of the colour killer, each caught by the release 1.1 bench
+.PHONY: killer-mutants
+
+killer-mutants: $(COPY_1_1)/applied
+	@$(call begin,$(CHECK_ROOT)/killer_mutants.txt,Mutants of the colour killer against the release 1.1 bench)
+	@tests/killer_mutants/run.sh 2>&1 | tee -a $(CHECK_ROOT)/killer_mutants.txt
+	@$(call finish,$(CHECK_ROOT)/killer_mutants.txt)
+
+# Equivalence of the resynthesized release 1.1 netlist with the patched RTL
+EQUIV_SYNTH_DIR = $(or $(realpath build),$(error no build folder))/checks/synth_1_1/equiv
+
+.PHONY: equiv-synth-1.1
+
+equiv-synth-1.1: $(COPY_1_1)/applied $(NETLIST_1_1)
+	@$(call begin,$(CHECK_ROOT)/synth_1_1/equiv.txt,Equivalence of the resynthesized release 1.1 netlist with the release 1.1 RTL)
+	@mkdir -p $(EQUIV_SYNTH_DIR)/netlist
+	@tclsh tests/netlist/drop_ports.tcl $(NETLIST_1_1) $(EQUIV_SYNTH_DIR)/netlist/scr_top.v scan_out
+	@echo "Proving, log in $(EQUIV_SYNTH_DIR)"
+	@( $(call prove_equal,$(EQUIV_SYNTH_DIR),$(LIBS_SLOW),$(abspath $(CHECK_RTL)),scan_out,$(CHECK_CLOCKS),scan_en 0 test_mode 0) ) \
+	  > $(EQUIV_SYNTH_DIR)/run.log 2>&1; status=$$?; \
+	  tail -1 $(EQUIV_SYNTH_DIR)/run.log | tee -a $(CHECK_ROOT)/synth_1_1/equiv.txt; \
+	  echo "Exit status $$status" | tee -a $(CHECK_ROOT)/synth_1_1/equiv.txt; $(call finish,$(CHECK_ROOT)/synth_1_1/equiv.txt); exit $$status

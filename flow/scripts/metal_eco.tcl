@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set output_dir [file dirname $::env(FLOW_OUTPUT)]
 set long_net $::env(ECO_LONG_NET)
+set max_fanout $::env(ECO_MAX_FANOUT)
 set route_eco [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 
 # Read the change list
@@ -109,7 +110,9 @@ proc nearest_spare {master place} {
 }
 
 proc cluster_of {inst} {
-  regexp {^(spare_c\d+)_} [$inst getName] -> cluster
+  if {![regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
+    return ""
+  }
   return $cluster
 }
 
@@ -295,7 +298,9 @@ foreach lane $lanes {
   }
 }
 
-# Drive each long new net from a free spare buffer of its driver's cluster
+# Drive each long new net, and each with more loads than the fanout limit,
+# from free spare buffers of its driver's cluster, one for each cluster of
+# loads and at most the limit of loads each
 set unbuffered {}
 foreach net $new_nets {
   set driver ""
@@ -311,27 +316,41 @@ foreach net $new_nets {
   foreach load $loads {
     set reach [expr {max($reach, [distance [centre $driver] [centre [$load getInst]]])}]
   }
-  if {$reach <= $long_net} {
+  if {$reach <= $long_net && [llength $loads] <= $max_fanout} {
     continue
   }
-  set buffer ""
-  foreach master {sg13g2_buf_8 sg13g2_buf_2} {
-    set nearest [nearest_spare $master [centre $driver]]
-    if {$buffer eq "" && $nearest ne "" && [cluster_of $nearest] eq [cluster_of $driver]} {
-      set buffer $nearest
+  set groups [dict create]
+  foreach load $loads {
+    dict lappend groups [cluster_of [$load getInst]] $load
+  }
+  set chunks {}
+  foreach group [dict values $groups] {
+    for {set first 0} {$first < [llength $group]} {incr first $max_fanout} {
+      lappend chunks [lrange $group $first [expr {$first + $max_fanout - 1}]]
     }
   }
-  if {$buffer eq ""} {
-    lappend unbuffered [format "%s %.0f" [$net getName] $reach]
-    continue
+  set index 0
+  foreach chunk $chunks {
+    set buffer ""
+    foreach master {sg13g2_buf_8 sg13g2_buf_2} {
+      set nearest [nearest_spare $master [centre $driver]]
+      if {$buffer eq "" && $nearest ne "" && [cluster_of $nearest] eq [cluster_of $driver]} {
+        set buffer $nearest
+      }
+    }
+    if {$buffer eq ""} {
+      lappend unbuffered [format "%s %.0f um, %d loads" [$net getName] $reach [llength $chunk]]
+      continue
+    }
+    take_spare $buffer [format "buffer of %s, %.0f um, %d loads" [$net getName] $reach [llength $chunk]] [centre $driver]
+    set driven [new_net [$net getName]_driven$index]
+    incr index
+    foreach load $chunk {
+      attach [$load getInst] [[$load getMTerm] getName] $driven
+    }
+    attach $buffer A $net
+    attach $buffer X $driven
   }
-  take_spare $buffer "buffer of [$net getName], [format %.0f $reach] um" [centre $driver]
-  set driven [new_net [$net getName]_driven]
-  foreach load $loads {
-    attach [$load getInst] [[$load getMTerm] getName] $driven
-  }
-  attach $buffer A $net
-  attach $buffer X $driven
 }
 
 # Keep repair off the used spares as on the free ones
@@ -362,7 +381,7 @@ foreach item $used {
   puts $stream [format "%s %s %s %.1f %s" $name $cluster $master $reach $function]
 }
 foreach item $unbuffered {
-  puts $stream "# long net without a free buffer in its driver's cluster: $item um"
+  puts $stream "# long or wide net without a free buffer in its driver's cluster: $item"
 }
 close $stream
 set stream [open $output_dir/touched_nets.txt w]
