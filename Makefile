@@ -173,19 +173,11 @@ $(COPY_1_1)/applied: $(COPY_1_1)/patch.sum
 
 $(RTL_1_1_FILES): $(COPY_1_1)/applied ;
 
-$(SYNTH_1_1_DIR)/synth.sum: $(RTL_FILES) $(RTL_1_1_FILES) $(FUNC_SDC) tools/synth_like.tcl tools/tools.mk FORCE
+$(SYNTH_1_1_DIR)/synth.sum: $(RTL_1_1_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_1_1_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-# Synthesis of the copy follows the choices of a synthesis of the frozen RTL,
-# whose netlist must equal release 1.0, so that only the changed logic is
-# built anew and the proofs against the release 1.0 layout close.
-$(NETLIST_1_1): $(SYNTH_1_1_DIR)/synth.sum $(NETLIST)
-	$(call synthesize_like,$(SYNTH_1_1_DIR)/release_1_0.synth.v,$(FUNC_SDC),$(SYNTH_1_1_DIR)/choices_1_0.txt,-,$(RTL_FILES)) \
-	  2>&1 | tee $(SYNTH_1_1_DIR)/synth_1_0.log
-	@cmp -s $(SYNTH_1_1_DIR)/release_1_0.synth.v $(NETLIST) \
-	  || { echo "The synthesis that gives the choices differs from release 1.0"; exit 1; }
-	$(call synthesize_like,$@,$(FUNC_SDC),$(SYNTH_1_1_DIR)/choices_1_1.txt,$(SYNTH_1_1_DIR)/choices_1_0.txt,$(RTL_1_1_FILES)) \
-	  2>&1 | tee $(SYNTH_1_1_DIR)/synth.log
+$(NETLIST_1_1): $(SYNTH_1_1_DIR)/synth.sum
+	$(call synthesize,$@,$(FUNC_SDC),$(RTL_1_1_FILES)) 2>&1 | tee $(SYNTH_1_1_DIR)/synth.log
 
 # Sign-off's equivalence check compares the layout with the release 1.0
 # synthesized netlist patched by the change list, since against the

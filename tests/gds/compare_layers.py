@@ -29,8 +29,11 @@ def read(path):
 
 old = read(old_path)
 new = read(new_path)
-old_top = old.top_cell()
-new_top = new.top_cell()
+top_name = os.environ.get("TOP_CELL", "scr_top")
+old_top = old.cell(top_name)
+new_top = new.cell(top_name)
+if old_top is None or new_top is None:
+    sys.exit(f"FAIL: no cell {top_name} in both files")
 
 # Cells of the kit are compared as placed instances, the wiring (top shapes
 # and via cells) layer by layer
