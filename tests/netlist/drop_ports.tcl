@@ -16,7 +16,7 @@ foreach port $ports {
     exit 1
   }
   regsub {,(\s*\))} $header {\1} header
-  if {![regsub "\\n output (\\\[\[0-9:\]+\\\] )?$port;" $body "\n wire \\1$port;" body]} {
+  if {![regsub "\\n\\s*output (\\\[\[0-9:\]+\\\] )?$port;" $body "\n wire \\1$port;" body]} {
     puts "Port $port has no output declaration in $input"
     exit 1
   }
