@@ -11,11 +11,10 @@ foreach port $ports {
   set header_end [string first ";" $text]
   set header [string range $text 0 $header_end]
   set body [string range $text $header_end+1 end]
-  if {![regsub "(,\\s*)?\\m$port\\M(\\s*,)?" $header {} header]} {
+  if {![regsub "\\m$port\\M\\s*,\\s*" $header {} header] && ![regsub ",\\s*\\m$port\\M" $header {} header]} {
     puts "Port $port is not in the header of $input"
     exit 1
   }
-  regsub {,(\s*\))} $header {\1} header
   if {![regsub "\\n\\s*output (\\\[\[0-9:\]+\\\] )?$port;" $body "\n wire \\1$port;" body]} {
     puts "Port $port has no output declaration in $input"
     exit 1
