@@ -254,7 +254,7 @@ is the change of the specification (Change history).
      - Release 1.1 has its own configurations (scr_a_1_1, scr_b_1_1) with the
        same limits, its own design file and ``[frozen]`` table; the
        release 1.0 ones are unchanged.
-     - Whole sign-off runs of scr_a_1_1 and scr_b_1_1.
+     - Whole sign-off runs A18 and B13 of scr_a_1_1 and scr_b_1_1.
    * - T3
      - serious
      - The difference proof named ``u_lane*.u_output.m_tdata[21:11]``, but lane
@@ -263,7 +263,8 @@ is the change of the specification (Change history).
        registers would not have been cut.
      - The cut matches both lanes' names and stops unless it finds exactly 22
        registers.
-     - ``make equiv-1.0`` (22 cut registers listed) and ``make equiv-1.0-bad``.
+     - ``make equiv-1.0`` (22 cut registers, EQUIVALENT on A18 and B13) and
+       ``make equiv-1.0-bad`` (fails at both lanes' ``m_tdata[10]``).
    * - T4
      - serious
      - Holding the untouched nets as special nets was untried, Metal1 access

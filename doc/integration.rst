@@ -5,6 +5,13 @@ Sandstone-SCR is delivered as one flat block in two revisions. Both are built
 from the same RTL and the same synthesized netlist, with the same scan chain
 order, and differ only in the position of the east edge.
 
+Release 1.1 is a metal-only change of the release 1.0 layouts (the colour
+killer, see "Spares used by release 1.1" below). Its cells, pins, clock tree,
+power grid and every net but the touched ones are those of release 1.0, so
+the figures below, which come from the release 1.0 layouts of runs A16 and
+B11, hold for release 1.1 unless a section says otherwise. The hand-off
+views are made from the release 1.1 layouts and pass the same checks.
+
 Revisions
 ---------
 
@@ -184,14 +191,58 @@ To use a spare cell in a metal-only change:
   the repair buffers of the reset tree are named by the flow and change
   with each layout.
 * The floorplan check refuses a spare whose inputs are off their ties or
-  whose output is read, so a used spare must leave the ``spare_`` prefix or
-  the check must be given its name.
+  whose output is read, unless it is given the list of used spares
+  (``CHECK_USED_SPARES``, which ``make check-floorplan`` sets to the list
+  that the metal-only stage writes).
+
+Spares used by release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The colour killer of release 1.1 uses these spares, found by the stage
+``make REV=a colour-killer`` (list in ``build/scr_a/colour_killer/used_spares.txt``).
+Every other cluster, and every ``nand2_1``, ``xor2_1``, ``a21oi_1`` and
+flip-flop, is still free.
+
+========  =========  ==========================================  ==========================================
+Revision  Cluster    Used                                        Left of these kinds
+========  =========  ==========================================  ==========================================
+A         c08        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 inv_2, 2 buf_2
+A         c09        3 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8,       1 nor2_1, 1 inv_2, 1 buf_2
+                     1 buf_2
+A         c14        3 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 nor2_1, 1 inv_2, 2 buf_2
+A         c19        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 inv_2, 2 buf_2
+B         c08        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 inv_2, 2 buf_2
+B         c09        3 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8,       1 nor2_1, 1 inv_2
+                     2 buf_2
+B         c14        3 nor2_1, 3 inv_2, 1 mux2_1, 1 buf_8        1 nor2_1, 1 inv_2, 1 mux2_1, 1 buf_8,
+                                                                 2 buf_2
+B         c19        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8,       1 inv_2, 1 buf_2
+                     1 buf_2
+B         c20        1 mux2_1, 1 buf_8                           4 nor2_1, 4 inv_2, 1 mux2_1, 1 buf_8,
+                                                                 2 buf_2
+========  =========  ==========================================  ==========================================
+
+The east clusters of both lanes (c08, c09, c19, c20) and c14 hold few free
+``nor2_1`` and ``mux2_1`` cells after release 1.1, so a later fix at the
+east outputs takes its gates from the lane-band clusters further west or
+from the ``nand2_1`` cells that are still free there.
+
+East outputs in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The C field (``mN_axis_tdata[21:11]``) of a video beat whose LOCK is 0 is
+0 in release 1.1 (interface description, "Video beat"); every other bit,
+``tvalid``, ``tdest`` and read responses are those of release 1.0. The
+killer gates sit in front of the D pins of the east registers, so the
+clock-to-output paths of the east ports, their pins and their place in the
+abstract are those of release 1.0. The setup slack of the C registers' own
+input paths fell by 0.4 to 1.0 ns and is still positive at every corner.
 
 Hand-off views
 --------------
 
 ``make REV=a handoff`` (or ``REV=b``) writes the views of a revision to
-``build/scr_a/handoff/`` from its final layout, checks them and reads them
+``build/scr_a/handoff/`` from its release 1.1 layout, checks them and reads them
 back. Every view is made by a script from the final database, so a rebuilt
 layout gets its views from the same command.
 
@@ -248,8 +299,8 @@ Inputs   305    Gate, 0.1807 to 1.4508 um2,  Up to 282.9 (A) and 449.7 (B), each
                 one input cell a pin, and a  such input with a diode
                 diode on 304 of them
 Outputs  286    Diffusion, 0.6324 to 2.8272  None, no gate on the net
-                um2 (A), 0.7086 um2 (B), one
-                driver a pin
+                um2 (A), 0.7086 um2 (B),
+                one driver a pin
 =======  =====  ===========================  ===================================
 
 Each input reaches the gate of exactly one cell, and on many inputs the wire

@@ -1,5 +1,109 @@
-Sandstone-SCR release 1.0
-=========================
+Sandstone-SCR release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 of Sandstone-SCR adds the colour killer to both revisions as a
+metal-only change of their release 1.0 layouts. Both give SIGNOFF PASS in
+whole sign-off runs with ``--record`` (A18 and B13), with sign-off's frozen
+group judged against the rebuilt release 1.0 layouts; the run at the
+release bars from a clean checkout is the last step of the release.
+
+The change
+~~~~~~~~~~
+
+A video beat (``tdata[31]`` = 0) whose LOCK bit (``tdata[24]``) is 0 leaves
+with C (``tdata[21:11]``) = 0. Y, the flags, QUAD, VSW, ``tdest``, read
+responses and every beat with LOCK = 1 are those of release 1.0. On a line
+without burst lock the chroma comes from the notch and is noise, which the
+east neighbour's demodulator would show as coloured noise on a monochrome or
+unlocked source. The specification (Channel algorithm, "Grid sample",
+step 7, and Change history) and the interface description ("Video beat")
+give it exactly; the killer follows the beat's own LOCK bit, which is the
+flag of its line.
+
+In the layouts each lane's killer is one NOR2 of the D nets of the east
+register's bits 31 and 24, buffered by two spare buffers, and ten gates in
+front of the eleven C registers (a MUX2, or an INV2 and a NOR2), taken from
+the two spare clusters nearest the lane's output register: 43 spare cells
+in revision A and 45 in B. The integration notes list them and the spares
+that remain.
+
+Masks changed
+~~~~~~~~~~~~~
+
+Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3, in both revisions
+(per-layer comparison of the release 1.0 and 1.1 GDS files). Every kit cell
+is the same instance in the same place, and Metal5, Via4, TopVia1,
+TopMetal1 and TopMetal2 are unchanged, so a re-spin needs these seven masks.
+
+Figures against the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the whole sign-off runs A18 and B13 of release 1.1, slow corner unless
+stated. Rows marked 1.0 cannot move with a metal-only change and come from
+A16 and B11.
+
+==============================  ==================  ==============  ==============
+Item                            Specification       Revision A      Revision B
+==============================  ==================  ==============  ==============
+Sign-off, ``--record`` runs     SIGNOFF PASS        SIGNOFF PASS    SIGNOFF PASS
+Cells changed from 1.0          0                   0               0
+Nets rerouted                   touched nets only   82              86
+``core_clk`` setup, 8.0 ns      >= 0                +0.733 ns       +0.732 ns
+Hold, fast corner               >= 0                +0.082 ns       +0.081 ns
+``fs_clk`` setup (1.0)          >= 0                +2.322 ns       +2.225 ns
+Shift mode setup, 40 ns         >= 0                +2.345 ns       +1.354 ns
+Rate a channel                  >= 27 MS/s          27.0 MS/s       27.0 MS/s
+Static drop a rail              <= 2.5%             0.084%          0.092%
+Power, bench workload           not specified       73.7 mW         74.9 mW
+Utilization of the outline      58% / about 65%     58.6%           63.1%
+``core_clk`` register skew      0.15 ns (plan)      0.241 ns (1.0)  0.168 ns (1.0)
+Coverage, lines and branches    >= 90%              100%, 100%      same RTL
+Mutants, all and control        >= 85%, >= 70%      90%, 90%        same RTL
+Colour killer mutants           all caught          10 of 10        same RTL
+==============================  ==================  ==============  ==============
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's equivalence check compares the layouts with the release 1.0
+  synthesized netlist with the change list applied, since against the
+  resynthesized 1.1 RTL it left 11 bits of an interpolator product
+  undecided. The resynthesized netlist and both layouts are proved equal to
+  the 1.1 RTL by the project's own proofs.
+* Revision A's worst setup path is a killed C bit, at +0.733 ns against
+  +0.789 ns in release 1.0. One new net of 202 um in revision B has no spare
+  buffer left in its cluster.
+* The kit's whole DRC deck and the stricter antenna deck were not run on
+  the 1.1 layouts.
+* Everything open at release 1.0 stays open (below): the ``core_clk``
+  register skew, revision B's setup slack and ``fs_clk`` skew against their
+  earlier values, no metal fill, the NW.b1 markers inside the line-store
+  macros and revision B's utilization.
+
+Rebuilding releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of release 1.1, with the installed sign-off command, the
+tools named in ``tools/README.rst`` and the IHP SG13G2 kit at ``$PDK_ROOT``::
+
+    make REV=a final                 # release 1.0 of revision A, checked against its checksum
+    make REV=b final                 # release 1.0 of revision B
+    make REV=a colour-killer         # release 1.1 of revision A on top of it
+    make ci                          # release 1.1: function checks, both layouts, checks, views
+    make signoff                     # also the whole sign-off at the release bars
+
+``rtl/``, ``tb/`` and the layout scripts are those of release 1.0;
+``make copy-1.1`` writes the patched RTL and testbench of release 1.1 to
+``build/release_1_1``. The release 1.0 layouts are judged with
+``signoff/scr_a.toml`` and ``signoff/scr_b.toml``, release 1.1 with
+``signoff/scr_a_1_1.toml`` and ``signoff/scr_b_1_1.toml``. Commit 930086b
+rebuilds release 1.0 as it was released.
+
+Release 1.0
+-----------
 
 Release 1.0 of Sandstone-SCR, the eight-channel burst-locked subcarrier
 resampler and comb filter, is commit 930086b. It holds both revisions of
@@ -10,7 +114,7 @@ bars from a clean checkout. The layouts were built from commit 1913dc8;
 930086b adds only the recorded sign-off figures and a comment.
 
 What is in the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL of every unit at full size (two lanes, 16 line-store and 4
   coefficient SRAMs), the reference model and the self-checking testbench.
@@ -25,7 +129,7 @@ What is in the release
   them.
 
 Figures against the specification
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All figures come from the whole sign-off runs of A16 and B11, slow corner
 unless stated.
@@ -48,7 +152,7 @@ Mutants, all and control        >= 85%, >= 70%      90%, 90%        same RTL
 ==============================  ==================  ==============  ==============
 
 Open at this release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 * The register skew of ``core_clk`` misses the plan's 0.15 ns in both
   revisions. The designed distribution balances its 12 taps to within
@@ -70,7 +174,7 @@ Open at this release
   the global density rules.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Five mutant survivors in the default draw, each shown by simulation to
   make no difference at the ports.
@@ -82,7 +186,7 @@ Known weaknesses
   check must be given its name.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the installed sign-off command, the tools named
 in ``tools/README.rst`` and the IHP SG13G2 kit at ``$PDK_ROOT``::

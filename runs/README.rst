@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run of the layout flow that decided something is listed here, failed
-ones too. Runs A1 to A16 are revision A and B1 to B11 revision B. A record of
+ones too. Runs A1 to A18 are revision A and B1 to B13 revision B; A17, A18,
+B12 and B13 are release 1.1's metal-only change of A16 and B11. A record of
 each deciding run follows the table. Slack is the slow corner's unless a
 column says otherwise, in ns, with OCV derates and clock uncertainty in.
 Hold is at the fast corner from the clock tree on, and under ideal clocks
@@ -291,6 +292,47 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 55,462
      - 63.1%
+   * - A17
+     - release 1.1 metal-only change, first build (rejected: fanout 10 on
+       the kill buffers; equiv undecided against the resynthesized netlist)
+     - +0.725
+     - 0
+     - n/a
+     - +0.082
+     - none
+     - 0
+     - 55,377
+     - 58.6%
+   * - B12
+     - release 1.1 metal-only change, first build (rejected with A17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 55,462
+     - 63.1%
+   * - A18
+     - release 1.1, whole sign-off and release
+     - +0.733
+     - 0
+     - n/a
+     - +0.082
+     - none
+     - 0
+     - 55,377
+     - 58.6%
+   * - B13
+     - release 1.1, whole sign-off and release
+     - +0.732
+     - 0
+     - n/a
+     - +0.081
+     - none
+     - 0
+     - 55,462
+     - 63.1%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -305,10 +347,16 @@ slack groups. A13 to A15 were judged on the flow's own clock figures after
 the tree and at global route; A14 and B10 by the slack, clocks, electrical
 and parasitics groups (their fs_clk slack was not read). A16 and B11, at
 commit 1913dc8, by whole sign-off runs with ``--record`` and then at the
-release bars.
+release bars. A17 was judged by the frozen, slack, electrical, routing,
+antenna, placement, structure, equiv and rtl groups, B12 by the placement,
+structure and antenna groups before it was replaced, and A18 and B13 by
+whole sign-off runs of release 1.1 with ``--record`` and then at the
+release bars; their ``fs_clk`` slack was not read, since the change leaves
+that domain as it was.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
 ``signoff_a7_b4.rst``, ``a8_frozen_outline.rst``, ``signoff_a11_b8.rst``,
 ``spares_a12_b9.rst``, ``a13_clock_distribution.rst``, ``release_1_0.rst``,
-``kit_drc_a16_b11.rst``.
+``kit_drc_a16_b11.rst``, ``release_1_1_colour_killer.rst``,
+``release_1_1.rst``.

@@ -13,6 +13,20 @@ scr_a,setup_slack_ns,0.788732
 scr_a,synth_cells,41692
 scr_a,timed_endpoints,52017
 scr_a,wire_length_um,3.84776e+06
+scr_a_1_1,bench_channel_msps,27.0002
+scr_a_1_1,cell_area_um2,1.08056e+06
+scr_a_1_1,core_area_um2,4.36283e+06
+scr_a_1_1,die_area_um2,4.38156e+06
+scr_a_1_1,excepted_endpoints,10184
+scr_a_1_1,exceptions,16
+scr_a_1_1,hold_slack_ns,0.082185
+scr_a_1_1,max_delays_ns,68
+scr_a_1_1,period_ns,8
+scr_a_1_1,power_mw,73.6967
+scr_a_1_1,setup_slack_ns,0.732734
+scr_a_1_1,synth_cells,41734
+scr_a_1_1,timed_endpoints,52017
+scr_a_1_1,wire_length_um,3.85605e+06
 scr_b,bench_channel_msps,27.0002
 scr_b,cell_area_um2,1.08234e+06
 scr_b,core_area_um2,4.05676e+06
@@ -27,3 +41,17 @@ scr_b,setup_slack_ns,0.73159
 scr_b,synth_cells,41692
 scr_b,timed_endpoints,52017
 scr_b,wire_length_um,4.08052e+06
+scr_b_1_1,bench_channel_msps,27.0002
+scr_b_1_1,cell_area_um2,1.08234e+06
+scr_b_1_1,core_area_um2,4.05676e+06
+scr_b_1_1,die_area_um2,4.07481e+06
+scr_b_1_1,excepted_endpoints,10184
+scr_b_1_1,exceptions,16
+scr_b_1_1,hold_slack_ns,0.080722
+scr_b_1_1,max_delays_ns,68
+scr_b_1_1,period_ns,8
+scr_b_1_1,power_mw,74.8792
+scr_b_1_1,setup_slack_ns,0.73159
+scr_b_1_1,synth_cells,41734
+scr_b_1_1,timed_endpoints,52017
+scr_b_1_1,wire_length_um,4.08827e+06
