@@ -119,7 +119,12 @@ Sign-off
   is judged as logic and the unused ones still as spares.
 * Equivalence: the 1.1 layout's netlist against the patched RTL (own proof,
   and sign-off's equiv, with the synthesized copy as ``files.synth``, and
-  rtl checks).
+  rtl checks). As built, sign-off's equiv left 11 product bits of the
+  interpolator undecided against the synthesized copy, whose multiplier
+  logic differs from release 1.0's, so ``files.synth`` is the release 1.0
+  synthesized netlist with the change list applied
+  (flow/scripts/patch_netlist.tcl), and the synthesized copy is proved
+  equal to the patched RTL by the own proof (``make equiv-synth-1.1``).
 * Difference from 1.0: a proof that the 1.1 netlist equals the release 1.0
   final netlist at every output and every register next state, except the
   22 C registers (``u_lane0.u_output.m_tdata[21:11]`` and
