@@ -305,13 +305,14 @@ ci-checks-a:
 	$(MAKE) REV=a equiv equiv-1.0 equiv-1.0-bad
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
 	$(MAKE) REV=a handoff handoff-bad
-	$(MAKE) REV=a gds-layers gds-layers-bad
+	$(MAKE) REV=a gds-layers
 
 ci-checks-b:
 	$(MAKE) REV=b equiv equiv-1.0
 	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=b handoff
 	$(MAKE) REV=b gds-layers
+	$(MAKE) REV=a gds-layers-bad
 
 # Whole sign-off of both revisions of release 1.1 at the release bars, one
 # at a time, from the built layouts. A release compares its figures with

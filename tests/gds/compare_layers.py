@@ -1,5 +1,6 @@
 """Per-layer comparison of two GDS files of one block."""
 
+import multiprocessing
 import os
 import re
 import sys
@@ -63,20 +64,26 @@ def wiring(layout, top, layer_index):
     return db.Region(shapes)
 
 
-layers = sorted({(info.layer, info.datatype) for layout in (old, new) for info in layout.layer_infos()})
-changed = []
-print(f"{'layer':24} {'shapes before':>14} {'shapes after':>13} {'area changed um2':>17}")
-for key in layers:
+def compare_layer(key):
     regions = []
     for layout, top in ((old, old_top), (new, new_top)):
         index = layout.find_layer(key[0], key[1])
         regions.append(wiring(layout, top, index) if index is not None else db.Region())
     difference = regions[0] ^ regions[1]
-    area = difference.area() / 1e6
+    return key, regions[0].count(), regions[1].count(), difference.area() / 1e6, not difference.is_empty()
+
+
+# Compare the layers in worker processes that share the two layouts
+layers = sorted({(info.layer, info.datatype) for layout in (old, new) for info in layout.layer_infos()})
+with multiprocessing.get_context("fork").Pool(int(os.environ.get("COMPARE_PROCESSES", "4"))) as pool:
+    results = pool.map(compare_layer, layers, chunksize=1)
+changed = []
+print(f"{'layer':24} {'shapes before':>14} {'shapes after':>13} {'area changed um2':>17}")
+for key, before, after, area, differs in results:
     name = names.get(key, f"{key[0]}/{key[1]}")
-    if not difference.is_empty():
+    if differs:
         changed.append(name)
-    print(f"{name:24} {regions[0].count():>14} {regions[1].count():>13} {area:>17.3f}")
+    print(f"{name:24} {before:>14} {after:>13} {area:>17.3f}")
 
 print(f"Layers with changed shapes: {' '.join(changed) if changed else 'none'}")
 masks = sorted({name.split('.')[0] for name in changed if name.endswith(".drawing")})
