@@ -286,7 +286,7 @@ ci-function: copy-1.1
 # Both revisions build at the thread count that the signed-off layouts used,
 # since the router repeats exactly only at a fixed count. The early groups
 # judge the release 1.0 placement that release 1.1 keeps.
-ci-layout: synth patch-1.1
+ci-layout: synth patch-1.1 copy-1.1
 	$(MAKE) REV=a place
 	@$(call side_by_side,$(MAKE) REV=a colour-killer,$(MAKE) REV=b colour-killer,ci_final)
 	$(MAKE) REV=a check-floorplan check-spares-bad
@@ -299,7 +299,7 @@ ci-layout: synth patch-1.1
 # The checks of each revision run side by side
 ci-checks: copy-1.1
 	@$(call side_by_side,$(MAKE) ci-checks-a,$(MAKE) ci-checks-b,ci_checks)
-	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants
+	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants equiv-synth-1.1
 
 ci-checks-a:
 	$(MAKE) REV=a equiv equiv-1.0 equiv-1.0-bad
