@@ -457,8 +457,10 @@ Check                  Requirement
 =====================  ============================================================
 Link                   ``scr_top`` links, and every instance has a library cell
 Parasitics             In each corner's SPEF every driver with a load is annotated
-                       in full, and at most 656 drivers without a load lack
-                       parasitics (80 unused SRAM outputs, 576 spare outputs)
+                       in full, and at most 616 (A) or 614 (B) drivers without
+                       a load lack parasitics (80 unused SRAM outputs, the 533
+                       or 531 spare outputs that release 1.1 leaves unused, 3
+                       tie cells whose loads it took)
 Constraints            ``scr_top_func_slow.sdc`` reads without error
 Abstract               Every netlist port is a pin, and VDD and VSS stand on
                        TopMetal1
