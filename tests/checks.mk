@@ -145,7 +145,7 @@ tm2-bad:
 
 # Measure one corner of the layout's copy: $(call clock_corner,CORNER,LIBRARIES)
 clock_corner = CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_DEF=$(CHECK_DIR)/clock_layout.def CLOCK_LAYOUT=$(FINAL_DEF) \
-  CLOCK_SIGNOFF_PARASITICS=build/signoff/scr_$(REV)/parasitics CLOCK_EXTRACTED=$(CHECK_DIR)/extracted.spef \
+  CLOCK_SIGNOFF_PARASITICS=build/signoff/scr_$(REV)_1_1/parasitics CLOCK_EXTRACTED=$(CHECK_DIR)/extracted.spef \
   CLOCK_REPORT=$(CHECK_DIR)/clock_$(1).log $(call open_session,tests/clock_report/clock_report.tcl) \
   > $(CHECK_DIR)/clock_$(1).run.log 2>&1; status=$$?; cat $(CHECK_DIR)/clock_$(1).log; \
   test $$status -eq 0 || { tail -5 $(CHECK_DIR)/clock_$(1).run.log; exit 1; }
@@ -160,7 +160,7 @@ clock-report:
 # Every core_clk sink of the final layout with its place, slow-corner
 # arrival and tree drivers, timed with sign-off's parasitics where they are
 # newer than the layout, else with estimated ones
-CLOCK_SINKS_SPEF = build/signoff/scr_$(REV)/parasitics/slow_1p08V_125C.spef
+CLOCK_SINKS_SPEF = build/signoff/scr_$(REV)_1_1/parasitics/slow_1p08V_125C.spef
 
 clock-sinks:
 	@$(call need,$(FINAL_DEF))
