@@ -4,11 +4,13 @@ Sandstone-SCR release notes
 Release 1.1
 -----------
 
-Release 1.1 of Sandstone-SCR adds the colour killer to both revisions as a
-metal-only change of their release 1.0 layouts. Both give SIGNOFF PASS in
-whole sign-off runs with ``--record`` (A18 and B13), with sign-off's frozen
-group judged against the rebuilt release 1.0 layouts; the run at the
-release bars from a clean checkout is the last step of the release.
+Release 1.1 of Sandstone-SCR is commit 4ece6c4. It adds the colour killer
+to both revisions as a metal-only change of their release 1.0 layouts, and
+both give SIGNOFF PASS at the sign-off command's release bars from a clean
+checkout, with sign-off's frozen group judged against the rebuilt release
+1.0 layouts. The figures were recorded by whole runs with ``--record`` at
+commit 528b64c (A18 and B13), whose layouts the release checkout rebuilt
+unchanged.
 
 The change
 ~~~~~~~~~~
@@ -48,7 +50,7 @@ A16 and B11.
 ==============================  ==================  ==============  ==============
 Item                            Specification       Revision A      Revision B
 ==============================  ==================  ==============  ==============
-Sign-off, ``--record`` runs     SIGNOFF PASS        SIGNOFF PASS    SIGNOFF PASS
+Sign-off, release bars          SIGNOFF PASS        SIGNOFF PASS    SIGNOFF PASS
 Cells changed from 1.0          0                   0               0
 Nets rerouted                   touched nets only   82              86
 ``core_clk`` setup, 8.0 ns      >= 0                +0.733 ns       +0.732 ns
@@ -59,7 +61,7 @@ Rate a channel                  >= 27 MS/s          27.0 MS/s       27.0 MS/s
 Static drop a rail              <= 2.5%             0.084%          0.092%
 Power, bench workload           not specified       73.7 mW         74.9 mW
 Utilization of the outline      58% / about 65%     58.6%           63.1%
-``core_clk`` register skew      0.15 ns (plan)      0.241 ns (1.0)  0.168 ns (1.0)
+``core_clk`` register skew      0.15 ns (plan)      0.240 ns        0.168 ns
 Coverage, lines and branches    >= 90%              100%, 100%      same RTL
 Mutants, all and control        >= 85%, >= 70%      90%, 90%        same RTL
 Colour killer mutants           all caught          10 of 10        same RTL
@@ -86,7 +88,7 @@ Open at release 1.1
 Rebuilding releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of release 1.1, with the installed sign-off command, the
+From a clean checkout of 4ece6c4, with the installed sign-off command, the
 tools named in ``tools/README.rst`` and the IHP SG13G2 kit at ``$PDK_ROOT``::
 
     make REV=a final                 # release 1.0 of revision A, checked against its checksum

@@ -15,18 +15,20 @@ built in two revisions that differ in the position of the east edge.
 Release 1.1 adds the colour killer of the specification (a video beat
 without burst lock leaves with C = 0) to both revisions as a metal-only
 change of their release 1.0 layouts: spare cells, Metal1 to Metal4 and
-Via1 to Via3 change, every cell and base layer stays where it was. Both
-revisions give SIGNOFF PASS in whole sign-off runs with `--record`, with
-the frozen group judged against their rebuilt release 1.0 layouts (runs A18
-and B13, release notes in [doc/release_notes.rst](doc/release_notes.rst)).
-The run at the release bars from a clean checkout of the commit that
-records them is the last step of the release. Release 1.0 is commit 930086b
-and still rebuilds from this checkout (see "Building and testing").
+Via1 to Via3 change, every cell and base layer stays where it was.
+Release 1.1 is commit 4ece6c4: both revisions give SIGNOFF PASS at the
+sign-off command's release bars from a clean checkout, with the frozen group
+judged against their rebuilt release 1.0 layouts
+([runs/release_1_1.rst](runs/release_1_1.rst), release notes in
+[doc/release_notes.rst](doc/release_notes.rst)). Release 1.0 is commit
+930086b and still rebuilds from this checkout (see "Building and
+testing").
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of release 1.1, A18 and B13, with
-`--record` on the layouts of the commit that records them
+`--record` at commit 528b64c, whose layouts the release checkout of 4ece6c4
+rebuilt unchanged
 ([runs/release_1_1_colour_killer.rst](runs/release_1_1_colour_killer.rst)),
 slow corner 1.08 V, 125 C unless stated, with extracted parasitics, 5% OCV
 and the specification's clock uncertainty. Rows marked 1.0 are figures that
@@ -36,7 +38,7 @@ and come from release 1.0's runs A16 and B11. Records are in
 
 | Target | Specification | Revision A (run A18) | Revision B (run B13) |
 |---|---|---|---|
-| Sign-off verdict (whole runs with `--record`) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Frozen against release 1.0 | no cell added, removed, resized or moved | 0, 0, 0, 0; 82 nets rerouted | 0, 0, 0, 0; 86 nets rerouted |
 | Masks changed from 1.0 | metal and vias only | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4, Via1 to Via3 |
 | `core_clk` setup, 125 MHz | slack >= 0 | +0.733 ns (1.0: +0.789) | +0.732 ns (1.0: +0.732) |
@@ -44,7 +46,7 @@ and come from release 1.0's runs A16 and B11. Records are in
 | `fs_clk` setup and hold (1.0) | slack >= 0 | +2.322, +0.105 ns (A16) | +2.225, +0.130 ns (B11) |
 | Shift mode, 25 MHz | slack >= 0 | setup +2.345, hold +0.082 ns | setup +1.354, hold +0.081 ns |
 | Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.080 ns | met, port skew 0.077 ns |
-| `core_clk` register skew (1.0) | 0.15 ns (plan) | 0.241 ns (missed, A16) | 0.168 ns (missed, B11) |
+| `core_clk` register skew | 0.15 ns (plan) | 0.240 ns (missed; clock report) | 0.168 ns (missed; clock report) |
 | Sustained rate a channel | >= 27 MS/s | 27.0 MS/s (bench workload) | 27.0 MS/s |
 | Static IR drop a rail | <= 2.5% | 0.084% | 0.092% |
 | Power on the workload | | 73.7 mW (clock 20.8 mW) | 74.9 mW (clock 21.6 mW) |
@@ -89,7 +91,11 @@ Closed:
   (and its failure on a TopMetal1 shape) and the colour killer mutants
   ([runs/release_1_1_colour_killer.rst](runs/release_1_1_colour_killer.rst)).
 * Whole sign-off of both revisions of release 1.1 with `--record` (runs A18
-  and B13), both SIGNOFF PASS.
+  and B13, commit 528b64c), and again at the release bars from a clean
+  checkout (commit 4ece6c4), all SIGNOFF PASS
+  ([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change only
+  documents, records, the clock report's parasitics folder and the speed of
+  the GDS comparison.
 * Everything closed at release 1.0 and still true: constraints of the
   `func` and `shift` modes, synthesis, floorplan, pins, macro rows, power
   grid, scan (16 chains), placement, spare cells, the designed `core_clk`
@@ -118,7 +124,7 @@ Open, with the reason:
 * The kit's whole DRC deck and the stricter antenna deck were not run on
   the 1.1 layouts; sign-off's release deck and antenna check were.
 * From release 1.0, unchanged by the metal-only change: the `core_clk`
-  register skew of 0.241 ns (A) and 0.168 ns (B) against the plan's 0.15 ns
+  register skew of 0.240 ns (A) and 0.168 ns (B) against the plan's 0.15 ns
   ([runs/a13_clock_distribution.rst](runs/a13_clock_distribution.rst)),
   with revision B's setup slack below its earlier +0.796 ns; revision B's
   `fs_clk` skew of 0.030 ns against an earlier 0.022 ns; the kit's whole DRC
