@@ -133,3 +133,14 @@ clock-report`` and ``REV=b``, slow corner)::
 The register counts include the 48 spare flip-flops. The skews equal
 release 1.0's to within 1 ps, as the metal-only change leaves the clock tree
 as it was.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 74366ef, with an empty HOME and a
+build folder of its own, passed in 2,270 s (38 minutes): the function groups
+of release 1.1, both layouts with their checksums, the metal-only stage of
+both revisions (DEF files equal to A18 and B13), the early and layout
+groups with the frozen group, and every own check with its bad inputs. The
+lock check was not applicable there, since that clone stood outside the
+project's folder.

@@ -95,7 +95,9 @@ Closed:
   checkout (commit 4ece6c4), all SIGNOFF PASS
   ([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change only
   documents, records, the clock report's parasitics folder and the speed of
-  the GDS comparison.
+  the GDS comparison. CI (`.ci/run`) passed from a clean clone of commit
+  74366ef with an empty HOME in 2,270 s (38 min), with the same release 1.1
+  DEF files.
 * Everything closed at release 1.0 and still true: constraints of the
   `func` and `shift` modes, synthesis, floorplan, pins, macro rows, power
   grid, scan (16 chains), placement, spare cells, the designed `core_clk`
