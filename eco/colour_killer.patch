@@ -318,7 +318,7 @@ index e8cd044..7a210c1 100644
 +  // returned 22 lines after the burst.
 +  task automatic run_monochrome();
 +    int monochrome[2] = '{0, 2};
-+    int milestones[3] = '{5, 22, 26};
++    int report_lines[3] = '{5, 22, 26};
 +    bench_log::note("monochrome: NTSC, lines 5 to 21 of channel 0 of lane 0 and channel 2 of lane 1 without burst");
 +    for (int lane = 0; lane < 2; lane++)
 +      for (int ch = 0; ch < 4; ch++) begin
@@ -343,9 +343,9 @@ index e8cd044..7a210c1 100644
 +    end
 +
 +    // report in the first line without burst, the first with it again, and when lock is back
-+    foreach (milestones[i])
++    foreach (report_lines[i])
 +      for (int lane = 0; lane < 2; lane++) begin
-+        wait_position(lane, monochrome[lane], milestones[i], 600);
++        wait_position(lane, monochrome[lane], report_lines[i], 600);
 +        agent[lane].send_packet('{read_beat(monochrome[lane], INDEX_STATUS, 0), read_beat(3 - monochrome[lane], INDEX_STATUS, 0)});
 +        monochrome_counts(lane);
 +      end
