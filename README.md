@@ -94,8 +94,9 @@ Closed:
   and B13, commit 528b64c), and again at the release bars from a clean
   checkout (commit 4ece6c4), all SIGNOFF PASS
   ([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change only
-  documents, records, the clock report's parasitics folder and the speed of
-  the GDS comparison. CI (`.ci/run`) passed from a clean clone of commit
+  documents, records, the clock report's parasitics folder, the speed of
+  the GDS comparison and one variable's name in the testbench patch
+  (bench 13 of 13 and the killer mutants rerun after it). CI (`.ci/run`) passed from a clean clone of commit
   74366ef with an empty HOME in 2,270 s (38 min), with the same release 1.1
   DEF files.
 * Everything closed at release 1.0 and still true: constraints of the
