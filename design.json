@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=reset +verilator+rand+reset+2 +verilator+seed+7", "+test=events", "+test=interp", "+test=overflow", "+test=registers", "+test=stores"]
+    "plusargs": ["+test=workload", "+test=config", "+test=reset +verilator+rand+reset+2 +verilator+seed+7", "+test=events", "+test=interp", "+test=overflow", "+test=registers", "+test=stores", "+test=monochrome"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scr_model.sv",

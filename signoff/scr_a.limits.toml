@@ -74,3 +74,8 @@ max = 1769.54
 figure = "die_area_um2"
 min = 4380000.0
 max = 4383000.0
+
+# Release 2.0: workload power at least 10% below release 1.1 (73.7 mW, run A18)
+[[goal]]
+figure = "power_mw"
+max = 66.3

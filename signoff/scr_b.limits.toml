@@ -74,3 +74,8 @@ max = 1769.54
 figure = "die_area_um2"
 min = 4073500.0
 max = 4076100.0
+
+# Release 2.0: workload power at least 10% below release 1.1 (74.9 mW, run B13)
+[[goal]]
+figure = "power_mw"
+max = 67.4

@@ -4,14 +4,16 @@ package scr_model_pkg;
 
   // One east beat. For a video beat, position is the grid point of the output
   // sample in input samples of its channel since the last reset, and
-  // channel_sample the index of the input sample that emitted it. Both are 0
-  // for a read response.
+  // channel_sample the index of the input sample that emitted it, and formed_chroma
+  // the C of the comb or notch before the colour killer. All are 0 for a read
+  // response.
   typedef struct {
     bit [1:0]  tdest;
     bit [31:0] tdata;
     bit        is_video;
     real       position;
     int        channel_sample;
+    bit [10:0] formed_chroma;
   } scr_beat_t;
 
   // name the register indexes
@@ -333,7 +335,8 @@ package scr_model_pkg;
       real       position;
       bit        emitted;
 
-      beat = '{tdest: channel, tdata: 32'd0, is_video: 1'b0, position: 0.0, channel_sample: 0};
+      beat = '{tdest: channel, tdata: 32'd0, is_video: 1'b0, position: 0.0, channel_sample: 0,
+               formed_chroma: 11'd0};
       emitted = 0;
 
       // detect sync and count the line
@@ -581,6 +584,10 @@ package scr_model_pkg;
         chroma = 11'(notch ? c_notch : c_comb);
         last_notch = notch;
 
+        // kill the colour of a line without lock
+        beat.formed_chroma = chroma;
+        if (!hist_flags[2][FLAG_LOCK]) chroma = 11'd0;
+
         beat.tdata = {2'b00,
                       hist_flags[2][FLAG_VSW],
                       2'(hist_quad[2]),
@@ -706,6 +713,7 @@ package scr_model_pkg;
           beat.is_video = 0;
           beat.position = 0.0;
           beat.channel_sample = 0;
+          beat.formed_chroma = 11'd0;
           expected.push_back(beat);
         end
         default: ;
