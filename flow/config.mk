@@ -58,7 +58,7 @@ export SYNC_FIRST_STAGES := *u_reset_sync.stage1_q*
 export SPARE_EAST_REACH := 150
 
 # Clock tree
-export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_TRUNK_BUFFER := sg13g2_buf_16
 export CLOCK_DELAY_BUFFER := sg13g2_buf_8
 export CLOCK_TRIM_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1

@@ -65,15 +65,16 @@ foreach inst [$block getInsts] {
   set macro_east [expr {max($macro_east, [$box xMax] / double($dbu) + $halo)}]
 }
 
-# Group the clock's sinks: in each lane, one group for each strip west of
-# the coefficient macros, and the sinks east of them in groups of equal
-# count from west to east
-set clock_net [$block findNet core_clk]
-set groups {}
-foreach iterm [$clock_net getITerms] {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# Centre of an instance in microns
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Tap group of a point: in each lane, one group for each strip west of the
+# coefficient macros, and east of them the strips between the east bounds
+proc group_of {x y} {
+  global centre macro_east coefficient east_bounds
   set lane [expr {$y < $centre ? 1 : 0}]
   if {$x < $macro_east} {
     set strip 0
@@ -82,18 +83,107 @@ foreach iterm [$clock_net getITerms] {
         incr strip
       }
     }
-    dict lappend groups lane${lane}_west$strip [list $x $y $iterm]
-  } else {
-    dict lappend groups lane${lane}_east [list $x $y $iterm]
+    return lane${lane}_west$strip
+  }
+  set tap 0
+  foreach bound [dict get $east_bounds $lane] {
+    if {$x >= $bound} {
+      incr tap
+    }
+  }
+  return lane${lane}_east$tap
+}
+
+# Split the sinks east of the coefficient macros into groups of equal
+# register count from west to east, counting the registers behind gates
+set clock_net [$block findNet core_clk]
+set gate_pattern *lgcp*
+set east_x {1 {} 0 {}}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set sinks [list $inst]
+  if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+    set sinks {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend sinks [$load getInst]
+      }
+    }
+  }
+  foreach sink $sinks {
+    lassign [inst_centre $sink] x y
+    if {$x >= $macro_east} {
+      dict lappend east_x [expr {$y < $centre ? 1 : 0}] $x
+    }
   }
 }
+set east_bounds {}
 foreach lane {1 0} {
-  set east [lsort -real -index 0 [dict get $groups lane${lane}_east]]
-  dict unset groups lane${lane}_east
-  set size [expr {double([llength $east]) / $::env(CLOCK_EAST_TAPS)}]
-  for {set tap 0} {$tap < $::env(CLOCK_EAST_TAPS)} {incr tap} {
-    dict set groups lane${lane}_east$tap [lrange $east [expr {round($tap * $size)}] [expr {round(($tap + 1) * $size) - 1}]]
+  set xs [lsort -real [dict get $east_x $lane]]
+  set bounds {}
+  for {set tap 1} {$tap < $::env(CLOCK_EAST_TAPS)} {incr tap} {
+    lappend bounds [lindex $xs [expr {round($tap * [llength $xs] / double($::env(CLOCK_EAST_TAPS)))}]]
   }
+  dict set east_bounds $lane $bounds
+}
+
+# Clone each clock gate whose registers lie in more than one tap group, so
+# that every gate drives the registers of one group only. A gate that spans
+# the lane band otherwise gets a long tree that the tree builder cannot
+# balance against its tap's free branches.
+set clones 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  set master [$gate getMaster]
+  if {![string match $gate_pattern [$master getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set by_group {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      dict lappend by_group [group_of {*}[inst_centre [$load getInst]]] $load
+    }
+  }
+  set counts {}
+  dict for {group loads} $by_group {
+    lappend counts [list [llength $loads] $group]
+  }
+  set order [lmap entry [lsort -decreasing -integer -index 0 $counts] {lindex $entry 1}]
+  foreach group $order {
+    set loads [dict get $by_group $group]
+    set xs [lmap load $loads {lindex [inst_centre [$load getInst]] 0}]
+    set ys [lmap load $loads {lindex [inst_centre [$load getInst]] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$group eq [lindex $order 0]} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_$group"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect $clock_net
+      set net [odb::dbNet_create $block "[$gated getName]_$group"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      incr clones
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "Clock gates cloned by tap group: $clones copies"
+
+# Group the clock's sinks by tap
+set groups {}
+foreach iterm [$clock_net getITerms] {
+  lassign [inst_centre [$iterm getInst]] x y
+  dict lappend groups [group_of $x $y] [list $x $y $iterm]
 }
 
 # Middle of a group of sinks
@@ -150,7 +240,7 @@ foreach name [dict keys $taps] {
   create_clock -name tap_$name -period 8.0 [get_pins clock_trunk_$name/X]
 }
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels {*}$::env(CTS_TOOL_ARGS)
 foreach name [dict keys $taps] {
   delete_clock [get_clocks tap_$name]
 }
