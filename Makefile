@@ -12,10 +12,6 @@ SYNTH_DIR := build/synth
 REV_DIR := build/scr_$(REV)
 NETLIST := $(SYNTH_DIR)/scr_top.synth.v
 
-# Release 1.0 rebuilds from the frozen RTL and scripts. The checksums of its
-# synthesized netlist and final DEF files are committed, and a build that
-# differs stops.
-RELEASE_1_0_SUMS := eco/release_1_0.sha256
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FUNC_SDC := flow/constraints/scr_func.sdc
 export SHIFT_SDC := flow/constraints/scr_shift.sdc
@@ -44,7 +40,7 @@ FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT) $(TRACK_PITCH
   $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH) $(MACRO_STRAP_OFFSET) $(PASS_BANK_HEIGHT)
 PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN) $(CAP_MARGIN) $(MACRO_HALO) $(SPARE_EAST_REACH)
 CLOCK_BALANCE_SETTINGS = $(CLOCK_TRUNK_BUFFER) $(CLOCK_DELAY_BUFFER) $(CLOCK_TRIM_BUFFERS) $(CLOCK_TAP_TOLERANCE) $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_REACH)
-CTS_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(LINE_STORE_CELL) $(COEFFICIENT_CELL) $(MACRO_HALO) $(CLOCK_EAST_TAPS) $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+CTS_SETTINGS = $(CTS_TOOL_ARGS) $(CLOCK_BALANCE_SETTINGS) $(LINE_STORE_CELL) $(COEFFICIENT_CELL) $(MACRO_HALO) $(CLOCK_EAST_TAPS) $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN)
 GROUTE_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(PORT_DIODE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 ROUTE_SETTINGS = $(SIGNAL_LAYERS)
 ECO_SETTINGS = $(CLOCK_DELAY_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(EXTRACTION_RULES)
@@ -83,13 +79,8 @@ stage_scripts = flow/scripts/stage.tcl $(foreach step,$(1),flow/scripts/$(step).
 $(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-$(NETLIST): $(SYNTH_DIR)/synth.sum $(RELEASE_1_0_SUMS)
+$(NETLIST): $(SYNTH_DIR)/synth.sum
 	$(call synthesize,$@,$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	@$(call same_as_1_0,$@)
-
-# Compare a built file with its release 1.0 checksum: $(call same_as_1_0,FILE)
-same_as_1_0 = grep -F '  $(1)' $(RELEASE_1_0_SUMS) | sha256sum --check --strict - \
-  || { echo "$(1) differs from release 1.0"; exit 1; }
 
 # Floorplan
 $(REV_DIR)/floorplan.sum: $(FUNC_SDC) $(call stage_scripts,$(FLOORPLAN_STEPS)) $(NETLIST) FORCE
@@ -147,78 +138,9 @@ $(REV_DIR)/final/scr_top.def: $(REV_DIR)/final.sum
 	@mkdir -p $(REV_DIR)/final
 	CLOCK_TREE_BUILT=1 $(call lay_out,final,$(REV_DIR)/eco.odb,$(FINAL_STEPS),$(REV_DIR)/final/scr_top) 2>&1 | tee $(REV_DIR)/logs/final.log
 	GDS_DEF=$@ GDS_OUT=$(REV_DIR)/final/scr_top.gds $(merge_gds) 2>&1 | tee $(REV_DIR)/logs/gds.log
-	@$(call same_as_1_0,$@)
-
-# Release 1.1: the frozen RTL and testbench with the colour killer patch,
-# in a copy of their own, and its synthesis for the equivalence checks
-ECO_PATCH := eco/colour_killer.patch
-ECO_LIST ?= eco/colour_killer.eco
-COPY_1_1 := build/release_1_1
-RTL_1_1_FILES := $(addprefix $(COPY_1_1)/,$(RTL_FILES))
-SYNTH_1_1_DIR := build/synth_1_1
-NETLIST_1_1 := $(SYNTH_1_1_DIR)/scr_top.synth.v
-
-.PHONY: copy-1.1 synth-1.1 colour-killer
-copy-1.1: $(COPY_1_1)/applied
-synth-1.1: $(NETLIST_1_1)
-
-$(COPY_1_1)/patch.sum: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*) FORCE
-	$(call stamp,copy)
-
-$(COPY_1_1)/applied: $(COPY_1_1)/patch.sum
-	rm -rf $(COPY_1_1)/rtl $(COPY_1_1)/tb
-	cp -r rtl tb $(COPY_1_1)/
-	patch --directory=$(COPY_1_1) --strip=1 --forward --batch < $(ECO_PATCH)
-	touch $@
-
-$(RTL_1_1_FILES): $(COPY_1_1)/applied ;
-
-$(SYNTH_1_1_DIR)/synth.sum: $(RTL_1_1_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(RTL_1_1_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
-
-$(NETLIST_1_1): $(SYNTH_1_1_DIR)/synth.sum
-	$(call synthesize,$@,$(FUNC_SDC),$(RTL_1_1_FILES)) 2>&1 | tee $(SYNTH_1_1_DIR)/synth.log
-
-# Sign-off's equivalence check compares the layout with the release 1.0
-# synthesized netlist patched by the change list, since against the
-# resynthesized copy it leaves a product of the interpolator undecided. The
-# resynthesized netlist is proved equal to the patched RTL by the checks.
-NETLIST_1_1_PATCHED := $(SYNTH_1_1_DIR)/scr_top.patched.v
-
-.PHONY: patch-1.1
-patch-1.1: $(NETLIST_1_1_PATCHED)
-
-$(NETLIST_1_1_PATCHED): $(NETLIST) $(ECO_LIST) flow/scripts/patch_netlist.tcl
-	@mkdir -p $(@D)
-	PATCH_INPUT=$(NETLIST) PATCH_OUTPUT=$@ ECO_LIST=$(ECO_LIST) $(call view,flow/scripts/patch_netlist.tcl) 2>&1 | tee $(SYNTH_1_1_DIR)/patch.log
-
-# The colour killer in spare cells and metal on the release 1.0 layout. The
-# stage routes only the nets that it touches and compares the result with
-# the release 1.0 DEF net by net.
-ECO_DIR ?= $(REV_DIR)/colour_killer
-ECO_ROUTE ?= 1
-METAL_ECO_STEPS := metal_eco spares_check
-METAL_ECO_SETTINGS = $(ECO_LONG_NET) $(ECO_MAX_FANOUT) $(ECO_LAYERS) $(EXTRACTION_RULES) $(ECO_ROUTE)
-
-colour-killer: $(ECO_DIR)/scr_top.def
-
-$(ECO_DIR)/metal_eco.sum: $(REV_DIR)/final.sum $(call stage_scripts,$(METAL_ECO_STEPS)) $(ECO_LIST) flow/scripts/compare_layouts.py \
-  $(REV_DIR)/final/scr_top.def FORCE
-	$(call stamp,$(REV) $(METAL_ECO_STEPS) $(METAL_ECO_SETTINGS))
-
-$(ECO_DIR)/scr_top.def: $(ECO_DIR)/metal_eco.sum
-	@mkdir -p $(ECO_DIR)/reports
-	CLOCK_TREE_BUILT=1 ECO_LIST=$(ECO_LIST) ECO_ROUTE=$(ECO_ROUTE) ECO_SPARES=$(REV_DIR)/reports/spares.txt \
-	  FLOW_STAGE=metal_eco FLOW_INPUT=$(REV_DIR)/final/scr_top.odb FLOW_STEPS="$(METAL_ECO_STEPS)" \
-	  FLOW_OUTPUT=$(ECO_DIR)/scr_top FLOW_REPORTS=$(ECO_DIR)/reports \
-	  $(call lay_out_script,flow/scripts/stage.tcl) 2>&1 | tee $(ECO_DIR)/metal_eco.log
-	$(PYTHON) flow/scripts/compare_layouts.py $(REV_DIR)/final/scr_top.def $@ $(ECO_DIR)/touched_nets.txt | tee $(ECO_DIR)/compare.txt
-	GDS_DEF=$@ GDS_OUT=$(ECO_DIR)/scr_top.gds $(merge_gds) 2>&1 | tee $(ECO_DIR)/gds.log
-
-$(ECO_DIR)/scr_top.odb $(ECO_DIR)/scr_top.gds: $(ECO_DIR)/scr_top.def ;
 
 # Picture of the latest layout
-LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/eco.def $(REV_DIR)/final/scr_top.def $(ECO_DIR)/scr_top.def) 2>/dev/null))
+LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(REV_DIR)/place.def $(REV_DIR)/cts.def $(REV_DIR)/groute.def $(REV_DIR)/route.def $(REV_DIR)/eco.def $(REV_DIR)/final/scr_top.def) 2>/dev/null))
 
 picture:
 	@test -n "$(LATEST_DEF)" || { echo "No layout of revision $(REV) yet"; exit 1; }
@@ -227,7 +149,6 @@ picture:
 # Floorplan and scan targets, then the same check on a copy with a north pin
 # moved out of the spine, which it must refuse
 CHECK_LAYOUT = $(or $(LATEST_DEF),$(REV_DIR)/place.def)
-export CHECK_USED_SPARES = $(if $(filter $(ECO_DIR)/scr_top.def,$(CHECK_LAYOUT)),$(ECO_DIR)/used_spares.txt)
 
 check-floorplan: $(REV_DIR)/place.odb
 	CHECK_DEF=$(CHECK_LAYOUT) $(call view,flow/scripts/check_floorplan.tcl)
@@ -258,16 +179,14 @@ clean-rev:
 
 include tests/checks.mk
 
-# Continuous integration of release 1.1: its function checks, both
-# revisions' release 1.0 layouts rebuilt and checked against their
-# checksums, the metal-only change on each, their early and layout sign-off
-# groups with the frozen group, equivalence, the own checks and the
-# hand-off views
+# Continuous integration: the function checks, synthesis, both revisions
+# through the whole flow to GDS, their early and layout sign-off groups,
+# the equivalence proofs, the own checks and the hand-off views
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_LAYOUT := bench,goals,frozen,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
-CONFIG_A := signoff/scr_a_1_1.toml
-CONFIG_B := signoff/scr_b_1_1.toml
+CI_LAYOUT := bench,goals,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+CONFIG_A := signoff/scr_a.toml
+CONFIG_B := signoff/scr_b.toml
 
 .PHONY: ci ci-function ci-layout ci-checks ci-checks-a ci-checks-b signoff
 
@@ -280,48 +199,47 @@ side_by_side = { $(1); } > build/$(3)_a.log 2>&1 & \
 
 ci: ci-function ci-layout ci-checks
 
-ci-function: copy-1.1
+ci-function:
 	signoff run $(CONFIG_A) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
 
 # Both revisions build at the thread count that the signed-off layouts used,
-# since the router repeats exactly only at a fixed count. The early groups
-# judge the release 1.0 placement that release 1.1 keeps.
-ci-layout: synth patch-1.1 copy-1.1
+# since the router repeats exactly only at a fixed count. Revision B takes
+# its chain order from revision A's placement.
+ci-layout: synth
 	$(MAKE) REV=a place
-	@$(call side_by_side,$(MAKE) REV=a colour-killer,$(MAKE) REV=b colour-killer,ci_final)
+	@$(call side_by_side,$(MAKE) REV=a final,$(MAKE) REV=b final,ci_final)
 	$(MAKE) REV=a check-floorplan check-spares-bad
 	$(MAKE) REV=b check-floorplan
-	@$(call side_by_side,signoff run signoff/scr_a.toml --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
-	  signoff run signoff/scr_b.toml --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)
+	@$(call side_by_side,signoff run $(CONFIG_A) --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
+	  signoff run $(CONFIG_B) --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)
 	@$(call side_by_side,signoff run $(CONFIG_A) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a,\
 	  signoff run $(CONFIG_B) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b,ci_layout)
 
 # The checks of each revision run side by side
-ci-checks: copy-1.1
+ci-checks:
 	@$(call side_by_side,$(MAKE) ci-checks-a,$(MAKE) ci-checks-b,ci_checks)
-	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants equiv-synth-1.1
+	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants killer-mutants-weak
 
 ci-checks-a:
-	$(MAKE) REV=a equiv equiv-1.0 equiv-1.0-bad
+	$(MAKE) REV=a equiv
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
+	$(MAKE) REV=a pins-1.1 pins-1.1-bad
 	$(MAKE) REV=a handoff handoff-bad
-	$(MAKE) REV=a gds-layers
 
 ci-checks-b:
-	$(MAKE) REV=b equiv equiv-1.0
+	$(MAKE) REV=b equiv
 	$(MAKE) REV=b scan-sim tm2
+	$(MAKE) REV=b pins-1.1
 	$(MAKE) REV=b handoff
-	$(MAKE) REV=b gds-layers
-	$(MAKE) REV=a gds-layers-bad
 
-# Whole sign-off of both revisions of release 1.1 at the release bars, one
-# at a time, from the built layouts. A release compares its figures with
-# runs/signoff.csv, which a run of its own writes (--record).
+# Whole sign-off of both revisions at the release bars, one at a time, from
+# the built layouts. A release compares its figures with runs/signoff.csv,
+# which a run of its own writes (--record).
 SIGNOFF_FLAGS ?= --release
 
 signoff: ci-layout
-	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a_1_1
-	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b_1_1
+	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a
+	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b
 	$(MAKE) ci-checks
 	$(MAKE) REV=a clock-report
 	$(MAKE) REV=b clock-report

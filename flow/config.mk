@@ -92,11 +92,3 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).gds,gds))
-
-# Metal-only change of release 1.1. A new net longer than this, from its
-# driver to its farthest load, or with more loads than Liberty's fanout
-# limit, is driven by spare buffers. The touched nets route below Metal5, so
-# that Metal5 and the top metals keep their masks.
-export ECO_LONG_NET := 200
-export ECO_MAX_FANOUT := 8
-export ECO_LAYERS := Metal2-Metal4

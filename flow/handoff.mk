@@ -1,7 +1,7 @@
 # Hand-off views of a revision
 
-HANDOFF_INPUT ?= $(ECO_DIR)/scr_top.odb
-HANDOFF_GDS ?= $(ECO_DIR)/scr_top.gds
+HANDOFF_INPUT ?= $(REV_DIR)/final/scr_top.odb
+HANDOFF_GDS ?= $(REV_DIR)/final/scr_top.gds
 HANDOFF_DIR ?= $(REV_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast
@@ -13,11 +13,9 @@ HANDOFF_LIBS_fast := $(LIBS_FAST)
 HANDOFF_PORT_TABLE := doc/interface.rst
 
 # Drivers that may lack parasitics because they drive nothing: the 80
-# unused SRAM outputs, the 576 outputs of the spare cells less those that
-# release 1.1 uses (43 in A, 45 in B), and the 3 tie cells whose loads it
-# took
-HANDOFF_UNLOADED_a := 616
-HANDOFF_UNLOADED_b := 614
+# unused SRAM outputs and the 576 outputs of the spare cells
+HANDOFF_UNLOADED_a := 656
+HANDOFF_UNLOADED_b := 656
 HANDOFF_UNLOADED := $(HANDOFF_UNLOADED_$(REV))
 
 # The platform's extraction rules hold one model, the nominal one. Each
@@ -40,7 +38,7 @@ HANDOFF_ANTENNA_RATIO := $(shell awk '/^LAYER/ { layer = $$2 } /TYPE[ \t]+ROUTIN
 
 # The layout and checkout that the constraints are made from
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
-HANDOFF_MADE_FROM := the release 1.1 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
+HANDOFF_MADE_FROM := the release 2.0 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
 
 handoff_case = $(if $(filter shift,$(1)),shift_)$(2)
 handoff_view = $(HANDOFF_DIR)/scr_top_$(call handoff_case,$(1),$(2)).lib
