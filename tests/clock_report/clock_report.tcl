@@ -81,17 +81,26 @@ proc spread {values} {
 
 # Measure each clock at its register and SRAM clock pins, clock gates
 # being nodes of the tree. A pin's arrival is taken midway between early
-# and late, which takes the derates out.
+# and late, which takes the derates out. The spare flip-flops hang on the
+# trees but nothing reads them, so they are kept apart from the registers.
+set skews {}
 foreach clock $::env(CLOCK_NAMES) {
-  set arrivals {register {} sram {}}
+  set arrivals {register {} spare {} sram {}}
   set on_port 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
     if {[string match *lgcp* [$master getName]]} {
       continue
     }
-    set kind [expr {[$master isBlock] ? "sram" : "register"}]
+    if {[$master isBlock]} {
+      set kind sram
+    } elseif {[string match spare_c* [$inst getName]]} {
+      set kind spare
+    } else {
+      set kind register
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
@@ -99,7 +108,9 @@ foreach clock $::env(CLOCK_NAMES) {
       incr failures
       continue
     }
-    dict lappend arrivals $kind [expr {($early + $late) / 2}]
+    set arrival [expr {($early + $late) / 2}]
+    dict lappend arrivals $kind $arrival
+    set ${kind}_arrival([$inst getName]) $arrival
     if {[llength [[$iterm getNet] getBTerms]]} {
       incr on_port
     }
@@ -112,8 +123,32 @@ foreach clock $::env(CLOCK_NAMES) {
     continue
   }
   lassign [spread $registers] low mean high
-  note [format "%s %s registers: %d pins, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
-    $corner $clock [llength $registers] $low $mean $high [expr {$high - $low}]]
+  set skew [format %.3f [expr {$high - $low}]]
+  dict set skews $clock $skew
+  note [format "%s %s registers: %d pins, insertion delay min %.3f mean %.3f max %.3f ns, skew %s ns" \
+    $corner $clock [llength $registers] $low $mean $high $skew]
+
+  # Place the spare flip-flops against the registers' range
+  set spares [dict get $arrivals spare]
+  if {[llength $spares]} {
+    lassign [spread $spares] spare_low spare_mean spare_high
+    set outside 0
+    set beyond 0.0
+    foreach arrival $spares {
+      set distance [expr {max($low - $arrival, $arrival - $high)}]
+      if {$distance > 0} {
+        incr outside
+        set beyond [expr {max($beyond, $distance)}]
+      }
+    }
+    set placing "all within the registers' range"
+    if {$outside} {
+      set placing [format "%d outside the registers' range, by at most %.3f ns" $outside $beyond]
+    }
+    note [format "%s %s spare flip-flops: %d pins, insertion delay min %.3f mean %.3f max %.3f ns, %s" \
+      $corner $clock [llength $spares] $spare_low $spare_mean $spare_high $placing]
+  }
+
   set srams [dict get $arrivals sram]
   if {[llength $srams]} {
     lassign [spread $srams] sram_low sram_mean sram_high
@@ -128,6 +163,64 @@ foreach clock $::env(CLOCK_NAMES) {
     note "FAIL $clock: $on_port sinks hang on the clock port with no tree"
     incr failures
   }
+}
+
+# Measure each SRAM's lead on its read-data registers, the registers whose
+# D pin sits on one of the macro's A_DOUT nets
+set lead_low 0.30
+set lead_high 0.50
+set sram_count 0
+set leads_within 0
+set missed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr sram_count
+  set name [$inst getName]
+  if {![info exists sram_arrival($name)]} {
+    note "FAIL SRAM $name: no clock arrival"
+    incr failures
+    continue
+  }
+
+  # Collect the registers on the read-data nets
+  set readers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set reader [[$load getInst] getName]
+      if {[[$load getMTerm] getName] eq "D" && [info exists register_arrival($reader)]} {
+        dict set readers $reader $register_arrival($reader)
+      }
+    }
+  }
+  if {![dict size $readers]} {
+    note "FAIL SRAM $name: no register reads its A_DOUT pins directly"
+    incr failures
+    continue
+  }
+
+  set reader_mean [lindex [spread [dict values $readers]] 1]
+  set lead [format %.3f [expr {$reader_mean - $sram_arrival($name)}]]
+  note [format "%s SRAM %s: clock %.3f ns, %d read-data registers at %.3f ns mean, lead %s ns" \
+    $corner $name $sram_arrival($name) [dict size $readers] $reader_mean $lead]
+  if {$corner ne "slow"} {
+    continue
+  }
+  if {$lead >= $lead_low && $lead <= $lead_high} {
+    incr leads_within
+  } else {
+    note [format "MISS: SRAM %s leads its read-data registers by %s ns, outside %.2f to %.2f ns" $name $lead $lead_low $lead_high]
+    incr missed
+  }
+}
+if {!$sram_count} {
+  note "FAIL: no SRAM in the layout"
+  incr failures
 }
 
 # Measure the utilization, fill left out
@@ -151,7 +244,30 @@ set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 note [format "Utilization: cells %.0f um2, macros %.0f um2, outline %.0f um2: %.1f %% of the outline, %.1f %% of the outline outside the macros" \
   $cells $macros $die_area [expr {100 * ($cells + $macros) / $die_area}] [expr {100 * $cells / ($die_area - $macros)}]]
 
+# Hold the slow corner to the targets of the specification
+if {$corner eq "slow"} {
+  set skew_targets {core_clk 0.15}
+  dict for {clock skew} $skews {
+    if {![dict exists $skew_targets $clock]} {
+      note "$clock register skew $skew ns, no target"
+      continue
+    }
+    set target [dict get $skew_targets $clock]
+    if {$skew <= $target} {
+      note "$clock register skew $skew ns, target $target ns: met"
+    } else {
+      note "$clock register skew $skew ns, target $target ns: MISSED"
+      incr missed
+    }
+  }
+  note [format "SRAM leads: %d of %d within %.2f to %.2f ns" $leads_within $sram_count $lead_low $lead_high]
+}
+
+# Exit 1 on a failed measurement, 2 on a missed target
 close $report
 if {$failures} {
   exit 1
+}
+if {$missed} {
+  exit 2
 }
