@@ -352,11 +352,11 @@ def main():
           "part of 'registers' above)", ["domain", "part", "cells", "mW"],
           [[d, p, clock_count[(d, p)], mw(clock_parts[(d, p)])] for d in CLOCK_ROOTS for p in parts])
     ranked = sorted(banks.items(), key=lambda kv: -kv[1][1])
-    still = [(n, b) for n, b in ranked if b[3] / b[0] < 0.02 and b[1] > 0]
-    table(f"Register banks clocked while still (Q toggles under 2% of their clock edges), first {args.banks} by clock-pin power",
+    still = [(n, b) for n, b in ranked if b[3] / b[0] < 0.02 and b[4] >= 0.9]
+    table(f"Register banks clocked on every edge while still (Q toggles under 2% of their clock edges), first {args.banks} by clock-pin power",
           ["bank", "flops", "clock rate", "clock-pin mW", "total mW", "Q/clock"],
           [[n, b[0], f"{b[4]:.2f}", mw(b[1]), mw(b[2]), f"{b[3] / b[0]:.4f}"] for n, b in still[: args.banks]])
-    out.append(f"Banks clocked while still: {len(still)}, {sum(b[0] for _, b in still)} flops, "
+    out.append(f"Banks clocked on every edge while still: {len(still)}, {sum(b[0] for _, b in still)} flops, "
                f"{mw(sum(b[1] for _, b in still))} mW of clock-pin power, {mw(sum(b[2] for _, b in still))} mW in all.")
     rates = collections.Counter()
     for inst, root in sink_flops.items():
