@@ -440,7 +440,11 @@ placed by script, and every sink is assigned to its group by query from the
 clock's sinks. The tree builder then builds the local trees with a clock
 defined at each tap, so that it balances the clock gates' own trees below
 each tap. A clock gate and its tree add 0.15 to 0.25 ns at the slow corner,
-which the builder matches by the depth of the free branches.
+which the builder matches by the depth of the free branches. Before the
+taps are assigned, every clock gate whose registers fall in more than one
+tap group is copied, one copy for each further group, so that no gated tree
+leaves its tap's area (Workload power). The tree builder sizes its buffers
+by load from ``sg13g2_buf_4``, ``buf_8`` and ``buf_16``.
 
 The local trees differ in size, so the taps differ in delay. Each tap's
 mean register arrival is measured at the slow corner on a sample of 40 of
@@ -456,23 +460,132 @@ gains or loses one. A tree net that the tree builder leaves with more than
 The SRAM clock pins are then moved within their tap's tree to the net whose
 arrival comes nearest to the mean arrival at their read-data registers less
 0.4 ns (see Timing budgets), within 300 um of the pin and the fanout limit.
+Each SRAM's lead on its read-data registers must end between 0.30 and
+0.50 ns at the slow corner with sign-off's parasitics.
 
 The target is a register skew of at most 0.15 ns for ``core_clk`` at the
 slow corner, in both revisions, measured as the spread of insertion delay
-over all register clock pins with sign-off's parasitics. The run records
-give the figures reached, and the README lists the miss.
+over all register clock pins with sign-off's parasitics. The spare
+flip-flops are reported apart, with their spread against the registers'.
+The run records give the figures reached.
 
 ``fs_clk`` enters in the spine at the north edge and reaches only the two
 pass-through banks, 400 registers in two groups, through a tree that the
 tree builder balances by itself.
 
-Power
------
+Power grid
+----------
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, which are the block's supply pins. Metal5 straps cross every SRAM's
 Metal4 supply pins. TopMetal2 carries no shape of this block. Static drop is
 at most 2.5% on each rail.
+
+Workload power
+--------------
+
+Sign-off computes the block's power at the typical corner (1.2 V, 25 C) with
+the extracted parasitics and the activity of the testbench's ``workload``
+run at 125 MHz, over the whole run. Release 1.1 drew 73.7 mW in revision A
+(run A18) and 74.9 mW in revision B (run B13). From release 2.0 on, each
+revision must draw at least 10% less: at most 66.3 mW (A) and 67.4 mW (B).
+
+Where release 1.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/power_breakdown.py`` splits sign-off's power of every
+instance by kind, unit, clock domain and part of the clock network. The
+registers' clock-pin power is estimated from the registers clocked at the
+full rate whose output never moves: their whole power is that of the clock
+toggles, 21.6 fJ a toggle or 5.4 uW at 125 MHz for ``sg13g2_sdfrbpq_1``.
+
+==========================  =======  =======  ==========================================
+Part (mW)                   A18      B13      Notes
+==========================  =======  =======  ==========================================
+Registers                   34.0     34.4     9,850 flip-flops with the spares
+of which clock pins         23.8     23.8     ``core_clk`` 21.4, ``fs_clk`` 2.3
+Clock network               20.8     21.6     Buffers and gates, below
+Logic and repair buffers    13.1     13.1     38,146 and 38,005 cells
+SRAMs                       5.6      5.6      Coefficient stores 5.0, line stores 0.6
+Hold buffers                0.12     0.14     1,112 and 1,292 cells
+Total                       73.7     74.9
+==========================  =======  =======  ==========================================
+
+=============================  =========  ======  =========  ======
+``core_clk`` clock network     A18 cells  A18 mW  B13 cells  B13 mW
+=============================  =========  ======  =========  ======
+Trunk buffers                  22         0.95    20         0.85
+Tap delay buffers              54         0.59    61         0.66
+Tree buffers above the leaves  585        6.74    664        7.33
+Leaf buffers                   1,835      10.62   1,796      10.73
+Clock gates                    240        0.60    240        0.60
+=============================  =========  ======  =========  ======
+
+``fs_clk`` adds 1.3 mW (A) and 1.4 mW (B) of tree buffers. By domain,
+``core_clk`` takes 66.3 and 67.3 mW and ``fs_clk`` 7.4 and 7.6 mW; the
+pass-through's 400 registers carry data that move on every other clock, so
+their power belongs to the function. The largest units are the
+interpolators (7.6 to 8.8 mW each, of which 2.0 to 3.0 mW in the coefficient
+stores), the pass-through (6.1 mW), the combs (5.0 to 5.3 mW), the burst
+loops (4.4 to 4.6 mW) and the lane inputs (3.0 mW).
+
+Of the 9,446 ``core_clk`` registers, 3,846 are clocked on every edge, 5,104
+sit behind gates that open on part of the workload, and 496 behind gates
+that stay shut. Among those clocked on every edge, 1,583 registers in 163
+banks change on fewer than 2% of their clocks, and their clock pins draw
+7.3 mW. The leaf
+buffers are ``sg13g2_buf_8``, whose internal energy is twice that of
+``sg13g2_buf_4`` (0.039 against 0.019 pJ an edge), although a leaf net of
+at most 8 clock pins within 100 um needs no more than a ``buf_4``.
+
+Power measures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 10% (7.4 mW in A, 7.5 mW in B) comes from the register banks that are
+clocked while still and from the leaf buffers. Each bank below gets a clock
+gate through ``scr_clock_gate``, with ``scan_en`` as its test enable, and
+an enable taken from registers. A gated register loads only when its bank
+is written, which the function allows because every reader of the bank
+looks at it only after such a write. The saving is the clock-pin power
+times the share of clocks on which the gate stays shut, less 2.5 uW for
+each new gate.
+
+=============================================  =====  ==========  ======================================
+Measure                                        Regs   Saving A    Enable and share of clocks open
+=============================================  =====  ==========  ======================================
+Lane input queue, a gate for each entry        656    2.7 mW      Entry written, 3% of clocks
+SRAM read-data registers of the line stores    496    2.0 mW      Cycle after a read, 4% of clocks
+Comb stage fields                              440    1.1 mW      Event in the stage, about 50%
+Interpolator products                          352    1.0 mW      Grid sample in the stage, about 46%
+SRAM read-data registers of the coefficients   192    0.5 mW      Cycle after a read, about 46%
+Smaller banks of 8 bits or more                about  1 to 2 mW   Their existing load condition
+                                               400
+Leaf buffers behind the new gates              --     about 1 mW  As their gates
+Leaf buffers sized by load (``buf_4``)         --     about 2 mW  Leaves of at most 8 pins
+=============================================  =====  ==========  ======================================
+
+That gives about 10 to 12 mW in each revision against the 7.4 and 7.5 mW
+needed. The measures were judged by the breakdown and rejected where it
+shows nothing to gain:
+
+* The SRAM enables are asserted only on an access already. The macros draw
+  5.6 mW for their reads, and the coefficient stores are read once for
+  every grid sample.
+* Hold buffers draw 0.12 to 0.14 mW. Fewer of them save area, not power.
+* The pass-through's registers and its tree (7.4 mW) carry data that change
+  on every other clock.
+* Downsizing logic cells with slack after routing acts on the 13.1 mW of
+  logic and repair buffers. It is held in reserve, since it moves the setup
+  and hold margins that the measures above leave untouched.
+
+The clock tree changes for skew, not for power. The tree builder balances
+long gated trees against the free branches of their tap to about 0.17 ns
+only, and each interpolator channel gate drives 101 registers spread over
+the lane band, which gave revision A its 0.240 ns. From release 2.0 the
+flow copies every clock gate whose registers lie in more than one tap group
+of the trunk (Clock distribution), so that each copy drives the registers
+of one group and stands at their middle. A copy costs 2.5 uW and shortens
+its gated tree, so the clock power stays about the same.
 
 Spare cells
 -----------

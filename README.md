@@ -12,17 +12,14 @@ built in two revisions that differ in the position of the east edge.
 
 ![Revision A, release 1.1, routed](doc/scr_a_layout.png)
 
-Release 1.1 adds the colour killer of the specification (a video beat
-without burst lock leaves with C = 0) to both revisions as a metal-only
-change of their release 1.0 layouts: spare cells, Metal1 to Metal4 and
-Via1 to Via3 change, every cell and base layer stays where it was.
-Release 1.1 is commit 4ece6c4: both revisions give SIGNOFF PASS at the
-sign-off command's release bars from a clean checkout, with the frozen group
-judged against their rebuilt release 1.0 layouts
-([runs/release_1_1.rst](runs/release_1_1.rst), release notes in
-[doc/release_notes.rst](doc/release_notes.rst)). Release 1.0 is commit
-930086b and still rebuilds from this checkout (see "Building and
-testing").
+Release 2.0 is being built: a full-layer re-spin of both revisions with
+the colour killer in the RTL and the workload power at least 10% below
+release 1.1 (at most 66.3 mW in A and 67.4 mW in B), by clock gates on the
+register banks that are clocked while still and a clock tree changed for
+skew (the specification's "Workload power"). Until its runs are recorded,
+the table below gives release 1.1. Release 1.1 is commit 4ece6c4 and
+release 1.0 is commit 930086b; see "Building and testing" for rebuilding
+them.
 
 ## Targets and results
 
@@ -64,6 +61,25 @@ and come from release 1.0's runs A16 and B11. Records are in
 | Mutants caught | 85% all, 70% control | 90% and 90%; 10 of 10 killer mutants | same RTL |
 
 ## Status
+
+Release 2.0, in progress at this commit:
+
+* Closed: the colour killer is in `rtl/scr_lane_output.sv`; the locked
+  testbench and model of release 1.1 with the `monochrome` run pass
+  (sign-off lock 3 of 3, design 14 of 14, bench 13 of 13); the breakdown of
+  release 1.1's workload power (`flow/scripts/power_breakdown.py`) and the
+  power plan in the specification; the build of head serves release 2.0;
+  the clock report checks each SRAM's lead and states the spare flip-flops
+  apart; the colour killer mutants run on the RTL and fail on a bench
+  without the killer's checks.
+* Open: the power goals, listed in `signoff/pending` with release 1.1's
+  figures until the release 2.0 layouts are measured; the release 2.0
+  layouts, their sign-off and hand-off views; the `core_clk` skew target
+  and the SRAM leads; the kit's whole DRC deck on the release 2.0 GDS.
+
+The rest of this section is the state of release 1.1 (commit 4ece6c4),
+whose files named below are at that commit.
+
 
 Closed:
 
@@ -166,29 +182,28 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) on release 1.1, synthesis, both revisions' release 1.0
-layouts through detailed routing and the ECO stage to GDS with their
-checksums, the metal-only stage of release 1.1 on each, the floorplan check,
-the early sign-off groups on the release 1.0 placement, the layout groups of
-release 1.1 with the frozen group and the outline goals, the equivalence
-proofs, the difference proof against release 1.0, the GDS layer comparison,
-the colour killer mutants, the project's other checks and the hand-off views
-of both revisions. `make signoff` adds the whole sign-off of each revision
-of release 1.1 at the release bars (`signoff/scr_a_1_1.toml`,
-`signoff/scr_b_1_1.toml`), one after the other, and the clock reports; a
-release compares its figures with `runs/signoff.csv`, which a run of its own
-with `--record` writes.
+mutants, coverage), synthesis, both revisions through the whole flow to
+GDS, the floorplan check, the early sign-off groups on the placement, the
+layout groups of both revisions with the outline and power goals, the
+equivalence proofs of both layouts, the scan simulation, the pins against
+release 1.1, the colour killer mutants (and their survival on a bench
+without the killer's checks), the project's other checks and the hand-off
+views. `make signoff` adds the whole sign-off of each revision at the
+release bars (`signoff/scr_a.toml`, `signoff/scr_b.toml`), one after the
+other, and the clock reports; a release compares its figures with
+`runs/signoff.csv`, which a run of its own with `--record` writes.
 
-To rebuild release 1.0 alone, run `make REV=a final` and `make REV=b final`
-(the layouts land in `build/scr_a/final/` and `build/scr_b/final/`, and the
-build stops unless they equal the committed checksums), and judge them with
-`signoff/scr_a.toml` and `signoff/scr_b.toml`, the release 1.0
-configurations. `make REV=a colour-killer` (or `REV=b`) builds release 1.1
-on top in `build/scr_a/colour_killer/`. Other single stages are
-`make synth`, `make copy-1.1` (the patched RTL and testbench),
-`make REV=a floorplan`, `place`, `cts`, `groute`, `route`, `eco` and
-`handoff` (REV is `a` or `b`). `tests/kit_drc/run.sh` runs the kit's whole
-DRC deck on a GDS, outside CI.
+Single stages are `make synth`, `make REV=a floorplan`, `place`, `cts`,
+`groute`, `route`, `eco`, `final` and `handoff` (REV is `a` or `b`).
+`tests/kit_drc/run.sh` runs the kit's whole DRC deck on a GDS, outside CI.
+
+Releases 1.0 and 1.1 rebuild from their own commits, for example
+`git worktree add ../release_1_1 4ece6c4`, then `make ci` or `make signoff`
+in that folder with a `build/` of its own (release 1.0: commit 930086b,
+`make REV=a final`). Their sign-off used the limits of their time: the
+locked limits and testbench have since gained the power goals and the
+testbench of release 1.1, so the sign-off command's lock check fails on
+those commits today.
 
 The project needs the installed `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
@@ -199,12 +214,11 @@ output goes to `build/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.0, one module a file, top `scr_top` |
-| `tb/` | Reference model and self-checking testbench of release 1.0 |
-| `eco/` | Release 1.1: the RTL and testbench patch, the change list, its design file, the release 1.0 checksums |
+| `rtl/` | SystemVerilog RTL, one module a file, top `scr_top` |
+| `tb/` | Reference model and self-checking testbench (locked) |
 | `flow/` | Constraints by mode, layout settings and one script a stage |
 | `tools/` | Tool commands, synthesis script and versions |
 | `tests/` | Own checks: scan shift simulation, reset propagation, pins, TopMetal2, clocks |
-| `signoff/` | Sign-off configurations of each revision for releases 1.0 and 1.1, the locked limits |
+| `signoff/` | Sign-off configurations of each revision, the locked limits, the pending list |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table and records of the layout runs |
