@@ -156,6 +156,8 @@ module scr_burst_pll (
   logic [4:0]  divide_count_q;
   logic [29:0] divide_remainder_q;
   logic [15:0] quotient_q;
+  logic        divide_write;
+  logic        divide_clk;
   logic [1:0]  next_channel;
   logic        divide_start;
   logic        divide_abort;
@@ -494,11 +496,21 @@ module scr_burst_pll (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the divider only while it runs
+  assign divide_write = divide_start | divide_active_q;
+
+  scr_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_write),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (divide_start) begin
       divide_count_q     <= 5'd16;
       divide_remainder_q <= 30'h0800_0000;
-    end else if (divide_active_q) begin
+    end else begin
       divide_count_q     <= divide_count_q - 5'd1;
       divide_remainder_q <= quotient_bit ? trial[29:0] : remainder_shifted[29:0];
       quotient_q         <= {quotient_q[14:0], quotient_bit};

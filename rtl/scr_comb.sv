@@ -92,10 +92,14 @@ module scr_comb (
   logic [9:0]    store_c [4];
 
   event_kind_t   stage_kind [1:4];
+  /* verilator lint_off MULTIDRIVEN */
   event_fields_t stage_fields [1:4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [9:0]    stage4_b;
   logic          stage4_mb;
   logic [9:0]    stage4_c;
+  logic [4:1]    stage_load;
+  logic [4:1]    stage_clk;
 
   logic [2:0]    queue_count [4];
   line_flags_t   queue_entry [4][4];
@@ -342,11 +346,38 @@ module scr_comb (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load each stage only with an event
+  // Every reader of a stage's fields, and of stage4_b, stage4_mb and
+  // stage4_c, is qualified by that stage's kind, and the stage 5 data by
+  // stage5_video or stage5_read, so fields held between events are never used.
+  assign stage_load[1] = |event_kind;
+  assign stage_load[2] = |stage_kind[1];
+  assign stage_load[3] = |stage_kind[2];
+  assign stage_load[4] = |stage_kind[3];
+
+  for (genvar stage = 1; stage <= 4; stage++) begin : g_stage
+    scr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     stage_fields[1] <= event_fields;
-    for (int stage = 2; stage <= 4; stage++) begin
-      stage_fields[stage] <= stage_fields[stage - 1];
-    end
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    stage_fields[2] <= stage_fields[1];
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    stage_fields[3] <= stage_fields[2];
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    stage_fields[4] <= stage_fields[3];
     stage4_b <= store_b[stage_fields[3].channel];
     stage4_mb <= store_mb[stage_fields[3].channel];
     stage4_c <= store_c[stage_fields[3].channel];

@@ -66,6 +66,9 @@ module scr_interp (
   logic [9:0]         history_q [1:7];
   logic signed [11:0] coefficient [8];
   logic signed [21:0] product_q [8];
+  logic               grid_valid_stage2_q;
+  logic               grid_valid_stage3_q;
+  logic               product_clk;
   logic signed [24:0] sum;
   logic signed [14:0] scaled;
 
@@ -80,6 +83,8 @@ module scr_interp (
 
   scr_sram_64x64 u_low_taps (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (coefficient_read | (coefficient_write & ~coefficient_tap[2])),
     .write_enable (coefficient_write),
     .address      (coefficient_address),
@@ -90,6 +95,8 @@ module scr_interp (
 
   scr_sram_64x64 u_high_taps (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (coefficient_read | (coefficient_write & coefficient_tap[2])),
     .write_enable (coefficient_write),
     .address      (coefficient_address),
@@ -167,7 +174,27 @@ module scr_interp (
     assign coefficient[t + 4] = $signed(high_taps[12 * t +: 12]);
   end
 
-  always_ff @(posedge clk) begin
+  // Multiply only in a turn with a grid sample
+  // The sum is taken only at stage 4 of a turn that read coefficients at
+  // stage 1, so the products hold through every other turn.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_valid_stage2_q <= 1'b0;
+      grid_valid_stage3_q <= 1'b0;
+    end else begin
+      grid_valid_stage2_q <= coefficient_read;
+      grid_valid_stage3_q <= grid_valid_stage2_q;
+    end
+  end
+
+  scr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (grid_valid_stage3_q),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int t = 0; t < 8; t++) begin
       product_q[t] <= coefficient[t] * $signed({1'b0, window[t]});
     end

@@ -109,6 +109,7 @@ module scr_lane (
   scr_lane_input u_input (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .s_tdata             (s_tdata),
     .s_tvalid            (s_tvalid),
     .s_tuser             (s_tuser),

@@ -3,6 +3,7 @@
 module scr_lane_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [39:0] s_tdata,
   input  logic        s_tvalid,
   input  logic        s_tuser,
@@ -41,7 +42,9 @@ module scr_lane_input (
   logic        in_config_q;
   logic [39:0] in_data_q;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [40:0] fifo_q [8];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  write_pointer_q;
   logic [3:0]  read_pointer_q;
   logic [3:0]  fill;
@@ -54,6 +57,7 @@ module scr_lane_input (
   logic        group_config_q;
   logic [39:0] group_data_q;
   logic        group_start;
+  logic        group_clk;
   logic        config_valid_stage0;
 
   logic        sample_valid_stage1_q;
@@ -75,6 +79,8 @@ module scr_lane_input (
   logic [15:0] drop_count_q;
   logic        drop_sticky_q;
   logic [15:0] drop_count_up;
+  logic        drop_write;
+  logic        drop_clk;
 
   // register the beat beside the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,9 +102,24 @@ module scr_lane_input (
   assign fifo_write = in_valid_q & ~fifo_full;
   assign head       = fifo_q[read_pointer_q[2:0]];
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_q[write_pointer_q[2:0]] <= {in_config_q, in_data_q};
+  // Gate each entry by its write
+  // Every entry has a clock of its own, so each element of fifo_q is written
+  // by its own block and the bank keeps its name.
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = fifo_write & (write_pointer_q[2:0] == 3'(entry));
+
+    scr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_q[entry] <= {in_config_q, in_data_q};
     end
   end
 
@@ -128,11 +149,17 @@ module scr_lane_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_start) begin
-      group_config_q <= head[40];
-      group_data_q   <= head[39:0];
-    end
+  // load the group registers at each group's start
+  scr_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_start),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_config_q <= head[40];
+    group_data_q   <= head[39:0];
   end
 
   // present stage 0 of each turn
@@ -199,8 +226,17 @@ module scr_lane_input (
   assign drop           = in_valid_q & fifo_full;
   assign overflow_clear = group_start & head[40] & (head[39:38] == 2'b00) & (head[35:32] == 4'd13);
   assign drop_count_up  = drop_count_q + 16'(drop & (drop_count_q != 16'hFFFF));
+  assign drop_write     = drop | overflow_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock the count only on a drop or a clear
+  scr_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_write),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count_q  <= '0;
       drop_sticky_q <= 1'b0;
@@ -211,11 +247,9 @@ module scr_lane_input (
   end
 
   // A read returns the count from before its group's start edge.
-  always_ff @(posedge clk) begin
-    if (group_start) begin
-      overflow_count  <= drop_count_q;
-      overflow_sticky <= drop_sticky_q;
-    end
+  always_ff @(posedge group_clk) begin
+    overflow_count  <= drop_count_q;
+    overflow_sticky <= drop_sticky_q;
   end
 
 endmodule

@@ -150,6 +150,8 @@ module scr_line_store (
   // Store line n-1
   scr_sram_512x32 u_first_store (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (sram_enable_q),
     .write_enable (sram_write_q),
     .address      (address_q),
@@ -160,6 +162,8 @@ module scr_line_store (
   // Store line n-2, fed with the line n-1 word it replaces
   scr_sram_512x32 u_second_store (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (sram_enable_q),
     .write_enable (sram_write_q),
     .address      (address_q),

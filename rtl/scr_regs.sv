@@ -60,6 +60,7 @@ module scr_regs (
   logic        standard_change;
   logic        line_length_write;
   logic [31:0] read_value;
+  logic        event_data_clk;
 
   // clamp written values
   always_comb begin
@@ -243,7 +244,19 @@ module scr_regs (
     event_kind  <= register_read ? KIND_READ : (line_length_write ? KIND_CLEAR_LINE : KIND_CLEAR_COMB);
     event_index <= register_index;
     event_half  <= register_data[0];
-    event_data  <= read_value;
+  end
+
+  // hold the read value between reads
+  // Only a read event uses event_data, so it loads only on a read.
+  scr_clock_gate u_event_data_gate (
+    .clk         (clk),
+    .enable      (register_read),
+    .test_enable (scan_en),
+    .gated_clk   (event_data_clk)
+  );
+
+  always_ff @(posedge event_data_clk) begin
+    event_data <= read_value;
   end
 
 endmodule

@@ -63,6 +63,7 @@ module scr_sch_monitor (
 );
 
   localparam logic [1:0] KIND_GRID = 2'd0;
+  localparam logic [1:0] KIND_READ = 2'd3;
 
   logic [10:0] grid_count_bank [4];
   logic [2:0]  mismatch_run_bank [4];
@@ -84,6 +85,8 @@ module scr_sch_monitor (
   logic [4:2] grid_nonstd_q;
   logic [4:2] grid_nonstd_changed_q;
   logic [3:0] event_index_q;
+  logic       read_event;
+  logic       read_data_clk;
 
   // capture the SCH phase
   for (genvar c = 0; c < 4; c++) begin : g_sch
@@ -225,7 +228,21 @@ module scr_sch_monitor (
     ev_comb_threshold <= comb_threshold[channel_stage4];
     event_index_q     <= config_event_index;
     ev_half           <= config_event_half;
-    ev_read_data      <= config_event_data;
+  end
+
+  // hold the read data between read events
+  // Only a read event uses ev_read_data, so it loads only with one.
+  assign read_event = config_event_valid & (config_event_kind == KIND_READ);
+
+  scr_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_event),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    ev_read_data <= config_event_data;
   end
 
   assign ev_address = {ev_channel, event_index_q};

@@ -2,6 +2,8 @@
 
 module scr_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [8:0]  address,
@@ -11,6 +13,8 @@ module scr_sram_512x32 (
 
   logic [31:0] macro_dout;
   logic        read_enable;
+  logic        read_enable_q;
+  logic        read_data_clk;
 
   assign read_enable = enable & ~write_enable;
 
@@ -34,10 +38,27 @@ module scr_sram_512x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // Register the read data beside the macro pins. The register loads every
-  // cycle, with no gate in front of it, because the read path has only
-  // 0.55 to 0.72 ns of slack at the slow corner.
-  always_ff @(posedge clk) begin
+  // mark the cycle after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+    end else begin
+      read_enable_q <= read_enable;
+    end
+  end
+
+  // Register the read data beside the macro pins, with no logic between.
+  // The macro's output changes only at the edge that ends a read and holds
+  // through idle and write cycles (A_REN is low on a write), so the register
+  // loads only in the cycle after a read and always matches an ungated one.
+  scr_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_dout;
   end
 

@@ -2,6 +2,8 @@
 
 module scr_sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [5:0]  address,
@@ -12,6 +14,8 @@ module scr_sram_64x64 (
 
   logic [63:0] macro_dout;
   logic        read_enable;
+  logic        read_enable_q;
+  logic        read_data_clk;
 
   assign read_enable = enable & ~write_enable;
 
@@ -35,8 +39,26 @@ module scr_sram_64x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // register read data beside the pins
-  always_ff @(posedge clk) begin
+  // mark the cycle after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+    end else begin
+      read_enable_q <= read_enable;
+    end
+  end
+
+  // Register read data beside the pins, only in the cycle after a read.
+  // The macro holds its output while idle and through a masked write (A_REN
+  // is low on a write), so the held register always matches an ungated one.
+  scr_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_dout;
   end
 
