@@ -10,8 +10,11 @@ S14 come from a review of the changed plan for the clock distribution and
 the spare cells, before either was built. Findings T1 to T13 come from a
 review of the colour killer of release 1.1 (specification and change plan),
 by a reviewer with no part in either, before the change was built. The
-colour killer is the one RTL change after the freeze of a4ac742; its reason
-is the change of the specification (Change history).
+colour killer is the one RTL change after the freeze of a4ac742 up to
+release 1.1; its reason is the change of the specification (Change history).
+Findings U1 to U11 come from a review of the release 2.0 power plan and the
+changed specification, by a reviewer with no part in either, before the
+layouts were built.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +350,109 @@ is the change of the specification (Change history).
        equal to the stage's touched nets.
      - Frozen group of the whole sign-off runs against the stage's touched-net
        list.
+   * - U1
+     - serious
+     - The clock tree was last changed for skew at a cost of 3 mW of clock
+       power (17.9 to 20.8 mW in A), while the gating measures leave about
+       1.2 mW of margin over the 7.4 mW needed, so tree work could use the
+       margin up.
+     - The tree changes are measured apart: revision A is built with the
+       release 1.1 RTL and only the tree changes, and its power is taken by
+       sign-off before the RTL measures are judged. Downsizing logic with
+       slack stays in reserve.
+     - Run A19 (tree changes alone) and runs A20 and B14 (release 2.0), each
+       with sign-off power and the breakdown.
+   * - U2
+     - moderate
+     - Savings were figured at 5.4 uW a register, where the wide banks draw
+       4.3 to 4.6 uW; the gates open on 49 to 54% of clocks, not 46%; the
+       smaller banks back about 1 mW, not 1 to 2; the leaf figures were not
+       in the breakdown; new enable registers and gate copies were left out.
+     - The measures table gives savings from the breakdown's own bank
+       figures, with the new registers and gates as costs, and the run
+       records give the measured figures by unit and kind.
+     - Breakdown of the release 2.0 sign-off power against release 1.1's,
+       in the run records.
+   * - U3
+     - serious
+     - Skew has three causes (long gated trees, tap means apart on
+       sign-off's extraction, the spare flip-flops at the east edge); gate
+       copies address the first only, and the new product gate drives 176
+       registers a lane.
+     - Gate copies by tap group, a bound on the skew within each tap's
+       tree, the tap balance on the extracted routes as before, and the
+       spare flip-flops reported apart; the figures reached are recorded
+       with each attempt.
+     - Clock report with sign-off's parasitics at the slow corner, both
+       revisions.
+   * - U4
+     - moderate
+     - Leaving the spare flip-flops out of the register spread could report
+       0.15 ns with an unchanged tree, while a later metal fix would use a
+       spare at the spread's edge.
+     - The clock report gives the spares a line of their own with how many
+       lie outside the registers' range and by how much, and the
+       specification says so.
+     - Clock report, both revisions.
+   * - U5
+     - moderate
+     - The read-data gate sits on the capture side of each SRAM's read
+       path, so the lead that the SRAM clock pin is hung for changes, and
+       one line store of B11 already led by only 0.09 ns.
+     - The SRAM clock pin is hung for the arrival at its read-data
+       registers behind their gate; the lead must end between 0.30 and
+       0.50 ns, which the clock report checks for every SRAM.
+     - Clock report's SRAM lines and sign-off's setup slack of the read
+       paths, both revisions.
+   * - U6
+     - serious
+     - A gate on TDATA of the east ports has an enable that the locked
+       testbench cannot see (TDATA between beats is free), so its mutant
+       would survive; the read-data gates give mutants that only the
+       macros' behaviour makes harmless.
+     - The TDATA gate is left out (it saved 0.18 mW). The mutant draw is
+       run on the release 2.0 RTL before the layouts; its survivors are
+       listed.
+     - Sign-off's mutants on the release 2.0 RTL: at least 85% over all
+       logic and 70% in control logic.
+   * - U7
+     - moderate
+     - Putting ``sg13g2_buf_4`` in the tree builder's list could make it a
+       root or a level above the leaves, slowing the trees and the
+       ``fs_clk`` ports.
+     - The builder sizes each cell by its load; the run record counts the
+       tree's cells by kind and level, and the ``fs_clk`` port slack and
+       skew are judged by sign-off.
+     - Run A19's tree (buffers by kind), sign-off's slack and clocks groups.
+   * - U8
+     - minor
+     - 90% of B13's 74.879 mW is 67.391 mW, so a figure of 67.395 mW would
+       pass the 67.4 mW goal while being less than 10% below release 1.1.
+     - The project holds revision B to 67.39 mW in its own reading of the
+       power figure; the goal in the limits stays as locked.
+     - Sign-off's power figure of revision B, compared in the run record.
+   * - U9
+     - minor
+     - The breakdown's logic count (29,984 and 6,700) did not add up to
+       its 38,146 cells, and the still banks included ``sync_run_q``,
+       clocked at a fifth of the rate.
+     - Counts corrected; the breakdown script keeps only banks clocked on
+       every edge (1,583 registers in 163 banks, 7.3 mW).
+     - The specification's tables against the script's output.
+   * - U10
+     - minor
+     - The specification still gave release 1.0's cell and register counts,
+       said gates sit only on channel and configuration banks, called rtl/
+       frozen, had no release 2.0 row, and said no gate stands between an
+       SRAM pin and its register.
+     - Structure, Memories, Clocks, resets and modes, RTL freeze and Change
+       history are updated for release 2.0.
+     - Reading of the changed sections.
+   * - U11
+     - minor
+     - Gate copies are new cells with no RTL counterpart, extending their
+       enable and ``scan_en`` nets into other tap groups after placement.
+     - The equivalence proofs run on the final netlist with the copies in;
+       the gating checks and fanout limits are judged by sign-off.
+     - make equiv on both revisions, sign-off's equiv, rtl, slack and
+       electrical groups.

@@ -51,8 +51,10 @@ Per-channel state sits in banks of four entries, read in the channel's turn
 and written back before its next turn. The multipliers, the interpolator, the
 comb and the SRAM ports are shared by the four channels of a lane.
 
-Synthesized at ``LANES`` = 2, the largest value, the design has 41,692 cells
-and 9,802 flip-flops (9,402 on ``core_clk`` and 400 on ``fs_clk``). The first
+Synthesized at ``LANES`` = 2, the largest value, the design of release 2.0
+has 39,926 cells and 9,826 flip-flops (9,426 on ``core_clk`` and 400 on
+``fs_clk``) behind 298 clock gates. Release 1.0 had 41,692 cells and 9,802
+flip-flops. The first
 estimate of about 95,000 cells assumed a datapath for each channel. Because
 four channels share one pipeline per lane, the planned size is the measured
 one, and nothing is added to reach the estimate.
@@ -298,8 +300,11 @@ A line-store word holds samples at ``[9:0]``, ``[19:10]`` and ``[29:20]`` and
 in ``[31:30]`` the slot of a line start plus one (0 for none). L is at most
 1137, which needs 379 words. Each store reads and writes one word for every
 three grid samples, so a single port serves it. Read data of every SRAM is
-registered at once beside the macro's pins, with no gate between pin and
-register. A coefficient write uses the macro's bit mask to write one 12-bit
+registered at once beside the macro's pins, with no logic between pin and
+register. The register loads only in the cycle after a read, through a
+clock gate that the wrapper's registered read enable opens, because the
+macro's output changes only at the end of a read and holds through idle and
+write cycles. A coefficient write uses the macro's bit mask to write one 12-bit
 field (taps 0 to 3 at bits ``[12t+11:12t]``). ``A_DLY`` is tied high and the
 BIST port is held inactive.
 
@@ -324,8 +329,9 @@ scan flip-flop after the floorplan. There are 16 chains: chains 0 to 14 on
 ``core_clk`` and chain 15, the pass-through registers, on ``fs_clk``. Chains
 are stitched once, by placement, after the first global placement of
 revision A, and revision B applies the same order. Clock gates sit on the
-per-channel register banks and on the configuration registers, with
-``scan_en`` as their test enable.
+per-channel register banks, the configuration registers and, from release
+2.0, on the banks that load only on an event (Workload power), with
+``scan_en`` as their test enable, so every register shifts in ``shift``.
 
 Timing budgets
 --------------
@@ -650,12 +656,12 @@ A later change to rtl/ needs a reason from a sign-off report, a review
 finding, a failing test or a change of this specification, and that reason
 is given in its commit message and in the design review table.
 
-rtl/ and the flow scripts stay frozen for release 1.1, so that make rebuilds
-the release 1.0 layouts from them. The colour killer (Change history) is the
-RTL and testbench patch eco/colour_killer.patch, which make applies to a copy
-of rtl/ and tb/ for the release 1.1 synthesis, bench and proofs, and a
-metal-only change of the release 1.0 layouts (see the change plan for
-release 1.1).
+rtl/ and the flow scripts stayed frozen for release 1.1, which was the RTL
+and testbench patch of the colour killer on a copy and a metal-only change
+of the release 1.0 layouts (see the change plan for release 1.1). Release
+2.0 is a full-layer re-spin: the colour killer is in rtl/, and the power
+measures of "Workload power" changed it, each with its reason in the
+change history and the design review (findings U1 to U11).
 
 Change history
 --------------
@@ -672,4 +678,17 @@ Release      Change and reason
              unlocked source. Y, the flags, QUAD, VSW, ``tdest``, read
              responses and every beat with LOCK = 1 are unchanged. Built as
              a metal-only change of the release 1.0 layouts with spare cells.
+2.0          Colour killer in the RTL of ``scr_lane_output``, as release 1.1
+             built it. Workload power at least 10% below release 1.1
+             (Workload power): each bank that the release 1.1 breakdown
+             shows clocked on every edge while still gets a clock gate on
+             its load condition. The lane input queue gets a gate for each
+             entry, on its write, and the group registers one on the group
+             start. The SRAM read-data registers load only in the cycle
+             after a read. The comb's event stages load on the kind of the
+             event entering them, the interpolator's products on a grid
+             sample, the read-event data on a read, the step divider while
+             it runs, and the drop count on a drop or clear. Function,
+             ports, clocks and constraints are unchanged. Clock gates are
+             copied by tap group in layout, for the 0.15 ns skew target.
 ===========  ==============================================================
