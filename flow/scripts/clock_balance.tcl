@@ -120,6 +120,141 @@ end_change
 # path and the SRAM input hold gain that lead, and the SRAM input setup,
 # which has time to spare, pays for it.
 set lead $::env(SRAM_CLOCK_LEAD)
+
+# Where no tree net within reach comes near the aim, give the SRAM a branch
+# of its own: delay buffers beside its clock pin, fed from the earliest net
+# of its tap's tree that has room, as many as bring the pin nearest the aim.
+# Returns the net that the pin should take: the branch's, or the best tree
+# net if the branch comes no nearer.
+proc sram_branch_from {inst target best best_gap margin} {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set source NULL
+  foreach net [tree_nets [tap_net_of [$clock_pin getNet]]] {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [net_loads $net] < 8 && [arrival_of $net] < $target - $margin} {
+      set source $net
+      break
+    }
+  }
+  # Else climb from the tap past its delay buffers, which the balance may
+  # take out later, to the trunk
+  if {$source eq "NULL"} {
+    set net [tap_net_of [$clock_pin getNet]]
+    while {$source eq "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+      if {[string match clock_delayed_* [$net getName]]} {
+        continue
+      }
+      if {[net_driver $net] ne "NULL" && [net_loads $net] < 8 && [arrival_of $net] < $target - $margin} {
+        set source $net
+      }
+    }
+  }
+  if {$source eq "NULL"} {
+    puts "$name: no clock net early enough for a branch"
+    return $best
+  }
+  set box [$clock_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set base clock_sram_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
+  while {[$::block findInst ${base}_1] ne "NULL"} {
+    append base _again
+  }
+  set upper $source
+  set buffers {}
+  set nets {}
+  set chosen $best
+  set old_net [$clock_pin getNet]
+  for {set count 1} {$count <= 8} {incr count} {
+    set buffer [odb::dbInst_create $::block $master ${base}_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${base}_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+    lappend nets $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics [expr {$::routed ? "-global_routing" : "-placement"}]
+    set at [clock_arrival [get_pins $name/A_CLK]]
+    set gap [expr {abs($at - $target)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set chosen $count
+    }
+    if {$at > $target} {
+      break
+    }
+    set upper $net
+  }
+  $clock_pin disconnect
+  $clock_pin connect $old_net
+
+  # Keep the buffers up to the best count, remove the rest
+  if {$chosen eq $best} {
+    set keep 0
+  } else {
+    set keep $chosen
+  }
+  foreach buffer [lrange $buffers $keep end] net [lrange $nets $keep end] {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  if {$keep == 0} {
+    puts [format "%s: a branch comes no nearer the aim" $name]
+    return $best
+  }
+  puts [format "%s: branch of %d buffers from %s, %.3f ns from the aim" $name $keep [$source getName] $best_gap]
+  set ::branch_gap $best_gap
+  return [lindex $nets [expr {$keep - 1}]]
+}
+
+# Take out a branch, from the net at its end up to the tree
+proc remove_branch {net} {
+  while {[string match clock_sram_* [$net getName]]} {
+    set buffer [[net_driver $net] getInst]
+    set upper [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+# A branch that ends too far from the aim, because its first buffer already
+# comes late, starts again from an earlier net. The nearest one is kept.
+proc sram_branch {inst target best best_gap} {
+  set results {}
+  foreach margin {0.1 0.2 0.3} {
+    set net [sram_branch_from $inst $target $best $best_gap $margin]
+    if {$net eq $best} {
+      continue
+    }
+    if {$::branch_gap <= $::env(CLOCK_TAP_TOLERANCE)} {
+      return $net
+    }
+    lappend results [list $::branch_gap $margin]
+    remove_branch $net
+  }
+  if {![llength $results]} {
+    return $best
+  }
+  set margin [lindex [lsort -real -index 0 $results] 0 1]
+  return [sram_branch_from $inst $target $best $best_gap $margin]
+}
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -171,6 +306,9 @@ foreach inst $srams {
     }
   }
   set old_net [$clock_pin getNet]
+  if {$best_gap > $::env(CLOCK_TAP_TOLERANCE)} {
+    set best [sram_branch $inst $target $best $best_gap]
+  }
   if {$best ne $old_net} {
     $clock_pin disconnect
     $clock_pin connect $best
