@@ -466,8 +466,13 @@ gains or loses one. A tree net that the tree builder leaves with more than
 The SRAM clock pins are then moved within their tap's tree to the net whose
 arrival comes nearest to the mean arrival at their read-data registers less
 0.4 ns (see Timing budgets), within 300 um of the pin and the fanout limit.
-Each SRAM's lead on its read-data registers must end between 0.30 and
-0.50 ns at the slow corner with sign-off's parasitics.
+Where no tree net within reach comes within half a delay buffer of that
+aim, the SRAM gets a branch of its own: ``sg13g2_buf_8`` delay buffers
+beside its clock pin, fed from the earliest net of its tap's tree that has
+room for a load, or from the trunk above the tap's delay buffers, as many as
+bring the pin nearest the aim. Each SRAM's lead on its read-data registers
+must end between 0.30 and 0.50 ns at the slow corner with sign-off's
+parasitics.
 
 The target is a register skew of at most 0.15 ns for ``core_clk`` at the
 slow corner, in both revisions, measured as the spread of insertion delay

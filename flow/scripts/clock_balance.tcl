@@ -168,7 +168,7 @@ proc sram_branch_from {inst target best best_gap margin} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
   set base clock_sram_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
-  while {[$::block findInst ${base}_1] ne "NULL"} {
+  while {[$::block findNet ${base}_1] ne "NULL"} {
     append base _again
   }
   set upper $source
@@ -177,7 +177,7 @@ proc sram_branch_from {inst target best best_gap margin} {
   set chosen $best
   set old_net [$clock_pin getNet]
   for {set count 1} {$count <= 8} {incr count} {
-    set buffer [odb::dbInst_create $::block $master ${base}_$count]
+    set buffer [odb::dbInst_create $::block $master [string map {clock_sram_ clock_branch_} $base]_$count]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $::block ${base}_$count]
