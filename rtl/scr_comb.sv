@@ -92,9 +92,11 @@ module scr_comb (
   logic [9:0]    store_c [4];
 
   event_kind_t   stage_kind [1:4];
-  /* verilator lint_off MULTIDRIVEN */
   event_fields_t stage_fields [1:4];
-  /* verilator lint_on MULTIDRIVEN */
+  event_fields_t stage1_fields_q;
+  event_fields_t stage2_fields_q;
+  event_fields_t stage3_fields_q;
+  event_fields_t stage4_fields_q;
   logic [9:0]    stage4_b;
   logic          stage4_mb;
   logic [9:0]    stage4_c;
@@ -365,23 +367,28 @@ module scr_comb (
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    stage_fields[1] <= event_fields;
+    stage1_fields_q <= event_fields;
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    stage_fields[2] <= stage_fields[1];
+    stage2_fields_q <= stage_fields[1];
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    stage_fields[3] <= stage_fields[2];
+    stage3_fields_q <= stage_fields[2];
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    stage_fields[4] <= stage_fields[3];
+    stage4_fields_q <= stage_fields[3];
     stage4_b <= store_b[stage_fields[3].channel];
     stage4_mb <= store_mb[stage_fields[3].channel];
     stage4_c <= store_c[stage_fields[3].channel];
   end
+
+  assign stage_fields[1] = stage1_fields_q;
+  assign stage_fields[2] = stage2_fields_q;
+  assign stage_fields[3] = stage3_fields_q;
+  assign stage_fields[4] = stage4_fields_q;
 
   // Push and pop the flag queue
   assign count_now = queue_count[stage_fields[4].channel];

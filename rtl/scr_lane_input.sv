@@ -42,9 +42,7 @@ module scr_lane_input (
   logic        in_config_q;
   logic [39:0] in_data_q;
 
-  /* verilator lint_off MULTIDRIVEN */
-  logic [40:0] fifo_q [8];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [40:0] fifo_entry [8];
   logic [3:0]  write_pointer_q;
   logic [3:0]  read_pointer_q;
   logic [3:0]  fill;
@@ -100,14 +98,13 @@ module scr_lane_input (
   assign fill       = write_pointer_q - read_pointer_q;
   assign fifo_full  = fill[3];
   assign fifo_write = in_valid_q & ~fifo_full;
-  assign head       = fifo_q[read_pointer_q[2:0]];
+  assign head       = fifo_entry[read_pointer_q[2:0]];
 
   // Gate each entry by its write
-  // Every entry has a clock of its own, so each element of fifo_q is written
-  // by its own block and the bank keeps its name.
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
-    logic entry_write;
-    logic entry_clk;
+    logic        entry_write;
+    logic        entry_clk;
+    logic [40:0] fifo_q;
 
     assign entry_write = fifo_write & (write_pointer_q[2:0] == 3'(entry));
 
@@ -119,8 +116,10 @@ module scr_lane_input (
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_q[entry] <= {in_config_q, in_data_q};
+      fifo_q <= {in_config_q, in_data_q};
     end
+
+    assign fifo_entry[entry] = fifo_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
