@@ -49,8 +49,14 @@ set clones 0
 set over 1
 while {$over} {
   set over 0
-  foreach name [dict keys $taps] {
-    foreach root [concat [list [dict get $taps $name]] [gate_nets_below [dict get $taps $name]]] {
+  set tap_nets {}
+  foreach net [$block getNets] {
+    if {[regexp {^clock_lane\d_(west|east)\d(_clone\d*)*$} [$net getName]]} {
+      lappend tap_nets $net
+    }
+  }
+  foreach tap_net $tap_nets {
+    foreach root [concat [list $tap_net] [gate_nets_below $tap_net]] {
       foreach net [tree_nets $root] {
         if {[net_loads $net] <= 8} {
           continue

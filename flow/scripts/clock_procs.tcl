@@ -96,7 +96,7 @@ proc net_loads {net} {
 
 # Tap net above a tree net
 proc tap_net_of {net} {
-  while {![regexp {^clock_lane\d_(west|east)\d(_clone)?$} [$net getName]]} {
+  while {![regexp {^clock_lane\d_(west|east)\d(_clone\d*)*$} [$net getName]]} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
@@ -156,6 +156,17 @@ proc output_net {inst} {
   return NULL
 }
 
+# Copies of a tap's buffer, made where its net was over the fanout limit
+proc tap_clones {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp "^clock_trunk_${name}(_clone\\d*)+\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # Add a delay buffer at the input of a tap
 proc add_tap_delay {name} {
   set tap [$::block findInst clock_trunk_$name]
@@ -175,8 +186,7 @@ proc add_tap_delay {name} {
   [$buffer findITerm A] connect $upper
   [$buffer findITerm X] connect $net
   $input connect $net
-  set clone [$::block findInst clock_trunk_${name}_clone]
-  if {$clone ne "NULL"} {
+  foreach clone [tap_clones $name] {
     [$clone findITerm A] disconnect
     [$clone findITerm A] connect $net
   }
@@ -188,8 +198,7 @@ proc remove_tap_delay {name} {
   set buffer [lindex [tap_delays $name] 0]
   set net [$input getNet]
   set upper [[$buffer findITerm A] getNet]
-  set clone [$::block findInst clock_trunk_${name}_clone]
-  if {$clone ne "NULL"} {
+  foreach clone [tap_clones $name] {
     [$clone findITerm A] disconnect
     [$clone findITerm A] connect $upper
   }
@@ -205,9 +214,8 @@ proc tap_samples {} {
   set samples {}
   foreach name [dict keys $::taps] {
     set registers [registers_below [dict get $::taps $name]]
-    set clone [$::block findNet clock_${name}_clone]
-    if {$clone ne "NULL"} {
-      lappend registers {*}[registers_below $clone]
+    foreach clone [tap_clones $name] {
+      lappend registers {*}[registers_below [[$clone findITerm X] getNet]]
     }
     set registers [lsort $registers]
     set step [expr {max(1, [llength $registers] / 40)}]
