@@ -21,7 +21,10 @@ foreach bterm [$block getBTerms] {
   lassign [$load getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diodes
 }
 global_connect
