@@ -3,13 +3,13 @@
 estimate_parasitics -placement
 buffer_ports
 
-# Keep every port on its own buffer. Later timing repair otherwise moves a
-# load beside the buffer (the reset synchronizer onto core_rst_n in A26).
-# The clock ports are left out, since the trees start on their nets.
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name ni {core_clk fs_clk}} {
-    set_dont_touch [get_nets -of_objects $port]
+# Keep every signal port on its own buffer. Later timing repair otherwise
+# moves a load beside the buffer (the reset synchronizer onto core_rst_n in
+# A26). The clock ports are left out, since the trees start on their nets.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {SIGNAL} && [$net getName] ni {core_clk fs_clk}} {
+    $net setDoNotTouch 1
   }
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
