@@ -218,6 +218,21 @@ pins-1.1-bad:
 	@$(call must_fail,$(CHECK_DIR)/pins_1_1_bad.diff,s0_axis_tdata\[0\],$(CHECK_DIR)/pins_1_1_bad.txt)
 	@$(call finish,$(CHECK_DIR)/pins_1_1_bad.txt)
 
+# Hand-off views against those of release 1.1. Give the folder of release
+# 1.1's views of the same revision, for example
+# make REV=b handoff-compare HANDOFF_1_1=/path/to/release_1_1/scr_b/handoff
+# The comparison fails with 1 where the abstract differs and with 2 on an
+# unreadable view.
+HANDOFF_1_1 ?=
+
+.PHONY: handoff-compare
+
+handoff-compare:
+	@test -n "$(HANDOFF_1_1)" || { echo "FAIL: HANDOFF_1_1 is empty, give the folder of release 1.1's hand-off views of revision $(REV) on the command line"; exit 1; }
+	@$(call begin,$(CHECK_DIR)/handoff_compare.txt,Hand-off views of revision $(REV) against release 1.1)
+	@$(PYTHON) tests/handoff/compare_release.py $(HANDOFF_1_1)/ $(REV_DIR)/handoff | tee -a $(CHECK_DIR)/handoff_compare.txt; \
+	  status=$$?; $(call finish,$(CHECK_DIR)/handoff_compare.txt); exit $$status
+
 # Mutants of the colour killer, each caught by the bench
 .PHONY: killer-mutants killer-mutants-weak
 
