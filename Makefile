@@ -221,7 +221,7 @@ ci-checks:
 	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants killer-mutants-weak
 
 ci-checks-a:
-	$(MAKE) REV=a equiv
+	$(MAKE) REV=a equiv equiv-merge-bad
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
 	$(MAKE) REV=a pins-1.1 pins-1.1-bad
 	$(MAKE) REV=a handoff handoff-bad

@@ -183,12 +183,30 @@ equiv:
 	@$(call need,$(FINAL_DEF))
 	@$(call final_netlist,$(FINAL_DEF),$(CHECK_DIR)/scr_top.final.v)
 	@mkdir -p $(EQUIV_DIR)/netlist
-	@tclsh tests/netlist/drop_ports.tcl $(CHECK_DIR)/scr_top.final.v $(EQUIV_DIR)/netlist/scr_top.v scan_out
+	@tclsh tests/netlist/drop_ports.tcl $(CHECK_DIR)/scr_top.final.v $(EQUIV_DIR)/scr_top.ports.v scan_out
+	@$(PYTHON) tests/netlist/merge_gate_copies.py $(EQUIV_DIR)/scr_top.ports.v $(EQUIV_DIR)/netlist/scr_top.v | tee -a $(CHECK_DIR)/equiv.txt
 	@echo "Proving, log in $(EQUIV_DIR)"
 	@( $(call prove_equal,$(EQUIV_DIR),$(LIBS_SLOW),$(abspath $(CHECK_RTL)),scan_out,$(CHECK_CLOCKS),scan_en 0 test_mode 0) ) \
 	  > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
 	  tail -1 $(EQUIV_DIR)/run.log | tee -a $(CHECK_DIR)/equiv.txt; \
 	  echo "Exit status $$status" | tee -a $(CHECK_DIR)/equiv.txt; $(call finish,$(CHECK_DIR)/equiv.txt); exit $$status
+
+# The merge of the clock gate copies on a netlist in which one copy's
+# enable comes from another net, which it must refuse
+.PHONY: equiv-merge-bad
+
+equiv-merge-bad:
+	@$(call begin,$(CHECK_DIR)/equiv_merge_bad.txt,Clock gate copies of revision $(REV) with one enable moved)
+	@$(call need,$(EQUIV_DIR)/scr_top.ports.v)
+	@mkdir -p $(CHECK_DIR)/merge_bad
+	@awk 'BEGIN { done = 0 } /sg13g2_slgcp_1 .*_lane[01]_(west|east)[0-9] / && !done { copy = 1 } \
+	  copy && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(scan_en)"); copy = 0; done = 1 } { print }' \
+	  $(EQUIV_DIR)/scr_top.ports.v > $(CHECK_DIR)/merge_bad/scr_top.v
+	@if $(PYTHON) tests/netlist/merge_gate_copies.py $(CHECK_DIR)/merge_bad/scr_top.v $(CHECK_DIR)/merge_bad/merged.v \
+	  > $(CHECK_DIR)/merge_bad/merge.log 2>&1; then \
+	  echo "FAIL: the merge took a copy with another enable" | tee -a $(CHECK_DIR)/equiv_merge_bad.txt; exit 1; fi
+	@$(call must_fail,$(CHECK_DIR)/merge_bad/merge.log,REFUSED .*GATE trace,$(CHECK_DIR)/equiv_merge_bad.txt)
+	@$(call finish,$(CHECK_DIR)/equiv_merge_bad.txt)
 
 # Signal pins of the final layout against those of release 1.1, which
 # every later release keeps: name, direction, layer, shape, place and order.
