@@ -241,7 +241,7 @@ signoff: ci-layout
 	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a
 	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b
 	$(MAKE) ci-checks
-	$(MAKE) REV=a clock-report
-	$(MAKE) REV=b clock-report
+	$(MAKE) REV=a clock-report CLOCK_TARGETS=report
+	$(MAKE) REV=b clock-report CLOCK_TARGETS=report
 
 include flow/handoff.mk

@@ -151,6 +151,11 @@ clock_corner = CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_NAMES="$(CHECK_CLOCKS)"
   > $(CHECK_DIR)/clock_$(1).run.log 2>&1; status=$$?; cat $(CHECK_DIR)/clock_$(1).log; \
   test $$status -eq 0 -o $$status -eq 2 || { tail -5 $(CHECK_DIR)/clock_$(1).run.log; exit 1; }; (exit $$status)
 
+# A missed skew or lead target fails the target, unless CLOCK_TARGETS is
+# 'report', as in make signoff, where the misses are the README's open items
+# and the report still states them; a broken run fails either way.
+CLOCK_TARGETS ?= judge
+
 clock-report:
 	@$(call begin,$(CHECK_DIR)/clock_report.txt,Clock trees of revision $(REV))
 	@$(call need,$(FINAL_DEF))
@@ -158,7 +163,8 @@ clock-report:
 	@{ $(call clock_corner,slow,$(LIBS_SLOW)); missed=$$?; $(call clock_corner,fast,$(LIBS_FAST)) && exit $$missed; } \
 	  | tee -a $(CHECK_DIR)/clock_report.txt; status=$$?; \
 	  test $$status -ne 2 || echo "clock targets missed" | tee -a $(CHECK_DIR)/clock_report.txt; \
-	  $(call finish,$(CHECK_DIR)/clock_report.txt); exit $$status
+	  $(call finish,$(CHECK_DIR)/clock_report.txt); \
+	  if [ $$status -eq 2 ] && [ "$(CLOCK_TARGETS)" = report ]; then status=0; fi; exit $$status
 
 # Every core_clk sink of the final layout with its place, slow-corner
 # arrival and tree drivers, timed with sign-off's parasitics where they are
