@@ -5,12 +5,13 @@ Sandstone-SCR is delivered as one flat block in two revisions. Both are built
 from the same RTL and the same synthesized netlist, with the same scan chain
 order, and differ only in the position of the east edge.
 
-Release 1.1 is a metal-only change of the release 1.0 layouts (the colour
-killer, see "Spares used by release 1.1" below). Its cells, pins, clock tree,
-power grid and every net but the touched ones are those of release 1.0, so
-the figures below, which come from the release 1.0 layouts of runs A16 and
-B11, hold for release 1.1 unless a section says otherwise. The hand-off
-views are made from the release 1.1 layouts and pass the same checks.
+Release 2.0 is a full-layer re-spin of both revisions: the colour killer of
+release 1.1 is in the RTL, and clock gates on the register banks that the
+workload clocks while their data stay still take the workload power about
+20% below release 1.1 (see "Power and supplies"). The pins of both revisions
+are those of release 1.1 in place, layer and order (``make pins-1.1``
+compares them), and the spare cells are the same and free again. The
+figures below come from the release 2.0 layouts of runs A27 and B17.
 
 Revisions
 ---------
@@ -53,26 +54,26 @@ pin to 12 taps and a local tree below each tap, and ``fs_clk`` reaches the
 two pass-through banks through a tree of its own. Balance the chip's clocks
 to the block's insertion delay below, the mean arrival at the registers that
 the port budgets count from. The figures come from the whole sign-off runs
-of A16 and B11 at commit 1913dc8.
+of A27 and B17 (release 2.0).
 
 ========  ========  ==============  ==============  ==============
 Revision  Clock     Slow (ns)       Typical (ns)    Fast (ns)
 ========  ========  ==============  ==============  ==============
-A         core_clk  1.969           1.263           0.866
-A         fs_clk    0.804           0.513           0.349
-B         core_clk  2.103           1.341           0.918
-B         fs_clk    0.825           0.543           0.382
+A         core_clk  1.682           1.083           0.744
+A         fs_clk    0.921           0.590           0.401
+B         core_clk  1.823           1.185           0.820
+B         fs_clk    0.827           0.522           0.351
 ========  ========  ==============  ==============  ==============
 
-At the slow corner the ``core_clk`` registers see the clock between 1.855
-and 2.095 ns in revision A and between 2.002 and 2.170 ns in revision B
-(0.816 to 0.924 and 0.882 to 0.964 ns at the fast corner), so the register
-skew is 0.241 and 0.168 ns. The SRAM clock pins lead the registers' mean by
-0.368 ns (A) and 0.329 ns (B) at the slow corner. Clock edges at the
-registers take at most 63 ps (A) and 69 ps (B). Timing slack in these runs is +0.789 ns (A) and +0.732 ns (B) for
-``core_clk`` setup at the slow corner and +0.082 and +0.081 ns for hold at
-the fast corner. ``fs_clk`` has +2.322 and +2.225 ns of setup and +0.105 and
-+0.130 ns of hold.
+The ``core_clk`` insertion delay is 0.29 ns (A) and 0.28 ns (B) shorter than
+in release 1.1 at the slow corner. At the slow corner the ``core_clk``
+registers see the clock between 1.612 and 1.790 ns in revision A and
+between 1.721 and 1.936 ns in revision B (0.709 to 0.810 and 0.777 to 0.860
+ns at the fast corner), so the register skew is 0.178 and 0.215 ns. Every
+SRAM clock pin leads its read-data registers by 0.30 to 0.50 ns in A; in B
+two line stores of lane 0 lead by 0.51 and 0.64 ns. Timing slack is +0.836
+ns (A) and +0.702 ns (B) for ``core_clk`` setup at the slow corner and
++0.070 and +0.076 ns for hold at the fast corner.
 
 Power and supplies
 ------------------
@@ -81,17 +82,22 @@ The supply pins are VDD and VSS, the upright TopMetal1 straps of the grid
 (103 VDD and 99 VSS pin shapes in revision A, 97 and 93 in revision B).
 Feed them over their full length from the chip's TopMetal2 grid. On the
 bench workload at 125 MHz, sign-off gives the power below at the typical
-corner, with the parasitics of the final layout.
+corner, with the parasitics of the final layout; release 1.1's figures in
+brackets.
 
-========  =========  =========  ===========  =========  ================
-Revision  Total      Clock      SRAMs        Leakage    Static drop
-========  =========  =========  ===========  =========  ================
-A         73.7 mW    20.8 mW    5.6 mW       0.02 mW    0.084% (1.0 mV)
-B         74.9 mW    21.6 mW    5.6 mW       0.02 mW    0.092% (1.1 mV)
-========  =========  =========  ===========  =========  ================
+========  ===============  ===============  ===========  =========  ================
+Revision  Total            Clock network    SRAMs        Leakage    Static drop
+========  ===============  ===============  ===========  =========  ================
+A         58.7 mW (73.7)   14.9 mW (20.8)   5.6 mW       0.02 mW    0.077% (0.9 mV)
+B         59.6 mW (74.9)   15.2 mW (21.6)   5.6 mW       0.02 mW    0.104% (1.3 mV)
+========  ===============  ===============  ===========  =========  ================
 
 The drop is the block's own with ideal supplies at the straps, which leaves
-nearly all of the 2.5% budget to the chip's grid.
+nearly all of the 2.5% budget to the chip's grid. Release 2.0 draws about
+21% less than release 1.1 on the same workload, mostly in the registers'
+clock pins and the leaf buffers of the clock tree, so the chip's supply and
+its clock budget for the block can be lowered by that much; a workload that
+moves more data or writes the configuration more often gains less.
 
 Resets and test
 ---------------
@@ -110,13 +116,13 @@ Shift runs at 25 MHz (both clocks at 40 ns) with ``scan_en`` and
 ``test_mode`` high. Chains are stitched once on revision A and revision B
 takes over their order, so both revisions share one scan netlist order and
 one pattern set. The lengths below are those that ``make scan-sim`` traced
-through the final netlists of runs A16 and B11, and no chain inverts.
+through the final netlists of runs A27 and B17, and no chain inverts.
 
 ==========  ==========  ====================================================
 Chains      Clock       Length
 ==========  ==========  ====================================================
-0 to 14     core_clk    626 (chains 0, 5 and 10) or 627 flip-flops, 9,402
-                        in all
+0 to 14     core_clk    628 (chains 0, 1, 3, 5, 6, 8, 10, 11 and 13) or
+                        629 flip-flops, 9,426 in all
 15          fs_clk      400 flip-flops, the pass-through registers
 ==========  ==========  ====================================================
 
@@ -192,57 +198,49 @@ To use a spare cell in a metal-only change:
   with each layout.
 * The floorplan check refuses a spare whose inputs are off their ties or
   whose output is read, unless it is given the list of used spares
-  (``CHECK_USED_SPARES``, which ``make check-floorplan`` sets to the list
-  that the metal-only stage writes).
+  (``CHECK_USED_SPARES``), which a metal fix writes.
 
-Spares used by release 1.1
+Spare cells in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The colour killer of release 1.1 uses these spares, found by the stage
-``make REV=a colour-killer`` (list in ``build/scr_a/colour_killer/used_spares.txt``).
-Every other cluster, and every ``nand2_1``, ``xor2_1``, ``a21oi_1`` and
-flip-flop, is still free.
+Release 2.0 carries the same 24 clusters of 31 cells as release 1.0, in the
+same places of the floorplan, and all of them are free again: the colour
+killer that release 1.1 built from 43 (A) and 45 (B) spares is now logic of
+the RTL. The spare flip-flops' clock arrival lies within the registers'
+range (one of revision A's at its edge) at the slow corner.
 
-========  =========  ==========================================  ==========================================
-Revision  Cluster    Used                                        Left of these kinds
-========  =========  ==========================================  ==========================================
-A         c08        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 inv_2, 2 buf_2
-A         c09        3 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8,       1 nor2_1, 1 inv_2, 1 buf_2
-                     1 buf_2
-A         c14        3 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 nor2_1, 1 inv_2, 2 buf_2
-A         c19        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 inv_2, 2 buf_2
-B         c08        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8        1 inv_2, 2 buf_2
-B         c09        3 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8,       1 nor2_1, 1 inv_2
-                     2 buf_2
-B         c14        3 nor2_1, 3 inv_2, 1 mux2_1, 1 buf_8        1 nor2_1, 1 inv_2, 1 mux2_1, 1 buf_8,
-                                                                 2 buf_2
-B         c19        4 nor2_1, 3 inv_2, 2 mux2_1, 2 buf_8,       1 inv_2, 1 buf_2
-                     1 buf_2
-B         c20        1 mux2_1, 1 buf_8                           4 nor2_1, 4 inv_2, 1 mux2_1, 1 buf_8,
-                                                                 2 buf_2
-========  =========  ==========================================  ==========================================
+What changed for the chip in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The east clusters of both lanes (c08, c09, c19, c20) and c14 hold few free
-``nor2_1`` and ``mux2_1`` cells after release 1.1, so a later fix at the
-east outputs takes its gates from the lane-band clusters further west or
-from the ``nand2_1`` cells that are still free there.
-
-East outputs in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The C field (``mN_axis_tdata[21:11]``) of a video beat whose LOCK is 0 is
-0 in release 1.1 (interface description, "Video beat"); every other bit,
-``tvalid``, ``tdest`` and read responses are those of release 1.0. The
-killer gates sit in front of the D pins of the east registers, so the
-clock-to-output paths of the east ports, their pins and their place in the
-abstract are those of release 1.0. The setup slack of the C registers' own
-input paths fell by 0.4 to 1.0 ns and is still positive at every corner.
+* Pins: identical to release 1.1 in name, direction, layer, shape and order
+  in both revisions (``make pins-1.1``, and the abstracts compared pin by pin
+  by ``tests/handoff/compare_release.py``: 593 pins identical).
+* Function: unchanged from release 1.1. The C field of a video beat whose
+  LOCK is 0 is 0, as in release 1.1, now from the RTL. ``tdata`` between
+  beats still follows the output register's input, as before.
+* Clock: the ``core_clk`` insertion delay is about 0.29 ns shorter (see
+  Clocks), so a chip balanced to release 1.1's figures must move its
+  ``core_clk`` arrival at the block by that much.
+* Power: about 21% lower on the workload (see Power and supplies).
+* Timing views: the same timing groups on every pin. The values at each
+  table's middle point changed on most arcs, by a few ps on average, and by
+  up to 0.76 ns on the setup of the west inputs (``s0_axis_tdata[27]`` at
+  the slow corner, from -0.70 to +0.06 ns), whose first registers moved
+  with the new clock tree. Clock to output fell by up to 0.63 ns on the
+  east and scan outputs. ``fsb_s2n_out[2]`` of revision A is driven by a
+  ``sg13g2_buf_1`` port buffer like its neighbours, where release 1.1 had a
+  ``buf_8``, so its view's middle point (a large load) gives 5.6 ns clock
+  to output against 2.5 ns; its budget of 3.75 ns at the specified 20 fF
+  is met with margin in sign-off. Minimum period and the clock-tree
+  figures of the views follow the shorter ``core_clk`` tree. The full
+  comparison is written by ``make REV=a handoff-compare
+  HANDOFF_1_1=FOLDER`` against release 1.1's views.
 
 Hand-off views
 --------------
 
 ``make REV=a handoff`` (or ``REV=b``) writes the views of a revision to
-``build/scr_a/handoff/`` from its release 1.1 layout, checks them and reads them
+``build/scr_a/handoff/`` from its release 2.0 layout, checks them and reads them
 back. Every view is made by a script from the final database, so a rebuilt
 layout gets its views from the same command.
 
@@ -267,8 +265,9 @@ Constraints       ``scr_top_func_slow.sdc``,   The mode constraints, with each p
                   ``scr_top_shift_fast.sdc``
 ================  ===========================  ===============================================  =============
 
-The figures below come from the final layouts of runs A16 and B11, the
-layouts of release 1.0, made into views by ``make handoff``.
+The figures below come from the final layouts of runs A27 and B17, the
+layouts of release 2.0, made into views by ``make handoff``, unless a
+paragraph names another run.
 
 Abstract
 ~~~~~~~~
@@ -291,6 +290,10 @@ the kit's antenna deck), so the abstract also keeps the writer's metal and
 cut areas of each pin's net and the cumulative ratio that the block's own
 wires reach (``ANTENNAMAXAREACAR``). The writer gives the same gate and
 diffusion areas.
+
+The table gives the figures of runs A16 and B11 (release 1.0); on the
+release 2.0 views the hand-off check finds every signal pin with its
+antenna data again, and the table was not measured anew.
 
 =======  =====  ===========================  ===================================
 Pins     Count  Area                         Ratio reached inside the block
@@ -340,7 +343,8 @@ it the long nets had a third of sign-off's resistance.
 ``make REV=a handoff-rc-compare`` compares each corner's SPEF with the one
 that sign-off extracted, where its run folder is there. The wire delay is
 the Elmore delay from the driver to the farthest load of the five nets of
-the largest capacitance.
+the largest capacitance. The table is that of runs A16 and B11 (release
+1.0); it was not run on release 2.0.
 
 ========  ======  ===========================  =======================
 Revision  Corner  Total wire capacitance       Wire delay, largest nets
@@ -372,19 +376,19 @@ each mode and corner. The shift-mode SDC has no budget that depends on the
 layout, so its two files differ only in their second line. That line names
 the layout and the commit of the checkout that made the file, for example::
 
-    # Made by handoff_sdc.tcl from scr_func.sdc on the final layout of revision A, commit 930086b, slow corner
+    # Made by handoff_sdc.tcl from scr_func.sdc on the release 2.0 layout of revision A, commit b5dd1be, slow corner
 
 =========  ========  ======  =================  =================
 Revision   Clock     Corner  Early arrival, ns  Late arrival, ns
 =========  ========  ======  =================  =================
-A          core_clk  Slow    1.9134             2.1148
-A          core_clk  Fast    0.7969             0.8808
-A          fs_clk    Slow    0.7764             0.8582
-A          fs_clk    Fast    0.3226             0.3565
-B          core_clk  Slow    2.0353             2.2496
-B          core_clk  Fast    0.8498             0.9393
-B          fs_clk    Slow    0.8067             0.8916
-B          fs_clk    Fast    0.3458             0.3821
+A          core_clk  Slow    1.6371             1.8095
+A          core_clk  Fast    0.6838             0.7557
+A          fs_clk    Slow    0.8965             0.9909
+A          fs_clk    Fast    0.3681             0.4069
+B          core_clk  Slow    1.7823             1.9699
+B          core_clk  Fast    0.7486             0.8274
+B          fs_clk    Slow    0.7966             0.8805
+B          fs_clk    Fast    0.3251             0.3594
 =========  ========  ======  =================  =================
 
 ``make handoff`` times the flat block with the flow's SDC and with the
@@ -429,22 +433,19 @@ worse of setup and hold.
 ========  =====  ======  =======  ========  ======  =======  ====  =====
 Revision  Mode   Corner  West in  East out  Bus in  Bus out  Scan  Reset
 ========  =====  ======  =======  ========  ======  =======  ====  =====
-A         func   Slow    2.1      3.2       2.5     3.4      3.6   2.3
-A         func   Fast    1.0      1.8       0.9     1.4      1.5   0.7
-A         shift  Slow    2.1      3.2       2.5     3.4      3.6   3.2
-A         shift  Fast    1.0      1.8       0.9     1.4      1.5   0.8
-B         func   Slow    2.3      3.0       4.9     6.7      4.6   3.3
-B         func   Fast    1.2      1.6       2.4     3.0      2.3   1.1
-B         shift  Slow    2.3      3.0       4.9     6.7      4.6   2.3
-B         shift  Fast    1.2      1.6       2.4     3.0      2.3   1.8
+A         func   Slow    2.0      3.1       4.2     5.9      4.8   3.1
+A         func   Fast    1.0      1.3       2.3     2.9      2.8   0.9
+A         shift  Slow    2.0      3.0       4.2     5.9      4.8   3.1
+A         shift  Fast    1.0      1.4       2.3     2.9      2.8   0.9
+B         func   Slow    2.4      3.2       3.2     2.5      2.9   4.3
+B         func   Fast    1.3      1.2       0.8     0.9      1.3   1.8
+B         shift  Slow    2.4      3.2       3.2     2.5      2.9   3.3
+B         shift  Fast    1.3      1.2       0.8     0.9      1.3   2.0
 ========  =====  ======  =======  ========  ======  =======  ====  =====
 
 The differences are in ps, and the scan column covers ``scan_in`` and
-``scan_out``. The largest is 6.7 ps, on the setup of ``fsb_n2s_out[17]`` of
-revision B at the slow corner. The root buffer of ``core_clk`` now stands
-at its pin in both revisions, so the view no longer lumps a long clock wire
-into the pin's capacitance, as it did with the tree builder's own tree
-(15.2 ps on revision A's east outputs before).
+``scan_out``. The largest is 5.9 ps, on the setup of ``fsb_s2n_out[10]`` of
+revision A at the slow corner.
 
 Read-back
 ~~~~~~~~~
@@ -457,10 +458,9 @@ Check                  Requirement
 =====================  ============================================================
 Link                   ``scr_top`` links, and every instance has a library cell
 Parasitics             In each corner's SPEF every driver with a load is annotated
-                       in full, and at most 616 (A) or 614 (B) drivers without
-                       a load lack parasitics (80 unused SRAM outputs, the 533
-                       or 531 spare outputs that release 1.1 leaves unused, 3
-                       tie cells whose loads it took)
+                       in full, and at most 656 drivers without a load lack
+                       parasitics (80 unused SRAM outputs and the 576 spare
+                       outputs)
 Constraints            ``scr_top_func_slow.sdc`` reads without error
 Abstract               Every netlist port is a pin, and VDD and VSS stand on
                        TopMetal1

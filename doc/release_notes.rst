@@ -1,6 +1,90 @@
 Sandstone-SCR release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 of Sandstone-SCR is commit @RELCOMMIT@. It is a full-layer
+re-spin of both revisions: the colour killer of release 1.1 is in the RTL,
+and the workload power is about 21% below release 1.1 in both revisions,
+against the 10% that the limits ask. @RELVERDICT@ The figures were recorded
+by whole runs with ``--record`` of the layouts of commit b5dd1be (A27 and
+B17).
+
+The colour killer in the base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The killer of release 1.1 (a video beat whose LOCK bit is 0 leaves with
+C = 0) is now RTL of ``scr_lane_output``, as the release 1.1 patch built
+it, synthesized with the rest; the spare cells that release 1.1 used are
+free again. The testbench and model of release 1.1, with its ``monochrome``
+run, are the locked ones and pass. The colour killer mutants (``make
+killer-mutants``) are caught 10 of 10, and survive a bench without the
+killer's checks (``make killer-mutants-weak``), which shows that the run
+can fail.
+
+Power measures
+~~~~~~~~~~~~~~
+
+The specification ("Workload power") derives each measure from the
+breakdown of release 1.1's power, and an independent review of the plan
+gave findings U1 to U11 (design review). Register banks that the workload
+clocks on every edge while their data stay still sit behind clock gates on
+their load conditions: the lane input queue (a gate for each entry), the
+SRAM read-data registers (only in the cycle after a read), the comb's event
+stages, the interpolator's products, the read-event data, the step divider
+and the drop count. The clock tree copies every clock gate whose registers
+lie in more than one tap group, and sizes its leaves from ``sg13g2_buf_4``.
+
+==============================  ==================  ==================
+Sign-off power, workload (mW)   A: 1.1 (A18), 2.0   B: 1.1 (B13), 2.0
+                                (A27)               (B17)
+==============================  ==================  ==================
+Total                           73.7, 58.7          74.9, 59.6
+Goal                            at most 66.3        at most 67.4
+Clock network                   20.8, 14.9          21.6, 15.2
+Sequential (registers)          34.0, 25.1          34.4, 26.1
+Combinational                   13.3, 13.1          13.3, 12.6
+SRAMs                           5.6, 5.6            5.6, 5.6
+==============================  ==================  ==================
+
+The tree changes alone took 2.0 mW off revision A (run A19, release 1.1
+RTL); the rest comes from the gated banks and the leaf buffers behind them.
+The run record ``runs/release_2_0_power.rst`` gives the breakdown by unit
+and the before-and-after table.
+
+Clocks
+~~~~~~
+
+The ``core_clk`` insertion delay fell by 0.29 ns (A) and 0.28 ns (B) and the
+tap delay buffers from 54 to 8 in A. Every SRAM whose tree offers no net near
+its aim now gets a clock branch of its own: 20 of 20 SRAMs lead their
+read-data registers by 0.30 to 0.50 ns in A, 18 of 20 in B, whose other two
+lead by 0.51 and 0.64 ns. The south-west line store of lane 1 in B, which
+led by only 0.087 ns in release 1.1, is within the window.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The ``core_clk`` register skew is 0.178 ns (A) and 0.215 ns (B) against
+  the plan's 0.15 ns (0.240 and 0.168 in release 1.1), after the attempts
+  in the run record.
+* ``fs_clk`` spreads over 0.078 ns in A (0.018 in B); it has no target.
+* @DRCOPEN@
+* No metal fill; the density rules are the chip's.
+
+Rebuilding releases 1.0, 1.1 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is head at its commit: ``make ci`` builds and checks both
+revisions, ``make signoff`` adds the whole sign-off runs at the release bars.
+Releases 1.1 (commit 4ece6c4) and 1.0 (commit 930086b) rebuild from their
+own commits in a checkout of their own (``make signoff`` there rebuilds
+1.0 and, at 4ece6c4, the metal-only change of 1.1). Their sign-off used the
+limits of their time; the locked limits and testbench have since gained the
+power goals and the testbench of release 1.1, so the sign-off command's
+lock check fails on those commits today.
+
 Release 1.1
 -----------
 

@@ -565,19 +565,35 @@ each new gate.
 Measure                                        Regs   Saving A    Enable and share of clocks open
 =============================================  =====  ==========  ======================================
 Lane input queue, a gate for each entry        656    2.7 mW      Entry written, 3% of clocks
+Group registers and overflow read value        116    0.4 mW      Group start
 SRAM read-data registers of the line stores    496    2.0 mW      Cycle after a read, 4% of clocks
-Comb stage fields                              440    1.1 mW      Event in the stage, about 50%
-Interpolator products                          352    1.0 mW      Grid sample in the stage, about 46%
+Comb stage fields and stage-4 samples          482    1.2 mW      Event in the stage, about 46%
+Interpolator products                          352    1.0 mW      Grid sample in stage 3, about 46%
 SRAM read-data registers of the coefficients   192    0.5 mW      Cycle after a read, about 46%
-Smaller banks of 8 bits or more                about  1 to 2 mW   Their existing load condition
-                                               400
-Leaf buffers behind the new gates              --     about 1 mW  As their gates
-Leaf buffers sized by load (``buf_4``)         --     about 2 mW  Leaves of at most 8 pins
+Read-event data, step divider, drop count      264    1.4 mW      Read, division running, drop
+Tree: gate copies, ``buf_4`` leaves            --     2.0 mW      Measured alone (run A19)
 =============================================  =====  ==========  ======================================
 
-That gives about 10 to 12 mW in each revision against the 7.4 and 7.5 mW
-needed. The measures were judged by the breakdown and rejected where it
-shows nothing to gain:
+The savings of the register banks are their clock-pin power in the
+breakdown (4.3 to 5.4 uW a register) times the share of clocks on which the
+gate is shut, less 2.5 uW for each of the 58 new gates and 5.4 uW for each
+of the 24 new enable registers (the read strobes of the SRAM wrappers and
+the grid valid of stages 2 and 3 in each interpolator). The leaf buffers
+behind the new gates, which are shut as often, come on top and were not
+estimated. The TDATA register of the east ports keeps loading on every
+clock: a gate there would save 0.18 mW, and TDATA between beats is not part
+of the interface, so no test could tell its enable from a constant.
+
+These add up to about 11 mW in revision A against the 7.4 mW needed.
+
+Measured on the release 2.0 layouts (runs A27 and B17, sign-off's power on
+the workload), revision A draws 58.7 mW, 20.4% below release 1.1: the
+registers 25.1 mW (34.0), the clock network 14.9 mW (20.8), logic and repair
+buffers 13.1 mW (13.3), the SRAMs 5.6 mW (5.6). The run records give
+revision B and the breakdown by unit.
+
+The breakdown showed nothing to gain in these candidates, which were not
+taken:
 
 * The SRAM enables are asserted only on an access already. The macros draw
   5.6 mW for their reads, and the coefficient stores are read once for
@@ -589,14 +605,15 @@ shows nothing to gain:
   logic and repair buffers. It is held in reserve, since it moves the setup
   and hold margins that the measures above leave untouched.
 
-The clock tree changes for skew, not for power. The tree builder balances
-long gated trees against the free branches of their tap to about 0.17 ns
-only, and each interpolator channel gate drives 101 registers spread over
-the lane band, which gave revision A its 0.240 ns. From release 2.0 the
-flow copies every clock gate whose registers lie in more than one tap group
-of the trunk (Clock distribution), so that each copy drives the registers
-of one group and stands at their middle. A copy costs 2.5 uW and shortens
-its gated tree, so the clock power stays about the same.
+The clock tree changes serve skew first. The tree builder balances long
+gated trees against the free branches of their tap to about 0.17 ns only,
+and each interpolator channel gate drives 101 registers spread over the
+lane band, which gave revision A its 0.240 ns. From release 2.0 the flow
+copies every clock gate whose registers lie in more than one tap group of
+the trunk (Clock distribution), so that each copy drives the registers of
+one group and stands at their middle. Built alone on the release 1.1 RTL,
+the copies and the ``buf_4`` leaves took 2.0 mW off the clock network
+(run A19).
 
 Spare cells
 -----------

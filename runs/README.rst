@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run of the layout flow that decided something is listed here, failed
-ones too. Runs A1 to A18 are revision A and B1 to B13 revision B; A17, A18,
-B12 and B13 are release 1.1's metal-only change of A16 and B11. A record of
+ones too. Runs A1 to A27 are revision A and B1 to B17 revision B; A17, A18,
+B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
+A27 and B14 to B17 are release 2.0. A record of
 each deciding run follows the table. Slack is the slow corner's unless a
 column says otherwise, in ns, with OCV derates and clock uncertainty in.
 Hold is at the fast corner from the clock tree on, and under ideal clocks
@@ -333,6 +334,136 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 55,462
      - 63.1%
+   * - A19
+     - release 1.1 RTL with the release 2.0 clock tree, final (power 71.7 mW)
+     - +0.537
+     - 0
+     - n/a
+     - +0.087
+     - none
+     - 0
+     - 55,439
+     - n/a
+   * - A20
+     - release 2.0 RTL, final (power 58.3 mW); 4 of 20 SRAM leads
+     - +0.523
+     - 0
+     - +2.518
+     - +0.094
+     - none
+     - 0
+     - 54,130
+     - 58.2%
+   * - B14
+     - release 2.0 RTL, final (power 58.9 mW)
+     - +0.609
+     - 0
+     - +2.504
+     - +0.088
+     - none
+     - 0
+     - 53,781
+     - n/a
+   * - A21
+     - SRAM branches from the tap trees; 14 of 20 leads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A22
+     - SRAM branches from the trunk too; 18 of 20 leads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A23
+     - leaf resizing on the extracted routes (rejected, skew 0.270)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A24
+     - guarded leaf resizing (rejected, skew 0.221)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A25
+     - SRAM branch margins; sign-off stopped on a buffer and net of one name
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - B15
+     - as A25
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A26
+     - branch buffers renamed; sign-off rtl and electrical failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - B16
+     - as A26
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - n/a
+   * - A27
+     - release 2.0, whole sign-off with --record
+     - +0.837
+     - 0
+     - @A27FS@
+     - +0.070
+     - none
+     - 0
+     - 54,170
+     - 58.4%
+   * - B17
+     - release 2.0, whole sign-off with --record
+     - @B17SETUP@
+     - 0
+     - @B17FS@
+     - @B17HOLD@
+     - none
+     - 0
+     - @B17CELLS@
+     - @B17UTIL@
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -352,11 +483,17 @@ antenna, placement, structure, equiv and rtl groups, B12 by the placement,
 structure and antenna groups before it was replaced, and A18 and B13 by
 whole sign-off runs of release 1.1 with ``--record`` and then at the
 release bars; their ``fs_clk`` slack was not read, since the change leaves
-that domain as it was.
+that domain as it was. A19, A20 and B14 were judged by sign-off's power
+group, A21 to A26 and B15, B16 by the clock report on a nominal extraction
+(A25 and A26 also by whole sign-off runs that stopped or failed), and A27
+and B17 by whole sign-off runs of release 2.0 with ``--record`` and then at
+the release bars. Their slack is sign-off's where a whole run was made,
+else the flow's own on its extraction.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
 ``signoff_a7_b4.rst``, ``a8_frozen_outline.rst``, ``signoff_a11_b8.rst``,
 ``spares_a12_b9.rst``, ``a13_clock_distribution.rst``, ``release_1_0.rst``,
 ``kit_drc_a16_b11.rst``, ``release_1_1_colour_killer.rst``,
-``release_1_1.rst``.
+``release_1_1.rst``, ``nwell_centre_rows.rst``, ``release_2_0_power.rst``,
+``release_2_0.rst``.
