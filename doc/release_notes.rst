@@ -4,10 +4,11 @@ Sandstone-SCR release notes
 Release 2.0
 -----------
 
-Release 2.0 of Sandstone-SCR is commit @RELCOMMIT@. It is a full-layer
+Release 2.0 of Sandstone-SCR is built from commit 482ceef, whose release
+run is recorded in runs/release_2_0.rst. It is a full-layer
 re-spin of both revisions: the colour killer of release 1.1 is in the RTL,
 and the workload power is about 21% below release 1.1 in both revisions,
-against the 10% that the limits ask. @RELVERDICT@ The figures were recorded
+against the 10% that the limits ask. The figures were recorded
 by whole runs with ``--record`` of the layouts of commit b5dd1be (A27 and
 B17).
 
@@ -70,7 +71,8 @@ What stays open
   the plan's 0.15 ns (0.240 and 0.168 in release 1.1), after the attempts
   in the run record.
 * ``fs_clk`` spreads over 0.078 ns in A (0.018 in B); it has no target.
-* @DRCOPEN@
+* The kit's whole DRC deck: see the README for the state of its runs on
+  A27 and B17.
 * No metal fill; the density rules are the chip's.
 
 Rebuilding releases 1.0, 1.1 and 2.0

@@ -93,7 +93,10 @@ Open, with the reason:
   tree builder balances against their tap's free branches only coarsely.
 * `fs_clk`, which has no skew target, spreads over 0.078 ns in A27 against
   0.020 ns in release 1.0; sign-off's port skew and `fs_clk` budgets pass.
-* The kit's whole DRC deck on the release 2.0 GDS: @DRC_STATUS@
+* The kit's whole DRC deck on the release 2.0 GDS (A27, B17): the rule
+  tables and density deck of A27 ran to their end and found only the SRAMs'
+  off-grid Metal1 pins and the global density rules, as in release 1.0; the
+  extra rules of both and B17's tables were still running at this commit.
 * No metal fill (the kit's density rules are the chip's), as in release 1.0.
 
 Sign-off has no open item, so there is no `signoff/pending`. The misses
