@@ -52,8 +52,8 @@ and written back before its next turn. The multipliers, the interpolator, the
 comb and the SRAM ports are shared by the four channels of a lane.
 
 Synthesized at ``LANES`` = 2, the largest value, the design of release 2.0
-has 39,926 cells and 9,826 flip-flops (9,426 on ``core_clk`` and 400 on
-``fs_clk``) behind 298 clock gates. Release 1.0 had 41,692 cells and 9,802
+has 40,013 cells and 9,826 flip-flops (9,426 on ``core_clk`` and 400 on
+``fs_clk``) and 296 clock gates. Release 1.0 had 41,692 cells and 9,802
 flip-flops. The first
 estimate of about 95,000 cells assumed a datapath for each channel. Because
 four channels share one pipeline per lane, the planned size is the measured
@@ -576,7 +576,7 @@ Tree: gate copies, ``buf_4`` leaves            --     2.0 mW      Measured alone
 
 The savings of the register banks are their clock-pin power in the
 breakdown (4.3 to 5.4 uW a register) times the share of clocks on which the
-gate is shut, less 2.5 uW for each of the 58 new gates and 5.4 uW for each
+gate is shut, less 2.5 uW for each of the 56 new gates and 5.4 uW for each
 of the 24 new enable registers (the read strobes of the SRAM wrappers and
 the grid valid of stages 2 and 3 in each interpolator). The leaf buffers
 behind the new gates, which are shut as often, come on top and were not

@@ -39,8 +39,8 @@ leaves)                                                 but the taps drift apart
 The RTL measures (A20, B14)
 ---------------------------
 
-With the release 2.0 RTL (298 clock gates, 8,222 registers behind a gate)
-and the same tree, sign-off's power group gave::
+With the release 2.0 RTL (296 clock gates, about 8,160 registers behind a
+gate) and the same tree, sign-off's power group gave::
 
     A20: power_mw=58.325  clock 14.637  sequential 25.770  combinational 12.302  macro 5.616
     B14: power_mw=58.853  clock 14.693  sequential 26.112  combinational 12.431  macro 5.617
@@ -128,6 +128,45 @@ the largest size. The step was dropped. The tool's own tree repair on the
 routed A21 (all core_clk sinks, SRAMs included, as one tree) moved 3,220
 clock cells in two rounds and left its own skew figure at 0.55 ns, with
 setup slack down from 0.615 to 0.526 ns; it was rejected as well.
+
+Before and after
+----------------
+
+Release 1.1 (runs A18 and B13) against release 2.0 (runs A27 and B17).
+Power is sign-off's on the workload at the typical corner; slack, skew and
+insertion delay are at the slow corner (hold at the fast corner) with
+sign-off's parasitics, skew and insertion from the clock report over the
+``core_clk`` registers (release 1.1's A figure counts the spare flip-flops,
+which lay within the registers' range in B13). Clock buffers are the
+instances of the trunk, taps, SRAM branches and trees (``clock_*`` and
+``clkbuf_*``); hold buffers the repair's ``hold*`` instances.
+
+=================================  ===========  ===========  ===========  ===========
+Figure                             A18          A27          B13          B17
+=================================  ===========  ===========  ===========  ===========
+Total power (mW)                   73.70        58.68        74.88        59.55
+Clock network power (mW)           20.84        14.89        21.59        15.19
+Sequential power (mW)              33.98        25.06        34.37        26.15
+Combinational power (mW)           13.26        13.10        13.30        12.60
+SRAM power (mW)                    5.62         5.62         5.62         5.62
+Clock buffers                      2,564        2,892        2,610        2,938
+Clock gates (with copies)          240          431          240          437
+Hold buffers                       996          609          1,166        592
+Placed cells                       55,377       54,170       55,462       54,367
+``core_clk`` skew (ns)             0.240        0.178        0.168        0.215
+``core_clk`` insertion, mean (ns)  1.969        1.682        2.103        1.823
+SRAM leads within 0.30 to 0.50     n/a          20 of 20     13 of 20     18 of 20
+``core_clk`` setup slack (ns)      +0.733       +0.836       +0.732       +0.702
+Hold slack (ns)                    +0.082       +0.070       +0.081       +0.076
+Wire length (m)                    3.856        3.856        4.088        4.153
+=================================  ===========  ===========  ===========  ===========
+
+Both revisions draw 20.4% (A) and 20.5% (B) less than release 1.1, against
+the goal of 10%. The clock network has more buffers than before, because
+the new gates each need a tree of their own, yet it draws 5.9 and 6.4 mW
+less, since most of those trees stand still on the workload and the leaves
+are smaller. Revision A's skew improved and revision B's got worse; both
+miss 0.15 ns.
 
 The first whole sign-off runs
 -----------------------------

@@ -47,7 +47,7 @@ Records are in [runs/](runs/README.rst).
 | Pins | those of release 1.1 | 591 signal pins equal | 591 equal |
 | Utilization | 58% (A), about 65% (B) | 58.4% of the outline | 62.8% |
 | Cells | | 40,013 synthesized, 54,170 placed | 54,367 placed |
-| Flip-flops | | 9,826 and 48 spares, 431 clock gates | same netlist |
+| Flip-flops | | 9,826 and 48 spares; 296 clock gates and 135 copies | same netlist |
 | SRAMs | 16 x 512x32, 4 x 64x64 | 16 + 4 | 16 + 4 |
 | DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Equivalence to the RTL | proved | sign-off equiv and rtl; own proof EQUIVALENT, with the 135 clock gate copies merged back | sign-off equiv and rtl; own proof EQUIVALENT |
