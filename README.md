@@ -164,7 +164,7 @@ output goes to `build/`.
 | `tb/` | Reference model and self-checking testbench (locked) |
 | `flow/` | Constraints by mode, layout settings and one script a stage |
 | `tools/` | Tool commands, synthesis script and versions |
-| `tests/` | Own checks: scan shift simulation, reset propagation, pins, TopMetal2, clocks |
-| `signoff/` | Sign-off configurations of each revision, the locked limits, the pending list |
-| `doc/` | Specification, interface, design review, integration notes |
+| `tests/` | Own checks: scan shift simulation, reset propagation, pins, TopMetal2, clocks, colour killer mutants, gate copies for the proof, hand-off comparison, the kit's DRC deck |
+| `signoff/` | Sign-off configurations of each revision and the locked limits |
+| `doc/` | Specification, interface, design review, integration notes, release notes |
 | `runs/` | Table and records of the layout runs |
