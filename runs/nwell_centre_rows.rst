@@ -146,6 +146,8 @@ Not checked
   change what is kept. The record "A6: DRC at the centre line-store rows"
   reports the 1,040 markers both with the rows edge to edge and with the
   2 um gap.
-* Revision B was not examined.
+* Revision B was not examined in this way. The whole sign-off runs of
+  release 2.0 (A27 and B17) show the same 1,040 NW.b1 markers in the wells
+  table of each revision, and sign-off's drc check passes on both.
 * The 64x64 coefficient macros have no shape of this kind in
   ``checked.gds`` and were not examined further.
