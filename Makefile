@@ -184,7 +184,7 @@ include tests/checks.mk
 # the equivalence proofs, the own checks and the hand-off views
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
-CI_LAYOUT := bench,goals,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+CI_LAYOUT := bench,goals,power,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 CONFIG_A := signoff/scr_a.toml
 CONFIG_B := signoff/scr_b.toml
 
