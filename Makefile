@@ -197,7 +197,15 @@ side_by_side = { $(1); } > build/$(3)_a.log 2>&1 & \
   wait $$!; status_a=$$?; cat build/$(3)_a.log build/$(3)_b.log; \
   test $$status_a -eq 0 -a $$status_b -eq 0
 
-ci: ci-function ci-layout ci-checks
+# The function checks run beside the layout build, which shows its
+# progress; both must pass before the checks of the layouts
+ci:
+	@mkdir -p build && rm -f build/ci_function.rc
+	@echo "ci: function checks in the background, log in build/ci_function.log"
+	@{ $(MAKE) ci-function > build/ci_function.log 2>&1; echo $$? > build/ci_function.rc; } & \
+	  $(MAKE) ci-layout; layout=$$?; wait; cat build/ci_function.log; \
+	  test $$layout -eq 0 && test "$$(cat build/ci_function.rc)" = 0
+	$(MAKE) ci-checks
 
 ci-function:
 	signoff run $(CONFIG_A) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
