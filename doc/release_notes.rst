@@ -71,8 +71,9 @@ What stays open
   the plan's 0.15 ns (0.240 and 0.168 in release 1.1), after the attempts
   in the run record.
 * ``fs_clk`` spreads over 0.078 ns in A (0.018 in B); it has no target.
-* The kit's whole DRC deck: see the README for the state of its runs on
-  A27 and B17.
+* The kit's whole DRC deck, extra rules included, ran to its end on both
+  GDS files and finds only the kit SRAMs' off-grid Metal1 pins and the
+  global density rules (runs/kit_drc_a27_b17.rst).
 * No metal fill; the density rules are the chip's.
 
 Rebuilding releases 1.0, 1.1 and 2.0

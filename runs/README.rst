@@ -496,4 +496,4 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``spares_a12_b9.rst``, ``a13_clock_distribution.rst``, ``release_1_0.rst``,
 ``kit_drc_a16_b11.rst``, ``release_1_1_colour_killer.rst``,
 ``release_1_1.rst``, ``nwell_centre_rows.rst``, ``release_2_0_power.rst``,
-``release_2_0.rst``.
+``release_2_0.rst``, ``kit_drc_a27_b17.rst``.

@@ -75,6 +75,10 @@ Closed in release 2.0:
 * Whole sign-off of A27 and B17 with `--record` (A27: every group passed but goals, which failed only on the pending row of the power goal it met; B17: SIGNOFF PASS); the
   release run from a clean checkout is recorded in
   [runs/release_2_0.rst](runs/release_2_0.rst).
+* The kit's whole DRC deck, extra rules included, ran to its end on the
+  release 2.0 GDS of both revisions: no marker but the kit SRAMs' off-grid
+  Metal1 pins and the global density rules
+  ([runs/kit_drc_a27_b17.rst](runs/kit_drc_a27_b17.rst)).
 * The NW.b1 markers of sign-off's wells table: their cause is in
   [runs/nwell_centre_rows.rst](runs/nwell_centre_rows.rst) (the centre-row
   macros' array wells, cut from their taps in the layout that the table
@@ -93,11 +97,8 @@ Open, with the reason:
   tree builder balances against their tap's free branches only coarsely.
 * `fs_clk`, which has no skew target, spreads over 0.078 ns in A27 against
   0.020 ns in release 1.0; sign-off's port skew and `fs_clk` budgets pass.
-* The kit's whole DRC deck on the release 2.0 GDS (A27, B17): the rule
-  tables and density deck of A27 ran to their end and found only the SRAMs'
-  off-grid Metal1 pins and the global density rules, as in release 1.0; the
-  extra rules of both and B17's tables were still running at this commit.
-* No metal fill (the kit's density rules are the chip's), as in release 1.0.
+* No metal fill (the kit's density rules are the chip's), as in release
+  1.0, so the kit's deck reports the global density rules.
 
 Sign-off has no open item, so there is no `signoff/pending`. The misses
 above are the project's own figures, which no sign-off check judges.
