@@ -64,6 +64,19 @@ read-data registers by 0.30 to 0.50 ns in A, 18 of 20 in B, whose other two
 lead by 0.51 and 0.64 ns. The south-west line store of lane 1 in B, which
 led by only 0.087 ns in release 1.1, is within the window.
 
+Checks beside sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's whole DRC deck, extra rules included, ran to its end on both GDS
+files and finds only the kit SRAMs' off-grid Metal1 pins and the global
+density rules of a block without fill (runs/kit_drc_a27_b17.rst). The own
+equivalence proofs of both layouts against the RTL pass once the clock
+gate copies are merged back into their originals (``make equiv``), the
+pins equal release 1.1's (``make pins-1.1``), and the hand-off views are
+rebuilt from the release 2.0 layouts with their checks and compared with
+release 1.1's (integration notes, "What changed for the chip in release
+2.0").
+
 What stays open
 ~~~~~~~~~~~~~~~
 
@@ -71,9 +84,6 @@ What stays open
   the plan's 0.15 ns (0.240 and 0.168 in release 1.1), after the attempts
   in the run record.
 * ``fs_clk`` spreads over 0.078 ns in A (0.018 in B); it has no target.
-* The kit's whole DRC deck, extra rules included, ran to its end on both
-  GDS files and finds only the kit SRAMs' off-grid Metal1 pins and the
-  global density rules (runs/kit_drc_a27_b17.rst).
 * No metal fill; the density rules are the chip's.
 
 Rebuilding releases 1.0, 1.1 and 2.0
