@@ -4,11 +4,13 @@ Sandstone-SCR release notes
 Release 2.0
 -----------
 
-Release 2.0 of Sandstone-SCR is built from commit 482ceef, whose release
-run is recorded in runs/release_2_0.rst. It is a full-layer
+Release 2.0 of Sandstone-SCR is commit bc1285e. It is a full-layer
 re-spin of both revisions: the colour killer of release 1.1 is in the RTL,
 and the workload power is about 21% below release 1.1 in both revisions,
-against the 10% that the limits ask. The figures were recorded
+against the 10% that the limits ask. Both revisions give SIGNOFF PASS at
+the sign-off command's release bars from a clean checkout, with the locked
+testbench and the power goals met (runs/release_2_0.rst). The figures were
+recorded
 by whole runs with ``--record`` of the layouts of commit b5dd1be (A27 and
 B17).
 

@@ -448,7 +448,7 @@ before it. Area is the standard-cell area without fill.
      - release 2.0, whole sign-off with --record
      - +0.837
      - 0
-     - @A27FS@
+     - +2.347 (flow)
      - +0.070
      - none
      - 0
@@ -456,14 +456,14 @@ before it. Area is the standard-cell area without fill.
      - 58.4%
    * - B17
      - release 2.0, whole sign-off with --record
-     - @B17SETUP@
+     - +0.702
      - 0
-     - @B17FS@
-     - @B17HOLD@
+     - +2.441 (flow)
+     - +0.076
      - none
      - 0
-     - @B17CELLS@
-     - @B17UTIL@
+     - 54,367
+     - 62.8%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.

@@ -18,8 +18,13 @@ RTL, and clock gates on the register banks that the workload clocks while
 their data stay still, with a clock tree changed for skew, take the
 workload power about 21% below release 1.1 (the specification's "Workload
 power"). Pins, outline, scan chains and spare cells are those of release
-1.1. Release 1.1 is commit 4ece6c4 and release 1.0 is commit 930086b; see
-"Building and testing" for rebuilding them.
+1.1. Release 2.0 is commit bc1285e: both revisions give SIGNOFF PASS at the
+sign-off command's release bars from a clean checkout, with the locked
+testbench and the power goals met
+([runs/release_2_0.rst](runs/release_2_0.rst), release notes in
+[doc/release_notes.rst](doc/release_notes.rst)). Release 1.1 is commit
+4ece6c4 and release 1.0 is commit 930086b; see "Building and testing" for
+rebuilding them.
 
 ## Targets and results
 
@@ -32,7 +37,7 @@ Records are in [runs/](runs/README.rst).
 
 | Target | Specification | Revision A (run A27) | Revision B (run B17) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL only on the pending row of the met power goal, removed before B17; release run below | SIGNOFF PASS |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed) |
 | Workload power, typical corner | at most 66.3 mW (A), 67.4 mW (B) | 58.7 mW (73.7) | 59.6 mW (74.9) |
 | `core_clk` setup, 125 MHz | slack >= 0 | +0.837 ns (+0.733) | +0.702 ns (+0.732) |
 | `core_clk` hold, fast corner | slack >= 0 | +0.070 ns (+0.082) | +0.076 ns (+0.081) |
@@ -47,7 +52,7 @@ Records are in [runs/](runs/README.rst).
 | Pins | those of release 1.1 | 591 signal pins equal | 591 equal |
 | Utilization | 58% (A), about 65% (B) | 58.4% of the outline | 62.8% |
 | Cells | | 40,013 synthesized, 54,170 placed | 54,367 placed |
-| Flip-flops | | 9,826 and 48 spares; 296 clock gates and 135 copies | same netlist |
+| Flip-flops | | 9,826 and 48 spares; 296 clock gates and 135 copies | same netlist; 141 copies |
 | SRAMs | 16 x 512x32, 4 x 64x64 | 16 + 4 | 16 + 4 |
 | DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Equivalence to the RTL | proved | sign-off equiv and rtl; own proof EQUIVALENT, with the 135 clock gate copies merged back | sign-off equiv and rtl; own proof EQUIVALENT |
@@ -72,9 +77,21 @@ Closed in release 2.0:
 * SRAM clock leads: every SRAM without a tree net near its aim gets a branch
   of its own; 20 of 20 leads within 0.30 to 0.50 ns in A27; 18 of 20 in B17, whose two others (line stores 2 and 3 of lane 0) lead by 0.51 and 0.64 ns, early rather than late.
 * Pins, scan chains and spare cells as in release 1.1 (`make pins-1.1`).
-* Whole sign-off of A27 and B17 with `--record` (A27: every group passed but goals, which failed only on the pending row of the power goal it met; B17: SIGNOFF PASS); the
-  release run from a clean checkout is recorded in
-  [runs/release_2_0.rst](runs/release_2_0.rst).
+* Whole sign-off of A27 and B17 with `--record` (A27: every group passed
+  but goals, which failed only on the pending row of the power goal it
+  met, removed before B17's run; B17: SIGNOFF PASS), then `make signoff`
+  from a clean checkout of commit bc1285e with an empty HOME: both SIGNOFF
+  PASS at the release bars (30 passed each, record 16 of 16), the layouts
+  equal to A27 and B17, every own check and the hand-off views passing, in
+  1 h 27 min ([runs/release_2_0.rst](runs/release_2_0.rst)). A first release
+  run of commit 482ceef stopped in CI's layout groups, which lacked the
+  power group that the power goal reads.
+* Own equivalence proofs of both layouts against the RTL, with the clock
+  gate copies merged back (`make equiv`: EQUIVALENT), and the merge seen to
+  refuse a copy with another enable (`make equiv-merge-bad`).
+* Hand-off views rebuilt from the release 2.0 layouts with their checks, and
+  compared with release 1.1's (pins identical; the timing model's changes
+  in [doc/integration.rst](doc/integration.rst)).
 * The kit's whole DRC deck, extra rules included, ran to its end on the
   release 2.0 GDS of both revisions: no marker but the kit SRAMs' off-grid
   Metal1 pins and the global density rules
@@ -101,7 +118,10 @@ Open, with the reason:
   1.0, so the kit's deck reports the global density rules.
 
 Sign-off has no open item, so there is no `signoff/pending`. The misses
-above are the project's own figures, which no sign-off check judges.
+above are the project's own figures, which no sign-off check judges. CI
+(`make ci`) now runs the function checks beside the layout build; its time
+from a clean clone was not measured before this landing (the release run's
+layout groups took about 24 minutes, and its own checks about 20).
 
 Known weaknesses:
 
