@@ -119,9 +119,10 @@ Open, with the reason:
 
 Sign-off has no open item, so there is no `signoff/pending`. The misses
 above are the project's own figures, which no sign-off check judges. CI
-(`make ci`) now runs the function checks beside the layout build; its time
-from a clean clone was not measured before this landing (the release run's
-layout groups took about 24 minutes, and its own checks about 20).
+(`.ci/run`, which runs `make ci` with the function checks beside the layout
+build) passed from a clean clone of commit c65ae91 with an empty HOME in
+1,949 s (32 min), with the same release 2.0 DEF files; its lock check was
+N/A there, since the clone stood outside the project folder.
 
 Known weaknesses:
 
