@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "core_clk", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "fs_clk", "period_ns": 7.518, "target_ns": 7.518}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=reset +verilator+rand+reset+2 +verilator+seed+7", "+test=events", "+test=interp", "+test=overflow", "+test=registers", "+test=stores", "+test=monochrome"]
+    "plusargs": ["+test=workload +period_ns=6.666", "+test=config +period_ns=6.666", "+test=reset +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.666", "+test=events +period_ns=6.666", "+test=interp +period_ns=6.666", "+test=overflow +period_ns=6.666", "+test=registers +period_ns=6.666", "+test=stores +period_ns=6.666", "+test=monochrome +period_ns=6.666"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scr_model.sv",

@@ -9,10 +9,11 @@ ir_drop_pct = 2.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Release 3.0, the 150 MHz speed grade (release 2.0: 8.0 ns)
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 8.0
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -33,6 +34,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
 
+# Port budgets are the neighbours' own delays in ns, the same at the faster grade
 [[timing.port]]
 name = ["s0_axis_*", "s1_axis_*"]
 modes = ["func"]
@@ -75,7 +77,8 @@ figure = "die_area_um2"
 min = 4073500.0
 max = 4076100.0
 
-# Release 2.0: workload power at least 10% below release 1.1 (74.9 mW, run B13)
+# Release 3.0: workload power at 150 MHz at most release 2.0's energy a cycle
+# (59.6 mW at 125 MHz, run B17, times 150/125)
 [[goal]]
 figure = "power_mw"
-max = 67.4
+max = 71.4

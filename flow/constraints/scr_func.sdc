@@ -1,7 +1,8 @@
 # Sandstone-SCR constraints, function mode
 
-# Clocks
-create_clock -name core_clk -period 8.0 [get_ports core_clk]
+# Clocks: core_clk at 150 MHz (release 3.0; 8.0 ns up to release 2.0)
+set core_period 6.666
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fs_clk -period 7.518 [get_ports fs_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
@@ -55,8 +56,8 @@ set_output_delay {*}$fs_outside -min 0.0 $bus_outputs
 # The chains serve only in shift mode. Here scan_in reaches nothing but SCD
 # pins that scan_en deselects and scan_out repeats a register, so both are
 # bounded by one core_clk period instead of a port budget.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 8.0 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
 
 # The tester moves scan_in only in test mode, so no hold check applies from it.
 set_false_path -hold -from [get_ports scan_in*]
@@ -68,7 +69,7 @@ set_false_path -hold -to [get_ports scan_out*]
 # core_rst_n is asserted without a clock and released through the two-stage
 # synchronizer, so its path from the pin is bounded by one core_clk period
 # instead of being timed against an edge.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 
 # The pin changes at any time, so no hold or removal check applies from it.
 set_false_path -hold -from [get_ports core_rst_n]

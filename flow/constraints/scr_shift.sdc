@@ -44,9 +44,9 @@ set_max_delay -ignore_clock_latency 20.0 -to [get_ports scan_out*]
 # Reset
 # In test mode core_rst_n reaches every register directly and the tester
 # changes it away from the shift edges, so its path from the pin is bounded
-# by the function-mode core_clk period instead of being timed against an
+# by the function-mode core_clk period (6.666 ns) instead of being timed against an
 # edge.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports core_rst_n]
 
 # The tester holds the pin steady around every shift edge, so no hold or
 # removal check applies from it.

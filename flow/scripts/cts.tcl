@@ -235,9 +235,10 @@ detailed_placement
 # core_clk. The tree builder then sees each tap as a root and balances the
 # clock gates' own trees below it, which it does not do for nets that are
 # only listed.
+set core_period [get_property [get_clocks core_clk] period]
 delete_clock [get_clocks core_clk]
 foreach name [dict keys $taps] {
-  create_clock -name tap_$name -period 8.0 [get_pins clock_trunk_$name/X]
+  create_clock -name tap_$name -period $core_period [get_pins clock_trunk_$name/X]
 }
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels {*}$::env(CTS_TOOL_ARGS)
