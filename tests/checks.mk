@@ -276,3 +276,25 @@ killer-mutants-weak:
 	  || { echo "FAIL: the weak run failed without survivors, or the unchanged design failed" | tee -a $(CHECK_ROOT)/killer_mutants_weak.txt; exit 1; }
 	@echo "PASS: mutants survive the weak bench" | tee -a $(CHECK_ROOT)/killer_mutants_weak.txt
 	@$(call finish,$(CHECK_ROOT)/killer_mutants_weak.txt)
+
+# Setup paths of the final layout by class, the worst paths and each
+# SRAM's slacks and lead, at one corner (PATHS_CORNER, slow or fast) with
+# sign-off's parasitics of the run that PATHS_PARASITICS names. Written to
+# build/checks/REV/paths_CORNER.*.tsv.
+PATHS_PARASITICS ?= $(CLOCK_PARASITICS)
+PATHS_WORST ?= 20
+PATHS_CORNER ?= slow
+PATHS_SPEF = $(PATHS_PARASITICS)/$(if $(filter fast,$(PATHS_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
+PATHS_LIBS = $(if $(filter fast,$(PATHS_CORNER)),$(LIBS_FAST),$(LIBS_SLOW))
+
+.PHONY: timing-paths
+timing-paths:
+	@$(call begin,$(CHECK_DIR)/paths_$(PATHS_CORNER).txt,Setup paths of revision $(REV) at the $(PATHS_CORNER) corner)
+	@$(call need,$(FINAL_DEF) $(PATHS_SPEF))
+	@PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_LIBS="$(PATHS_LIBS)" \
+	  PATHS_OUT=$(CHECK_DIR)/paths_$(PATHS_CORNER) PATHS_WORST=$(PATHS_WORST) \
+	  $(call open_session,tests/timing_paths/timing_paths.tcl) > $(CHECK_DIR)/paths_$(PATHS_CORNER).log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/paths_$(PATHS_CORNER).log; exit 1; }
+	@grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^license\|^Copyright' $(CHECK_DIR)/paths_$(PATHS_CORNER).log \
+	  | tee -a $(CHECK_DIR)/paths_$(PATHS_CORNER).txt
+	@$(call finish,$(CHECK_DIR)/paths_$(PATHS_CORNER).txt)
