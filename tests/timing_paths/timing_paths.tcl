@@ -2,7 +2,9 @@
 #
 # Reads the layout, the slow corner's views and parasitics and the function
 # mode's constraints, then writes
-#   PATHS_OUT.classes.tsv  each failing core_clk endpoint's class and slack
+#   PATHS_OUT.summary.tsv  each class's endpoints, failing endpoints and
+#                          worst slack
+#   PATHS_OUT.classes.tsv  each failing endpoint's class and slack
 #   PATHS_OUT.worst.tsv    the worst paths (one an endpoint), with their
 #                          start, end, logic depth, cell and wire delay and
 #                          the clock arrivals at both ends
@@ -10,7 +12,7 @@
 #                          input hold slack
 #                          and its clock arrival against its readers'
 # and prints the class table. It fails where the parasitics leave a loaded
-# net unannotated or a failing endpoint falls in no class.
+# net unannotated.
 
 set def $::env(PATHS_DEF)
 set spef $::env(PATHS_SPEF)
@@ -107,6 +109,9 @@ proc class_of {start end} {
   if {[string match *lgcp* $end_master]} {
     return "clock gate enable"
   }
+  if {[get_name [$end port]] eq "RESET_B"} {
+    return "reset release"
+  }
   return "logic [unit_of [get_full_name $end]]"
 }
 
@@ -161,35 +166,51 @@ proc path_parts {path_end} {
   list $depth $cell $wire
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
-puts "Failing setup endpoints: [llength $ends]"
-
+# Every endpoint's worst path, so that each class gets its worst slack
+# whether it fails or not
+set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
+set failing 0
 set classes {}
+foreach class {{512x32 read} {64x64 read} {SRAM input} ports {clock gate enable} {reset release}} {
+  dict set classes $class [list 0 "" 0]
+}
 set table [open $out.classes.tsv w]
 puts $table "class\tslack_ns\tstart\tend"
 foreach path_end $ends {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
   set slack [get_property $path_end slack]
+  if {![string is double -strict $slack]} {
+    continue
+  }
   set class [class_of $start $end]
-  if {$class eq ""} {
-    puts "FAIL: no class for [get_full_name $end]"
-    exit 1
-  }
-  puts $table [format "%s\t%.3f\t%s\t%s" $class $slack [get_full_name $start] [get_full_name $end]]
   if {![dict exists $classes $class]} {
-    dict set classes $class [list 0 $slack]
+    dict set classes $class [list 0 "" 0]
   }
-  lassign [dict get $classes $class] count worst
-  dict set classes $class [list [expr {$count + 1}] [expr {min($worst, $slack)}]]
+  lassign [dict get $classes $class] count worst total
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+  if {$slack < 0} {
+    incr count
+    incr failing
+    puts $table [format "%s\t%.3f\t%s\t%s" $class $slack [get_full_name $start] [get_full_name $end]]
+  }
+  dict set classes $class [list $count $worst [expr {$total + 1}]]
 }
 close $table
+puts "Endpoints: [llength $ends], failing setup: $failing"
 
-puts [format "%-40s %8s %10s" class endpoints worst_ns]
-foreach class [lsort [dict keys $classes]] {
-  lassign [dict get $classes $class] count worst
-  puts [format "%-40s %8d %10.3f" $class $count $worst]
+set summary [open $out.summary.tsv w]
+puts $summary "class\tendpoints\tfailing\tworst_ns"
+puts [format "%-32s %9s %8s %10s" class endpoints failing worst_ns]
+foreach class [dict keys $classes] {
+  lassign [dict get $classes $class] count worst total
+  set shown [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+  puts $summary [format "%s\t%d\t%d\t%s" $class $total $count $shown]
+  puts [format "%-32s %9d %8d %10s" $class $total $count $shown]
 }
+close $summary
 
 # The worst paths, failing or not
 set worst [open $out.worst.tsv w]
