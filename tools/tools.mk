@@ -10,6 +10,7 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(THREADS) $(3)
 # the skew within each tap's tree. Without it the tree of revision A spread
 # its registers over 0.30 ns after the tree, with it over 0.24 ns.
 export CTS_TOOL_ARGS := -max_skew 0.08
+export FS_CTS_TOOL_ARGS := -max_skew 0.02
 
 # Layout stage: $(call lay_out,STAGE,INPUT,STEPS[,OUTPUT])
 lay_out = FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_STEPS="$(3)" FLOW_OUTPUT=$(or $(4),$(REV_DIR)/$(1)) \
