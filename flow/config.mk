@@ -59,6 +59,7 @@ export SPARE_EAST_REACH := 150
 
 # Clock tree
 export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export FS_CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_TRUNK_BUFFER := sg13g2_buf_16
 export CLOCK_DELAY_BUFFER := sg13g2_buf_8
 export CLOCK_TRIM_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
@@ -66,12 +67,13 @@ export CLOCK_TAP_TOLERANCE := 0.05
 export CLOCK_EAST_TAPS := 3
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
-export SRAM_CLOCK_LEAD := 0.4
-export SRAM_CLOCK_REACH := 300
+export CLOCK_TRUNK_DELAY := 4
+export SRAM_CLOCK_LEAD := 1.1
 
 # Timing repair; the slew and load margins cover what extraction adds to
 # the estimates
 export SETUP_MARGIN := 0.05
+export LAYOUT_MAX_SLEW := 0.6
 export HOLD_MARGIN := 0.1
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 10
@@ -81,6 +83,7 @@ export CAP_MARGIN := 10
 # that extraction puts near a miss, while the earlier margin would pad every
 # short scan link once more.
 export ECO_HOLD_MARGIN := 0.05
+export ECO_SETUP_MARGIN := 0.3
 
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

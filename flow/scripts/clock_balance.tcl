@@ -121,114 +121,16 @@ foreach name [dict keys $taps] {
 }
 end_change
 
-# Hang each SRAM's clock pin on the tree net whose arrival comes nearest to
-# the mean arrival at its read-data registers less SRAM_CLOCK_LEAD. The read
-# path and the SRAM input hold gain that lead, and the SRAM input setup,
-# which has time to spare, pays for it.
-set lead $::env(SRAM_CLOCK_LEAD)
+# Delay each SRAM's clock to the mean arrival at its read-data registers
+# less SRAM_CLOCK_LEAD. The macro trunk reaches every SRAM ahead of that
+# aim, and a chain of delay buffers beside the pin, fed from its side of
+# the trunk, takes it as near the aim as a whole buffer allows. An earlier
+# chain is taken out first, so that each pass starts from the trunk.
+set ::lead $::env(SRAM_CLOCK_LEAD)
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 
-# Where no tree net within reach comes near the aim, give the SRAM a branch
-# of its own: delay buffers beside its clock pin, fed from the earliest net
-# of its tap's tree that has room, as many as bring the pin nearest the aim.
-# Returns the net that the pin should take: the branch's, or the best tree
-# net if the branch comes no nearer.
-proc sram_branch_from {inst target best best_gap margin} {
-  set name [$inst getName]
-  set clock_pin [$inst findITerm A_CLK]
-  set source NULL
-  foreach net [tree_nets [tap_net_of [$clock_pin getNet]]] {
-    set driver [net_driver $net]
-    if {$driver ne "NULL" && [net_loads $net] < 8 && [arrival_of $net] < $target - $margin} {
-      set source $net
-      break
-    }
-  }
-  # Else climb from the tap past its delay buffers, which the balance may
-  # take out later, to the trunk
-  if {$source eq "NULL"} {
-    set net [tap_net_of [$clock_pin getNet]]
-    while {$source eq "NULL"} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        break
-      }
-      set net [$input getNet]
-      if {[string match clock_delayed_* [$net getName]]} {
-        continue
-      }
-      if {[net_driver $net] ne "NULL" && [net_loads $net] < 8 && [arrival_of $net] < $target - $margin} {
-        set source $net
-      }
-    }
-  }
-  if {$source eq "NULL"} {
-    puts "$name: no clock net early enough for a branch"
-    return $best
-  }
-  set box [$clock_pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-  set base clock_sram_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
-  while {[$::block findNet ${base}_1] ne "NULL"} {
-    append base _again
-  }
-  set upper $source
-  set buffers {}
-  set nets {}
-  set chosen $best
-  set old_net [$clock_pin getNet]
-  for {set count 1} {$count <= 8} {incr count} {
-    set buffer [odb::dbInst_create $::block $master [string map {clock_sram_ clock_branch_} $base]_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${base}_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm X] connect $net
-    lappend buffers $buffer
-    lappend nets $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics [expr {$::routed ? "-global_routing" : "-placement"}]
-    set at [clock_arrival [get_pins $name/A_CLK]]
-    set gap [expr {abs($at - $target)}]
-    if {$gap < $best_gap} {
-      set best_gap $gap
-      set chosen $count
-    }
-    if {$at > $target} {
-      break
-    }
-    set upper $net
-  }
-  $clock_pin disconnect
-  $clock_pin connect $old_net
-
-  # Keep the buffers up to the best count, remove the rest
-  if {$chosen eq $best} {
-    set keep 0
-  } else {
-    set keep $chosen
-  }
-  foreach buffer [lrange $buffers $keep end] net [lrange $nets $keep end] {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  }
-  if {$keep == 0} {
-    puts [format "%s: a branch comes no nearer the aim" $name]
-    return $best
-  }
-  puts [format "%s: branch of %d buffers from %s, %.3f ns from the aim" $name $keep [$source getName] $best_gap]
-  set ::branch_gap $best_gap
-  return [lindex $nets [expr {$keep - 1}]]
-}
-
-# Take out a branch, from the net at its end up to the tree
+# Take out a chain, from the net at its end up to the trunk, and return the
+# trunk net
 proc remove_branch {net} {
   while {[string match clock_sram_* [$net getName]]} {
     set buffer [[net_driver $net] getInst]
@@ -237,42 +139,10 @@ proc remove_branch {net} {
     odb::dbNet_destroy $net
     set net $upper
   }
+  return $net
 }
 
-# A branch that ends too far from the aim, because its first buffer already
-# comes late, starts again from an earlier net. The nearest one is kept.
-proc sram_branch {inst target best best_gap} {
-  set results {}
-  foreach margin {0.1 0.2 0.3} {
-    set net [sram_branch_from $inst $target $best $best_gap $margin]
-    if {$net eq $best} {
-      continue
-    }
-    if {$::branch_gap <= $::env(CLOCK_TAP_TOLERANCE)} {
-      return $net
-    }
-    lappend results [list $::branch_gap $margin]
-    remove_branch $net
-  }
-  if {![llength $results]} {
-    return $best
-  }
-  set margin [lindex [lsort -real -index 0 $results] 0 1]
-  return [sram_branch_from $inst $target $best $best_gap $margin]
-}
-
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-  }
-}
-begin_change
-foreach inst $srams {
-  set name [$inst getName]
-  set clock_pin [$inst findITerm A_CLK]
-
-  # Mean arrival at the registers that take the read data
+proc sram_aim {inst} {
   set arrivals {}
   foreach iterm [$inst getITerms] {
     if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -285,63 +155,77 @@ foreach inst $srams {
     }
   }
   if {![llength $arrivals]} {
-    error "$name has no read-data registers"
+    error "[$inst getName] has no read-data registers"
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::lead}
+}
 
-  # Pick the net of the SRAM's tap tree, above or below its pin, whose
-  # arrival comes nearest the aim and which stays within the kit's fanout
-  # limit of 8 and within reach of the pin
-  set before [clock_arrival [get_pins $name/A_CLK]]
-  set best [$clock_pin getNet]
-  set best_gap [expr {abs($before - $target)}]
-  lassign [$inst getLocation] pin_x pin_y
-  foreach net [tree_nets [tap_net_of [$clock_pin getNet]]] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [net_loads $net] >= 8} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $::env(SRAM_CLOCK_REACH) * $dbu} {
-      continue
-    }
-    set at [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-    if {abs($at - $target) < $best_gap} {
-      set best $net
-      set best_gap [expr {abs($at - $target)}]
-    }
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
   }
-  set old_net [$clock_pin getNet]
-  if {$best_gap > $::env(CLOCK_TAP_TOLERANCE)} {
-    set best [sram_branch $inst $target $best $best_gap]
+}
+begin_change
+foreach inst $srams {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set feed [$clock_pin getNet]
+  if {[string match clock_sram_* [$feed getName]]} {
+    set feed [remove_branch $feed]
+    $clock_pin connect $feed
   }
-  if {$best ne $old_net} {
+  if {![string match clock_macro_* [$feed getName]]} {
+    error "$name is clocked from [$feed getName], not from the macro trunk"
+  }
+  estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+  set target [sram_aim $inst]
+  set at [clock_arrival [get_pins $name/A_CLK]]
+  set best_gap [expr {abs($at - $target)}]
+  set chosen 0
+  set box [$clock_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set base clock_sram_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
+  set upper $feed
+  set buffers {}
+  set nets {}
+  for {set count 1} {$count <= 8 && $at < $target} {incr count} {
+    set buffer [odb::dbInst_create $block $delay_master [string map {clock_sram_ clock_branch_} $base]_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${base}_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+    lappend nets $net
     $clock_pin disconnect
-    $clock_pin connect $best
-
-    # Remove the tree buffers that drove only this pin
-    set net $old_net
-    while {[net_loads $net] == 0} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set buffer [$driver getInst]
-      set input [$buffer findITerm A]
-      set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-      puts "Removed [$buffer getName], left without a load"
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      if {$upper eq "NULL"} {
-        break
-      }
-      set net $upper
+    $clock_pin connect $net
+    estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+    set at [clock_arrival [get_pins $name/A_CLK]]
+    if {abs($at - $target) < $best_gap} {
+      set best_gap [expr {abs($at - $target)}]
+      set chosen $count
     }
+    set upper $net
   }
-  puts [format "%s: clock from %.3f ns, aim %.3f" $name $before $target]
+
+  # Keep the chain up to the best count
+  $clock_pin disconnect
+  foreach buffer [lrange $buffers $chosen end] net [lrange $nets $chosen end] {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  $clock_pin connect [expr {$chosen ? [lindex $nets [expr {$chosen - 1}]] : $feed}]
+  estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+  set at [clock_arrival [get_pins $name/A_CLK]]
+  set note [expr {$at > $target + $::env(CLOCK_TAP_TOLERANCE) ? ", later than the aim: the trunk delay is short" : ""}]
+  puts [format "%s: %d delay buffers, clock at %.3f ns, aim %.3f%s" $name $chosen $at $target $note]
 }
 end_change
 foreach inst $srams {
   set name [$inst getName]
-  puts [format "%s: clock at %.3f ns" $name [clock_arrival [get_pins $name/A_CLK]]]
+  puts [format "%s: clock at %.3f ns, lead %.3f ns" $name [clock_arrival [get_pins $name/A_CLK]] \
+    [expr {[sram_aim $inst] + $::lead - [clock_arrival [get_pins $name/A_CLK]]}]]
 }

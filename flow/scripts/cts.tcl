@@ -94,9 +94,21 @@ proc group_of {x y} {
   return lane${lane}_east$tap
 }
 
+# Take the SRAM clock pins off the register tree. They get a trunk of
+# their own, which leaves the root ahead of the registers' trunk delay.
+set clock_net [$block findNet core_clk]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+
 # Split the sinks east of the coefficient macros into groups of equal
 # register count from west to east, counting the registers behind gates
-set clock_net [$block findNet core_clk]
 set gate_pattern *lgcp*
 set east_x {1 {} 0 {}}
 foreach iterm [$clock_net getITerms] {
@@ -199,7 +211,50 @@ proc group_middle {group} {
 set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
 set pin_y [expr {[$pin_box yMin] / double($dbu)}]
 set root [trunk_buffer root 2.0 $pin_y $clock_net]
-set middle [trunk_buffer centre [expr {$width / 2}] $centre $root]
+
+# Delay the registers' trunk behind the root by CLOCK_TRUNK_DELAY buffers
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set register_root $root
+for {set index 1} {$index <= $::env(CLOCK_TRUNK_DELAY)} {incr index} {
+  set inst [odb::dbInst_create $block $delay_master clock_trunk_delay_$index]
+  $inst setLocation [expr {round((2.0 + 10.0 * $index) * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $register_root
+  set register_root [odb::dbNet_create $block clock_trunk_delayed_$index]
+  $register_root setSigType CLOCK
+  [$inst findITerm X] connect $register_root
+}
+set middle [trunk_buffer centre [expr {$width / 2}] $centre $register_root]
+
+# Macro trunk from the root: centre and lane buffers beside the registers'
+# ones, then one buffer for the SRAMs on each side of the spine in each
+# lane. A pin south of the centre rows belongs to lane 1.
+set macro_middle [trunk_buffer macro_centre [expr {$width / 2}] $centre $root]
+set macro_sides {}
+foreach iterm $macro_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set lane [expr {$y < $centre ? 1 : 0}]
+  set side [expr {$x < $spine ? "west" : "east"}]
+  dict lappend macro_sides lane${lane}_$side [list $x $y $iterm]
+}
+foreach lane {1 0} y [list $lane1 $lane0] {
+  set macro_lane [trunk_buffer macro_lane$lane [expr {$width / 2}] $y $macro_middle]
+  foreach side {west east} {
+    if {![dict exists $macro_sides lane${lane}_$side]} {
+      continue
+    }
+    set pins [dict get $macro_sides lane${lane}_$side]
+    lassign [group_middle $pins] side_x
+    set net [trunk_buffer macro_lane${lane}_$side $side_x $y $macro_lane]
+    foreach pin $pins {
+      [lindex $pin 2] connect $net
+    }
+    puts [format "Macro trunk lane%d %s at %.1f %.1f: %d SRAM clock pins" $lane $side $side_x $y [llength $pins]]
+  }
+}
+
 set taps {}
 foreach lane {1 0} y [list $lane1 $lane0] {
   set branch [trunk_buffer lane$lane [expr {$width / 2}] $y $middle]
@@ -231,12 +286,19 @@ foreach lane {1 0} y [list $lane1 $lane0] {
 global_connect
 detailed_placement
 
+# Build the fs_clk tree alone, from the stronger buffers. With the
+# core_clk buffer list and skew bound its leaves came out weaker and spread
+# wider.
+set core_period [get_property [get_clocks core_clk] period]
+delete_clock [get_clocks core_clk]
+clock_tree_synthesis -buf_list $::env(FS_CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels {*}$::env(FS_CTS_TOOL_ARGS)
+delete_clock [get_clocks fs_clk]
+
 # Build the local trees with a clock defined at each tap in place of
 # core_clk. The tree builder then sees each tap as a root and balances the
 # clock gates' own trees below it, which it does not do for nets that are
 # only listed.
-set core_period [get_property [get_clocks core_clk] period]
-delete_clock [get_clocks core_clk]
 foreach name [dict keys $taps] {
   create_clock -name tap_$name -period $core_period [get_pins clock_trunk_$name/X]
 }

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and load, then hold. Sign-off reads 12% more capacitance at
+# Repair slew and load, then setup and hold. Sign-off reads 12% more capacitance at
 # the slow corner and 12% less at the fast one than this nominal extraction,
 # which the margins cover.
 global_route -start_incremental
@@ -56,6 +56,10 @@ foreach name [dict keys $taps] {
 global_connect
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Repair setup before hold. Its margin covers sign-off's slow-corner
+# extraction, which reads more capacitance than the nominal one here.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells around the others, which stay put

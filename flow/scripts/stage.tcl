@@ -36,6 +36,11 @@ proc read_constraints {} {
   # Leave scan_en free in the layout, so that the shift paths get their hold
   # repair and scan_en its buffer tree; the sign-off modes hold it.
   unset_case_analysis [get_ports scan_en]
+
+  # Bound data slew in the layout only. A weak driver on a long net reads
+  # far slower with sign-off's slow-corner extraction than the flow's
+  # estimate shows, and its setup time grows with the slew.
+  set_max_transition $::env(LAYOUT_MAX_SLEW) [current_design]
 }
 read_constraints
 
