@@ -167,8 +167,8 @@ foreach clock $::env(CLOCK_NAMES) {
 
 # Measure each SRAM's lead on its read-data registers, the registers whose
 # D pin sits on one of the macro's A_DOUT nets
-set lead_low 0.30
-set lead_high 0.50
+set lead_low 1.00
+set lead_high 1.30
 set sram_count 0
 set leads_within 0
 set missed 0
@@ -246,7 +246,7 @@ note [format "Utilization: cells %.0f um2, macros %.0f um2, outline %.0f um2: %.
 
 # Hold the slow corner to the targets of the specification
 if {$corner eq "slow"} {
-  set skew_targets {core_clk 0.15}
+  set skew_targets {core_clk 0.15 fs_clk 0.03}
   dict for {clock skew} $skews {
     if {![dict exists $skew_targets $clock]} {
       note "$clock register skew $skew ns, no target"
