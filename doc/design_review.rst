@@ -14,7 +14,10 @@ colour killer is the one RTL change after the freeze of a4ac742 up to
 release 1.1; its reason is the change of the specification (Change history).
 Findings U1 to U11 come from a review of the release 2.0 power plan and the
 changed specification, by a reviewer with no part in either, before the
-layouts were built.
+layouts were built. Findings V1 to V8 come from a review of the release
+3.0 timing plan (150 MHz) and the changed specification, by a reviewer
+with no part in either, after the release 2.0 layouts had been timed at
+6.666 ns and before the release 3.0 layouts were signed off.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +459,83 @@ layouts were built.
        the gating checks and fanout limits are judged by sign-off.
      - make equiv on both revisions, sign-off's equiv, rtl, slack and
        electrical groups.
+   * - V1
+     - serious
+     - The lead window's lower bound of 0.95 ns came from release 2.0,
+       where each SRAM hung on its registers' tap. On the macro trunk the
+       SRAM and its registers share only the root, so the derate on the
+       unshared clock paths grows by about 0.09 ns and a read at 0.95 ns
+       could miss.
+     - The bound is 1.00 ns, derived from release 3.0 layouts with the
+       macro trunk (read slack = lead - 0.84 to 0.94 ns), the aim 1.10 ns.
+       Sign-off's setup check judges the read paths themselves.
+     - Runs A29, B29 (SRAM table in the release 3.0 record), the clock
+       report on the final layouts, sign-off's slack group.
+   * - V2
+     - moderate
+     - The upper bound of 1.35 ns rested on "about 2.0 ns" of input slack
+       at zero lead and on a negative input setup. A27's worst coefficient
+       SRAM input had 1.48 ns, and the macro's enable setup is positive
+       (0.97 ns), so 1.35 ns would leave about 0.04 ns there.
+     - The bound is 1.30 ns and the text gives both figures and the enable
+       setup. The SRAM input class is reported with its worst slack.
+     - make timing-paths on the final layouts (class "SRAM input"),
+       sign-off's slack group.
+   * - V3
+     - moderate
+     - The ECO stage moves taps by whole buffers after the SRAM chains are
+       set, so a lead can drift out of the window, as two release 2.0
+       leads did.
+     - No change of the ECO stage: its tap moves are logged, and the final
+       clock report measures every lead against the window with sign-off's
+       parasitics.
+     - Clock report of each final layout (SRAM leads line); the ECO log's
+       tap lines.
+   * - V4
+     - moderate
+     - The clock report still checked the 0.30 to 0.50 ns window, and
+       ``make signoff`` only reports its misses, so a lead or skew miss
+       never fails a build. No measure was planned for the 0.15 ns skew.
+     - The report checks 1.00 to 1.30 ns and an ``fs_clk`` skew of
+       0.03 ns. Its misses stay reported, not failed, in ``make signoff``,
+       and the README lists each miss with its figure. The skew measures
+       and their runs are in the release 3.0 record.
+     - make clock-report on both final layouts; the release 3.0 record.
+   * - V5
+     - serious
+     - The bench's sample rate is fixed in cycles, so power scales with
+       the clock: A27's 58.68 mW times 1.2 is 70.42 mW against 70.4 mW,
+       before the macro trunk, the chains and the faster mapping add to
+       it.
+     - Power is measured on every candidate layout with the workload at
+       6.666 ns. Measures ready if it misses: downsizing logic with slack,
+       and fewer clock buffers where the skew allows.
+     - Sign-off's power group on each candidate and at the release.
+   * - V6
+     - moderate
+     - "No RTL change" was stated before a layout at 6.666 ns existed,
+       while the burst PLL's reciprocal product (37 levels, -0.632 ns)
+       and lock compare failed on the release 2.0 layouts.
+     - The RTL was resynthesized at 6.666 ns and laid out before any RTL
+       change was decided. Every logic class passed sign-off in both
+       revisions, so no pipeline register was added.
+     - Runs A29 to A32, B29 to B32 and their class tables.
+   * - V7
+     - moderate
+     - The registers' trunk delay raises the ``core_clk`` insertion delay
+       by about 0.4 ns at the slow corner, which a chip balanced to
+       release 2.0's figures would not see, and the interface description
+       still named 125 MHz.
+     - The integration notes give the new insertion delays and say that
+       the hand-off views serve a chip at 125 or 150 MHz. The interface
+       description names 150 MHz.
+     - make handoff and the comparison with release 2.0's views.
+   * - V8
+     - moderate
+     - SRAM input hold at the fast corner was argued from slow-corner
+       figures. A lead of 1.0 ns at slow is about 0.45 ns at fast, and the
+       macro's fast input hold reaches 0.64 ns.
+     - The fast corner's leads and SRAM input hold slack are reported, and
+       hold repair pads the SRAM inputs that need it.
+     - Clock report (fast corner), make timing-paths PATHS_CORNER=fast,
+       sign-off's hold checks in both modes.

@@ -7,7 +7,8 @@ subcarrier NCO to each channel's colour burst, resamples each channel onto its
 own 4fsc grid (14.318 MS/s in NTSC, 17.734 MS/s in PAL) and separates luma
 from chroma with an adaptive line comb. It also carries the 200-signal
 frame-store bus between its north and south neighbours through exactly two
-register stages each way. It is one flat level in IHP SG13G2 at 125 MHz, built
+register stages each way. It is one flat level in IHP SG13G2 at 150 MHz
+(release 3.0; 125 MHz up to release 2.0), built
 in two revisions that differ only in the position of the east edge.
 
 Ports, beat formats and registers are in the interface description. This page
@@ -81,7 +82,7 @@ through these stages, which the next section defines exactly:
 
 The phase accumulate, the crossing decision and the phase select form the only
 recurrence that must close within a channel's four cycles. Every other stage
-is feed-forward and is pipelined for 125 MHz.
+is feed-forward and is pipelined for 150 MHz.
 
 A configuration beat becomes an empty group that travels down the same
 pipeline. A coefficient write reaches the coefficient SRAM in the group's read
@@ -314,7 +315,7 @@ Clocks, resets and modes
 ============  ==============  =================================================
 Clock         Period          Drives
 ============  ==============  =================================================
-``core_clk``  8.0 ns          Both lanes, all SRAMs, west and east ports
+``core_clk``  6.666 ns        Both lanes, all SRAMs, west and east ports
 ``fs_clk``    7.518 ns        The frame-store bus registers only
 ============  ==============  =================================================
 
@@ -336,26 +337,67 @@ per-channel register banks, the configuration registers and, from release
 Timing budgets
 --------------
 
+All figures are for the slow corner (1.08 V, 125 C) with 5% derates on
+cells and nets and sign-off's parasitics.
+
 ============================  ======  =========  =========================
 Item                          Period  Budget     Left for logic (setup)
 ============================  ======  =========  =========================
-``core_clk``                  8.0     0.25 unc.  7.75 ns less OCV
+``core_clk``                  6.666   0.25 unc.  6.416 ns less OCV
 ``fs_clk``                    7.518   0.23 unc.  7.29 ns less OCV
-West input to first register  8.0     3.2 in     4.55 ns
-Last register to east output  8.0     3.6 out    4.15 ns
+West input to first register  6.666   3.2 in     3.22 ns
+Last register to east output  6.666   3.6 out    2.82 ns
 ``fsb_`` input or output      7.518   3.75       3.54 ns
 ============================  ======  =========  =========================
 
 Port budgets count from the mean clock arrival at the registers, so the
 registers at ports stand beside their pins. The pass-through's middle segment
 is a register-to-register path of about 590 um over the SRAM rows, in the
-spine.
+spine. The port budgets are the neighbours' own delays in ns and stay the
+same at 150 MHz.
 
-The 512x32 read path binds: clock to data out is 6.4 to 6.6 ns at the slow
-corner, leaving 0.55 to 0.72 ns with balanced clocks. The SRAM clock pins are
-therefore clocked about 0.4 ns before their registers, which also takes most
-of the SRAM input hold (0.85 to 1.03 ns at the slow corner) off the data
-paths.
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The 512x32 read path binds. Clock to data out is 6.4 to 6.6 ns, 6.73 to
+6.77 ns with the derate, and the read-data register needs its setup time
+and the 0.25 ns uncertainty on top. With balanced clocks the release 2.0
+layouts missed 6.666 ns by up to 0.58 ns on these paths. Each SRAM's clock
+therefore leads the mean clock arrival at its read-data registers. A lead
+of L leaves a read slack of L - 0.70 ns to L - 0.94 ns on a 512x32 SRAM
+(release 2.0 layouts at 6.666 ns and the first release 3.0 layouts), the
+spread coming from the registers' own arrivals and the derate on the clock
+paths that the SRAM and its registers do not share. A 64x64 read closes at
+a lead of 0.5 ns.
+
+The lead is paid by every path into the SRAM. The macro's data and
+address setup is negative, but its enable setup reaches 0.97 ns, and the
+worst input path (into a coefficient SRAM) had 1.48 ns of slack at zero
+lead in A27 and about 2.0 ns in the first release 3.0 layouts. The macro's
+input hold of 0.85 to 1.03 ns, on the other hand, is taken off the data
+paths by the lead, so that the SRAM inputs need few hold buffers. At the
+fast corner the lead is about 0.45 ns and the input hold up to 0.64 ns,
+so hold repair still pads some input paths there.
+
+===================================  =========================================
+Side of the window                   Reason
+===================================  =========================================
+Lead at least 1.00 ns                Read setup slack of 0.06 ns or more
+                                     on every SRAM, with the macro trunk's
+                                     own clock paths
+Lead at most 1.30 ns                 At least 0.18 ns left on the worst
+                                     SRAM input path seen (A27's placement)
+Aim 1.10 ns                          One delay buffer (about 0.1 ns) sets
+                                     the step
+===================================  =========================================
+
+The lead is measured at the slow corner with sign-off's parasitics, as the
+difference between the mean clock arrival at the SRAM's read-data registers
+and its own clock pin, by the project's clock report. Sign-off's setup and
+hold checks judge the paths themselves on both sides. A multicycle path on the read was the other
+structure considered. It would have needed the read issued a cycle earlier
+in every line store, a change of the comb's pipeline, and a proof that no
+read follows another on one SRAM, for no gain over the lead.
 
 Floorplan
 ---------
@@ -428,17 +470,24 @@ one tap for each strip west of the macros and three taps for the sinks east
 of them, which are split into three groups of equal count from west to
 east. A tap stands at the middle of its group.
 
-==========  ===========================================  ===================
-Level       Position                                     Drives
-==========  ===========================================  ===================
-Root        Beside the pin, west edge                    Centre buffer
-Centre      x = W/2 in the spine, centre rows            Two lane buffers
-Lane        x = W/2, on each lane band's centre line     West and east
+================  =====================================  ===================
+Level             Position                               Drives
+================  =====================================  ===================
+Root              Beside the pin, west edge              Trunk delay, macro
+                                                         centre buffer
+Trunk delay       Beside the root                        Centre buffer
+Centre            x = W/2 in the spine, centre rows      Two lane buffers
+Lane              x = W/2, on each lane band's centre    West and east
+                  line                                   buffers
+West              East end of the coefficient macros     Three strip taps
+East              Middle of the lane's east sinks        Three taps
+Tap               Middle of its group of sinks           Local tree
+Macro centre      Beside the centre buffer               Two macro lane
                                                          buffers
-West        East end of the coefficient macros           Three strip taps
-East        Middle of the lane's east sinks              Three taps
-Tap         Middle of its group of sinks                 Local tree
-==========  ===========================================  ===================
+Macro lane        Beside each lane buffer                Macro side buffers
+Macro side        Lane centre line, middle of the        The SRAMs of one
+                  side's SRAM clock pins                 side of the spine
+================  =====================================  ===================
 
 W is the die width of the revision, so both revisions have mirror-equal
 trunk wire down to the lane buffers. Trunk buffers are ``sg13g2_buf_16``,
@@ -463,15 +512,15 @@ ECO stage, where a tap that the routes moved by more than half a buffer
 gains or loses one. A tree net that the tree builder leaves with more than
 8 loads gives its extra buffers to the nearest net of the same tree.
 
-The SRAM clock pins are then moved within their tap's tree to the net whose
-arrival comes nearest to the mean arrival at their read-data registers less
-0.4 ns (see Timing budgets), within 300 um of the pin and the fanout limit.
-Where no tree net within reach comes within half a delay buffer of that
-aim, the SRAM gets a branch of its own: ``sg13g2_buf_8`` delay buffers
-beside its clock pin, fed from the earliest net of its tap's tree that has
-room for a load, or from the trunk above the tap's delay buffers, as many as
-bring the pin nearest the aim. Each SRAM's lead on its read-data registers
-must end between 0.30 and 0.50 ns at the slow corner with sign-off's
+The SRAM clock pins are not sinks of the taps. They hang on a macro trunk
+that leaves the root ahead of the trunk delay, four ``sg13g2_buf_8`` on the
+registers' side, so that every SRAM is clocked before its registers without
+a long branch on a register trunk net. Each SRAM then gets a chain of
+``sg13g2_buf_8`` delay buffers beside its clock pin, as many as bring the
+pin nearest the mean arrival at its read-data registers less the aim of
+1.10 ns (Timing budgets, "SRAM clock lead"). The chain is rebuilt after the
+tree on the placement and again on the global routes. Each SRAM's lead
+must end between 1.00 and 1.30 ns at the slow corner with sign-off's
 parasitics.
 
 The target is a register skew of at most 0.15 ns for ``core_clk`` at the
@@ -482,7 +531,12 @@ The run records give the figures reached.
 
 ``fs_clk`` enters in the spine at the north edge and reaches only the two
 pass-through banks, 400 registers in two groups, through a tree that the
-tree builder balances by itself.
+tree builder balances by itself. It is built on its own, before the
+``core_clk`` taps, from ``sg13g2_buf_8`` and ``buf_16`` with a skew bound
+of 0.02 ns. Built with the ``core_clk`` buffer list and bound in release
+2.0, its leaves in revision A came out as ``buf_4`` and spread the
+registers over 0.078 ns (0.020 ns in release 1.0). Its register skew
+must stay within 0.03 ns at the slow corner.
 
 Power grid
 ----------
@@ -713,4 +767,14 @@ Release      Change and reason
              it runs, and the drop count on a drop or clear. Function,
              ports, clocks and constraints are unchanged. Clock gates are
              copied by tap group in layout, for the 0.15 ns skew target.
+3.0          The 150 MHz speed grade: ``core_clk`` at 6.666 ns, every other
+             target as before. Synthesis maps the unchanged RTL for the
+             shorter period, and the layout gives each SRAM a clock lead of
+             1.00 to 1.30 ns on its read-data registers from a macro trunk
+             that leaves the root ahead of a trunk delay on the registers'
+             side (Timing budgets, Clock distribution). The ECO stage
+             repairs setup on the extracted routes before hold, and the
+             layout bounds data slew at 0.6 ns. No path needed a change of
+             the RTL, so function, latency, ports and the pass-through's
+             two register stages are those of release 2.0.
 ===========  ==============================================================
