@@ -73,7 +73,7 @@ export SRAM_CLOCK_LEAD := 1.1
 # Timing repair; the slew and load margins cover what extraction adds to
 # the estimates
 export SETUP_MARGIN := 0.05
-export LAYOUT_MAX_SLEW := 0.6
+export LAYOUT_MAX_SLEW := 1.0
 export HOLD_MARGIN := 0.1
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 10
