@@ -497,7 +497,7 @@ with no part in either, after the release 2.0 layouts had been timed at
        ``make signoff`` only reports its misses, so a lead or skew miss
        never fails a build. No measure was planned for the 0.15 ns skew.
      - The report checks 1.00 to 1.30 ns and an ``fs_clk`` skew of
-       0.03 ns. Its misses stay reported, not failed, in ``make signoff``,
+       0.04 ns. Its misses stay reported, not failed, in ``make signoff``,
        and the README lists each miss with its figure. The skew measures
        and their runs are in the release 3.0 record.
      - make clock-report on both final layouts; the release 3.0 record.

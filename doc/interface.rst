@@ -18,7 +18,7 @@ ports. Every ``core_clk`` port is sampled or driven on the rising edge.
 =========================  =====  =========  ==========  ===========================================
 Port                       Width  Direction  Clock       Use
 =========================  =====  =========  ==========  ===========================================
-``core_clk``               1      in                     Lane clock, 125 MHz
+``core_clk``               1      in                     Lane clock, up to 150 MHz
 ``core_rst_n``             1      in         async       Lane reset, active low
 ``fs_clk``                 1      in                     Frame-store bus clock, 133 MHz
 ``scan_en``                1      in         async       Scan shift enable, low in function
@@ -98,8 +98,8 @@ decides on the arriving beat, then on the departing one:
 
 A sample group lets channels 0 to 3 take one turn each, in that order, in its
 four cycles. A configuration group advances no channel. Each lane therefore
-absorbs at most one beat every four cycles, 31.25 M beats/s, against 27 M
-beats/s of video.
+absorbs at most one beat every four cycles, 37.5 M beats/s at 150 MHz and
+31.25 M beats/s at 125 MHz, against 27 M beats/s of video.
 
 The FIFO absorbs the following load without dropping a beat:
 

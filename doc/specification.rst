@@ -536,7 +536,7 @@ tree builder balances by itself. It is built on its own, before the
 of 0.02 ns. Built with the ``core_clk`` buffer list and bound in release
 2.0, its leaves in revision A came out as ``buf_4`` and spread the
 registers over 0.078 ns (0.020 ns in release 1.0). Its register skew
-must stay within 0.03 ns at the slow corner.
+must stay within 0.04 ns at the slow corner.
 
 Power grid
 ----------

@@ -242,19 +242,20 @@ pins-1.1-bad:
 	@$(call must_fail,$(CHECK_DIR)/pins_1_1_bad.diff,s0_axis_tdata\[0\],$(CHECK_DIR)/pins_1_1_bad.txt)
 	@$(call finish,$(CHECK_DIR)/pins_1_1_bad.txt)
 
-# Hand-off views against those of release 1.1. Give the folder of release
-# 1.1's views of the same revision, for example
-# make REV=b handoff-compare HANDOFF_1_1=/path/to/release_1_1/scr_b/handoff
+# Hand-off views against those of an earlier release. Give the folder of
+# that release's views of the same revision and its name, for example
+# make REV=b handoff-compare HANDOFF_EARLIER=/path/to/release_2_0/scr_b/handoff HANDOFF_RELEASE=2.0
 # The comparison fails with 1 where the abstract differs and with 2 on an
 # unreadable view.
-HANDOFF_1_1 ?=
+HANDOFF_EARLIER ?=
+HANDOFF_RELEASE ?= 2.0
 
 .PHONY: handoff-compare
 
 handoff-compare:
-	@test -n "$(HANDOFF_1_1)" || { echo "FAIL: HANDOFF_1_1 is empty, give the folder of release 1.1's hand-off views of revision $(REV) on the command line"; exit 1; }
-	@$(call begin,$(CHECK_DIR)/handoff_compare.txt,Hand-off views of revision $(REV) against release 1.1)
-	@$(PYTHON) tests/handoff/compare_release.py $(HANDOFF_1_1)/ $(REV_DIR)/handoff | tee -a $(CHECK_DIR)/handoff_compare.txt; \
+	@test -n "$(HANDOFF_EARLIER)" || { echo "FAIL: HANDOFF_EARLIER is empty, give the folder of release $(HANDOFF_RELEASE)'s hand-off views of revision $(REV) on the command line"; exit 1; }
+	@$(call begin,$(CHECK_DIR)/handoff_compare.txt,Hand-off views of revision $(REV) against release $(HANDOFF_RELEASE))
+	@$(PYTHON) tests/handoff/compare_release.py $(HANDOFF_EARLIER)/ $(REV_DIR)/handoff | tee -a $(CHECK_DIR)/handoff_compare.txt; \
 	  status=$$?; $(call finish,$(CHECK_DIR)/handoff_compare.txt); exit $$status
 
 # Mutants of the colour killer, each caught by the bench

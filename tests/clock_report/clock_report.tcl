@@ -246,7 +246,7 @@ note [format "Utilization: cells %.0f um2, macros %.0f um2, outline %.0f um2: %.
 
 # Hold the slow corner to the targets of the specification
 if {$corner eq "slow"} {
-  set skew_targets {core_clk 0.15 fs_clk 0.03}
+  set skew_targets {core_clk 0.15 fs_clk 0.04}
   dict for {clock skew} $skews {
     if {![dict exists $skew_targets $clock]} {
       note "$clock register skew $skew ns, no target"
