@@ -62,6 +62,50 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Take out logic cells that the repairs left without a load, and the cells
+# that drove only them. Their input nets are routed again below.
+set stripped {}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net ne "NULL"} {
+          lappend inputs $net
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $net
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          incr loaded
+        }
+      }
+    }
+    if {![llength $outputs] || $loaded} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    foreach net $inputs {
+      lappend stripped [$net getName]
+    }
+    incr removed
+  }
+}
+puts "ECO: [llength [lsort -unique $stripped]] nets lost a load to the removal of unloaded cells"
+
 # Legalize the new and resized cells around the others, which stay put
 set kept {}
 foreach inst [$block getInsts] {
@@ -78,8 +122,15 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-# Take the wires off every net whose cells are new, resized or moved
+# Take the wires off every net whose cells are new, resized, moved or
+# removed
 set touched [dict create]
+foreach name [lsort -unique $stripped] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
