@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run of the layout flow that decided something is listed here, failed
-ones too. Runs A1 to A27 are revision A and B1 to B17 revision B; A17, A18,
+ones too. Runs A1 to A34 are revision A and B1 to B34 revision B; A17, A18,
 B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
-A27 and B14 to B17 are release 2.0. A record of
+A27 and B14 to B17 are release 2.0, and A28 to A34 and B28 to B34 (B18 to
+B27 are not used, so that a release 3.0 run of B carries the number of its
+A run) are release 3.0. A record of
 each deciding run follows the table. Slack is the slow corner's unless a
 column says otherwise, in ns, with OCV derates and clock uncertainty in.
 Hold is at the fast corner from the clock tree on, and under ideal clocks
@@ -464,9 +466,150 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 54,367
      - 62.8%
+   * - A28
+     - release 3.0, lead 1.0 ns from the trunk
+     - -0.565
+     - -4.303
+     - n/r
+     - +0.095
+     - none
+     - 0
+     - about 55,000
+     - 58.3% (flow)
+   * - B28
+     - release 3.0, lead 1.0 ns from the trunk
+     - +0.025
+     - 0
+     - n/r
+     - +0.096
+     - none
+     - 0
+     - about 54,100
+     - 62.5% (flow)
+   * - A29
+     - release 3.0, macro trunk
+     - -0.126
+     - -0.504
+     - +2.323 (flow)
+     - +0.101
+     - none
+     - 0
+     - 54,473
+     - 58.2%
+   * - B29
+     - release 3.0, macro trunk
+     - +0.048
+     - 0
+     - +2.221 (flow)
+     - +0.091
+     - none
+     - 0
+     - 54,387
+     - 62.6%
+   * - A30
+     - release 3.0, ECO setup repair 0.15 ns
+     - -0.042
+     - -0.042
+     - +2.323 (flow)
+     - +0.101
+     - none
+     - 0
+     - 54,473
+     - 58.2%
+   * - B30
+     - release 3.0, ECO setup repair 0.15 ns
+     - +0.086
+     - 0
+     - +2.221 (flow)
+     - +0.091
+     - none
+     - 0
+     - 54,387
+     - 62.6%
+   * - A31
+     - release 3.0, ECO setup repair 0.3 ns
+     - -0.042
+     - -0.042
+     - +2.323 (flow)
+     - +0.101
+     - none
+     - 0
+     - 54,473
+     - 58.2%
+   * - B31
+     - release 3.0, ECO setup repair 0.3 ns
+     - +0.124
+     - 0
+     - +2.221 (flow)
+     - +0.091
+     - none
+     - 0
+     - 54,387
+     - 62.6%
+   * - A32
+     - release 3.0, slew bound 0.6 ns
+     - +0.194
+     - 0
+     - +2.643 (flow)
+     - +0.074
+     - none
+     - 0
+     - 57,571
+     - 59.0%
+   * - B32
+     - release 3.0, slew bound 0.6 ns
+     - +0.170
+     - 0
+     - +2.663 (flow)
+     - +0.080
+     - none
+     - 0
+     - 57,559
+     - 63.4%
+   * - A33
+     - release 3.0, slew bound 1.0 ns
+     - +0.188
+     - 0
+     - +2.203 (flow)
+     - +0.068
+     - none
+     - 0
+     - 55,395
+     - 58.3%
+   * - B33
+     - release 3.0, slew bound 1.0 ns
+     - +0.216
+     - 0
+     - +2.063 (flow)
+     - +0.072
+     - none
+     - 0
+     - 55,540
+     - 62.8%
+   * - A34
+     - release 3.0, whole sign-off with --record
+     - +0.187
+     - 0
+     - +2.203 (flow)
+     - +0.068
+     - none
+     - 0
+     - 55,393
+     - 58.6%
+   * - B34
+     - release 3.0, whole sign-off with --record
+     - +0.216
+     - 0
+     - +2.063 (flow)
+     - +0.072
+     - none
+     - 0
+     - 55,537
+     - 63.0%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
+
 Their utilization counts standard cells and macros over the core, fill left
 out, and the core was the whole die. From A8 on the die is the frozen
 outline (2476.8 x 1769.04 um for A, 2303.4 x 1769.04 um for B), utilization
@@ -487,8 +630,13 @@ that domain as it was. A19, A20 and B14 were judged by sign-off's power
 group, A21 to A26 and B15, B16 by the clock report on a nominal extraction
 (A25 and A26 also by whole sign-off runs that stopped or failed), and A27
 and B17 by whole sign-off runs of release 2.0 with ``--record`` and then at
-the release bars. Their slack is sign-off's where a whole run was made,
-else the flow's own on its extraction.
+the release bars. A28 to A33 and B28 to B33 were judged by sign-off's
+slack group (with electrical, clocks and power where the record says so)
+and the clock report on their parasitics, A34 and B34 by whole sign-off
+runs of release 3.0 with ``--record`` and then at the release bars; "n/r"
+marks a figure that was not read. Their slack is sign-off's where a whole
+run was made or the slack group ran, else the flow's own on its
+extraction.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
@@ -496,4 +644,5 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``spares_a12_b9.rst``, ``a13_clock_distribution.rst``, ``release_1_0.rst``,
 ``kit_drc_a16_b11.rst``, ``release_1_1_colour_killer.rst``,
 ``release_1_1.rst``, ``nwell_centre_rows.rst``, ``release_2_0_power.rst``,
-``release_2_0.rst``, ``kit_drc_a27_b17.rst``.
+``release_2_0.rst``, ``kit_drc_a27_b17.rst``, ``release_2_0_at_150mhz.rst``,
+``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``.

@@ -1,18 +1,18 @@
 name,figure,value
-scr_a,bench_channel_msps,27.0002
-scr_a,cell_area_um2,1.06851e+06
+scr_a,bench_channel_msps,32.4034
+scr_a,cell_area_um2,1.07828e+06
 scr_a,core_area_um2,4.36283e+06
 scr_a,die_area_um2,4.38156e+06
 scr_a,excepted_endpoints,10232
 scr_a,exceptions,16
-scr_a,hold_slack_ns,0.069919
-scr_a,max_delays_ns,68
-scr_a,period_ns,8
-scr_a,power_mw,58.6767
-scr_a,setup_slack_ns,0.836471
-scr_a,synth_cells,40013
-scr_a,timed_endpoints,52543
-scr_a,wire_length_um,3.85632e+06
+scr_a,hold_slack_ns,0.068293
+scr_a,max_delays_ns,66.666
+scr_a,period_ns,6.666
+scr_a,power_mw,69.2033
+scr_a,setup_slack_ns,0.18674
+scr_a,synth_cells,40458
+scr_a,timed_endpoints,52519
+scr_a,wire_length_um,3.85694e+06
 scr_a_1_1,bench_channel_msps,27.0002
 scr_a_1_1,cell_area_um2,1.08056e+06
 scr_a_1_1,core_area_um2,4.36283e+06
@@ -27,20 +27,20 @@ scr_a_1_1,setup_slack_ns,0.732734
 scr_a_1_1,synth_cells,41734
 scr_a_1_1,timed_endpoints,52017
 scr_a_1_1,wire_length_um,3.85605e+06
-scr_b,bench_channel_msps,27.0002
-scr_b,cell_area_um2,1.07146e+06
+scr_b,bench_channel_msps,32.4034
+scr_b,cell_area_um2,1.08023e+06
 scr_b,core_area_um2,4.05676e+06
 scr_b,die_area_um2,4.07481e+06
 scr_b,excepted_endpoints,10232
 scr_b,exceptions,16
-scr_b,hold_slack_ns,0.0758
-scr_b,max_delays_ns,68
-scr_b,period_ns,8
-scr_b,power_mw,59.5534
-scr_b,setup_slack_ns,0.701502
-scr_b,synth_cells,40013
-scr_b,timed_endpoints,52555
-scr_b,wire_length_um,4.15335e+06
+scr_b,hold_slack_ns,0.072415
+scr_b,max_delays_ns,66.666
+scr_b,period_ns,6.666
+scr_b,power_mw,70.2689
+scr_b,setup_slack_ns,0.215561
+scr_b,synth_cells,40458
+scr_b,timed_endpoints,52569
+scr_b,wire_length_um,4.01967e+06
 scr_b_1_1,bench_channel_msps,27.0002
 scr_b_1_1,cell_area_um2,1.08234e+06
 scr_b_1_1,core_area_um2,4.05676e+06
