@@ -5,13 +5,12 @@ Sandstone-SCR is delivered as one flat block in two revisions. Both are built
 from the same RTL and the same synthesized netlist, with the same scan chain
 order, and differ only in the position of the east edge.
 
-Release 2.0 is a full-layer re-spin of both revisions: the colour killer of
-release 1.1 is in the RTL, and clock gates on the register banks that the
-workload clocks while their data stay still take the workload power about
-20% below release 1.1 (see "Power and supplies"). The pins of both revisions
-are those of release 1.1 in place, layer and order (``make pins-1.1``
-compares them), and the spare cells are the same and free again. The
-figures below come from the release 2.0 layouts of runs A27 and B17.
+Release 3.0 is the 150 MHz speed grade of both revisions: ``core_clk`` at
+6.666 ns, with the RTL, function, pins, outline, scan chains and spare
+cells of release 2.0. The same block serves a chip whose ``core_clk`` runs
+at 125 MHz, since nothing but the period changes (see "What changes for the
+chip in release 3.0"). The figures below come from the release 3.0 layouts
+of runs A34 and B34.
 
 Revisions
 ---------
@@ -50,30 +49,31 @@ Clocks
 ------
 
 ``core_clk`` reaches its registers through a trunk of buffers from the west
-pin to 12 taps and a local tree below each tap, and ``fs_clk`` reaches the
-two pass-through banks through a tree of its own. Balance the chip's clocks
-to the block's insertion delay below, the mean arrival at the registers that
-the port budgets count from. The figures come from the whole sign-off runs
-of A27 and B17 (release 2.0).
+pin to 12 taps and a local tree below each tap, and its SRAMs through a
+trunk of their own that leaves the root ahead of the registers, so that
+each SRAM is clocked 1.0 to 1.3 ns before its read-data registers.
+``fs_clk`` reaches the two pass-through banks through a tree of its own.
+Balance the chip's clocks to the block's insertion delay below, the mean
+arrival at the registers that the port budgets count from. The figures come
+from the whole sign-off runs of A34 and B34 (release 3.0).
 
 ========  ========  ==============  ==============  ==============
 Revision  Clock     Slow (ns)       Typical (ns)    Fast (ns)
 ========  ========  ==============  ==============  ==============
-A         core_clk  1.682           1.083           0.744
-A         fs_clk    0.921           0.590           0.401
-B         core_clk  1.823           1.185           0.820
-B         fs_clk    0.827           0.522           0.351
+A         core_clk  2.185           1.386           0.944
+A         fs_clk    0.854           0.566           0.399
+B         core_clk  2.159           1.371           0.934
+B         fs_clk    0.820           0.537           0.375
 ========  ========  ==============  ==============  ==============
 
-The ``core_clk`` insertion delay is 0.29 ns (A) and 0.28 ns (B) shorter than
-in release 1.1 at the slow corner. At the slow corner the ``core_clk``
-registers see the clock between 1.612 and 1.790 ns in revision A and
-between 1.721 and 1.936 ns in revision B (0.709 to 0.810 and 0.777 to 0.860
-ns at the fast corner), so the register skew is 0.178 and 0.215 ns. Every
-SRAM clock pin leads its read-data registers by 0.30 to 0.50 ns in A; in B
-two line stores of lane 0 lead by 0.51 and 0.64 ns. Timing slack is +0.836
-ns (A) and +0.702 ns (B) for ``core_clk`` setup at the slow corner and
-+0.070 and +0.076 ns for hold at the fast corner.
+The ``core_clk`` insertion delay is about 0.50 ns (A) and 0.34 ns (B)
+longer than in release 2.0 at the slow corner, the delay on the registers'
+trunk that gives the SRAMs their lead. At the slow corner the ``core_clk``
+registers see the clock between 2.080 and 2.276 ns in revision A and
+between 2.084 and 2.273 ns in revision B, so the register skew is 0.197 and
+0.189 ns. Timing slack is +0.187 ns (A) and +0.216 ns (B) for ``core_clk``
+setup at the slow corner and +0.068 and +0.072 ns for hold at the fast
+corner.
 
 Power and supplies
 ------------------
@@ -81,23 +81,23 @@ Power and supplies
 The supply pins are VDD and VSS, the upright TopMetal1 straps of the grid
 (103 VDD and 99 VSS pin shapes in revision A, 97 and 93 in revision B).
 Feed them over their full length from the chip's TopMetal2 grid. On the
-bench workload at 125 MHz, sign-off gives the power below at the typical
-corner, with the parasitics of the final layout; release 1.1's figures in
-brackets.
+bench workload at 150 MHz (32.4 MS/s a channel, since the bench keeps its
+sample spacing in clock cycles), sign-off gives the power below at the
+typical corner, with the parasitics of the final layout; release 2.0's
+figures at 125 MHz in brackets.
 
 ========  ===============  ===============  ===========  =========  ================
 Revision  Total            Clock network    SRAMs        Leakage    Static drop
 ========  ===============  ===============  ===========  =========  ================
-A         58.7 mW (73.7)   14.9 mW (20.8)   5.6 mW       0.02 mW    0.077% (0.9 mV)
-B         59.6 mW (74.9)   15.2 mW (21.6)   5.6 mW       0.02 mW    0.104% (1.3 mV)
+A         69.2 mW (58.7)   17.8 mW (14.9)   6.7 mW       0.02 mW    0.131% (1.6 mV)
+B         70.3 mW (59.6)   18.2 mW (15.2)   6.7 mW       0.02 mW    0.138% (1.7 mV)
 ========  ===============  ===============  ===========  =========  ================
 
 The drop is the block's own with ideal supplies at the straps, which leaves
-nearly all of the 2.5% budget to the chip's grid. Release 2.0 draws about
-21% less than release 1.1 on the same workload, mostly in the registers'
-clock pins and the leaf buffers of the clock tree, so the chip's supply and
-its clock budget for the block can be lowered by that much; a workload that
-moves more data or writes the configuration more often gains less.
+nearly all of the 2.5% budget to the chip's grid. Per cycle release 3.0
+draws 0.46 nJ in A, against 0.47 nJ for release 2.0 (58.7 mW at 125 MHz),
+so at 125 MHz a chip can budget about 5/6 of the figures above. A workload
+that moves more data or writes the configuration more often draws more.
 
 Resets and test
 ---------------
@@ -116,7 +116,7 @@ Shift runs at 25 MHz (both clocks at 40 ns) with ``scan_en`` and
 ``test_mode`` high. Chains are stitched once on revision A and revision B
 takes over their order, so both revisions share one scan netlist order and
 one pattern set. The lengths below are those that ``make scan-sim`` traced
-through the final netlists of runs A27 and B17, and no chain inverts.
+through the final netlists of runs A34 and B34, and no chain inverts.
 
 ==========  ==========  ====================================================
 Chains      Clock       Length
@@ -209,6 +209,38 @@ killer that release 1.1 built from 43 (A) and 45 (B) spares is now logic of
 the RTL. The spare flip-flops' clock arrival lies within the registers'
 range (one of revision A's at its edge) at the slow corner.
 
+What changes for the chip in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock: ``core_clk`` may run at up to 150 MHz (6.666 ns); ``fs_clk``
+  stays at 133 MHz and shift at 25 MHz. The port budgets are unchanged in
+  ns (3.2 in, 3.6 out, 3.75 on ``fsb_*``), so at 150 MHz the neighbours
+  keep the same delays and the block takes the shorter cycle inside.
+* Insertion delay: the ``core_clk`` registers are clocked about 0.50 ns
+  (A) and 0.34 ns (B) later than in release 2.0 at the slow corner (see
+  Clocks); a chip balanced to release 2.0's figures must move its
+  ``core_clk`` arrival at the block by that much.
+* Latency: unchanged. The RTL and its pipeline are those of release 2.0,
+  so every latency in the interface description and every cycle count of
+  the input FIFO's load hold at either clock rate.
+* Power: 69.2 mW (A) and 70.3 mW (B) on the bench workload at 150 MHz,
+  the same energy per cycle as release 2.0 within 2%. At 125 MHz, budget
+  release 2.0's 58.7 and 59.6 mW.
+* A chip at 125 MHz: the views are timed at 6.666 ns. At 8.0 ns every
+  ``core_clk`` setup figure gains 1.334 ns and nothing else changes; hold,
+  the insertion delays and the port budgets are independent of the period.
+  Time the block at the chip's own period from the views, or with the
+  hand-off SDC's period set to 8.0 ns.
+* Pins, abstract, scan chains and spare cells: identical to release 2.0
+  (``make pins-1.1``; ``tests/handoff/compare_release.py``: pins
+  identical). The timing views keep every timing group; most values
+  changed with the later clock tree: the setup of the west inputs fell by
+  up to 1.07 ns and their hold rose by as much, clock to output rose by up
+  to 1.06 ns (``scan_out[14]``), and the views' minimum period of
+  ``core_clk`` fell by 0.64 ns. ``make REV=a handoff-compare
+  HANDOFF_EARLIER=FOLDER`` writes the full comparison against release
+  2.0's views.
+
 What changed for the chip in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,13 +266,13 @@ What changed for the chip in release 2.0
   is met with margin in sign-off. Minimum period and the clock-tree
   figures of the views follow the shorter ``core_clk`` tree. The full
   comparison is written by ``make REV=a handoff-compare
-  HANDOFF_1_1=FOLDER`` against release 1.1's views.
+  HANDOFF_EARLIER=FOLDER HANDOFF_RELEASE=1.1`` against release 1.1's views.
 
 Hand-off views
 --------------
 
 ``make REV=a handoff`` (or ``REV=b``) writes the views of a revision to
-``build/scr_a/handoff/`` from its release 2.0 layout, checks them and reads them
+``build/scr_a/handoff/`` from its release 3.0 layout, checks them and reads them
 back. Every view is made by a script from the final database, so a rebuilt
 layout gets its views from the same command.
 
@@ -267,7 +299,10 @@ Constraints       ``scr_top_func_slow.sdc``,   The mode constraints, with each p
 
 The figures below come from the final layouts of runs A27 and B17, the
 layouts of release 2.0, made into views by ``make handoff``, unless a
-paragraph names another run.
+paragraph names another run; the clock arrivals of the hand-off SDCs are
+those of release 3.0 (A34, B34). The release 3.0 views pass the same
+checks, and "What changes for the chip in release 3.0" gives how their
+timing differs from release 2.0's.
 
 Abstract
 ~~~~~~~~
@@ -376,19 +411,19 @@ each mode and corner. The shift-mode SDC has no budget that depends on the
 layout, so its two files differ only in their second line. That line names
 the layout and the commit of the checkout that made the file, for example::
 
-    # Made by handoff_sdc.tcl from scr_func.sdc on the release 2.0 layout of revision A, commit b5dd1be, slow corner
+    # Made by handoff_sdc.tcl from scr_func.sdc on the release 3.0 layout of revision A, commit 23de79a, slow corner
 
 =========  ========  ======  =================  =================
 Revision   Clock     Corner  Early arrival, ns  Late arrival, ns
 =========  ========  ======  =================  =================
-A          core_clk  Slow    1.6371             1.8095
-A          core_clk  Fast    0.6838             0.7557
-A          fs_clk    Slow    0.8965             0.9909
-A          fs_clk    Fast    0.3681             0.4069
-B          core_clk  Slow    1.7823             1.9699
-B          core_clk  Fast    0.7486             0.8274
-B          fs_clk    Slow    0.7966             0.8805
-B          fs_clk    Fast    0.3251             0.3594
+A          core_clk  Slow    2.1209             2.3442
+A          core_clk  Fast    0.8752             0.9674
+A          fs_clk    Slow    0.8345             0.9223
+A          fs_clk    Fast    0.3591             0.3969
+B          core_clk  Slow    2.0989             2.3198
+B          core_clk  Fast    0.8674             0.9587
+B          fs_clk    Slow    0.7957             0.8795
+B          fs_clk    Fast    0.3411             0.3770
 =========  ========  ======  =================  =================
 
 ``make handoff`` times the flat block with the flow's SDC and with the

@@ -1,6 +1,114 @@
 Sandstone-SCR release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 of Sandstone-SCR is the 150 MHz speed grade of both revisions:
+the same RTL, function, pins and outline as release 2.0, with ``core_clk``
+at 6.666 ns. Both revisions gave SIGNOFF PASS in whole sign-off runs with
+``--record``, with the locked testbench and the power goals met; the
+release run from a clean checkout is in runs/release_3_0.rst. The figures were recorded by whole runs
+with ``--record`` of the layouts of runs A34 and B34 (commit 23de79a).
+
+The plan
+~~~~~~~~
+
+Timed at 6.666 ns, the release 2.0 layouts failed 632 (A) and 677 (B)
+endpoints: every 512x32 read by up to 0.58 ns, and logic of the burst PLL,
+the interpolator, the SCH monitor and the comb by up to 0.63 ns
+(runs/release_2_0_at_150mhz.rst, with the 20 worst paths of each
+revision). The specification now gives the 6.666 ns budget table and
+derives a clock lead window for the SRAMs from both sides of the macro
+("Timing budgets", "SRAM clock lead"): each SRAM's clock leads the mean
+arrival at its read-data registers by 1.00 to 1.30 ns, aimed at 1.10 ns.
+A reviewer with no part in the plan gave findings V1 to V8 (design
+review), which moved both bounds of the window and added the fast-corner
+reports and the skew record.
+
+Measures
+~~~~~~~~
+
+* Synthesis maps the unchanged RTL for 6.666 ns. No path needed an RTL
+  change, so the latency, the function and the pass-through's two
+  register stages are those of release 2.0, and the flip-flops are the
+  same 9,826.
+* The SRAM clock pins hang on a macro trunk of their own that leaves the
+  root ahead of a four-buffer delay on the registers' side, with a chain
+  of delay buffers beside each pin to reach the aim. Release 2.0's
+  mechanism, asked for 1.0 ns, hung 16 branches on the register trunk and
+  slowed it unevenly (A28).
+* ``fs_clk``'s tree is built in a call of its own from ``buf_8`` and
+  ``buf_16``; release 2.0's shared call gave A ``buf_4`` leaves and the
+  0.078 ns spread.
+* The ECO stage repairs setup on the extracted routes with a 0.3 ns margin
+  before hold, and takes out cells that the repairs leave without a load.
+* The layout bounds data slew at 1.0 ns, for weak drivers on long nets
+  that sign-off's slow extraction reads much slower than the flow's
+  estimate (A31). A bound of 0.6 ns cost 3.6 mW of logic power and broke
+  the power goal of A (A32).
+
+Results
+~~~~~~~
+
+==============================  ==================  ==================
+Figure                          A: 2.0 (A27), 3.0   B: 2.0 (B17), 3.0
+                                (A34)               (B34)
+==============================  ==================  ==================
+``core_clk`` period             8.0, 6.666 ns       8.0, 6.666 ns
+Setup, slow corner              +0.837, +0.187 ns   +0.702, +0.216 ns
+Setup of 2.0 at 6.666 ns        -0.498 ns           -0.632 ns
+Hold, fast corner               +0.070, +0.068 ns   +0.076, +0.072 ns
+Power, workload                 58.7, 69.2 mW       59.6, 70.3 mW
+Power goal                      66.3, 70.4 mW       67.4, 71.4 mW
+Energy a cycle                  0.469, 0.461 nJ     0.476, 0.468 nJ
+SRAM leads                      0.35 to 0.47, 1.02  0.32 to 0.64, 20 of 20, 1.048 to 1.208 ns
+                                to 1.21 ns          ns
+``core_clk`` insertion, slow    1.682, 2.185 ns     1.823, 2.159 ns
+``core_clk`` register skew      0.178, 0.197 ns     0.215, 0.189 ns
+``fs_clk`` register skew        0.078, 0.024 ns     0.018, 0.019 ns
+Cells placed                    54,170, 55,393      54,367, 55,537
+Flip-flops                      9,826, 9,826        9,826, 9,826
+==============================  ==================  ==================
+
+The run records ``runs/release_3_0_timing.rst`` give every deciding run,
+the setup classes and 20 worst paths of A34 and B34, and the
+before-and-after table of each revision.
+
+Checks beside sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's own equivalence check uses the release 3.0 synthesized netlist,
+and the own proofs of both layouts against the RTL pass with the clock gate
+copies merged back (``make equiv``). The pins equal release 1.1's (``make
+pins-1.1``), the scan chains shift and the resets reach every register in
+the final netlists (``make scan-sim``), TopMetal2 is empty, and the
+hand-off views are rebuilt from the release 3.0 layouts with their checks
+and compared with release 2.0's: pins identical, every timing group kept,
+values changed as the integration notes say. The kit's whole DRC deck on the release 3.0 GDS files is recorded in
+runs/kit_drc_a34_b34.rst.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The ``core_clk`` register skew is 0.197 ns (A) and 0.189 ns (B) against
+  the plan's 0.15 ns. Its cause and seven attempts are in the run record;
+  the one measure that brought B under the target breaks the power goals.
+* No metal fill; the density rules are the chip's.
+
+
+Rebuilding releases 1.0 to 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is head at its commit: ``make ci`` builds and checks both
+revisions, ``make signoff`` adds the whole sign-off runs at the release
+bars. Releases 2.0 (commit bc1285e), 1.1 (4ece6c4) and 1.0 (930086b)
+rebuild from their own commits in a checkout of their own, with a
+``build/`` of its own. Their sign-off used the limits of their time, with
+``core_clk`` at 125 MHz; the locked limits now hold release 3.0's period
+and power goals, so the sign-off command's lock check fails on those
+commits today.
+
 Release 2.0
 -----------
 
