@@ -32,16 +32,21 @@ maximal() {
     > "$out/maximal.log" 2>&1
 }
 
-status=0
+# Each part keeps its own ending, so that one part's markers cannot hide
+# another part that stopped
+table_status=0
+maximal_status=0
 case $what in
-  tables) tables || status=$? ;;
-  maximal) maximal || status=$? ;;
-  all) tables & t=$!; maximal || status=$?; wait $t || status=$? ;;
+  tables) tables || table_status=$? ;;
+  maximal) maximal || maximal_status=$? ;;
+  all) tables & t=$!; maximal || maximal_status=$?; wait $t || table_status=$? ;;
   *) echo "FAIL: unknown part $what"; exit 1 ;;
 esac
+echo "Ending of the rule tables: $table_status, of the extra rules: $maximal_status"
 
 # Count the markers of every report, by rule
-"$py" - "$out" <<'PY' | tee "$out/summary.txt"
+counted=0
+"$py" - "$out" <<'PY' | tee "$out/summary.txt" || counted=$?
 import sys, glob, collections, xml.etree.ElementTree as ET
 out = sys.argv[1]
 reports = sorted(glob.glob(out + "/**/*.lyrdb", recursive=True))
@@ -57,14 +62,23 @@ for path in reports:
         print(f"  {rule}: {n}")
 print(f"total: {total} markers in {len(reports)} reports")
 PY
-# The kit's runner ends with status 1 when it finds markers; any other
-# ending of a part is a failure of the run itself
-if [ $status -ne 0 ]; then
-  if [ $status -eq 1 ] && grep -q "Violations were detected" "$out/tables.log" 2>/dev/null; then
+# The kit's runner of the rule tables ends with status 1 when it finds
+# markers; any other ending of a part is a failure of the run itself, and
+# an extra-rules run must leave its report
+if [ $maximal_status -ne 0 ] || { [ $what != tables ] && [ ! -s "$out/maximal/scr_top_maximal.lyrdb" ]; }; then
+  echo "FAIL: the extra rules ended with status $maximal_status or left no report"
+  exit 2
+fi
+if [ $counted -ne 0 ]; then
+  echo "FAIL: the reports could not be read"
+  exit 2
+fi
+if [ $table_status -ne 0 ]; then
+  if [ $table_status -eq 1 ] && grep -q "Violations were detected" "$out/tables.log" 2>/dev/null; then
     echo "MARKERS: the deck ran to its end and found the markers above"
     exit 1
   fi
-  echo "FAIL: a part of the deck ended with status $status"
+  echo "FAIL: the rule tables ended with status $table_status"
   exit 2
 fi
 echo "CLEAN: the deck ran to its end and found no marker"
