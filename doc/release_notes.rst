@@ -6,9 +6,9 @@ Release 3.0
 
 Release 3.0 of Sandstone-SCR is the 150 MHz speed grade of both revisions:
 the same RTL, function, pins and outline as release 2.0, with ``core_clk``
-at 6.666 ns. Both revisions gave SIGNOFF PASS in whole sign-off runs with
-``--record``, with the locked testbench and the power goals met; the
-release run from a clean checkout is in runs/release_3_0.rst. The figures were recorded by whole runs
+at 6.666 ns. Release 3.0 is commit c9247c1. Both revisions give SIGNOFF PASS at the
+sign-off command's release bars from a clean checkout, with the locked
+testbench and the power goals met (runs/release_3_0.rst). The figures were recorded by whole runs
 with ``--record`` of the layouts of runs A34 and B34 (commit 23de79a).
 
 The plan

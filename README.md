@@ -19,10 +19,12 @@ for the shorter period, each SRAM's clock leads its read-data registers by
 1.00 to 1.30 ns from a clock trunk of its own, and the ECO stage repairs
 setup on the extracted routes (the specification's "Timing budgets" and
 "Clock distribution"). The part also serves 125 MHz chips.
-Both revisions gave SIGNOFF PASS in whole sign-off runs with `--record`
-(A34 and B34, commit 23de79a), with the locked testbench and the power
-goals met; the release run from a clean checkout is recorded in
-[runs/release_3_0.rst](runs/release_3_0.rst).
+Release 3.0 is commit c9247c1: both revisions give SIGNOFF PASS at the
+sign-off command's release bars from a clean checkout (29 passed each,
+record 16 of 16), with the locked testbench and the power goals met, and
+the layouts rebuilt equal to the recorded runs A34 and B34
+([runs/release_3_0.rst](runs/release_3_0.rst)). The one target still
+missed is the plan's `core_clk` register skew (see Status).
 The worst paths of both revisions, before and after, are in
 [runs/release_3_0_timing.rst](runs/release_3_0_timing.rst) and
 [runs/release_2_0_at_150mhz.rst](runs/release_2_0_at_150mhz.rst); release
@@ -41,7 +43,7 @@ brackets. Records are in [runs/](runs/README.rst).
 
 | Target | Specification | Revision A (run A34) | Revision B (run B34) |
 |---|---|---|---|
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (29 passed, with --record) | SIGNOFF PASS (29 passed, with --record) |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
 | Workload power at 150 MHz, typical corner | at most 70.4 mW (A), 71.4 mW (B) | 69.2 mW (58.7 at 125 MHz) | 70.3 mW (59.6 at 125 MHz) |
 | `core_clk` setup, 150 MHz | slack >= 0 | +0.187 ns (+0.837 at 125 MHz) | +0.216 ns (+0.702 at 125 MHz) |
 | `core_clk` hold, fast corner | slack >= 0 | +0.068 ns (+0.070) | +0.072 ns (+0.076) |
@@ -57,7 +59,7 @@ brackets. Records are in [runs/](runs/README.rst).
 | Pins | those of release 1.1 | 591 signal pins equal | 591 equal |
 | Utilization | 58% (A), about 65% (B) | 58.6% of the outline | 63.0% |
 | Cells | | 40,458 synthesized, 55,393 placed | 55,537 placed |
-| Flip-flops | | 9,826 and 48 spares; 296 clock gates and 123 copies | same netlist |
+| Flip-flops | | 9,826 and 48 spares; 296 clock gates and 123 copies | same netlist; 148 copies |
 | SRAMs | 16 x 512x32, 4 x 64x64 | 16 + 4 | 16 + 4 |
 | DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Equivalence to the RTL | proved | sign-off equiv and rtl; own proof EQUIVALENT, with the clock gate copies merged back | same |
@@ -88,6 +90,13 @@ Closed in release 3.0:
   built it with the `core_clk` buffer list and skew bound, which gave A
   `buf_4` leaves. `fs_clk` now gets a tree of its own and spreads over
   0.024 ns (A) and 0.019 ns (B).
+* Whole sign-off of A34 and B34 with `--record` (both SIGNOFF PASS), then
+  `make signoff` from a clean checkout of commit c9247c1 with an empty HOME:
+  both SIGNOFF PASS at the release bars (29 passed each, record 16 of 16;
+  the lock check, N/A outside the project folder there, passed in the
+  record runs), the layouts equal to A34 and B34, every own check and the
+  hand-off views passing, in 87 min
+  ([runs/release_3_0.rst](runs/release_3_0.rst)).
 * Pins, scan chains, spare cells and TopMetal2 as in release 2.0 (`make
   pins-1.1`, `make tm2`), own equivalence proofs of both layouts, hand-off
   views rebuilt and compared with release 2.0's (integration notes, "What
