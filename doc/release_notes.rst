@@ -85,8 +85,11 @@ pins-1.1``), the scan chains shift and the resets reach every register in
 the final netlists (``make scan-sim``), TopMetal2 is empty, and the
 hand-off views are rebuilt from the release 3.0 layouts with their checks
 and compared with release 2.0's: pins identical, every timing group kept,
-values changed as the integration notes say. The kit's whole DRC deck on the release 3.0 GDS files is recorded in
-runs/kit_drc_a34_b34.rst.
+values changed as the integration notes say. The kit's whole DRC deck ran to its end on A34, extra rules included,
+and found only the kit SRAMs' off-grid Metal1 pins and the global density
+rules of a block without fill; on B34 its rule tables and density deck ran
+to their end with the same kinds of marker, and its extra rules were
+stopped before their end (runs/kit_drc_a34_b34.rst).
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -94,6 +97,8 @@ What stays open
 * The ``core_clk`` register skew is 0.197 ns (A) and 0.189 ns (B) against
   the plan's 0.15 ns. Its cause and seven attempts are in the run record;
   the one measure that brought B under the target breaks the power goals.
+* The kit's extra rules were not run to their end on B34 (about three
+  hours); they found no marker on A34.
 * No metal fill; the density rules are the chip's.
 
 

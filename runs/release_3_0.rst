@@ -122,3 +122,7 @@ as the README lists it. Within this run, the CI part of ``make signoff``
 (synthesis, both layouts, the early and layout groups) took 26 min and the
 own checks 12 min; CI runs the function checks beside the layout build.
 
+CI (``.ci/run``) passed from a clean clone of commit 61de638 (the release
+commit with documents and the kit DRC script after it) with an empty HOME
+in 2,158 s (36 min), with the same DEF files; its lock check was N/A
+there, outside the project folder.

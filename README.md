@@ -102,6 +102,12 @@ Closed in release 3.0:
   views rebuilt and compared with release 2.0's (integration notes, "What
   changes for the chip in release 3.0").
 
+* The kit's whole DRC deck on A34 ran to its end, extra rules included:
+  only the kit SRAMs' off-grid Metal1 pins and the global density rules,
+  and no marker in the extra rules; on B34 the rule tables and density
+  deck ran to their end with the same kinds of marker
+  ([runs/kit_drc_a34_b34.rst](runs/kit_drc_a34_b34.rst)).
+
 Open, with the reason:
 
 * The `core_clk` register skew target of 0.15 ns is missed: 0.197 ns in A34
@@ -113,12 +119,17 @@ Open, with the reason:
   ns) costs 2.2 to 2.7 mW and breaks both power goals; none brought both
   revisions under it. Skew is not a sign-off limit, and setup, hold and
   port skew pass.
+* The kit's extra rules (`sg13g2_maximal`) were not run to their end on
+  B34: they take about three hours, and the run was stopped before the
+  release closed. They found no marker on A34 and on release 2.0's B17.
 * No metal fill (the kit's density rules are the chip's), as before.
 
 Sign-off has no open item, so there is no `signoff/pending`. The misses
 above are the project's own figures, which no sign-off check judges.
-CI (`.ci/run`, which runs `make ci`) is timed in
-[runs/release_3_0.rst](runs/release_3_0.rst).
+CI (`.ci/run`, which runs `make ci` with the function checks beside the
+layout build) passed from a clean clone of commit 61de638 with an empty
+HOME in 2,158 s (36 min), with the same release 3.0 DEF files; its lock
+check was N/A there, since the clone stood outside the project folder.
 
 Known weaknesses:
 
