@@ -8,11 +8,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-SYNTH_DIR := build/synth
+# Revisions A and B share one netlist; revision C has line stores of its own
+DESIGN_FILE := $(if $(filter c,$(REV)),design_c.json,design.json)
+SYNTH_DIR := $(if $(filter c,$(REV)),build/synth_c,build/synth)
 REV_DIR := build/scr_$(REV)
 NETLIST := $(SYNTH_DIR)/scr_top.synth.v
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export FUNC_SDC := flow/constraints/scr_func.sdc
 export SHIFT_SDC := flow/constraints/scr_shift.sdc
 export REV
@@ -46,9 +48,10 @@ ROUTE_SETTINGS = $(SIGNAL_LAYERS)
 ECO_SETTINGS = $(CLOCK_DELAY_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(EXTRACTION_RULES)
 FINAL_SETTINGS = $(FILL_CELLS) $(KLAYOUT_TECH) $(CELL_GDS)
 
-# Chains are stitched on revision A and revision B takes over their order
-export SCAN_ORDER := build/scr_a/scan_order.txt
-ifneq ($(REV),a)
+# Chains are stitched on revision A and revision B takes over their order.
+# Revision C has registers of its own and stitches its own chains.
+export SCAN_ORDER := build/scr_$(if $(filter c,$(REV)),c,a)/scan_order.txt
+ifeq ($(REV),b)
 SCAN_ORDER_INPUT := $(SCAN_ORDER)
 endif
 
@@ -97,7 +100,7 @@ $(REV_DIR)/place.sum: $(REV_DIR)/floorplan.sum $(call stage_scripts,$(PLACE_STEP
 $(REV_DIR)/place.odb: $(REV_DIR)/place.sum
 	SCAN_ORDER_INPUT='$(SCAN_ORDER_INPUT)' $(call lay_out,place,$(REV_DIR)/floorplan.odb,$(PLACE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/place.log
 
-ifneq ($(REV),a)
+ifeq ($(REV),b)
 $(SCAN_ORDER): FORCE
 	$(MAKE) REV=a place
 endif

@@ -6,11 +6,14 @@ export KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-export SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LINE_STORE_CELL_a := RM_IHPSG13_1P_512x32_c2_bm_bist
+LINE_STORE_CELL_b := RM_IHPSG13_1P_512x32_c2_bm_bist
+LINE_STORE_CELL_c := RM_IHPSG13_1P_1024x32_c2_bm_bist
+export LINE_STORE_CELL := $(LINE_STORE_CELL_$(REV))
+export COEFFICIENT_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
+export SRAM_CELLS := $(LINE_STORE_CELL) $(COEFFICIENT_CELL)
 sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)) $(KIT_REF)/sg13g2_sram/$(2)/$(1))
 export SRAM_LEFS := $(foreach sram,$(SRAM_CELLS),$(call sram_view,$(sram).lef,lef))
-export LINE_STORE_CELL := RM_IHPSG13_1P_512x32_c2_bm_bist
-export COEFFICIENT_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
 export RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 
 # Timing corners, the slow one first. The SRAMs' timing comes from the kit:
@@ -28,8 +31,12 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 # Floorplan
 DIE_WIDTH_a := 2476.8
 DIE_WIDTH_b := 2303.4
+DIE_WIDTH_c := 2444.64
+DIE_HEIGHT_a := 1769.04
+DIE_HEIGHT_b := 1769.04
+DIE_HEIGHT_c := 1742.58
 export DIE_WIDTH := $(DIE_WIDTH_$(REV))
-export DIE_HEIGHT := 1769.04
+export DIE_HEIGHT := $(DIE_HEIGHT_$(REV))
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
 export SIGNAL_LAYERS := Metal2-Metal5

@@ -52,6 +52,17 @@ set_input_delay {*}$fs_outside -min 0.0 $bus_inputs
 set_output_delay {*}$fs_outside -max 3.75 $bus_outputs
 set_output_delay {*}$fs_outside -min 0.0 $bus_outputs
 
+# Line-store reads of revision C
+# The 1024 x 32 macro's clock to output is longer than the period. Its read
+# data registers load only at the second edge after a read, and the port is
+# idle at the first edge (an RTL assertion checks it in every bench run), so
+# the paths from the macro take two cycles and are held at the launch edge.
+set two_cycle_macros [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x32_c2_bm_bist" *]
+if {[llength $two_cycle_macros] > 0} {
+  set_multicycle_path 2 -setup -from $two_cycle_macros
+  set_multicycle_path 1 -hold -from $two_cycle_macros
+}
+
 # Scan ports
 # The chains serve only in shift mode. Here scan_in reaches nothing but SCD
 # pins that scan_en deselects and scan_out repeats a register, so both are

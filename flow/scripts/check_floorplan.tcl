@@ -43,17 +43,36 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
-# Lane bands and line-store rows of the floorplan
-set lane_band {0 {1096.22 1557.34} 1 {211.7 672.82}}
+# Lane bands and line-store rows of the floorplan: orientation, lane, and
+# the channels west and east of the spine in each row
 set gap $::env(CENTRE_ROW_GAP)
-set store_rows [dict create \
-  0.0 {MX 1 0 1} \
-  [expr {884.56 - $gap / 2 - 191.34}] {R0 1 2 3} \
-  [expr {884.56 + $gap / 2}] {MX 0 2 3} \
-  1577.70 {R0 0 0 1}]
-set spine {1000.0 1300.0}
-set west_span {60.0 913.28}
-set east_span {1320.0 2173.28}
+if {$::env(REV) eq "c"} {
+  set lane_band {0 {891.65 1385.74} 1 {356.82 850.91}}
+  set store_rows [dict create \
+    0.0 {MX 1 {2 0} {1 3}} \
+    [expr {$::env(DIE_HEIGHT) - 336.46}] {R0 0 {2 0} {1 3}}]
+  set spine {950.0 1270.0}
+  set west_span {60.0 913.28}
+  set east_span {1307.84 2141.12}
+  set clock_pin_span {826.29 916.29}
+  set bank_heights {580.86 1161.72}
+  set macro_count 12
+  set stores_per_channel 1
+} else {
+  set lane_band {0 {1096.22 1557.34} 1 {211.7 672.82}}
+  set store_rows [dict create \
+    0.0 {MX 1 0 1} \
+    [expr {884.56 - $gap / 2 - 191.34}] {R0 1 2 3} \
+    [expr {884.56 + $gap / 2}] {MX 0 2 3} \
+    1577.70 {R0 0 0 1}]
+  set spine {1000.0 1300.0}
+  set west_span {60.0 913.28}
+  set east_span {1320.0 2173.28}
+  set clock_pin_span {672.82 1096.22}
+  set bank_heights {589.7 1179.4}
+  set macro_count 20
+  set stores_per_channel 2
+}
 
 # Settings of the flow
 result [regexp {^Metal[1-5]-Metal[1-5]$} $::env(SIGNAL_LAYERS)] settings/layers "signals route on $::env(SIGNAL_LAYERS)"
@@ -69,7 +88,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-result [expr {[llength $macros] == 20}] macros/count "[llength $macros] macros"
+result [expr {[llength $macros] == $macro_count}] macros/count "[llength $macros] macros"
 
 set grid [$tech getManufacturingGrid]
 set keepouts {}
@@ -87,22 +106,26 @@ foreach inst $macros {
 # Orientation and place of each line store
 foreach inst $macros {
   set name [$inst getName]
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+  if {[[$inst getMaster] getName] ne $::env(LINE_STORE_CELL)} {
     continue
   }
   lassign [box_of $inst] x0 y0 x1 y1
   set ok 0
   dict for {y row} $store_rows {
     lassign $row orientation lane west east
-    foreach channel [list $west $east] span [list $west_span $east_span] {
-      if {[string match "*u_lane${lane}.*line_store${channel}*" $name]} {
-        set ok [expr {abs($y0 - $y) < 0.01 && [$inst getOrient] eq $orientation
-                      && $x0 >= [lindex $span 0] - 0.01 && $x1 <= [lindex $span 1] + 0.01}]
+    foreach channels [list $west $east] span [list $west_span $east_span] {
+      foreach channel $channels {
+        if {[string match "*u_lane${lane}.*line_store${channel}*" $name]} {
+          set ok [expr {abs($y0 - $y) < 0.01 && [$inst getOrient] eq $orientation
+                        && $x0 >= [lindex $span 0] - 0.01 && $x1 <= [lindex $span 1] + 0.01}]
+        }
       }
     }
   }
   result $ok macros/line_store "$name at ($x0, $y0) [$inst getOrient]"
 }
+set store_count [llength [lmap inst $macros {expr {[[$inst getMaster] getName] eq $::env(LINE_STORE_CELL) ? 1 : [continue]}}]]
+result [expr {$store_count == 8 * $stores_per_channel}] macros/line_store_count "$store_count line-store macros, $stores_per_channel a channel"
 
 # Coefficient macros face each other in the west half of their lane band,
 # at least 100 um from the line-store pins
@@ -203,7 +226,7 @@ foreach bterm [$block getBTerms] {
     set ok [expr {$ok && $y >= $low && $y <= $high}]
   }
   if {$name eq "core_clk"} {
-    set ok [expr {$ok && $y > 672.82 && $y < 1096.22}]
+    set ok [expr {$ok && $y > [lindex $clock_pin_span 0] && $y < [lindex $clock_pin_span 1]}]
   }
   if {!$ok} {
     result 0 pins/side [format "%s at (%.2f, %.2f) on the %s edge: it belongs on the %s edge, in its band or the spine" $name $x $y $edge $want]
@@ -217,7 +240,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result [expr {$failures == 0}] pins "sides, lane bands, spine (x 1000 to 1300, west of $spine_limit um) and layers"
+result [expr {$failures == 0}] pins "sides, lane bands, spine (x [lindex $spine 0] to [lindex $spine 1], west of $spine_limit um) and layers"
 
 # Supply wires and pins inside the outline
 set outside 0
@@ -267,7 +290,7 @@ close $stream
 result [expr {$high_shapes == 0}] layers "$high_shapes wires on TopMetal2, or signal wires above Metal5"
 
 # Pass-through register banks in the spine
-set banks {589.7 {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*} 1179.4 {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}}
+set banks [list [lindex $bank_heights 0] {*u_fsb.n2s_stage2_q* *u_fsb.s2n_stage1_q*} [lindex $bank_heights 1] {*u_fsb.n2s_stage1_q* *u_fsb.s2n_stage2_q*}]
 dict for {y patterns} $banks {
   set count 0
   set stray 0

@@ -148,9 +148,16 @@ proc sram_aim {inst} {
     if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D"} {
-        lappend arrivals [clock_arrival [get_pins "[[$load getInst] getName]/CLK"]]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} {
+          lappend arrivals [clock_arrival [get_pins "[[$load getInst] getName]/CLK"]]
+        } elseif {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+          # Revision C's read data may pass a buffer on its two-cycle path
+          lappend nets [[[$load getInst] findITerm X] getNet]
+        }
       }
     }
   }

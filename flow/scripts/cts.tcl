@@ -27,13 +27,19 @@ foreach inst [$block getInsts] {
   }
 }
 set rows [lsort -unique -real -index 0 $rows]
-if {[llength $rows] != 4} {
-  error "expected four line-store rows, found [llength $rows]"
-}
 set spine [expr {($west_edge + $east_edge) / 2}]
-set lane1 [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}]
-set lane0 [expr {([lindex $rows 2 1] + [lindex $rows 3 0]) / 2}]
-set centre [expr {([lindex $rows 1 1] + [lindex $rows 2 0]) / 2}]
+if {[llength $rows] == 4} {
+  set lane1 [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}]
+  set lane0 [expr {([lindex $rows 2 1] + [lindex $rows 3 0]) / 2}]
+  set centre [expr {([lindex $rows 1 1] + [lindex $rows 2 0]) / 2}]
+} elseif {[llength $rows] == 2} {
+  # Revision C has no centre rows: its lane bands meet at the middle
+  set centre [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}]
+  set lane1 [expr {([lindex $rows 0 1] + $centre) / 2}]
+  set lane0 [expr {($centre + [lindex $rows 1 0]) / 2}]
+} else {
+  error "expected four or two line-store rows, found [llength $rows]"
+}
 puts [format "Spine at x = %.1f, lane bands at y = %.1f and %.1f, centre rows at y = %.1f" $spine $lane1 $lane0 $centre]
 
 # Add a trunk buffer at x y (um) on a net, and return the net it drives

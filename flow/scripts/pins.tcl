@@ -39,8 +39,19 @@ proc interleave {first second} {
   return $joined
 }
 
-# Lane bands of the floorplan, with a margin to their rows
-set lane_band {1 {221.7 662.82} 0 {1106.22 1547.34}}
+# Lane bands of the floorplan, with a margin to their rows, the stretch
+# between the lanes and the spine's stretch of the north and south edges.
+# Revision C keeps every pin's edge, layer and order, and spreads each
+# group over its own floorplan's band, 30.36 um inside the macro rows.
+if {$::env(REV) eq "c"} {
+  set lane_band {1 {366.82 826.29} 0 {916.29 1375.76}}
+  set between_lanes {841.29 901.29}
+  set spine_pins {965.56 1255.56}
+} else {
+  set lane_band {1 {221.7 662.82} 0 {1106.22 1547.34}}
+  set between_lanes {854.52 914.52}
+  set spine_pins {1005.0 1295.0}
+}
 
 # West edge: each lane's input stream and half of the core_clk scan chains
 # in its band
@@ -55,7 +66,7 @@ foreach lane {1 0} {
 }
 
 # West edge between the lanes: the clock, reset and test pins and chain 15
-place_row {scan_en test_mode core_rst_n core_clk {scan_in[15]} {scan_out[15]}} west 854.52 914.52
+place_row {scan_en test_mode core_rst_n core_clk {scan_in[15]} {scan_out[15]}} west {*}$between_lanes
 
 # East edge: each lane's output stream in its band
 foreach lane {1 0} {
@@ -67,5 +78,5 @@ foreach lane {1 0} {
 # the middle of the north side
 set north [interleave [port_names fsb_n2s_in*] [port_names fsb_s2n_out*]]
 set north [linsert $north 100 fs_clk]
-place_row $north north 1005.0 1295.0
-place_row [interleave [port_names fsb_s2n_in*] [port_names fsb_n2s_out*]] south 1005.0 1295.0
+place_row $north north {*}$spine_pins
+place_row [interleave [port_names fsb_s2n_in*] [port_names fsb_n2s_out*]] south {*}$spine_pins

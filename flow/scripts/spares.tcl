@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
   lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-  if {[$master getName] eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
+  if {[$master getName] eq $::env(LINE_STORE_CELL)} {
     lappend store_rows [list $y0 $y1]
   }
 }
@@ -88,8 +88,13 @@ foreach row $store_rows {
     lappend centre_rows $row
   }
 }
-if {[llength $bands] != 2 || [llength $centre_rows] != 2} {
-  error "found [llength $bands] lane bands and [llength $centre_rows] centre rows, not 2 and 2"
+if {[llength $bands] == 1 && [llength $centre_rows] == 0} {
+  # Revision C has no centre rows: its lane bands meet at the middle
+  lassign [lindex $bands 0] low high
+  set bands [list [list $low [expr {$height / 2.0}]] [list [expr {$height / 2.0}] $high]]
+}
+if {[llength $bands] != 2 || [llength $centre_rows] ni {0 2}} {
+  error "found [llength $bands] lane bands and [llength $centre_rows] centre rows, not 2 and 2 or 0"
 }
 
 # Take the spine from the pass-through bank regions
@@ -115,7 +120,8 @@ puts [format "Spine x %.2f to %.2f, banks at %s" $spine_low $spine_high $bank_sp
 # Choose the cluster centres. In each band two rows go in the two widest
 # strips free of macro halos, with two columns west of the spine, two east
 # of it and one near the east edge. The spine holds one cluster in each
-# band, clear of the banks, and one in each centre row.
+# band, clear of the banks, and one in each centre row, or without centre
+# rows two in each band.
 set clusters {}
 foreach band $bands {
   set cuts {}
@@ -142,7 +148,11 @@ foreach band $bands {
   foreach strip $strips {
     lappend clusters [list east [expr {$width - $east_reach / 2.0}] [middle $strip] core_clk]
   }
-  lappend clusters [list spine $spine_x [middle [lindex [by_width [subtract $band $bank_spans]] 0]] fs_clk]
+  set spine_parts [by_width [subtract $band $bank_spans]]
+  lappend clusters [list spine $spine_x [middle [lindex $spine_parts 0]] fs_clk]
+  if {![llength $centre_rows]} {
+    lappend clusters [list spine $spine_x [middle [lindex $spine_parts 1]] fs_clk]
+  }
 }
 foreach row $centre_rows {
   lappend clusters [list spine $spine_x [middle $row] fs_clk]

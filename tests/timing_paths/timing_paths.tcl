@@ -97,6 +97,9 @@ proc class_of {start end} {
   if {[string match *512x32* $start_master]} {
     return "512x32 read"
   }
+  if {[string match *1024x32* $start_master]} {
+    return "1024x32 read"
+  }
   if {[string match *64x64* $start_master]} {
     return "64x64 read"
   }
@@ -171,7 +174,7 @@ proc path_parts {path_end} {
 set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
 set failing 0
 set classes {}
-foreach class {{512x32 read} {64x64 read} {SRAM input} ports {clock gate enable} {reset release}} {
+foreach class {{512x32 read} {1024x32 read} {64x64 read} {SRAM input} ports {clock gate enable} {reset release}} {
   dict set classes $class [list 0 "" 0]
 }
 set table [open $out.classes.tsv w]
