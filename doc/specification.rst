@@ -9,7 +9,9 @@ from chroma with an adaptive line comb. It also carries the 200-signal
 frame-store bus between its north and south neighbours through exactly two
 register stages each way. It is one flat level in IHP SG13G2 at 150 MHz
 (release 3.0; 125 MHz up to release 2.0), built
-in two revisions that differ only in the position of the east edge.
+in two revisions that differ only in the position of the east edge. Release
+4.0 adds revision C, which keeps each channel's line stores in one larger
+SRAM on a smaller die (Revision C).
 
 Ports, beat formats and registers are in the interface description. This page
 gives the structure, the algorithm to the bit, the memories, the clocks and
@@ -42,7 +44,9 @@ Module                 Instances                   Function
 ``scr_comb``           one a lane                  Adaptive comb and notch
 ``scr_lane_output``    one a lane                  East stream formatter, read responses
 ``scr_fsb_pipe``       ``u_fsb``                   Frame-store bus pass-through
-``scr_sram_512x32``    16                          Line-store SRAM wrapper
+``scr_sram_512x32``    16 (revisions A and B)      Line-store SRAM wrapper
+``scr_sram_1024x32``   8 (revision C)              Line-store SRAM wrapper with a two-cycle
+                                                   read
 ``scr_sram_64x64``     4                           Coefficient SRAM wrapper
 ``scr_clock_gate``     per register bank           Clock gate, test enable from ``scan_en``
 ``scr_reset_sync``     1                           ``core_rst_n`` synchronizer with test bypass
@@ -291,8 +295,10 @@ Memories
 =================  =====  ====================================  =====================================
 Memory             Count  Macro                                 Use
 =================  =====  ====================================  =====================================
-Line store         16     ``RM_IHPSG13_1P_512x32_c2_bm_bist``   Delay of L grid samples, three
+Line store (A, B)  16     ``RM_IHPSG13_1P_512x32_c2_bm_bist``   Delay of L grid samples, three
                                                                 samples a word
+Line store (C)     8      ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  Delay of one and two lines, one
+                                                                half of the macro for each
 Coefficient table  4      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    Phase-addressed, taps 0 to 3 in one
                                                                 macro, 4 to 7 in the other
 =================  =====  ====================================  =====================================
@@ -308,6 +314,11 @@ macro's output changes only at the end of a read and holds through idle and
 write cycles. A coefficient write uses the macro's bit mask to write one 12-bit
 field (taps 0 to 3 at bits ``[12t+11:12t]``). ``A_DLY`` is tied high and the
 BIST port is held inactive.
+
+Revision C keeps both lines of a channel in one 1024x32 macro with the same
+word format. Its store reads two words and writes one for every three grid
+samples, and its read-data registers load at the second edge after a read
+(Revision C).
 
 Clocks, resets and modes
 ------------------------
@@ -748,6 +759,446 @@ of the release 1.0 layouts (see the change plan for release 1.1). Release
 measures of "Workload power" changed it, each with its reason in the
 change history and the design review (findings U1 to U11).
 
+Release 4.0 adds revision C in two files of its own under ``rtl/rev_c/``,
+which only its file list ``design_c.json`` reads, so the RTL of revisions
+A and B is unchanged.
+
+Revision C
+----------
+
+Revision C, new in release 4.0, has revision A's function, ports, clocks,
+modes and timing targets. Each channel's two line stores share one
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` instead of two 512x32 macros, so the
+block has 8 line-store SRAMs besides the 4 coefficient SRAMs, 12 macros in
+all. The RTL differs from revision A's in two files,
+``rtl/rev_c/scr_line_store.sv`` and ``rtl/rev_c/scr_sram_1024x32.sv``,
+which ``design_c.json`` lists in place of ``rtl/scr_line_store.sv`` and
+``rtl/scr_sram_512x32.sv``. The function constraints hold its two-cycle
+read, which they match only on the 1024x32 macro.
+
+==================  ==========================================
+Limit               Revision C
+==================  ==========================================
+Timing              Revision A's at 150 MHz (6.666 ns)
+Die area            At most 4.30 mm2
+Workload power      At most 70.4 mW
+Bench rate          At least 27 MS/s a channel
+==================  ==========================================
+
+Memory map
+~~~~~~~~~~
+
+Address bit 9 selects a half of the SRAM, and bits 8 to 0 the word. Word w
+of a half holds samples 3w, 3w + 1 and 3w + 2 of the circle at ``[9:0]``,
+``[19:10]`` and ``[29:20]``, and the line-start code at ``[31:30]``, as the
+release 3.0 word does (Memories). L is clamped to 16 to 1137, so a half
+needs at most 379 words.
+
+The halves take turns. During a circle of L grid samples one half holds
+line n-1, which is read for b and mb. The other half holds line n-2, which
+is read for c, and each of its words is then overwritten with line n. The
+halves swap at the end of every circle, after the grid sample at which
+``ptr`` returns to 0, so the line just written becomes line n-1. A restart,
+which is a write of LINE_LEN (the store's clear) or a reset, makes half 0
+the written half. Each word therefore takes two reads and one write.
+Release 3.0 needed two reads and two writes, because its second store took
+the first store's old word on every write.
+
+The outputs are those of release 3.0, and the reference model does not
+change. While L stays constant, as it does from one restart to the next,
+every circle writes every word once. Counting circles from 1 after a
+restart, the b read in circle k >= 2 is the word written in circle k - 1,
+and the c read in circle k >= 3 is the word written in circle k - 2, in
+both structures. They can differ only in b read during circle 1 and in c
+read during circles 1 and 2, and those values never reach an output:
+
+* V and F restart with the pointer, and F never exceeds V.
+* mb counts only if V >= L at its read, and a video beat needs
+  V >= L + 5, so every b that reaches the flag queue or a beat (``b4``
+  included) was read with V >= L, in circle 2 or later.
+* The comb needs F >= 2L + 3 and takes c two grid samples after its read,
+  so every c that reaches the comb was read with F >= 2L, in circle 3 or
+  later.
+
+Line-store schedule
+~~~~~~~~~~~~~~~~~~~
+
+A word's two reads are fetched ahead of its first grid sample. When a word
+ends with its last grid sample, in cycle t, or the pointer restarts, the
+store requests the next word's first-line read (from the line n-1 half)
+and second-line read (from the line n-2 half). Reset requests word 0. The
+command registers (``sram_enable_q``, ``sram_write_q``, ``sram_second_q``,
+``sram_buffer_q`` and ``sram_address_q``) give the SRAM one command a
+cycle:
+
+1. No command in the cycle after a read.
+2. Otherwise the first-line read, if requested.
+3. Otherwise the second-line read, if requested.
+4. Otherwise a buffered write.
+
+Edges below are numbered so that edge t + 1 ends cycle t. The command
+registers load at edge t + 1 at the earliest, and the SRAM carries out the
+command at the next edge. The first read is thus carried out at edge t + 2
+and the second at t + 4. A read of an earlier fetch can hold the port for
+one more edge only when a restart closely follows a fetch, so the reads
+come at t + 3 and t + 5 at the latest, and the second read's data is
+registered at edge t + 7 at the latest. The channel's next grid sample
+comes in cycle t + 4 or later, and the comb registers its stage 3 at edge
+k + 3 and takes b and c at edge k + 4 for a grid sample in cycle k. Both
+banks therefore hold the word in time. The next word's fetch loads them
+no earlier than the edge at which the comb takes this word's last sample,
+and the comb takes the old value at that edge. After a restart the first
+grid samples can come sooner, which does no harm, since no read of the
+first circle reaches an output. ``fetched_in_time`` leaves out the four
+cycles after a restart or reset for that reason.
+
+The ended word's write waits in one of two buffers, each holding the word
+address, the half and the 32 data bits (42 bits). The buffer loads at edge
+t + 2, and the write goes out when no read is pending, normally at edge
+t + 6. Two buffers are needed when a circle ends with a one-sample word,
+which happens when L mod 3 = 1 (NTSC at 910 and PAL at 1135, for
+example). That word's only sample comes at t + 4 at the earliest and
+requests word 0 of the next circle, so the two fetches' four reads and
+their idle edges fill edges t + 2 to t + 9, and both writes wait until
+t + 10 and t + 11. Word 0 ends at t + 16 or later. A restart drops the
+buffered writes. A word that misses its write is written again in the
+first circle after the restart, and only reads of the first circle (b) or
+of the first two circles (c) can see it before that, which never reach an
+output.
+
+A channel's grid samples come at least four cycles apart, since groups
+start at least four cycles apart and each gives a channel at most one grid
+sample. A configuration group advances no channel, so it only lengthens
+the spacing. Each channel has its own SRAM, so the four channels of a lane
+never share a port, even when all four advance on consecutive cycles. The
+worst case for the port is therefore a grid sample every four cycles.
+
+=========  ===================================  ===================================
+SRAM edge  Word of three samples ending at t    One-sample word ending at t + 4
+=========  ===================================  ===================================
+t + 2      Read, next word, line n-1 half       Read, short word, line n-1 half
+t + 3      Idle                                 Idle
+t + 4      Read, next word, line n-2 half       Read, short word, line n-2 half
+t + 5      Idle                                 Idle
+t + 6      Write, ended word                    Read, word 0, line n-1 half
+t + 7      Free                                 Idle
+t + 8      Free                                 Read, word 0, line n-2 half
+t + 9      Free                                 Idle
+t + 10     Free                                 Write, word ended at t
+t + 11     Free                                 Write, short word
+t + 12     Free                                 Free
+t + 13     Free                                 Free
+=========  ===================================  ===================================
+
+An idle edge must stay free after a read, and a free edge is one that
+these words do not need. At PAL with L = 1137 (379 words, none short)
+every word looks like the first column. A word period of at least 12
+cycles uses 2 reads, 2 idle edges and 1 write, 5 of 12 edges (42%), and
+the next word's reads start at t + 14 at the earliest. At L = 1135 or 910
+the one-sample word of the second column comes once a circle and fills
+edges t + 2 to t + 11.
+
+Read path and timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scr_sram_1024x32`` registers the read data beside the macro pins in two
+banks, ``first_data`` (the first line's word with its code, 32 bits) and
+``second_data`` (the second line's samples, 30 bits). The macro's clock to
+output is longer than the period, so a bank loads only at the second edge
+after a read of its line, through a clock gate that two stages of read
+tracking open, and the port is idle at the first edge. The function
+constraints make the paths from the 1024x32 macro a multicycle path of 2
+for setup, with hold checked at the launch edge (hold multiplier 1).
+Release 3.0 set this structure aside (Timing budgets, "SRAM clock lead").
+In revision C the fetch ahead issues the reads early enough without a
+change of the comb's pipeline, and RTL assertions check the schedule that
+the multicycle path rests on.
+
+==========================  ======================  ==========================================
+Assertion                   Module                  Checks
+==========================  ======================  ==========================================
+``no_access_after_read``    ``scr_sram_1024x32``    No access in the cycle after a read, on
+                                                    which the multicycle path rests
+``fetched_in_time``         ``scr_line_store``      At each grid sample the word's two reads
+                                                    have left the command registers, for its
+                                                    own word and half, unless a restart or
+                                                    reset came within the four cycles before
+``buffer_in_time``          ``scr_line_store``      An ended word always finds a free write
+                                                    buffer
+==========================  ======================  ==========================================
+
+Every bench run evaluates these assertions.
+
+The Liberty files of the kit give the macros' figures below, read at a
+clock slew of 0.11 ns and data slews of 0.06 to 0.11 ns. The two macros
+have the same input tables at the slow and fast corners, so only the read
+is slower, by 0.86 to 0.87 ns at the slow corner and 0.32 ns at the fast
+corner.
+
+=========================================  ======  ===============  ===============
+Figure (ns)                                Corner  1024x32          512x32
+=========================================  ======  ===============  ===============
+``A_CLK`` to ``A_DOUT``                    slow    7.14 to 7.55     6.27 to 6.69
+``A_CLK`` to ``A_DOUT``                    fast    2.63 to 2.79     2.30 to 2.46
+Setup, ``A_MEN`` and ``A_WEN``             slow    0.40 to 0.45     the same
+Setup, ``A_REN``                           slow    0.08 to 0.12     the same
+Setup, ``A_ADDR`` and ``A_DIN``            slow    -0.72 to -0.60   the same
+Hold, ``A_ADDR``                           fast    0.34 to 0.38     the same
+Hold, ``A_DIN``                            fast    0.29 to 0.33     the same
+Hold, ``A_MEN``, ``A_WEN`` and ``A_REN``   fast    0.17 to 0.22     the same
+=========================================  ======  ===============  ===============
+
+At the slowest slews of the tables the enable setup reaches 0.97 ns and
+the address hold 0.64 ns at the fast corner (1.38 ns at the slow corner).
+The budgets below take L as the lead of the SRAM's clock over the mean
+clock of its read-data registers at the slow corner. At the fast corner
+the lead is about 0.40 L (A34: 0.442 ns against 1.108 ns on the mean of
+its SRAMs). The read-data and command registers are ``sg13g2_sdfrbpq_1``,
+whose setup is 0.33 ns at the slow corner, whose hold is at most 0.10 ns
+at the fast corner, and whose clock to output is about 0.15 ns at the fast
+corner with the load of a macro pin.
+
+Read setup, slow corner, over two cycles with the 5% derate on the
+macro's delay and the 0.25 ns uncertainty::
+
+    slack = 2 x 6.666 - 1.05 x 7.55 - 0.33 - 0.25 + L = L + 4.82 ns
+
+The same sum for the 512x32 over one cycle gives L - 0.94 ns, the worst
+end of the range measured on the release 2.0 and 3.0 layouts, so it
+covers the spread of the registers' clocks.
+
+Read hold, fast corner, checked at the launch edge. The macro's output
+moves no earlier than 0.95 x 2.63 = 2.50 ns after its clock::
+
+    slack = 2.50 - 0.40 L - 0.10 - 0.05 = 2.35 - 0.40 L ns
+
+Input side. The SRAM takes its inputs L before the registers' mean
+clock, so a command path has one cycle less the lead for setup, and the
+lead for hold::
+
+    setup slack = 6.666 - 0.25 - L - (SRAM setup) - (path delay)
+    hold slack  = (path delay) + 0.40 L - (SRAM hold) - 0.05
+
+The window of the 1024x32's lead follows from the input side, since the
+read side has several ns of slack anywhere in it:
+
+======  =========  ================================================
+Side    Lead (ns)  Reason
+======  =========  ================================================
+Lower   0.70       A command register beside the pins, with no hold
+                   buffer, keeps 0.15 + 0.40 x 0.70 - 0.38 - 0.05 =
+                   0.00 ns of hold slack at the fast address hold
+Upper   3.10       A34's slowest line-store input path (a second
+                   store's data, driven from the first store's
+                   read-data registers a macro width away) left
+                   3.28 ns at zero lead, less release 3.0's margin
+                   of 0.18 ns
+Aim     1.10       As in release 3.0
+======  =========  ================================================
+
+Revision C's command registers drive the pins directly, or through one
+2:1 multiplexer from the write buffers (``A_DIN``) and one gate
+(``A_REN``), so its input paths are expected to be no longer than that
+path of A34. At the table's largest address hold (0.64 ns) hold repair
+pads the path, as it does in release 3.0. Across the window the read setup
+slack is 5.52 to 7.92 ns and the read hold slack 2.07 to 1.11 ns, and at
+the aim 5.92 and 1.91 ns.
+
+The 1024x32 macros hang on the same macro trunk as in release 3.0, each
+with its chain of ``sg13g2_buf_8`` delay buffers beside its clock pin,
+aimed at the same 1.10 ns lead, which lies inside the new window. The
+64x64 coefficient SRAMs keep release 3.0's window of 1.00 to 1.30 ns with
+the same aim (Timing budgets, "SRAM clock lead").
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+No pipeline stage changed. The comb still takes b and c from the store
+three cycles after the grid sample, so every port's latency is that of
+release 3.0 (interface description). On revision C's RTL the locked
+testbench measures 32.4 MS/s a channel at 150 MHz, release 3.0's rate.
+
+Floorplan of revision C
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2444.64 x 1742.58 um (4.260 mm2), 461 rows of 3.78 um at 1.403
+to 1. Utilization here is all cell and macro area over the die area, and
+the outline follows from A34 and the synthesis of revision C:
+
+1. A34 held 1.078 mm2 of standard cells and 1.477 mm2 of macros on
+   4.382 mm2, a utilization of 58.3%.
+2. Synthesis gives revision C 2,156,494 um2 with its macros against
+   revision A's 2,252,729 um2. The macros take 8 x 140,182.7 +
+   4 x 50,489.1 = 1,323,418 um2 against 16 x 79,719.9 + 4 x 50,489.1 =
+   1,477,475 um2, which leaves 833,076 against 775,254 um2 of standard
+   cells, 7.5% more.
+3. A34's standard cells grown by 7.5% take 1.159 mm2. With 1.323 mm2 of
+   macros at A34's 58.3%, revision C needs 4.257 mm2, which at 1.4 to 1
+   is 1743.7 um high and rounds to 461 rows (1742.58 um).
+4. The macro rows set the width. The last line store ends at x =
+   2141.12 um, and revision A's 303.52 um east of it for the output logic
+   give 2444.64 um.
+
+The die is 2.8% smaller than revision A's and within the limit of
+4.30 mm2. The 1024x32 macro is 416.64 x 336.46 um.
+
+=========================  ===================  ===============================================
+Row, south to north        y (um)               Contents
+=========================  ===================  ===============================================
+South line-store row       0 to 336.46          Lane 1, MX (pins face north)
+Lane 1 band                336.46 to 871.29     Lane 1 logic, coefficient SRAMs at
+                                                y = 468.72 (MX) and 672.84 (R0)
+Lane 0 band                871.29 to 1406.12    Lane 0 logic, coefficient SRAMs at
+                                                y = 1005.48 (MX) and 1209.6 (R0)
+North line-store row       1406.12 to 1742.58   Lane 0, R0 (pins face south)
+=========================  ===================  ===============================================
+
+=====================  ===================  ===================================================
+Column, west to east   x (um)               Contents
+=====================  ===================  ===================================================
+Channel 2              60 to 476.64         Line store of each lane
+Channel 0              496.64 to 913.28     Line store of each lane
+Spine                  913.28 to 1307.84    North and south pins, pass-through banks
+Channel 1              1307.84 to 1724.48   Line store of each lane
+Channel 3              1724.48 to 2141.12   Line store of each lane
+Output logic           2141.12 to 2444.64   303.52 um, as in revision A
+=====================  ===================  ===================================================
+
+Each line store faces its own lane band. There are no centre rows, so the
+two lane bands meet at the middle of the die, y = 871.29 um, and no two
+macro rows stand back to back. The 2 um gap that revisions A and B keep
+between their centre rows for the kit's NW.b1 and M2.b rules therefore
+does not arise. Each lane's coefficient SRAMs stand at x = 60 um and face
+each other across the interpolator, 139.76 um apart as in revision A,
+centred in their band. The spine is 394.56 um wide. The pass-through
+banks stand in it at one third and two thirds of the height (y = 580.86
+and 1161.72 um) from x = 970.56 to 1250.56 um, so each of the three
+segments is about 581 um long.
+
+Every pin keeps revision A's edge, layer (Metal3 on the west and east
+edges, Metal2 on the north and south edges) and order. Each group is
+spread evenly over its stretch of edge:
+
+================================================  =====  ===================
+Pins                                              Edge   Stretch (um)
+================================================  =====  ===================
+Lane 1 input stream, scan chains 0 to 7           West   366.82 to 826.29
+Clock, reset, test pins and scan chain 15         West   841.29 to 901.29
+Lane 0 input stream, scan chains 8 to 14          West   916.29 to 1375.76
+Lane 1 output stream                              East   366.82 to 826.29
+Lane 0 output stream                              East   916.29 to 1375.76
+Frame-store bus, ``fs_clk`` in the middle         North  965.56 to 1255.56
+Frame-store bus                                   South  965.56 to 1255.56
+================================================  =====  ===================
+
+The lane stretches lie 30.36 um inside the macro rows, and the north and
+south stretches cover 290 um centred on the spine (x = 1110.56 um).
+
+Revision C carries the same 24 spare clusters (744 cells) as revisions A
+and B. Without centre rows, the spine holds two clusters in each lane
+band. Its scan chains are stitched on its own first global placement,
+since its registers differ from revision A's.
+
+Clock distribution of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge at y = 876.12 um, between the lane
+bands, and reaches 10,330 registers, 320 clock gates and 12 SRAM clock
+pins, against 9,426, 296 and 20 in revision A. The trunk of "Clock
+distribution" takes its positions from the line-store rows. Its spine lies
+at x = 1110.56 um, its lane buffers on the bands' centre lines at
+y = 603.88 and 1138.71 um, and its centre at y = 871.29 um. ``fs_clk``
+enters at the north edge in the spine and is built as in revisions A
+and B.
+
+===========================  =====  ================  ========
+SRAM                         Count  Lead window (ns)  Aim (ns)
+===========================  =====  ================  ========
+1024x32 line stores          8      0.70 to 3.10      1.10
+64x64 coefficient tables     4      1.00 to 1.30      1.10
+===========================  =====  ================  ========
+
+All 12 SRAM clock pins hang on the macro trunk with their delay chains.
+The register skew targets are 0.15 ns on ``core_clk`` and 0.04 ns on
+``fs_clk``, at the slow corner with sign-off's parasitics, as in revisions
+A and B.
+
+Release 3.0 missed the ``core_clk`` target (0.197 ns in A34 and 0.189 ns
+in B34) for two reasons. Within a tap the tree builder balances the number
+of levels, not their delay, so a clock gate or a small buffer driving a
+large one stands level with faster buffers and whole branches come early
+or late. Between taps the means are trimmed only in whole delay buffers,
+which leaves smaller offsets. Revision C treats the skew at these
+causes. The method, and the skew it reaches, are given here with the
+first revision C layout that uses it.
+
+Area and power against A34
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ========  ============  ==========================================
+Figure                      A34       Revision C    Basis
+==========================  ========  ============  ==========================================
+Die (mm2)                   4.382     4.260         2.8% less
+Macros (mm2)                1.477     1.323         8 line stores instead of 16
+Standard cells (mm2)        1.078     about 1.159   7.5% more, from synthesis
+Utilization                 58.3%     about 58.3%   Floorplan of revision C
+Registers                   9,826     10,730        Synthesis, 113 more a channel
+Clock gates                 296       320           Synthesis, 3 more a channel
+Workload power (mW)         69.20     about 70.9    Estimate, below
+==========================  ========  ============  ==========================================
+
+The 113 added registers of a channel are the fetch registers (12), the new
+command registers (the 10-bit address, ``sram_second_q`` and
+``sram_buffer_q``), the two write buffers of 42 bits, the half bits of the
+pointer and access registers (2), the wrapper's read tracking (2 more than
+release 3.0's read strobes) and the word-done and buffer-valid flags (3),
+less release 3.0's write delay (2).
+
+The power figure is an estimate, to be replaced by the figure measured on
+the first revision C layout. It starts from A34's sign-off power by
+instance (69.20 mW, of which clock 17.82, sequential 28.54, combinational
+16.10 and macros 6.74 mW) and changes only what revision C changes. Hold
+buffers, wire length and the rest of the clock network are taken as in
+A34.
+
+================================================  =====  ===========================================
+Change against A34                                mW     Basis
+================================================  =====  ===========================================
+Line-store SRAM accesses                          -0.01  0.76 mW in A34, 155.5 pJ a word against
+                                                         156.7 pJ
+Line-store registers and clock gates              +1.26  2.51 against 1.24 mW, each register
+                                                         priced as its like in A34
+Leaf buffers of the added free-running sinks      +0.46  144 sinks at 3.2 uW
+SRAM clock delay chains                           -0.16  8 line-store chains instead of 16
+                                                         (0.33 mW)
+Logic of the fetch and the write buffers          +0.10  Multiplexers and compares, estimated
+Total                                             +1.65  About 70.9 mW
+================================================  =====  ===========================================
+
+The line-store macros draw the same power. The kit's typical-corner
+Liberty files give a read and a write of the 1024x32 48.27 and 58.92 pJ,
+and of the 512x32 36.01 and 42.32 pJ, so a word costs 2 x 48.27 + 58.92 =
+155.5 pJ on one large macro against 2 x 36.01 + 2 x 42.32 = 156.7 pJ on two
+small ones. Fewer accesses on a larger macro save less than 1%.
+
+Most of the added registers are clock-gated. The write buffers load once
+a word, the fetch registers while a fetch is pending and the read-data
+banks once a read, as release 3.0's did. The increase comes from the 21
+registers a channel that load on every clock, against 6 in release 3.0:
+the command registers (``sram_enable_q``, ``sram_write_q``,
+``sram_second_q``, ``sram_buffer_q`` and the 10-bit ``sram_address_q``),
+the wrapper's four read-tracking registers, ``word_done_q`` and the two
+buffer-valid flags. A34's free-running line-store registers draw 7.2 to
+7.6 uW each. Each added free-running sink (15 registers and 3 clock gates
+a channel) is priced at A34's 6.34 mW of tap leaf buffers over its about
+1,980 free-running sinks, 3.2 uW.
+
+The estimate lies 0.5 mW above the goal of 70.4 mW. The command address,
+``sram_second_q`` and ``sram_buffer_q`` are used only with a command, and
+a clock gate that loads them only on a command would take about 0.9 mW
+off (12 registers a channel and their leaf buffers, less the new gate),
+which would bring the estimate to about 70.0 mW.
+
 Change history
 --------------
 
@@ -786,4 +1237,14 @@ Release      Change and reason
              layout bounds data slew at 0.6 ns. No path needed a change of
              the RTL, so function, latency, ports and the pass-through's
              two register stages are those of release 2.0.
+4.0          Revision C: each channel's two line stores in one
+             ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, 8 line-store SRAMs
+             instead of 16, on a die of 2444.64 x 1742.58 um (4.260 mm2),
+             2.8% smaller than revision A's, with 0.154 mm2 less macro
+             area. The halves of the SRAM take turns as lines n-1 and n-2,
+             a word's reads are fetched ahead and its write is buffered,
+             and the read takes two cycles on a multicycle path that RTL
+             assertions guard (Revision C). Function, latency, ports,
+             clocks, modes and timing targets are revision A's, and
+             revisions A and B are unchanged.
 ===========  ==============================================================
