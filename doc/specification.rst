@@ -828,10 +828,10 @@ ends with its last grid sample, in cycle t, or the pointer restarts, the
 store requests the next word's first-line read (from the line n-1 half)
 and second-line read (from the line n-2 half). Reset requests word 0. The
 command registers (``sram_enable_q``, ``sram_write_q``, ``sram_second_q``,
-``sram_buffer_q`` and ``sram_address_q``) give the SRAM one command a
-cycle:
+``sram_buffer_q`` and ``sram_address_q``) give the SRAM at most one
+command in two cycles:
 
-1. No command in the cycle after a read.
+1. No command in the cycle after a read or a write.
 2. Otherwise the first-line read, if requested.
 3. Otherwise the second-line read, if requested.
 4. Otherwise a buffered write.
@@ -839,9 +839,11 @@ cycle:
 Edges below are numbered so that edge t + 1 ends cycle t. The command
 registers load at edge t + 1 at the earliest, and the SRAM carries out the
 command at the next edge. The first read is thus carried out at edge t + 2
-and the second at t + 4. A read of an earlier fetch can hold the port for
-one more edge only when a restart closely follows a fetch, so the reads
-come at t + 3 and t + 5 at the latest, and the second read's data is
+and the second at t + 4. A command already in the command registers, a
+read of an earlier fetch when a restart closely follows a fetch or a
+buffered write, holds the port for one more edge, and only one such command
+can stand ahead of a fetch, since a write goes out only while no read is
+requested. The reads therefore come at t + 3 and t + 5 at the latest, and the second read's data is
 registered at edge t + 7 at the latest. The channel's next grid sample
 comes in cycle t + 4 or later, and the comb registers its stage 3 at edge
 k + 3 and takes b and c at edge k + 4 for a grid sample in cycle k. Both
@@ -859,8 +861,8 @@ t + 6. Two buffers are needed when a circle ends with a one-sample word,
 which happens when L mod 3 = 1 (NTSC at 910 and PAL at 1135, for
 example). That word's only sample comes at t + 4 at the earliest and
 requests word 0 of the next circle, so the two fetches' four reads and
-their idle edges fill edges t + 2 to t + 9, and both writes wait until
-t + 10 and t + 11. Word 0 ends at t + 16 or later. A restart drops the
+their idle edges fill edges t + 2 to t + 9, and the two writes follow at
+t + 10 and t + 12. Word 0 ends at t + 16 or later. A restart drops the
 buffered writes. A word that misses its write is written again in the
 first circle after the restart, and only reads of the first circle (b) or
 of the first two circles (c) can see it before that, which never reach an
@@ -881,22 +883,25 @@ t + 3      Idle                                 Idle
 t + 4      Read, next word, line n-2 half       Read, short word, line n-2 half
 t + 5      Idle                                 Idle
 t + 6      Write, ended word                    Read, word 0, line n-1 half
-t + 7      Free                                 Idle
+t + 7      Idle                                 Idle
 t + 8      Free                                 Read, word 0, line n-2 half
 t + 9      Free                                 Idle
 t + 10     Free                                 Write, word ended at t
-t + 11     Free                                 Write, short word
-t + 12     Free                                 Free
-t + 13     Free                                 Free
+t + 11     Free                                 Idle
+t + 12     Free                                 Write, short word
+t + 13     Free                                 Idle
 =========  ===================================  ===================================
 
-An idle edge must stay free after a read, and a free edge is one that
-these words do not need. At PAL with L = 1137 (379 words, none short)
-every word looks like the first column. A word period of at least 12
-cycles uses 2 reads, 2 idle edges and 1 write, 5 of 12 edges (42%), and
-the next word's reads start at t + 14 at the earliest. At L = 1135 or 910
-the one-sample word of the second column comes once a circle and fills
-edges t + 2 to t + 11.
+An idle edge must stay free after an access, and a free edge is one that
+these words do not need. The macro is never accessed on two consecutive
+edges: after a read the two-cycle read needs it, and after a write the
+kit's characterization gives no figure for accesses closer than its
+access time. At PAL with L = 1137 (379 words, none short) every word
+looks like the first column. A word period of at least 12 cycles uses 2
+reads, 1 write and their 3 idle edges, 6 of 12 edges (50%), and the next
+word's reads start at t + 14 at the earliest. At L = 1135 or 910 the
+one-sample word of the second column comes once a circle and fills edges
+t + 2 to t + 13.
 
 Read path and timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,18 +919,22 @@ In revision C the fetch ahead issues the reads early enough without a
 change of the comb's pipeline, and RTL assertions check the schedule that
 the multicycle path rests on.
 
-==========================  ======================  ==========================================
-Assertion                   Module                  Checks
-==========================  ======================  ==========================================
-``no_access_after_read``    ``scr_sram_1024x32``    No access in the cycle after a read, on
-                                                    which the multicycle path rests
-``fetched_in_time``         ``scr_line_store``      At each grid sample the word's two reads
-                                                    have left the command registers, for its
-                                                    own word and half, unless a restart or
-                                                    reset came within the four cycles before
-``buffer_in_time``          ``scr_line_store``      An ended word always finds a free write
-                                                    buffer
-==========================  ======================  ==========================================
+================================  ======================  ==========================================
+Assertion                         Module                  Checks
+================================  ======================  ==========================================
+``no_access_after_read``          ``scr_sram_1024x32``    No access in the cycle after a read, on
+                                                          which the multicycle path rests
+``bank_load_after_two_edges``     ``scr_sram_1024x32``    A bank loads only at the second edge
+                                                          after a read of its line, on which the
+                                                          multicycle path also rests
+``no_access_after_write``         ``scr_sram_1024x32``    No access in the cycle after a write
+``fetched_in_time``               ``scr_line_store``      At each grid sample the word's two reads
+                                                          have left the command registers, for its
+                                                          own word and half, unless a restart or
+                                                          reset came within the four cycles before
+``buffer_in_time``                ``scr_line_store``      An ended word always finds a free write
+                                                          buffer
+================================  ======================  ==========================================
 
 Every bench run evaluates these assertions.
 

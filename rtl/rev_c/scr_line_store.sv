@@ -62,7 +62,9 @@ module scr_line_store (
   logic        buffer_half [2];
   logic [31:0] buffer_data [2];
 
-  logic        command_read;
+  logic        command_busy;
+  logic        command_issue;
+  logic        command_clk;
   logic        issue_first;
   logic        issue_second;
   logic        issue_write;
@@ -176,12 +178,16 @@ module scr_line_store (
   assign fetch_word = fetch ? word_next : fetch_word_q;
   assign fetch_half = fetch ? half_next : fetch_half_q;
 
-  // Issue one command a cycle: nothing in the cycle after a read, else the
-  // first line's read, the second line's read, then a buffered write
-  assign command_read = sram_enable_q & ~sram_write_q;
-  assign issue_first = ~command_read & fetch_pending[0];
-  assign issue_second = ~command_read & ~fetch_pending[0] & fetch_pending[1];
-  assign issue_write = ~command_read & ~(|fetch_pending) & (|buffer_valid_q);
+  // Issue at most one command in two cycles. The macro gets no access in
+  // the cycle after a read, on which the two-cycle read rests, nor after a
+  // write, since its characterization gives no figure for back-to-back
+  // cycles at a clock faster than its access time. The first line's read
+  // goes first, then the second line's read, then a buffered write.
+  assign command_busy = sram_enable_q;
+  assign issue_first = ~command_busy & fetch_pending[0];
+  assign issue_second = ~command_busy & ~fetch_pending[0] & fetch_pending[1];
+  assign issue_write = ~command_busy & ~(|fetch_pending) & (|buffer_valid_q);
+  assign command_issue = issue_first | issue_second | issue_write;
   assign write_buffer = ~buffer_valid_q[0];
 
   always_comb begin
@@ -219,12 +225,27 @@ module scr_line_store (
     if (!rst_n) begin
       sram_enable_q <= 1'b0;
       sram_write_q <= 1'b0;
+    end else begin
+      sram_enable_q <= command_issue;
+      sram_write_q <= issue_write;
+    end
+  end
+
+  // Load the address and the command's kind only with a command; the macro
+  // and the read tracking use them only then
+  scr_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_issue),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sram_second_q <= 1'b0;
       sram_buffer_q <= 1'b0;
       sram_address_q <= 10'd0;
     end else begin
-      sram_enable_q <= issue_first | issue_second | issue_write;
-      sram_write_q <= issue_write;
       sram_second_q <= issue_second;
       sram_buffer_q <= write_buffer;
       sram_address_q <= sram_address_next;
@@ -318,16 +339,34 @@ module scr_line_store (
 
   assign mb = first_word[31:30] == access_slot_q + 2'd1;
 
+  // Check from the first reset of three cycles or more on. A run can start
+  // from random state, which only reset clears, and a random synchronizer
+  // gives a reset of at most two cycles. These registers have no load in
+  // the netlist.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (reset_cycles == 2'd3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A word's reads have left the command register by its first sample,
   // so that both banks hold it three cycles later, unless the pointer
   // restarted or reset ended within the four cycles before
-  fetched_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  fetched_in_time : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (grid && $past(rst_n, 4) && !$past(clear, 1) && !$past(clear, 2) && !$past(clear, 3) && !$past(clear, 4))
       |-> (fetch_pending_q == 2'b00 && fetch_word_q == word_q && fetch_half_q == half_q))
     else $error("line-store word not fetched by its first sample");
 
   // An ended word always finds a free buffer
-  buffer_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_in_time : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (word_done_q && !clear) |-> (buffer_free != 2'b00))
     else $error("line-store write buffers full");
 

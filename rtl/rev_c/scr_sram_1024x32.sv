@@ -86,9 +86,37 @@ module scr_sram_1024x32 (
     second_data <= macro_dout[29:0];
   end
 
-  // The multicycle path holds only if no access follows a read at once
-  no_access_after_read : assert property (@(posedge clk) disable iff (!rst_n)
+  // Check from the first reset of three cycles or more on. A run can start
+  // from random state, which only reset clears, and a random synchronizer
+  // gives a reset of at most two cycles. These registers have no load in
+  // the netlist.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end
+    if (reset_cycles == 2'd3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The multicycle path holds only if no access follows a read at once,
+  // and if a bank loads two edges after its read and never sooner
+  no_access_after_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     read_stage_q[1] |-> !enable)
     else $error("line-store SRAM accessed in the cycle after a read");
+
+  bank_load_after_two_edges : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (first_load || second_load) |-> ($past(read_enable, 2) && $past(read_second, 2) == second_load))
+    else $error("line-store read data loaded other than two edges after its read");
+
+  // Back-to-back accesses lie outside the macro's characterization
+  no_access_after_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (enable && write_enable) |=> !enable)
+    else $error("line-store SRAM accessed in the cycle after a write");
 
 endmodule
