@@ -299,3 +299,20 @@ timing-paths:
 	@grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^license\|^Copyright' $(CHECK_DIR)/paths_$(PATHS_CORNER).log \
 	  | tee -a $(CHECK_DIR)/paths_$(PATHS_CORNER).txt
 	@$(call finish,$(CHECK_DIR)/paths_$(PATHS_CORNER).txt)
+
+# Revision C's line-store bench on its RTL: every run of its own in
+# signoff/scr_c.toml, each ending in BENCH PASS
+STORE_DIR := $(CHECK_ROOT)/c
+.PHONY: store-bench store-assertions-bad
+
+store-bench:
+	@$(call begin,$(STORE_DIR)/store_bench.txt,Line-store bench of revision C)
+	@tests/store_schedule/run.sh --build $(STORE_DIR)/store_bench 2>&1 | tee -a $(STORE_DIR)/store_bench.txt; \
+	  status=$$?; $(call finish,$(STORE_DIR)/store_bench.txt); exit $$status
+
+# Each line-store assertion must stop the bench on a copy of the RTL whose
+# schedule is broken where it looks, and the unchanged copy must pass
+store-assertions-bad:
+	@$(call begin,$(STORE_DIR)/store_assertions_bad.txt,Line-store assertions of revision C on broken schedules)
+	@tests/store_schedule/assertions_bad.sh --build $(STORE_DIR)/store_assertions_bad 2>&1 \
+	  | tee -a $(STORE_DIR)/store_assertions_bad.txt; status=$$?; $(call finish,$(STORE_DIR)/store_assertions_bad.txt); exit $$status
