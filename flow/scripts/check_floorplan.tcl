@@ -53,7 +53,7 @@ if {$::env(REV) eq "c"} {
     [expr {$::env(DIE_HEIGHT) - 336.46}] {R0 0 {2 0} {1 3}}]
   set spine {950.0 1270.0}
   set west_span {60.0 913.28}
-  set east_span {1307.84 2141.12}
+  set east_span {1307.84 2161.12}
   set clock_pin_span {826.29 916.29}
   set bank_heights {580.86 1161.72}
   set macro_count 12
@@ -102,6 +102,29 @@ foreach inst $macros {
   result [expr {![overlaps [list $x0 $y0 $x1 $y1] [list [lindex $spine 0] 0 [lindex $spine 1] $height]]}] macros/spine "$name clear of the spine"
   lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
+
+# Macros apart by their halo. Only the centre rows of revisions A and B
+# stand closer, back to back and the centre gap apart.
+set close {}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    lassign [box_of $first] ax0 ay0 ax1 ay1
+    lassign [box_of $second] bx0 by0 bx1 by1
+    set x_gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set y_gap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    set back_to_back [expr {abs($ax0 - $bx0) < 0.01 && $y_gap >= $gap - 0.01 && $y_gap < $halo}]
+    if {max($x_gap, $y_gap) < $halo - 0.01 && !$back_to_back} {
+      lappend close [format "%s and %s %.2f um apart" [$first getName] [$second getName] [expr {max($x_gap, $y_gap)}]]
+    }
+  }
+}
+foreach pair $close {
+  puts "  too close: $pair"
+}
+result [expr {![llength $close]}] macros/apart "[llength $close] pairs of macros closer than the halo"
 
 # Orientation and place of each line store
 foreach inst $macros {
@@ -196,6 +219,7 @@ result [expr {$utilization <= $::env(MAX_UTILIZATION)}] utilization [format "%.1
 result [expr {$unplaced == 0}] placed "$unplaced cells unplaced"
 
 # Pin sides and the spine
+set failures_before_pins $failures
 set spine_limit [expr {0.93 * $::env(REVISION_A_WIDTH) - 100}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -240,7 +264,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result [expr {$failures == 0}] pins "sides, lane bands, spine (x [lindex $spine 0] to [lindex $spine 1], west of $spine_limit um) and layers"
+result [expr {$failures == $failures_before_pins}] pins "sides, lane bands, spine (x [lindex $spine 0] to [lindex $spine 1], west of $spine_limit um) and layers"
 
 # Supply wires and pins inside the outline
 set outside 0

@@ -30,7 +30,7 @@ if {$::env(REV) eq "c"} {
   # spine; the coefficient macros centred in their lane bands
   set top [expr {$::env(DIE_HEIGHT) - 336.46}]
   set store_rows [list [list 0.0 MX 1] [list $top R0 0]]
-  set store_x {2 60.0 0 496.64 1 1307.84 3 1724.48}
+  set store_x {2 60.0 0 496.64 1 1307.84 3 1744.48}
   foreach row $store_rows {
     lassign $row y orientation lane
     foreach {channel x} $store_x {
