@@ -30,7 +30,7 @@ merge_gds = klayout -zz -r flow/scripts/merge_gds.py
 FLOORPLAN_STEPS := floorplan macros pins scan_swap regions power report
 PLACE_STEPS := global_place scan_stitch spares detail_place spares_check report
 CTS_STEPS := cts clock_balance cts_repair spares_check report
-GROUTE_STEPS := global_route clock_balance global_repair spares_check report
+GROUTE_STEPS := global_route clock_balance $(if $(filter c,$(REV)),tree_pad sram_clock) global_repair spares_check report
 ROUTE_STEPS := detail_route report
 ECO_STEPS := eco spares_check report
 FINAL_STEPS := fill final report spares_check
@@ -42,10 +42,11 @@ FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) $(DIE_WIDTH) $(DIE_HEIGHT) $(TRACK_PITCH
   $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH) $(MACRO_STRAP_OFFSET) $(PASS_BANK_HEIGHT)
 PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN) $(CAP_MARGIN) $(MACRO_HALO) $(SPARE_EAST_REACH)
 CLOCK_BALANCE_SETTINGS = $(CLOCK_TRUNK_BUFFER) $(CLOCK_DELAY_BUFFER) $(CLOCK_TRIM_BUFFERS) $(CLOCK_TAP_TOLERANCE) $(SRAM_CLOCK_LEAD) $(CLOCK_TRUNK_DELAY)
+TREE_PAD_SETTINGS = $(if $(filter c,$(REV)),$(CLOCK_PAD_BUFFERS) $(CLOCK_PAD_AIM) $(CLOCK_PAD_LEAST) $(CLOCK_LEAF_BUFFERS) $(CLOCK_NODE_BUFFERS) $(CLOCK_LEAF_MAX_SLEW))
 CTS_SETTINGS = $(CTS_TOOL_ARGS) $(FS_CTS_TOOL_ARGS) $(FS_CTS_BUFFERS) $(CLOCK_TRUNK_DELAY) $(CLOCK_BALANCE_SETTINGS) $(LINE_STORE_CELL) $(COEFFICIENT_CELL) $(MACRO_HALO) $(CLOCK_EAST_TAPS) $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN)
-GROUTE_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(PORT_DIODE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+GROUTE_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(TREE_PAD_SETTINGS) $(PORT_DIODE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 ROUTE_SETTINGS = $(SIGNAL_LAYERS)
-ECO_SETTINGS = $(CLOCK_DELAY_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(EXTRACTION_RULES)
+ECO_SETTINGS = $(ECO_TREE_SIZING) $(TREE_PAD_SETTINGS) $(CLOCK_DELAY_BUFFER) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(EXTRACTION_RULES)
 FINAL_SETTINGS = $(FILL_CELLS) $(KLAYOUT_TECH) $(CELL_GDS)
 
 # Chains are stitched on revision A and revision B takes over their order.
@@ -106,14 +107,14 @@ $(SCAN_ORDER): FORCE
 endif
 
 # Clock tree
-$(REV_DIR)/cts.sum: $(REV_DIR)/place.sum $(call stage_scripts,$(CTS_STEPS)) flow/scripts/clock_procs.tcl $(REV_DIR)/place.odb FORCE
+$(REV_DIR)/cts.sum: $(REV_DIR)/place.sum $(call stage_scripts,$(CTS_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/sram_clock.tcl $(REV_DIR)/place.odb FORCE
 	$(call stamp,$(REV) $(CTS_STEPS) $(CTS_SETTINGS))
 
 $(REV_DIR)/cts.odb: $(REV_DIR)/cts.sum
 	CLOCK_TREE_BUILT=0 $(call lay_out,cts,$(REV_DIR)/place.odb,$(CTS_STEPS)) 2>&1 | tee $(REV_DIR)/logs/cts.log
 
 # Global routing, where the layout is judged before detailed routing
-$(REV_DIR)/groute.sum: $(REV_DIR)/cts.sum $(call stage_scripts,$(GROUTE_STEPS)) flow/scripts/clock_procs.tcl $(REV_DIR)/cts.odb FORCE
+$(REV_DIR)/groute.sum: $(REV_DIR)/cts.sum $(call stage_scripts,$(GROUTE_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/sram_clock.tcl $(REV_DIR)/cts.odb FORCE
 	$(call stamp,$(REV) $(GROUTE_STEPS) $(GROUTE_SETTINGS))
 
 $(REV_DIR)/groute.odb: $(REV_DIR)/groute.sum
@@ -127,7 +128,7 @@ $(REV_DIR)/route.odb: $(REV_DIR)/route.sum
 	CLOCK_TREE_BUILT=1 $(call lay_out,route,$(REV_DIR)/groute.odb,$(ROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/route.log
 
 # Repair on the extracted routes, and routing of the nets it changed
-$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl $(REV_DIR)/route.odb FORCE
+$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_pad.tcl $(REV_DIR)/route.odb FORCE
 	$(call stamp,$(REV) $(ECO_STEPS) $(ECO_SETTINGS))
 
 $(REV_DIR)/eco.odb: $(REV_DIR)/eco.sum

@@ -55,6 +55,13 @@ foreach name [dict keys $taps] {
 }
 global_connect
 
+# Size the tree buffers again on the extracted routes, where the tree is
+# padded (revision C)
+if {$::env(ECO_TREE_SIZING)} {
+  set tree_size_only 1
+  source $here/tree_pad.tcl
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup before hold. Its margin covers sign-off's slow-corner

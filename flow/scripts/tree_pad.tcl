@@ -1,0 +1,355 @@
+# Tree pad: early clock subtrees delayed towards the late ones
+
+source $here/clock_procs.tcl
+
+# The tree builder balances the number of levels below a tap, not their
+# delay. A clock gate or a small buffer driving a large one stands level
+# with faster buffers, so whole subtrees come early. Tree buffers are sized
+# towards a common aim, and each subtree still early gets a pad at the
+# input of its root, as high in the tree as its gap allows, so that one
+# small buffer driving one pin moves many registers. The aim is a high
+# percentile of the register arrivals rather than their maximum, which a
+# few late leaves set. The core_clk taps are balanced first, then fs_clk.
+set pad_masters [lmap cell $::env(CLOCK_PAD_BUFFERS) {[ord::get_db] findMaster $cell}]
+set pad_aim_rank $::env(CLOCK_PAD_AIM)
+set pad_least $::env(CLOCK_PAD_LEAST)
+
+# Clock input and output of a tree cell, a buffer or a clock gate
+proc cell_input {inst} {
+  expr {[string match *gcp* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
+}
+proc cell_output {inst} {
+  expr {[string match *gcp* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm X]}
+}
+
+# Arrival at a pin of the clock being balanced, at the slow corner, midway
+# between early and late
+proc tree_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $::tree_clock] $text -> early late]} {
+    error "no $::tree_clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Tree cells and register clock pins on a net
+proc tree_cells_on {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match *gcp* $master])} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc registers_on {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *dfr* [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+  }
+  return $found
+}
+
+# Latest register arrival below each tree cell, and its pin, measured once
+# a pass. The registers of one net lie within a few ps, so one of them
+# stands for the net.
+proc measure_below {inst} {
+  set net [[cell_output $inst] getNet]
+  set latest {-1.0 {}}
+  set registers [registers_on $net]
+  if {[llength $registers]} {
+    set pin [lindex $registers 0]
+    set latest [list [tree_arrival $pin] $pin]
+  }
+  foreach child [tree_cells_on $net] {
+    set below [measure_below $child]
+    if {[lindex $below 0] > [lindex $latest 0]} {
+      set latest $below
+    }
+  }
+  dict set ::latest [$inst getName] $latest
+  return $latest
+}
+
+# Every register arrival below the roots
+proc all_arrivals {} {
+  set arrivals {}
+  foreach root $::roots {
+    foreach register [registers_below [[cell_output $root] getNet]] {
+      lappend arrivals [tree_arrival [get_pins $register]]
+    }
+  }
+  lsort -real $arrivals
+}
+
+# Put a pad of a master in front of a tree cell, and return it
+proc add_pad {inst master} {
+  set index [incr ::pad_count]
+  while {[$::block findInst clock_pad_$index] ne "NULL" || [$::block findNet clock_padded_$index] ne "NULL"} {
+    set index [incr ::pad_count]
+  }
+  set pad [odb::dbInst_create $::block $master clock_pad_$index]
+  lassign [$inst getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block clock_padded_$index]
+  $net setSigType CLOCK
+  set input [cell_input $inst]
+  set upper [$input getNet]
+  $input disconnect
+  [$pad findITerm A] connect $upper
+  [$pad findITerm X] connect $net
+  $input connect $net
+  return $pad
+}
+proc remove_pad {pad inst} {
+  set input [cell_input $inst]
+  set net [$input getNet]
+  set upper [[$pad findITerm A] getNet]
+  $input disconnect
+  [$pad findITerm A] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $upper
+}
+
+# Delay of each pad master in front of each kind of tree cell, measured at
+# a register below a few cells of that kind, and in front of another pad.
+# Pads are then chosen from this table, since timing the layout after each
+# trial pad takes too long for thousands of subtrees.
+proc pad_delays {} {
+  set samples {}
+  foreach root $::roots {
+    foreach inst [concat [list $root] [tree_nets_cells [[cell_output $root] getNet]]] {
+      set kind [[$inst getMaster] getName]
+      if {![dict exists $samples $kind] || [llength [dict get $samples $kind]] < 3} {
+        dict lappend samples $kind $inst
+      }
+    }
+  }
+  set table {}
+  dict for {kind insts} $samples {
+    foreach master $::pad_masters {
+      set shifts {}
+      foreach inst $insts {
+        lassign [dict get $::latest [$inst getName]] late pin
+        if {$late < 0} {
+          continue
+        }
+        set before [tree_arrival $pin]
+        set pad [add_pad $inst $master]
+        lappend shifts [expr {[tree_arrival $pin] - $before}]
+        remove_pad $pad $inst
+        set near [add_pad $inst [lindex $::pad_masters 0]]
+        set before [tree_arrival $pin]
+        set far [add_pad $near $master]
+        dict lappend table [list [$master getName] pad] [expr {[tree_arrival $pin] - $before}]
+        remove_pad $far $near
+        remove_pad $near $inst
+      }
+      if {[llength $shifts]} {
+        dict set table [list [$master getName] $kind] [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+      }
+    }
+  }
+  foreach key [dict keys $table] {
+    if {[lindex $key 1] eq "pad"} {
+      set values [dict get $table $key]
+      dict set table $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  dict for {key delay} $table {
+    puts [format "Tree pad: %s in front of %s, %.3f ns" {*}$key $delay]
+  }
+  return $table
+}
+
+# Tree cells below a tap net, through buffers and clock gates
+proc tree_nets_cells {net} {
+  set found {}
+  foreach inst [tree_cells_on $net] {
+    lappend found $inst {*}[tree_nets_cells [[cell_output $inst] getNet]]
+  }
+  return $found
+}
+
+# Pads for a gap in front of a cell of a kind: one pad, or two in series
+# (the first in front of the second), nearest the gap without passing it
+# by more than half the least gap. Returns the masters, nearest the cell
+# first, and their delay.
+proc choose_pads {kind gap} {
+  set best {}
+  set best_delay 0.0
+  foreach near $::pad_masters {
+    set near_name [$near getName]
+    if {![dict exists $::pad_table [list $near_name $kind]]} {
+      continue
+    }
+    set delay [dict get $::pad_table [list $near_name $kind]]
+    set options [list [list [list $near] $delay]]
+    foreach far $::pad_masters {
+      if {[dict exists $::pad_table [list [$far getName] pad]]} {
+        lappend options [list [list $near $far] [expr {$delay + [dict get $::pad_table [list [$far getName] pad]]}]]
+      }
+    }
+    foreach option $options {
+      lassign $option masters delay
+      if {$delay <= $gap + $::pad_least / 2 && abs($gap - $delay) < abs($gap - $best_delay)} {
+        set best $masters
+        set best_delay $delay
+      }
+    }
+  }
+  list $best $best_delay
+}
+
+# Pad a subtree towards the aim, then each subtree below it. The pads
+# already added above it have moved the subtree by shift.
+proc pad_subtree {inst aim shift} {
+  lassign [dict get $::latest [$inst getName]] late pin
+  if {$late < 0} {
+    return
+  }
+  set gap [expr {$aim - $late - $shift}]
+  if {$gap >= $::pad_least} {
+    lassign [choose_pads [[$inst getMaster] getName] $gap] masters delay
+    set target $inst
+    foreach master $masters {
+      set target [add_pad $target $master]
+      incr ::pads_added
+    }
+    set shift [expr {$shift + $delay}]
+  }
+  foreach child [tree_cells_on [[cell_output $inst] getNet]] {
+    pad_subtree $child $aim $shift
+  }
+}
+
+# Worst clock slew at the loads of a tree cell
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+# Size a buffer of the tree towards the aim at one of its registers. An
+# early buffer tries each smaller size, and a late leaf each larger one,
+# within the slew bound at its loads.
+proc size_towards {inst pin aim masters} {
+  set original [$inst getMaster]
+  set before [tree_arrival $pin]
+  if {abs($before - $aim) < $::pad_least / 2} {
+    return 0
+  }
+  set best $original
+  set best_gap [expr {abs($before - $aim)}]
+  foreach master $masters {
+    set larger [expr {[$master getWidth] > [$original getWidth]}]
+    if {$master eq $original || ($before < $aim && $larger) || ($before > $aim && !$larger)} {
+      continue
+    }
+    $inst swapMaster $master
+    set at [tree_arrival $pin]
+    set overshoot [expr {$before < $aim && $at > $aim + $::pad_least / 2}]
+    if {!$overshoot && abs($at - $aim) < $best_gap - 0.005 && [load_slew $inst] <= $::leaf_slew} {
+      set best $master
+      set best_gap [expr {abs($at - $aim)}]
+    }
+  }
+  $inst swapMaster $best
+  expr {$best ne $original}
+}
+
+# Size the buffers of a subtree from its root down, each measured at the
+# latest register below it. Only leaves take a larger size, and buffers
+# that drive buffers keep a larger size than leaves, since a weak driver on
+# a tree net moves most between the flow's extraction and sign-off's.
+proc size_subtree {inst aim} {
+  set net [[cell_output $inst] getNet]
+  set children [tree_cells_on $net]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_pad_* [$inst getName]]} {
+    lassign [dict get $::latest [$inst getName]] late pin
+    set leaf [llength [registers_on $net]]
+    if {$late >= 0 && ($leaf || [tree_arrival $pin] < $aim)} {
+      incr ::resized [size_towards $inst $pin $aim [expr {$leaf && ![llength $children] ? $::leaf_masters : $::node_masters}]]
+    }
+  }
+  foreach child $children {
+    size_subtree $child $aim
+  }
+}
+
+# Size the tree, pad what is still early, then size the leaves again. On
+# the extracted routes of the ECO stage, the ECO stage itself places and
+# routes the changed cells.
+set leaf_masters [lmap cell $::env(CLOCK_LEAF_BUFFERS) {[ord::get_db] findMaster $cell}]
+set node_masters [lmap cell $::env(CLOCK_NODE_BUFFERS) {[ord::get_db] findMaster $cell}]
+set leaf_slew $::env(CLOCK_LEAF_MAX_SLEW)
+set in_eco [info exists ::tree_size_only]
+set pad_count 0
+
+proc balance_tree {clock roots} {
+  set ::tree_clock $clock
+  set ::roots $roots
+  set arrivals [all_arrivals]
+  set aim [lindex $arrivals [expr {int($::pad_aim_rank * ([llength $arrivals] - 1))}]]
+  puts [format "Tree pad, %s: %d registers from %.3f to %.3f ns, aim %.3f" $clock [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] $aim]
+  foreach step {size pad size} {
+    set ::latest {}
+    foreach root $roots {
+      measure_below $root
+    }
+    if {!$::in_eco} {
+      begin_change
+    }
+    if {$step eq "size"} {
+      set ::resized 0
+      foreach root $roots {
+        size_subtree $root $aim
+      }
+      set done "$::resized buffers resized"
+    } else {
+      set ::pads_added 0
+      set ::pad_table [pad_delays]
+      foreach root $roots {
+        pad_subtree $root $aim 0.0
+      }
+      set done "$::pads_added pads"
+    }
+    if {!$::in_eco} {
+      end_change
+    }
+    set arrivals [all_arrivals]
+    puts [format "Tree pad, %s, %s: %s, registers from %.3f to %.3f ns" $clock $step $done \
+      [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+}
+
+# Roots of the core_clk tap trees, then of the fs_clk tree
+set roots {}
+foreach name [dict keys $taps] {
+  lappend roots {*}[tree_cells_on [dict get $taps $name]]
+  foreach clone [tap_clones $name] {
+    lappend roots {*}[tree_cells_on [[$clone findITerm X] getNet]]
+  }
+}
+balance_tree core_clk $roots
+balance_tree fs_clk [tree_cells_on [$block findNet fs_clk]]
+
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    dict incr pads [[$inst getMaster] getName]
+  }
+}
+puts "Tree pad: [join [lmap {cell count} $pads {format "%s %d" $cell $count}] {, }]"
