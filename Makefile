@@ -183,16 +183,19 @@ clean-rev:
 
 include tests/checks.mk
 
-# Continuous integration: the function checks, synthesis, both revisions
-# through the whole flow to GDS, their early and layout sign-off groups,
-# the equivalence proofs, the own checks and the hand-off views
+# Continuous integration: the function checks, synthesis, the three
+# revisions through the whole flow to GDS, their early and layout sign-off
+# groups, the equivalence proofs, the own checks and the hand-off views
 SIGNOFF_OUT := build/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
+CI_FUNCTION_C := design,bench,mutants,coverage
 CI_LAYOUT := bench,goals,power,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 CONFIG_A := signoff/scr_a.toml
 CONFIG_B := signoff/scr_b.toml
+CONFIG_C := signoff/scr_c.toml
+CONFIG_C_STORE := signoff/scr_c_store.toml
 
-.PHONY: ci ci-function ci-layout ci-checks ci-checks-a ci-checks-b signoff
+.PHONY: ci ci-function ci-layout ci-checks ci-checks-a ci-checks-b ci-checks-c signoff
 
 # Run two commands side by side, each with its own log, and fail if either
 # fails: $(call side_by_side,COMMAND_A,COMMAND_B,LOG)
@@ -211,25 +214,40 @@ ci:
 	  test $$layout -eq 0 && test "$$(cat build/ci_function.rc)" = 0
 	$(MAKE) ci-checks
 
+# Revision C's function checks count its line-store bench beside the locked
+# one, and its mutants are also drawn from the line stores alone
 ci-function:
 	signoff run $(CONFIG_A) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_function
+	signoff run $(CONFIG_C) --only $(CI_FUNCTION_C) --out $(SIGNOFF_OUT)/ci_function_c
+	signoff run $(CONFIG_C_STORE) --only mutants --out $(SIGNOFF_OUT)/ci_store_mutants
+	$(MAKE) store-bench store-assertions-bad
 
-# Both revisions build at the thread count that the signed-off layouts used,
-# since the router repeats exactly only at a fixed count. Revision B takes
-# its chain order from revision A's placement.
+# Every revision builds at the thread count that the signed-off layouts
+# used, since the router repeats exactly only at a fixed count. Revision B
+# takes its chain order from revision A's placement. Revision C builds
+# beside the floorplan checks and early groups of A and B.
 ci-layout: synth
+	$(MAKE) REV=c synth
 	$(MAKE) REV=a place
 	@$(call side_by_side,$(MAKE) REV=a final,$(MAKE) REV=b final,ci_final)
+	@$(call side_by_side,$(MAKE) REV=c final,$(MAKE) ci-early-ab,ci_final_c)
+	$(MAKE) REV=c check-floorplan
+	signoff run $(CONFIG_C) --early build/scr_c/place.def --out $(SIGNOFF_OUT)/ci_early_c
+	@$(call side_by_side,signoff run $(CONFIG_A) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a,\
+	  signoff run $(CONFIG_B) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b,ci_layout)
+	signoff run $(CONFIG_C) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_c
+
+.PHONY: ci-early-ab
+ci-early-ab:
 	$(MAKE) REV=a check-floorplan check-spares-bad
 	$(MAKE) REV=b check-floorplan
 	@$(call side_by_side,signoff run $(CONFIG_A) --early build/scr_a/place.def --out $(SIGNOFF_OUT)/ci_early_a,\
 	  signoff run $(CONFIG_B) --early build/scr_b/place.def --out $(SIGNOFF_OUT)/ci_early_b,ci_early)
-	@$(call side_by_side,signoff run $(CONFIG_A) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_a,\
-	  signoff run $(CONFIG_B) --only $(CI_LAYOUT) --out $(SIGNOFF_OUT)/ci_layout_b,ci_layout)
 
-# The checks of each revision run side by side
+# The checks of revisions A and B run side by side, then those of C
 ci-checks:
 	@$(call side_by_side,$(MAKE) ci-checks-a,$(MAKE) ci-checks-b,ci_checks)
+	$(MAKE) ci-checks-c
 	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants killer-mutants-weak
 
 ci-checks-a:
@@ -244,16 +262,26 @@ ci-checks-b:
 	$(MAKE) REV=b pins-1.1
 	$(MAKE) REV=b handoff
 
-# Whole sign-off of both revisions at the release bars, one at a time, from
-# the built layouts. A release compares its figures with runs/signoff.csv,
-# which a run of its own writes (--record).
+# Revision C keeps release 1.1's pins in their edges and order, on an
+# outline of its own
+ci-checks-c:
+	$(MAKE) REV=c equiv
+	$(MAKE) REV=c scan-sim tm2
+	$(MAKE) REV=c pins-edges pins-edges-bad
+	$(MAKE) REV=c handoff
+
+# Whole sign-off of the three revisions at the release bars, one at a time,
+# from the built layouts. A release compares its figures with
+# runs/signoff.csv, which a run of its own writes (--record).
 SIGNOFF_FLAGS ?= --release
 
 signoff: ci-layout
 	signoff run $(CONFIG_A) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_a
 	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b
+	signoff run $(CONFIG_C) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_c
 	$(MAKE) ci-checks
 	$(MAKE) REV=a clock-report CLOCK_TARGETS=report
 	$(MAKE) REV=b clock-report CLOCK_TARGETS=report
+	$(MAKE) REV=c clock-report
 
 include flow/handoff.mk

@@ -12,10 +12,12 @@ HANDOFF_LIBS_slow := $(LIBS_SLOW)
 HANDOFF_LIBS_fast := $(LIBS_FAST)
 HANDOFF_PORT_TABLE := doc/interface.rst
 
-# Drivers that may lack parasitics because they drive nothing: the 80
-# unused SRAM outputs and the 576 outputs of the spare cells
+# Drivers that may lack parasitics because they drive nothing: the unused
+# SRAM outputs (80 in revisions A and B, the 48 of the coefficient SRAMs in
+# revision C) and the 576 outputs of the spare cells
 HANDOFF_UNLOADED_a := 656
 HANDOFF_UNLOADED_b := 656
+HANDOFF_UNLOADED_c := 624
 HANDOFF_UNLOADED := $(HANDOFF_UNLOADED_$(REV))
 
 # The platform's extraction rules hold one model, the nominal one. Each
@@ -38,7 +40,7 @@ HANDOFF_ANTENNA_RATIO := $(shell awk '/^LAYER/ { layer = $$2 } /TYPE[ \t]+ROUTIN
 
 # The layout and checkout that the constraints are made from
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
-HANDOFF_MADE_FROM := the release 3.0 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
+HANDOFF_MADE_FROM := the release 4.0 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
 
 handoff_case = $(if $(filter shift,$(1)),shift_)$(2)
 handoff_view = $(HANDOFF_DIR)/scr_top_$(call handoff_case,$(1),$(2)).lib

@@ -316,3 +316,27 @@ store-assertions-bad:
 	@$(call begin,$(STORE_DIR)/store_assertions_bad.txt,Line-store assertions of revision C on broken schedules)
 	@tests/store_schedule/assertions_bad.sh --build $(STORE_DIR)/store_assertions_bad 2>&1 \
 	  | tee -a $(STORE_DIR)/store_assertions_bad.txt; status=$$?; $(call finish,$(STORE_DIR)/store_assertions_bad.txt); exit $$status
+
+# Signal pins of a revision on an outline of its own against release 1.1:
+# the same pins, directions, layers and shapes, each on its edge and in its
+# order along it. A copy with one west pin moved past its neighbours must
+# fail.
+pins_by_edge = $(PYTHON) tests/pins/compare_edges.py tests/pins/release_1_1_a.txt \
+  $(shell awk 'BEGIN { printf "%.0f %.0f", $(DIE_WIDTH_a) * 1000, $(DIE_HEIGHT_a) * 1000 }') $(1)
+
+.PHONY: pins-edges pins-edges-bad
+
+pins-edges:
+	@$(call begin,$(CHECK_DIR)/pins_edges.txt,Signal pins of revision $(REV) against release 1.1 by edge and order)
+	@$(call need,$(FINAL_DEF))
+	@$(call pins_by_edge,$(FINAL_DEF)) | tee -a $(CHECK_DIR)/pins_edges.txt
+	@$(call finish,$(CHECK_DIR)/pins_edges.txt)
+
+pins-edges-bad:
+	@$(call begin,$(CHECK_DIR)/pins_edges_bad.txt,Signal pins of revision $(REV) with a west pin moved past its neighbours)
+	@$(call need,$(FINAL_DEF))
+	@tclsh tests/pins/move_pin.tcl $(FINAL_DEF) $(CHECK_DIR)/pins_edges_bad.def 's0_axis_tdata[0]' 30000
+	@if $(call pins_by_edge,$(CHECK_DIR)/pins_edges_bad.def) > $(CHECK_DIR)/pins_edges_bad.log; then \
+	  echo "FAIL: the moved pin passed" | tee -a $(CHECK_DIR)/pins_edges_bad.txt; exit 1; fi
+	@$(call must_fail,$(CHECK_DIR)/pins_edges_bad.log,west edge,$(CHECK_DIR)/pins_edges_bad.txt)
+	@$(call finish,$(CHECK_DIR)/pins_edges_bad.txt)
