@@ -166,9 +166,11 @@ foreach clock $::env(CLOCK_NAMES) {
 }
 
 # Measure each SRAM's lead on its read-data registers, the registers whose
-# D pin sits on one of the macro's A_DOUT nets
-set lead_low 1.00
-set lead_high 1.30
+# D pin sits on one of the macro's A_DOUT nets or behind buffers on them.
+# The 1024 x 32 line store of revision C reads over two cycles and has a
+# window of its own.
+set lead_windows {RM_IHPSG13_1P_1024x32_c2_bm_bist {0.85 3.10}}
+set lead_default {1.00 1.30}
 set sram_count 0
 set leads_within 0
 set missed 0
@@ -191,15 +193,21 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
       continue
     }
-    foreach load [$net getITerms] {
-      set reader [[$load getInst] getName]
-      if {[[$load getMTerm] getName] eq "D" && [info exists register_arrival($reader)]} {
-        dict set readers $reader $register_arrival($reader)
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set reader [[$load getInst] getName]
+        if {[[$load getMTerm] getName] eq "D" && [info exists register_arrival($reader)]} {
+          dict set readers $reader $register_arrival($reader)
+        } elseif {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+          lappend nets [[[$load getInst] findITerm X] getNet]
+        }
       }
     }
   }
   if {![dict size $readers]} {
-    note "FAIL SRAM $name: no register reads its A_DOUT pins directly"
+    note "FAIL SRAM $name: no register reads its A_DOUT pins"
     incr failures
     continue
   }
@@ -211,6 +219,8 @@ foreach inst [$block getInsts] {
   if {$corner ne "slow"} {
     continue
   }
+  set master [[$inst getMaster] getName]
+  lassign [expr {[dict exists $lead_windows $master] ? [dict get $lead_windows $master] : $lead_default}] lead_low lead_high
   if {$lead >= $lead_low && $lead <= $lead_high} {
     incr leads_within
   } else {
@@ -260,7 +270,8 @@ if {$corner eq "slow"} {
       incr missed
     }
   }
-  note [format "SRAM leads: %d of %d within %.2f to %.2f ns" $leads_within $sram_count $lead_low $lead_high]
+  note [format "SRAM leads: %d of %d within their windows (%.2f to %.2f ns; %s)" $leads_within $sram_count {*}$lead_default \
+    [join [lmap {master window} $lead_windows {format "%s %.2f to %.2f ns" $master {*}$window}] ", "]]
 }
 
 # Exit 1 on a failed measurement, 2 on a missed target
