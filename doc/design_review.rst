@@ -17,7 +17,10 @@ changed specification, by a reviewer with no part in either, before the
 layouts were built. Findings V1 to V8 come from a review of the release
 3.0 timing plan (150 MHz) and the changed specification, by a reviewer
 with no part in either, after the release 2.0 layouts had been timed at
-6.666 ns and before the release 3.0 layouts were signed off.
+6.666 ns and before the release 3.0 layouts were signed off. Findings W1
+to W7 come from a review of revision C's plan and the changed
+specification, by a reviewer with no part in either, before revision C's
+layouts were signed off.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +542,119 @@ with no part in either, after the release 2.0 layouts had been timed at
        hold repair pads the SRAM inputs that need it.
      - Clock report (fast corner), make timing-paths PATHS_CORNER=fast,
        sign-off's hold checks in both modes.
+   * - W1
+     - serious
+     - Channels 1 and 3 stand side by side with no gap (x = 1307.84 to
+       1724.48 um and 1724.48 to 2141.12 um), while channels 2 and 0 keep
+       revision A's 20 um. The 1024x32 carries NWell and 528 Metal3 lines
+       out to its west and east edges, each line running from the edge
+       into the array, so the abutted pair joins Metal3 of two macros and
+       leaves no room for the halo. The kit's DRC deck and LVS on the
+       merged GDS would flag it in both line-store rows.
+     - Channel 3 moved 20 um east (x = 1744.48 um), so every two line
+       stores stand 20 um apart. The spine, the pins and the banks stay
+       where the plan put them, and the output logic east of the macros
+       keeps 283.52 um. The floorplan check now holds every two macros a
+       halo apart (only the back-to-back centre rows of revisions A and B
+       stand the centre gap apart).
+     - ``make check-floorplan``: ``macros/apart`` failed on the placement
+       of the abutted floorplan (2 pairs 0.00 um apart) and passes on
+       every later one. Sign-off's DRC and LVS and the kit's whole deck on
+       revision C's GDS.
+   * - W2
+     - serious
+     - The plan's own estimate for revision C is about 70.9 mW against the
+       limit of 70.4 mW, for the RTL as committed, which loads
+       ``sram_address_q``, ``sram_second_q`` and ``sram_buffer_q`` on
+       every edge. The clock gate that would bring it to about 70.0 mW is
+       described but not adopted. The 0.4 mW then left is less than the
+       spread of such an estimate and carries nothing for the skew work
+       of W5.
+     - The command address, ``sram_second_q`` and ``sram_buffer_q`` load
+       through a clock gate that a command opens. The first layout
+       measured 72.2 mW on sign-off's power group. The read tracking,
+       ``word_done_q`` and the buffer-valid flags still load on every
+       edge. The clock tree's sizing towards one arrival (W5) took most
+       of the rest, since it moves early leaves to smaller buffers.
+     - Sign-off's power group on every revision C layout (runs C1 to C8 in
+       the run record of revision C's clock and power).
+   * - W3
+     - moderate
+     - Only a read is followed by an idle edge. The schedule's own table
+       puts two writes on consecutive edges (t + 10 and t + 11) when
+       L mod 3 = 1, and a one-sample word at t + 5 puts its first read at
+       t + 7, right after the write at t + 6. Release 3.0 never accessed a
+       macro on consecutive edges. The 1024x32's read access is 7.14 to
+       7.55 ns at the slow corner, longer than the period, and the kit's
+       Liberty gives no minimum period, so no timing check sees an access
+       one period after a write.
+     - No command in the cycle after any access. The plan's worst case
+       now has the two writes at t + 10 and t + 12, and a command already
+       in the command registers delays a fetch's reads by one edge at
+       most, as a read did before. ``no_access_after_write`` checks it
+       beside ``no_access_after_read``.
+     - Both assertions in every bench run of revision C; ``make
+       store-assertions-bad`` shows each stopping the bench on a copy that
+       issues a command right after an access.
+   * - W4
+     - moderate
+     - The multicycle path also rests on the read-data banks never loading
+       at the first edge after a read, and nothing checks it. The function
+       constraints give every path from the macro two cycles, and the
+       kit's model shows the new word on ``A_DOUT`` at the read edge. A
+       wrapper that loads its banks from ``read_stage_q[1]`` therefore
+       passes every bench run, the assertions and sign-off's timing, while
+       the macro delivers the word up to 7.55 ns after the read edge and
+       the bank samples it 6.666 ns after that edge.
+     - ``bank_load_after_two_edges`` asserts that a bank loads only when
+       a read of its line came two edges before. A model of the macro that
+       hides the word until the second edge was not written: the kit's
+       model stays the one that sign-off's bench and gate-level runs use.
+     - Every bench run of revision C; ``make store-assertions-bad`` with the
+       first bank loaded one edge after its read, which must fail.
+   * - W5
+     - moderate
+     - The plan keeps the ``core_clk`` skew target of 0.15 ns but leaves
+       the method to the first layout that uses it. Release 3.0's
+       procedure (levels balanced by count within a tap, tap means trimmed
+       in whole ``sg13g2_buf_8`` steps of about 0.1 ns) gave 0.197 ns in
+       A34 and 0.189 ns in B34, and revision C adds 120 free-running sinks
+       and 24 gates to the same taps. The method is not in the plan, and
+       its power is not in the estimate.
+     - The specification gives the method (Clock distribution of revision
+       C): after the tap balance, the tree buffers are sized towards a
+       common aim at a high percentile of the register arrivals, early
+       subtrees still more than a pad's delay away get a small buffer in
+       front of their root, and the ECO stage repeats both on the extracted
+       routes. Its cells are in the measured power.
+     - ``make clock-report`` on revision C's final layout with sign-off's
+       parasitics, and sign-off's power group.
+   * - W6
+     - minor
+     - The lower side of the 1024x32's lead window (0.70 ns) leaves exactly
+       0.00 ns of fast-corner address hold for a command register beside
+       the pins. The lead is measured against the read-data registers,
+       which sit behind the wrapper's clock gates, while both sides of the
+       window come from the free-running command registers. With 0.15 ns
+       of skew between the two, a lead of 0.75 ns inside the window leaves
+       0.15 + 0.40 x 0.60 - 0.38 - 0.05 = -0.04 ns. Clock distribution also
+       still requires every SRAM's lead between 1.00 and 1.30 ns.
+     - The lower side of the 1024x32's window is raised to 0.85 ns, which
+       covers a skew of 0.15 ns between the command registers and the
+       read-data registers. The window of 1.00 to 1.30 ns applies to the
+       512x32 and 64x64 macros. The lead is still measured on the
+       read-data registers, as for the other macros.
+     - ``make clock-report`` with each macro's window, and sign-off's hold
+       checks of the SRAM inputs at the fast corner in both modes.
+   * - W7
+     - minor
+     - The plan says that every port's latency is release 3.0's and refers
+       to the interface description, which calls the lane latency fixed
+       but gives no figure. The locked testbench learns each beat kind's
+       latency from its first beat and checks only that it stays fixed,
+       so a revision C with another latency would pass.
+     - The line-store bench checks every video beat's and read response's
+       latency against the figures that the same bench measures on
+       release 3.0's RTL (12 + k cycles for channel k, 12 cycles for a
+       read response, from the group that carries the input).
+     - Every run of revision C's line-store bench (``make store-bench``).

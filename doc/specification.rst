@@ -994,9 +994,12 @@ read side has several ns of slack anywhere in it:
 ======  =========  ================================================
 Side    Lead (ns)  Reason
 ======  =========  ================================================
-Lower   0.70       A command register beside the pins, with no hold
-                   buffer, keeps 0.15 + 0.40 x 0.70 - 0.38 - 0.05 =
-                   0.00 ns of hold slack at the fast address hold
+Lower   0.85       A command register beside the pins, with no hold
+                   buffer and clocked up to 0.15 ns (the skew target)
+                   earlier than the read-data registers on which the
+                   lead is measured, keeps 0.15 + 0.40 x (0.85 - 0.15)
+                   - 0.38 - 0.05 = 0.00 ns of hold slack at the fast
+                   address hold
 Upper   3.10       A34's slowest line-store input path (a second
                    store's data, driven from the first store's
                    read-data registers a macro width away) left
@@ -1010,7 +1013,7 @@ Revision C's command registers drive the pins directly, or through one
 (``A_REN``), so its input paths are expected to be no longer than that
 path of A34. At the table's largest address hold (0.64 ns) hold repair
 pads the path, as it does in release 3.0. Across the window the read setup
-slack is 5.52 to 7.92 ns and the read hold slack 2.07 to 1.11 ns, and at
+slack is 5.67 to 7.92 ns and the read hold slack 2.01 to 1.11 ns, and at
 the aim 5.92 and 1.91 ns.
 
 The 1024x32 macros hang on the same macro trunk as in release 3.0, each
@@ -1044,9 +1047,13 @@ the outline follows from A34 and the synthesis of revision C:
 3. A34's standard cells grown by 7.5% take 1.159 mm2. With 1.323 mm2 of
    macros at A34's 58.3%, revision C needs 4.257 mm2, which at 1.4 to 1
    is 1743.7 um high and rounds to 461 rows (1742.58 um).
-4. The macro rows set the width. The last line store ends at x =
-   2141.12 um, and revision A's 303.52 um east of it for the output logic
-   give 2444.64 um.
+4. The macro rows set the width. The plan put channels 1 and 3 side by
+   side with no gap, ending at x = 2141.12 um, and added revision A's
+   303.52 um east of them for the output logic, which gave 2444.64 um.
+   The outline was frozen at that width. The 1024x32 carries Metal3 and
+   NWell to its side edges, so channel 3 now stands 20 um east of channel
+   1, as channel 0 does from channel 2, and the output logic keeps
+   283.52 um (design review, W1).
 
 The die is 2.8% smaller than revision A's and within the limit of
 4.30 mm2. The 1024x32 macro is 416.64 x 336.46 um.
@@ -1069,8 +1076,8 @@ Channel 2              60 to 476.64         Line store of each lane
 Channel 0              496.64 to 913.28     Line store of each lane
 Spine                  913.28 to 1307.84    North and south pins, pass-through banks
 Channel 1              1307.84 to 1724.48   Line store of each lane
-Channel 3              1724.48 to 2141.12   Line store of each lane
-Output logic           2141.12 to 2444.64   303.52 um, as in revision A
+Channel 3              1744.48 to 2161.12   Line store of each lane
+Output logic           2161.12 to 2444.64   283.52 um
 =====================  ===================  ===================================================
 
 Each line store faces its own lane band. There are no centre rows, so the
@@ -1123,7 +1130,7 @@ and B.
 ===========================  =====  ================  ========
 SRAM                         Count  Lead window (ns)  Aim (ns)
 ===========================  =====  ================  ========
-1024x32 line stores          8      0.70 to 3.10      1.10
+1024x32 line stores          8      0.85 to 3.10      1.10
 64x64 coefficient tables     4      1.00 to 1.30      1.10
 ===========================  =====  ================  ========
 
@@ -1137,24 +1144,48 @@ in B34) for two reasons. Within a tap the tree builder balances the number
 of levels, not their delay, so a clock gate or a small buffer driving a
 large one stands level with faster buffers and whole branches come early
 or late. Between taps the means are trimmed only in whole delay buffers,
-which leaves smaller offsets. Revision C treats the skew at these
-causes. The method, and the skew it reaches, are given here with the
-first revision C layout that uses it.
+which leaves smaller offsets. Revision C treats the skew at these causes
+with a step of its own after the tap balance. It aims every register of a
+clock at one arrival, the 99.5th percentile of the register arrivals
+rather than their maximum, which a few late leaves set:
+
+1. Each tree buffer below the taps is sized towards the aim, from the
+   taps down, measured at the latest register below it. An early buffer
+   takes a smaller size and a late leaf a larger one, so that level-mates
+   of unequal delay come together. Leaves keep at least ``sg13g2_buf_2``
+   and the other tree buffers at least ``sg13g2_buf_4``, since a weak
+   driver moves most between the flow's extraction and sign-off's, and the
+   slow-corner clock slew at a register stays under 0.2 ns (sign-off holds
+   it to 0.15 ns at the typical corner).
+2. A subtree still early by at least 0.03 ns gets one or two small buffers
+   (``sg13g2_buf_1`` to ``sg13g2_buf_4``, 0.09 to 0.19 ns each, chosen
+   from delays measured on the layout) in front of its root, as high in
+   the tree as its gap allows, so that one pad moves many registers. This
+   also trims the taps by less than a whole delay buffer.
+3. The tree buffers are sized again.
+
+The same steps then balance ``fs_clk``. They run on the global routes
+before the hold repair, and again in the ECO stage on the extracted routes
+before its repairs, where the ECO stage places and routes the changed
+cells. Most moves give the tree smaller buffers, so the step lowers the
+clock power. Run C8 has a ``core_clk`` skew of 0.146 ns and an ``fs_clk``
+skew of 0.021 ns on sign-off's parasitics, with 327 pads and a clock
+power of 16.53 mW against 19.41 mW in C1 (runs of revision C).
 
 Area and power against A34
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================  ========  ============  ==========================================
-Figure                      A34       Revision C    Basis
-==========================  ========  ============  ==========================================
-Die (mm2)                   4.382     4.260         2.8% less
-Macros (mm2)                1.477     1.323         8 line stores instead of 16
-Standard cells (mm2)        1.078     about 1.159   7.5% more, from synthesis
-Utilization                 58.3%     about 58.3%   Floorplan of revision C
-Registers                   9,826     10,730        Synthesis, 113 more a channel
-Clock gates                 296       320           Synthesis, 3 more a channel
-Workload power (mW)         69.20     about 70.9    Estimate, below
-==========================  ========  ============  ==========================================
+==========================  ========  ============  ============  ================================
+Figure                      A34       Plan          C8            Basis of the plan
+==========================  ========  ============  ============  ================================
+Die (mm2)                   4.382     4.260         4.260         2.8% less
+Macros (mm2)                1.477     1.323         1.323         8 line stores instead of 16
+Standard cells (mm2)        1.078     about 1.159   1.136         7.5% more, from synthesis
+Utilization                 58.3%     about 58.3%   57.7%         Floorplan of revision C
+Registers                   9,826     10,730        10,730        Synthesis, 113 more a channel
+Clock gates                 296       320           328           Synthesis, 3 more a channel
+Workload power (mW)         69.20     about 70.9    69.14         Estimate, below
+==========================  ========  ============  ============  ================================
 
 The 113 added registers of a channel are the fetch registers (12), the new
 command registers (the 10-bit address, ``sram_second_q`` and
@@ -1163,8 +1194,7 @@ pointer and access registers (2), the wrapper's read tracking (2 more than
 release 3.0's read strobes) and the word-done and buffer-valid flags (3),
 less release 3.0's write delay (2).
 
-The power figure is an estimate, to be replaced by the figure measured on
-the first revision C layout. It starts from A34's sign-off power by
+The plan's power figure was an estimate made before any layout. It starts from A34's sign-off power by
 instance (69.20 mW, of which clock 17.82, sequential 28.54, combinational
 16.10 and macros 6.74 mW) and changes only what revision C changes. Hold
 buffers, wire length and the rest of the clock network are taken as in
@@ -1202,11 +1232,17 @@ buffer-valid flags. A34's free-running line-store registers draw 7.2 to
 a channel) is priced at A34's 6.34 mW of tap leaf buffers over its about
 1,980 free-running sinks, 3.2 uW.
 
-The estimate lies 0.5 mW above the goal of 70.4 mW. The command address,
-``sram_second_q`` and ``sram_buffer_q`` are used only with a command, and
-a clock gate that loads them only on a command would take about 0.9 mW
-off (12 registers a channel and their leaf buffers, less the new gate),
-which would bring the estimate to about 70.0 mW.
+The estimate lay 0.5 mW above the goal of 70.4 mW, and the first layout
+(C1) measured 72.20 mW on sign-off's power group, with 19.41 mW in the
+clock network. The command address, ``sram_second_q`` and
+``sram_buffer_q`` are used only with a command, so they now load through a
+clock gate that a command opens (12 registers a channel, the eighth clock
+gate of a line store), and the clock tree's sizing towards one arrival
+(Clock distribution of revision C) gives most leaves smaller buffers. C8
+measures 69.14 mW: clock 16.53, sequential 28.95, combinational 16.63 and
+macros 7.04 mW. The macros draw 0.30 mW more than A34's, which the
+estimate of equal access energy did not foresee, and the clock network
+1.29 mW less.
 
 Change history
 --------------

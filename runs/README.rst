@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run of the layout flow that decided something is listed here, failed
-ones too. Runs A1 to A34 are revision A and B1 to B34 revision B; A17, A18,
+ones too. Runs A1 to A34 are revision A, B1 to B34 revision B and C1 to
+C8 revision C (release 4.0); A17, A18,
 B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
 A27 and B14 to B17 are release 2.0, and A28 to A34 and B28 to B34 (B18 to
 B27 are not used, so that a release 3.0 run of B carries the number of its
@@ -606,6 +607,86 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 55,537
      - 63.0%
+   * - C1
+     - revision C, first layout of ce50764
+     - +0.597
+     - 0
+     - n/r
+     - +0.085
+     - n/r
+     - n/r
+     - 56,840
+     - 58.0%
+   * - C2
+     - clock leaf sizing, stopped at global route
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/r
+     - n/r
+   * - C3
+     - RTL after review, channel 3 moved, tree pads
+     - +0.434
+     - 0
+     - n/r
+     - +0.086
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - C4
+     - tree sized from the taps, pads
+     - +0.594
+     - 0
+     - n/r
+     - +0.082
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - C5
+     - C4 and sizing in the ECO stage
+     - +0.527
+     - 0
+     - n/r
+     - +0.091
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - C6
+     - smallest sizes bounded
+     - +0.601
+     - 0
+     - n/r
+     - +0.074
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - C7
+     - pads in the ECO stage
+     - +0.562
+     - 0
+     - n/r
+     - +0.080
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - C8
+     - release 4.0, whole sign-off with --record
+     - +0.514
+     - 0
+     - n/r
+     - +0.091
+     - 1 edge, 1 track (global route)
+     - 0
+     - 57,308
+     - 57.7%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -636,7 +717,12 @@ and the clock report on their parasitics, A34 and B34 by whole sign-off
 runs of release 3.0 with ``--record`` and then at the release bars; "n/r"
 marks a figure that was not read. Their slack is sign-off's where a whole
 run was made or the slack group ran, else the flow's own on its
-extraction.
+extraction. C1 and C3 to C7 were judged by sign-off's slack, electrical,
+power, clocks and parasitics groups and the clock report on their
+parasitics, C2 by the flow's estimate at global route, and C8 by a whole
+sign-off run of release 4.0 with ``--record`` and then at the release
+bars. Their utilization counts cells and macros over the outline of
+revision C (2444.64 x 1742.58 um).
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
@@ -645,4 +731,6 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``kit_drc_a16_b11.rst``, ``release_1_1_colour_killer.rst``,
 ``release_1_1.rst``, ``nwell_centre_rows.rst``, ``release_2_0_power.rst``,
 ``release_2_0.rst``, ``kit_drc_a27_b17.rst``, ``release_2_0_at_150mhz.rst``,
-``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``.
+``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``,
+``revision_c.rst``, ``revision_c_timing.rst``, ``release_4_0.rst``,
+``kit_drc_c8.rst``.

@@ -57,3 +57,22 @@ reported that run as having run to its end with the tables' markers,
 because the tables' status overwrote the stopped part's. From commit
 61de638 each part keeps its own ending, an extra-rules run must leave its
 report, and a GDS that is not one is seen to fail with status 2.
+
+B34's extra rules to their end (release 4.0)
+--------------------------------------------
+
+In release 4.0 B34 was rebuilt from release 3.0's commit c9247c1 in a
+checkout of its own (final DEF equal to head's, sha256 b28c21e6), and
+``tests/kit_drc/run.sh GDS OUT maximal`` ran the extra rules alone on its
+GDS with four threads. They ran to their end in 3,933 s of wall time and
+found no marker::
+
+   KLayout DRC run for maximum ruleSet completed in 3933.29 seconds
+   Ending of the rule tables: 0, of the extra rules: 0
+   maximal/scr_top_maximal.lyrdb: 0 markers
+   CLEAN: the deck ran to its end and found no marker
+
+Its report holds 272 rule categories and no item, as A34's. With the rule
+tables and density deck above, the kit's whole deck has now run to its end
+on both release 3.0 layouts. ("Ending of the rule tables: 0" stands for a
+part that this run did not start.)

@@ -69,9 +69,18 @@ def clock_figures(path):
     match = re.search(r"^slow fs_clk registers: .* skew ([\d.]+)", text, re.M)
     figures["fs_clk skew (ns)"] = match.group(1) if match else "-"
     leads = [float(value) for value in re.findall(r"^slow SRAM \S+: clock [\d.]+ ns, \d+ read-data registers at [\d.]+ ns mean, lead ([-\d.]+) ns", text, re.M)]
-    if len(leads) != 20:
-        sys.exit(f"{path}: {len(leads)} SRAM leads, expected 20")
-    figures["SRAM leads (ns)"] = f"{min(leads):.3f} to {max(leads):.3f}"
+    arrivals = [float(value) for value in re.findall(r"^slow SRAM \S+: clock ([\d.]+) ns", text, re.M)]
+    macros = len(re.findall(r"^slow SRAM ", text, re.M))
+    if not leads or len(leads) != macros or len(arrivals) != macros:
+        sys.exit(f"{path}: {len(leads)} SRAM leads and {len(arrivals)} SRAM clocks of {macros} SRAM lines")
+    figures["SRAM clock arrivals (ns)"] = f"{min(arrivals):.3f} to {max(arrivals):.3f}"
+    figures["SRAM leads (ns)"] = f"{min(leads):.3f} to {max(leads):.3f} ({macros} SRAMs)"
+    match = re.search(r"^Utilization: cells (\d+) um2, macros (\d+) um2, outline (\d+) um2: ([\d.]+) %", text, re.M)
+    if not match:
+        sys.exit(f"{path}: no utilization line")
+    figures["Die area (mm2)"] = f"{int(match.group(3)) / 1e6:.3f}"
+    figures["Macro area (mm2)"] = f"{int(match.group(2)) / 1e6:.3f}"
+    figures["Utilization, cells and macros"] = f"{match.group(4)}%"
     return figures
 
 

@@ -1,0 +1,134 @@
+Revision C: clock trees, power and the floorplan fix (C1 to C8)
+===============================================================
+
+Revision C was laid out on its frozen outline (2444.64 x 1742.58 um) with
+``make REV=c final`` at 8 threads and judged on sign-off's slack,
+electrical, power, clocks and parasitics groups, and on the project's
+clock report with the parasitics of that sign-off run. Skew is the slow
+corner's ``core_clk`` register skew unless a column says otherwise.
+
+==========  ======================================  =========  ==========  ==========  =========  =======  ========================================
+Run         Change                                  Power      Clock       Skew (ns)   fs_clk     Setup    Outcome
+                                                    (mW)       power (mW)              skew (ns)  (ns)
+==========  ======================================  =========  ==========  ==========  =========  =======  ========================================
+C1          First layout of the frozen RTL          72.20      19.41       0.195       -          +0.597   Power over the goal of 70.4 mW, skew
+            (ce50764), release 3.0's clock steps                                                            over 0.15 ns
+C2          Leaf buffers sized towards the 90th     -          -           0.256       -          -        Stopped at global route: upsized late
+            percentile of leaf arrivals, any size                          (flow)                          leaves loaded their drivers and moved
+                                                                                                           whole branches later
+C3          RTL after review (command gate, one     71.25      18.73       0.141       -          +0.434   Sign-off clocks failed: register clock
+            access in two cycles), channel 3                                                                slew 166 ps at the typical corner
+            moved, pads and leaf sizing with                                                                (limit 150 ps) behind ``buf_1`` leaves
+            ``buf_1`` allowed
+C4          Tree sized from the taps down, pads,    68.85      16.19       0.167       0.033      +0.594   Skew grows by 0.05 ns from global
+            leaves sized again, slew bound                                                                  route to sign-off
+C5          C4, and sizing again in the ECO stage   67.77      15.17       0.196       -          +0.527   Worse: ``buf_1`` and ``buf_2`` inner
+            on the extracted routes                                                                         buffers are slower at sign-off's RC
+C6          Leaves no smaller than ``buf_2``,       69.02      16.42       0.170       -          +0.601   Late tail left: a late leaf could not
+            inner buffers no smaller than                                                                   take a larger size that stayed late
+            ``buf_4``
+C7          ECO stage pads as well, late leaves     69.25      16.66       0.146       0.042      +0.562   ``core_clk`` met, ``fs_clk`` missed
+            take any size that brings them nearer
+C8          ``fs_clk`` balanced by the same steps   69.14      16.53       0.146       0.021      +0.514   Kept: both targets met, power 1.26 mW
+                                                                                                           under the goal
+==========  ======================================  =========  ==========  ==========  =========  =======  ========================================
+
+C2 was judged on the flow's estimate at global route only. For C1, C5
+and C6 the skew is sign-off's figure of the clocks group, which equals the
+clock report's to the ps where both were run (C4, C7, C8).
+
+Power
+-----
+
+C1 measured 72.20 mW on the workload at 150 MHz against the plan's
+estimate of about 70.9 mW and the goal of 70.4 mW. Against A34 the clock
+network drew 1.59 mW more, the registers 0.78 mW, the logic 0.33 mW and
+the macros 0.29 mW. Two changes were made, each with its reason:
+
+* The command address, ``sram_second_q`` and ``sram_buffer_q`` of each
+  line store load through a clock gate that a command opens (design
+  review W2). Sequential power fell from 29.32 to 28.91 mW in C3.
+* The clock-tree step of revision C moves most leaves to smaller buffers,
+  since it aims at a late arrival and sizes early buffers down. The clock
+  network fell from 18.73 (C3) to 16.53 mW (C8), under A34's 17.82 mW,
+  with 327 pads in it.
+
+The RTL change went in with the review's change to the schedule (W3, no
+access in the cycle after a write), before C3. The synthesized netlist
+of C3 to C8 is the same (sha256 aaba4952); the assertions' own registers
+have no load and leave it unchanged.
+
+Skew
+----
+
+Release 3.0 found two causes: within a tap, level-mates of unequal delay
+(a clock gate or a small buffer driving a large one stands level with
+faster buffers), and tap means trimmed only in whole delay buffers. In C1
+the registers of one leaf buffer lie within 3 ps, and the 0.195 ns lies
+between leaf groups. C2 sized the leaves alone, towards the 90th
+percentile, with larger sizes for late leaves; the larger leaves loaded
+their drivers and moved every sibling later, so the spread grew. From C3
+on the step works from the taps down: each buffer is sized towards the aim
+at the latest register below it, so that a fast branch gets a slower
+buffer, and a subtree still early gets a small buffer in front of its
+root, which trims by 0.09 to 0.19 ns where a whole delay buffer gave 0.12
+to 0.18 ns at the tap only.
+
+Weak cells limited the first attempts. In C3 ``buf_1`` leaves on eight
+registers gave a clock slew of 166 ps at the typical corner, over
+sign-off's 150 ps. In C5 the inner buffers sized down to ``buf_1`` and
+``buf_2`` came out slower at sign-off's maximum RC than on the ECO
+stage's nominal extraction (skew 0.162 ns in the flow, 0.196 ns at
+sign-off), and the latest registers (2.356 ns) sat below a ``buf_2``
+driving ``buf_1`` leaves. C6 kept leaves at ``buf_2``
+and inner buffers at ``buf_4`` or larger, and bounded the slow-corner
+slew at a register to 0.2 ns (sign-off's worst clock slew fell to 104 ps).
+The late tail of C6 (one ``buf_8`` branch of lane 0's east tap 0, leaves
+at 2.325 ns) stayed because a late leaf could take a larger size only if
+it then came within 0.015 ns of the aim; C7 accepts any nearer size and
+lets the ECO stage pad as well, which met 0.146 ns.
+
+C7's ``fs_clk`` spread grew from 0.033 ns (C4) to 0.042 ns. Its registers
+under the north pass-through bank (0.903 to 0.911 ns) came earlier than
+those under the south bank (up to 0.945 ns), all behind ``buf_8`` leaves,
+so the spread lay above the leaves in the tree builder's own tree, which
+no step had touched. C8 runs the same steps on ``fs_clk`` after
+``core_clk``, which gave 0.021 ns.
+
+The margin on ``core_clk`` is 0.004 ns, and from C3 to C8 the skew moved
+by up to 0.05 ns between the flow's extraction and sign-off's, so a change
+elsewhere in the layout can take it over the target again. The clock
+report of every CI and release run judges it for revision C.
+
+Floorplan
+---------
+
+The plan stood channels 1 and 3 side by side with no gap (design review
+W1). The floorplan check gained ``macros/apart``, which failed on C1's
+placement::
+
+   too close: g_lane1.u_lane1.u_comb.u_line_store1.u_store.u_macro and g_lane1.u_lane1.u_comb.u_line_store3.u_store.u_macro 0.00 um apart
+   too close: u_lane0.u_comb.u_line_store1.u_store.u_macro and u_lane0.u_comb.u_line_store3.u_store.u_macro 0.00 um apart
+   FAIL macros/apart: 2 pairs of macros closer than the halo
+
+From C3 channel 3 stands at x = 1744.48 um and the check passes.
+
+C8's figures
+------------
+
+From sign-off's groups on C8 (``signoff run signoff/scr_c.toml --only
+slack,electrical,power,clocks,parasitics``) and the clock report on its
+parasitics::
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: power_mw=69.14 period_ns=6.666 setup_slack_ns=0.51429 hold_slack_ns=0.090799
+   slow core_clk registers: 10330 pins, insertion delay min 2.206 mean 2.273 max 2.352 ns, skew 0.146 ns
+   slow fs_clk registers: 400 pins, insertion delay min 0.924 mean 0.934 max 0.945 ns, skew 0.021 ns
+   core_clk register skew 0.146 ns, target 0.15 ns: met
+   fs_clk register skew 0.021 ns, target 0.04 ns: met
+   SRAM leads: 12 of 12 within their windows (1.00 to 1.30 ns; RM_IHPSG13_1P_1024x32_c2_bm_bist 0.85 to 3.10 ns)
+
+The whole sign-off of C8 with ``--record`` is in the record of release
+4.0.
