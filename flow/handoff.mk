@@ -13,11 +13,11 @@ HANDOFF_LIBS_fast := $(LIBS_FAST)
 HANDOFF_PORT_TABLE := doc/interface.rst
 
 # Drivers that may lack parasitics because they drive nothing: the unused
-# SRAM outputs (80 in revisions A and B, the 48 of the coefficient SRAMs in
+# SRAM outputs (80 in revisions A and B, the 64 of the coefficient SRAMs in
 # revision C) and the 576 outputs of the spare cells
 HANDOFF_UNLOADED_a := 656
 HANDOFF_UNLOADED_b := 656
-HANDOFF_UNLOADED_c := 624
+HANDOFF_UNLOADED_c := 640
 HANDOFF_UNLOADED := $(HANDOFF_UNLOADED_$(REV))
 
 # The platform's extraction rules hold one model, the nominal one. Each
