@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-Sandstone-SCR is delivered as one flat block in two revisions. Both are built
-from the same RTL and the same synthesized netlist, with the same scan chain
-order, and differ only in the position of the east edge.
+Sandstone-SCR is delivered as one flat block in three revisions. A and B are
+built from the same RTL and the same synthesized netlist, with the same scan
+chain order, and differ only in the position of the east edge. Revision C,
+new in release 4.0, keeps each channel's two line stores in one 1024x32
+SRAM on a smaller outline of its own; it has revision A's function, ports,
+clocks, modes and timing targets (see "Revision C").
 
 Release 3.0 is the 150 MHz speed grade of both revisions: ``core_clk`` at
 6.666 ns, with the RTL, function, pins, outline, scan chains and spare
@@ -28,6 +31,41 @@ In revision B the east edge lies 173.4 um further west. West, north and south
 pins keep their coordinates, and east pins keep their order and their y
 offsets on the new edge, so the north, south and west neighbours see the same
 block in both revisions. ``make pins`` compares the two final layouts.
+
+Revision C
+----------
+
+Revision C is 2444.64 x 1742.58 um (4.260 mm2, 2.8% less than A) with 12
+SRAMs: one ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` for each channel's line
+stores and the four 64x64 coefficient SRAMs of A. Every pin keeps release
+1.1's name, direction, layer, shape, edge and order along its edge
+(``make REV=c pins-edges``); only the positions along the edges differ,
+since the outline is narrower and shorter. Each group is spread evenly
+over its stretch:
+
+================================================  =====  ===================
+Pins                                              Edge   Stretch (um)
+================================================  =====  ===================
+Lane 1 input stream, scan chains 0 to 7           West   366.82 to 826.29
+Clock, reset, test pins and scan chain 15         West   841.29 to 901.29
+Lane 0 input stream, scan chains 8 to 14          West   916.29 to 1375.76
+Lane 1 output stream                              East   366.82 to 826.29
+Lane 0 output stream                              East   916.29 to 1375.76
+Frame-store bus, ``fs_clk`` in the middle         North  965.56 to 1255.56
+Frame-store bus                                   South  965.56 to 1255.56
+================================================  =====  ===================
+
+The abstract of the hand-off views gives every pin's exact place. The
+frame-store bus therefore lies 34 to 45 um further west than in A, and the
+stream pins follow C's lane bands, which lie nearer the middle of the die
+than A's. The port
+budgets, the latency of every beat (12 + k cycles for a video beat of
+channel k, 12 cycles for a read response, as in release 3.0), the scan
+chains (16, stitched on C's own placement, so their order differs from
+A's) and the 24 clusters of spare cells (at the places of
+``build/scr_c/reports/spares.txt``) are otherwise as described below for
+A. Figures of C in this document come from the release 4.0 layout of run
+C8.
 
 Placing the block
 -----------------
@@ -64,6 +102,8 @@ A         core_clk  2.185           1.386           0.944
 A         fs_clk    0.854           0.566           0.399
 B         core_clk  2.159           1.371           0.934
 B         fs_clk    0.820           0.537           0.375
+C         core_clk  2.273           1.435           0.975
+C         fs_clk    0.934           0.590           0.394
 ========  ========  ==============  ==============  ==============
 
 The ``core_clk`` insertion delay is about 0.50 ns (A) and 0.34 ns (B)
@@ -79,7 +119,8 @@ Power and supplies
 ------------------
 
 The supply pins are VDD and VSS, the upright TopMetal1 straps of the grid
-(103 VDD and 99 VSS pin shapes in revision A, 97 and 93 in revision B).
+(103 VDD and 99 VSS pin shapes in revision A, 97 and 93 in revision B,
+102 and 99 in revision C).
 Feed them over their full length from the chip's TopMetal2 grid. On the
 bench workload at 150 MHz (32.4 MS/s a channel, since the bench keeps its
 sample spacing in clock cycles), sign-off gives the power below at the
@@ -91,6 +132,7 @@ Revision  Total            Clock network    SRAMs        Leakage    Static drop
 ========  ===============  ===============  ===========  =========  ================
 A         69.2 mW (58.7)   17.8 mW (14.9)   6.7 mW       0.02 mW    0.131% (1.6 mV)
 B         70.3 mW (59.6)   18.2 mW (15.2)   6.7 mW       0.02 mW    0.138% (1.7 mV)
+C         69.1 mW          16.5 mW          7.0 mW       0.02 mW    0.136% (1.6 mV)
 ========  ===============  ===============  ===========  =========  ================
 
 The drop is the block's own with ideal supplies at the straps, which leaves
@@ -208,6 +250,22 @@ same places of the floorplan, and all of them are free again: the colour
 killer that release 1.1 built from 43 (A) and 45 (B) spares is now logic of
 the RTL. The spare flip-flops' clock arrival lies within the registers'
 range (one of revision A's at its edge) at the slow corner.
+
+What changes for the chip in release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Revisions A and B are unchanged: their layouts rebuild to release 3.0's
+  final DEF files, and their views differ only in the release named in the
+  constraints' header.
+* Revision C is new (see "Revision C"). Against A, a chip sees a smaller
+  outline with the same pins in the same edges and order at other
+  positions, a ``core_clk`` insertion delay 0.088 ns longer at the slow
+  corner (2.273 against 2.185 ns) and 0.03 ns at the fast corner, an
+  ``fs_clk`` insertion delay 0.08 ns longer, the same latency, and 69.1 mW
+  against 69.2 mW on the workload at 150 MHz. Its register skew is 0.146
+  ns on ``core_clk`` and 0.021 ns on ``fs_clk`` at the slow corner.
+* Memory test in revision C is as in A: the BIST ports of its 12 SRAMs
+  are tied inactive, and the chip has no access to them.
 
 What changes for the chip in release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

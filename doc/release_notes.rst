@@ -1,6 +1,117 @@
 Sandstone-SCR release notes
 ===========================
 
+Release 4.0
+-----------
+
+Release 4.0 adds revision C, a smaller derivative of revision A with each
+channel's two line stores in one ``RM_IHPSG13_1P_1024x32_c2_bm_bist``: 8
+line-store SRAMs in place of 16, besides the four 64x64 coefficient SRAMs,
+on an outline of 2444.64 x 1742.58 um (4.260 mm2, 2.8% less than A).
+Function, ports, clocks, modes, latency and timing targets are revision
+A's. Revisions A and B are unchanged: at head they rebuild to the final
+DEF files of release 3.0's runs A34 and B34. Revision C's figures were
+recorded by a whole run with ``--record`` of the layout of run C8.
+
+The plan
+~~~~~~~~
+
+The specification's section "Revision C" gives the plan: the memory map
+(one half of the SRAM for each line, taking turns, so that a word needs
+two reads and one write where release 3.0 needed two of each), the
+line-store schedule with its occupancy at the worst case, the two-cycle
+read and its timing budget at both corners, the floorplan and pin plan,
+the clock plan and an estimate of area and power against A34. A reviewer
+with no part in the plan gave findings W1 to W7 (design review), among
+them two abutted line stores, back-to-back SRAM accesses after a write,
+and a power estimate over the goal.
+
+Measures
+~~~~~~~~
+
+* The 1024x32's clock to output (7.25 to 7.55 ns at the slow corner) is
+  longer than the period, so its reads take two cycles: the read-data
+  banks load at the second edge after a read, the macro gets no access in
+  the cycle after any access, and the function constraints give the paths
+  from the macro a multicycle path of 2. Five RTL assertions check the
+  schedule in every bench run, and each is seen to stop the bench on a
+  copy of the RTL broken where it looks. Each word's two reads are fetched
+  ahead, so the comb's pipeline and every latency stay those of release
+  3.0.
+* The command address and kind of each line store load only with a
+  command (design review W2).
+* Revision C's own floorplan: a line-store row along the south and north
+  edges, the lane bands between them, the spine in the middle, every
+  macro at least its halo from the others (W1), and every pin in release
+  1.1's edge and order.
+* Revision C's clock trees are sized towards one arrival and early
+  subtrees padded, after the tree builder and again on the extracted
+  routes, for ``core_clk`` and ``fs_clk`` (specification, "Clock
+  distribution of revision C"). This met the skew targets and lowered the
+  clock power below A34's.
+
+Results
+~~~~~~~
+
+==============================  ==================  ==================
+Figure                          A34 (release 3.0)   C8 (release 4.0)
+==============================  ==================  ==================
+Die                             4.382 mm2           4.260 mm2
+Macros                          20, 1.477 mm2       12, 1.323 mm2
+Utilization, cells and macros   58.3%               57.7%
+Cells placed                    55,393              57,308
+Flip-flops                      9,826               10,730
+Setup, slow corner              +0.187 ns           +0.514 ns
+Hold, fast corner               +0.068 ns           +0.091 ns
+Power, workload at 150 MHz      69.20 mW            69.14 mW (goal 70.4)
+Clock network power             17.82 mW            16.53 mW
+``core_clk`` register skew      0.197 ns            0.146 ns
+``fs_clk`` register skew        0.024 ns            0.021 ns
+SRAM leads                      1.02 to 1.21 ns     1.17 to 1.49 ns
+``core_clk`` insertion, slow    2.185 ns            2.273 ns
+Bench rate a channel            32.4 MS/s           32.4 MS/s
+==============================  ==================  ==================
+
+The run records ``runs/revision_c.rst`` (every deciding run of C, failed
+ones too, and the full table of A34 against C8) and
+``runs/revision_c_timing.rst`` (C8's setup by class and its 20 worst
+paths) give the details.
+
+Checks beside sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C's own line-store bench drives L = 1137 and 16, changes of L
+mid-field, configuration beats and register reads between samples, resets
+in mid-line and all four channels on consecutive cycles, and checks every
+beat's latency against release 3.0's. With it, coverage is 100% of lines
+and branches, and mutants drawn from the line stores alone are caught at
+96.7% (85% of control). The own proof of C8's layout against the RTL
+passes, the pins keep release 1.1's edges and order (``make REV=c
+pins-edges``), the scan chains shift, TopMetal2 is empty, and the
+hand-off views of C are built with their checks. B34's extra DRC rules
+ran to their end and found no marker (runs/kit_drc_a34_b34.rst).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The ``core_clk`` register skew of revisions A and B stays 0.197 and
+  0.189 ns against the plan's 0.15 ns, as in release 3.0; their layouts
+  are not changed in release 4.0.
+* Revision C meets the skew target with 0.004 ns to spare.
+* No metal fill; the density rules are the chip's.
+
+Rebuilding releases 1.0 to 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is head at its commit: ``make ci`` builds and checks the three
+revisions, ``make signoff`` adds the whole sign-off runs at the release
+bars. Release 3.0 (commit c9247c1) rebuilds from its own commit in a
+checkout of its own with a ``build/`` of its own; its layouts equal head's
+A and B. Releases 2.0 (commit bc1285e), 1.1 (4ece6c4) and 1.0 (930086b)
+rebuild the same way. Their sign-off used the limits of their time; the
+locked limits now also hold revision C's (commit 99ad143), so the sign-off
+command's lock check fails on every earlier commit.
+
 Release 3.0
 -----------
 
