@@ -74,5 +74,7 @@ found no marker::
 
 Its report holds 272 rule categories and no item, as A34's. With the rule
 tables and density deck above, the kit's whole deck has now run to its end
-on both release 3.0 layouts. ("Ending of the rule tables: 0" stands for a
-part that this run did not start.)
+on both release 3.0 layouts. The script printed "Ending of the rule
+tables: 0" and "CLEAN: the deck ran to its end" for this run, although it
+had not started the tables; it now prints "not run" for a part left out and
+names the parts that ran.

@@ -33,13 +33,14 @@ maximal() {
 }
 
 # Each part keeps its own ending, so that one part's markers cannot hide
-# another part that stopped
-table_status=0
-maximal_status=0
+# another part that stopped; a part left out is reported as not run
+table_status="not run"
+maximal_status="not run"
 case $what in
-  tables) tables || table_status=$? ;;
-  maximal) maximal || maximal_status=$? ;;
-  all) tables & t=$!; maximal || maximal_status=$?; wait $t || table_status=$? ;;
+  tables) table_status=0; tables || table_status=$?; parts="the rule tables and density deck" ;;
+  maximal) maximal_status=0; maximal || maximal_status=$?; parts="the extra rules" ;;
+  all) table_status=0; maximal_status=0; tables & t=$!; maximal || maximal_status=$?; wait $t || table_status=$?
+    parts="the whole deck" ;;
   *) echo "FAIL: unknown part $what"; exit 1 ;;
 esac
 echo "Ending of the rule tables: $table_status, of the extra rules: $maximal_status"
@@ -65,7 +66,7 @@ PY
 # The kit's runner of the rule tables ends with status 1 when it finds
 # markers; any other ending of a part is a failure of the run itself, and
 # an extra-rules run must leave its report
-if [ $maximal_status -ne 0 ] || { [ $what != tables ] && [ ! -s "$out/maximal/scr_top_maximal.lyrdb" ]; }; then
+if [ "$what" != tables ] && { [ "$maximal_status" != 0 ] || [ ! -s "$out/maximal/scr_top_maximal.lyrdb" ]; }; then
   echo "FAIL: the extra rules ended with status $maximal_status or left no report"
   exit 2
 fi
@@ -73,12 +74,12 @@ if [ $counted -ne 0 ]; then
   echo "FAIL: the reports could not be read"
   exit 2
 fi
-if [ $table_status -ne 0 ]; then
-  if [ $table_status -eq 1 ] && grep -q "Violations were detected" "$out/tables.log" 2>/dev/null; then
-    echo "MARKERS: the deck ran to its end and found the markers above"
+if [ "$what" != maximal ] && [ "$table_status" != 0 ]; then
+  if [ "$table_status" = 1 ] && grep -q "Violations were detected" "$out/tables.log" 2>/dev/null; then
+    echo "MARKERS: $parts ran to its end and found the markers above"
     exit 1
   fi
   echo "FAIL: the rule tables ended with status $table_status"
   exit 2
 fi
-echo "CLEAN: the deck ran to its end and found no marker"
+echo "CLEAN: $parts ran to its end and found no marker"
