@@ -10,8 +10,11 @@ line-store SRAMs in place of 16, besides the four 64x64 coefficient SRAMs,
 on an outline of 2444.64 x 1742.58 um (4.260 mm2, 2.8% less than A).
 Function, ports, clocks, modes, latency and timing targets are revision
 A's. Revisions A and B are unchanged: at head they rebuild to the final
-DEF files of release 3.0's runs A34 and B34. Revision C's figures were
-recorded by a whole run with ``--record`` of the layout of run C8.
+DEF files of release 3.0's runs A34 and B34. Release 4.0 is commit
+5d1184e: the three revisions give SIGNOFF PASS at the sign-off command's
+release bars from a clean checkout, with the locked testbench and the
+goals met (runs/release_4_0.rst). Revision C's figures were recorded by a
+whole run with ``--record`` of the layout of run C8.
 
 The plan
 ~~~~~~~~
@@ -88,8 +91,11 @@ and branches, and mutants drawn from the line stores alone are caught at
 96.7% (85% of control). The own proof of C8's layout against the RTL
 passes, the pins keep release 1.1's edges and order (``make REV=c
 pins-edges``), the scan chains shift, TopMetal2 is empty, and the
-hand-off views of C are built with their checks. B34's extra DRC rules
-ran to their end and found no marker (runs/kit_drc_a34_b34.rst).
+hand-off views of C are built with their checks. The kit's whole DRC
+deck ran to its end on C8's GDS: no marker in the extra rules, and in the
+rule tables only the kit SRAMs' off-grid pins and the density rules of a
+block without fill (runs/kit_drc_c8.rst). B34's extra DRC rules ran to
+their end and found no marker (runs/kit_drc_a34_b34.rst).
 
 What stays open
 ~~~~~~~~~~~~~~~

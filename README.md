@@ -21,12 +21,15 @@ than A), with a two-cycle read of the 1024x32 line stores, a floorplan and
 pin plan of its own, and clock trees sized towards one arrival
 (specification, "Revision C"). Revisions A and B are unchanged: at head
 they rebuild to release 3.0's final DEF files. Revision C's whole sign-off
-with `--record` (run C8) gave SIGNOFF PASS (29 passed). The worst paths of
-C and the table of A34 against C are in
+with `--record` (run C8) gave SIGNOFF PASS (29 passed). Release 4.0 is
+commit 5d1184e: from a clean checkout, `make signoff` gave SIGNOFF PASS
+for A, B and C at the release bars (30 passed each, with the locked
+testbench and the goals), the layouts equal to A34, B34 and C8
+([runs/release_4_0.rst](runs/release_4_0.rst)). The worst paths of C and
+the table of A34 against C are in
 [runs/revision_c_timing.rst](runs/revision_c_timing.rst) and
 [runs/revision_c.rst](runs/revision_c.rst); release notes are in
-[doc/release_notes.rst](doc/release_notes.rst). The release run of release
-4.0 from a clean checkout is described under Status. Release 3.0 is commit
+[doc/release_notes.rst](doc/release_notes.rst). Release 3.0 is commit
 c9247c1, release 2.0 commit bc1285e, release 1.1 commit 4ece6c4 and
 release 1.0 commit 930086b; see "Building and testing" for rebuilding them.
 
@@ -85,11 +88,14 @@ Closed in release 4.0:
 * B34's extra DRC rules ran to their end: no marker
   ([runs/kit_drc_a34_b34.rst](runs/kit_drc_a34_b34.rst)).
 
-In progress at commit 5d1184e: the release run (`make signoff` from a
-clean checkout with an empty HOME, the three revisions at the release
-bars), the kit's whole DRC deck on C8's GDS, and a timed CI run of the
-three revisions. Their results go into `runs/release_4_0.rst` and
-`runs/kit_drc_c8.rst`.
+* Release run: `make signoff` from a clean checkout of commit 5d1184e with
+  an empty HOME, 59 min: SIGNOFF PASS for A, B and C at the release bars,
+  every own check and hand-off view passing, C's clock report meeting its
+  targets ([runs/release_4_0.rst](runs/release_4_0.rst)).
+* The kit's whole DRC deck on C8's GDS ran to its end: no marker in the
+  extra rules, and in the rule tables only the kit SRAMs' off-grid Metal1
+  pins and the density rules of a block without fill
+  ([runs/kit_drc_c8.rst](runs/kit_drc_c8.rst)).
 
 Open, with the reason:
 
