@@ -1027,7 +1027,10 @@ Latency and rate
 
 No pipeline stage changed. The comb still takes b and c from the store
 three cycles after the grid sample, so every port's latency is that of
-release 3.0 (interface description). On revision C's RTL the locked
+release 3.0 (interface description): a video beat of channel k leaves
+12 + k cycles after the group that carries its input sample starts, and a
+read response 12 cycles after its group. Revision C's line-store bench
+checks both figures on every beat; it measured them on release 3.0's RTL. On revision C's RTL the locked
 testbench measures 32.4 MS/s a channel at 150 MHz, release 3.0's rate.
 
 Floorplan of revision C
