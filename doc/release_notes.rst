@@ -110,8 +110,8 @@ Rebuilding releases 1.0 to 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 4.0 is head at its commit: ``make ci`` builds and checks the three
-revisions, ``make signoff`` adds the whole sign-off runs at the release
-bars. Release 3.0 (commit c9247c1) rebuilds from its own commit in a
+revisions (26 min from a clean clone on the project's machine), ``make
+signoff`` adds the whole sign-off runs at the release bars (59 min). Release 3.0 (commit c9247c1) rebuilds from its own commit in a
 checkout of its own with a ``build/`` of its own; its layouts equal head's
 A and B. Releases 2.0 (commit bc1285e), 1.1 (4ece6c4) and 1.0 (930086b)
 rebuild the same way. Their sign-off used the limits of their time; the

@@ -77,12 +77,11 @@ export CTS_CLUSTER_DIAMETER := 100
 export CLOCK_TRUNK_DELAY := 4
 export SRAM_CLOCK_LEAD := 1.1
 
-# Tree pads of revision C: the buffers that pad early core_clk subtrees,
-# the percentile of register arrivals that they aim at, the least gap that
-# a pad closes, the sizes that a leaf and another tree buffer may take, and
-# the bound on the
-# slow-corner slew at its loads (sign-off holds a register's clock slew to
-# 0.15 ns at the typical corner)
+# Tree pads of revision C: the buffers that pad early clock subtrees, the
+# percentile of register arrivals that they aim at, the least gap that a
+# pad closes, the sizes that a leaf and another tree buffer may take, and
+# the bound on the slow-corner slew at its loads (sign-off holds a
+# register's clock slew to 0.15 ns at the typical corner)
 export CLOCK_PAD_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export CLOCK_PAD_AIM := 0.995
 export CLOCK_PAD_LEAST := 0.03
