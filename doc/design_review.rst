@@ -607,11 +607,16 @@ layouts were signed off.
        the macro delivers the word up to 7.55 ns after the read edge and
        the bank samples it 6.666 ns after that edge.
      - ``bank_load_after_two_edges`` asserts that a bank loads only when
-       a read of its line came two edges before. A model of the macro that
-       hides the word until the second edge was not written: the kit's
-       model stays the one that sign-off's bench and gate-level runs use.
+       a read of its line came two edges before. A strict model of the
+       macro (``tests/store_schedule/strict_1024x32.sv``) shows the word
+       inverted until the edge after the read and drops an access one edge
+       after another; the line stores' own mutant draw uses it, while
+       sign-off's bench and gate-level runs of revision C keep the kit's
+       model.
      - Every bench run of revision C; ``make store-assertions-bad`` with the
-       first bank loaded one edge after its read, which must fail.
+       first bank loaded one edge after its read, which must fail; the
+       mutant draw of ``signoff/scr_c_store.toml``, which catches a command
+       issued right after an access only through the strict model.
    * - W5
      - moderate
      - The plan keeps the ``core_clk`` skew target of 0.15 ns but leaves

@@ -88,7 +88,8 @@ mid-field, configuration beats and register reads between samples, resets
 in mid-line and all four channels on consecutive cycles, and checks every
 beat's latency against release 3.0's. With it, coverage is 100% of lines
 and branches, and mutants drawn from the line stores alone are caught at
-96.7% (85% of control). The own proof of C8's layout against the RTL
+96.7% (90% of control), with a strict model of the 1024x32 that shows a
+word only from the edge after its read and drops back-to-back accesses. The own proof of C8's layout against the RTL
 passes, the pins keep release 1.1's edges and order (``make REV=c
 pins-edges``), the scan chains shift, TopMetal2 is empty, and the
 hand-off views of C are built with their checks. The kit's whole DRC

@@ -191,3 +191,27 @@ Setup at 6.666 ns, logic lane*.u_input (ns)        +1.460 (0 failing)         +1
 Setup at 6.666 ns, logic u_reset_sync (ns)         +4.989 (0 failing)         +5.439 (0 failing)
 Setup at 6.666 ns, logic u_fsb (ns)                +5.545 (0 failing)         +5.514 (0 failing)
 =================================================  =========================  =========================
+
+Mutants of the line stores
+--------------------------
+
+``signoff run signoff/scr_c_store.toml --only mutants`` draws sign-off's
+30 + 20 mutants from the line stores and the units that hold them (the
+other units are kept as written). With the kit's SRAM model it caught
+96.7% and 85.0% of control: ``~command_busy`` stuck at 1 in one channel's
+``issue_first``, which issues a read right after an access, changed no
+port, and only ``no_access_after_write`` saw it in the store bench. With
+the strict model of the 1024x32 (``tests/store_schedule/strict_1024x32.sv``,
+a word shown inverted until the edge after its read, an access one edge
+after another dropped) the same draw caught it, 96.7% and 90.0% of
+control, while the unchanged design passed every run of both benches with
+that model::
+
+   note: all: 96.7% by the design's own bench alone, which is what binds at a release
+   note: survivor 11 (all): rtl/rev_c/scr_line_store.sv:243: u_lane0.u_comb.u_line_store3.sram_second_q is never reset
+   note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   note: survivor 102 (control): rtl/rev_c/scr_line_store.sv:113: g_lane1.u_lane1.u_comb.u_line_store2.slot_q is never reset
+   note: survivor 107 (control): rtl/scr_comb.sv:358: g_lane1.u_lane1.u_comb.stage_load[4] stuck at 1
+
+The three survivors change nothing at the ports, for the reasons the
+README gives; no test was found that tells them apart.

@@ -14,8 +14,12 @@ gds = "build/scr_c/final/scr_top.gds"
 [decks]
 extra_rules = false
 
+# A strict model of the line-store SRAM, so that a mutant that breaks the
+# two-cycle read or accesses the macro on consecutive edges differs at the
+# ports, where the assertions that see it are left out of the mutant runs
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = ["tests/store_schedule/strict_1024x32.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -66,7 +66,7 @@ report on those runs' parasitics. Records are in [runs/](runs/README.rst).
 | DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Equivalence to the RTL | proved | sign-off equiv and rtl; own proof EQUIVALENT | same | same |
 | Coverage | 90% lines and branches | 100% and 100% | same RTL | 100% and 100% |
-| Mutants caught | 85% all, 70% control | 93% and 85% | same RTL | 93% and 95%; line stores alone 97% and 85% |
+| Mutants caught | 85% all, 70% control | 93% and 85% | same RTL | 93% and 95%; line stores alone 97% and 90% |
 
 ## Status
 
@@ -79,7 +79,7 @@ Closed in release 4.0:
 * Revision C's RTL (two files of its own, chosen by `design_c.json`), its
   line-store bench, assertions seen to fail on broken schedules
   (`make store-assertions-bad`), coverage 100%/100%, mutants 93%/95% over
-  the design and 97%/85% over the line stores alone.
+  the design and 97%/90% over the line stores alone.
 * Revision C's layout: whole sign-off with `--record` SIGNOFF PASS (C8),
   power 69.1 mW, every SRAM lead inside its window, `core_clk` skew
   0.146 ns and `fs_clk` 0.021 ns, by a clock-tree step treating the cause
@@ -119,21 +119,26 @@ and the kit DRC script's report of a part it did not start.
 
 Known weaknesses:
 
-* Sign-off's mutants run without the RTL assertions, so one mutant of the
-  line-store draw survives (`~command_busy` stuck at 1 in a channel's
-  `issue_first`, which allows a read right after an access): with the
-  kit's SRAM model no port differs, and only `no_access_after_write`
-  sees it, which stops the store bench on the same change. Two more
-  survivors of that draw change nothing at the ports (`sram_second_q` and
-  `slot_q` never reset: the first read after reset loads the one, and the
-  other alters only a code bit of the first circle, which no output uses),
-  and one (`stage_load[4]` of the comb stuck at 1) changes `tdata` only
-  between beats.
+* Sign-off's mutants run without the RTL assertions, and the kit's SRAM
+  model shows read data at the read edge and takes an access at every
+  edge, so a mutant that breaks the two-cycle read or accesses the macro
+  on consecutive edges differs at no port with it. The line stores' own
+  mutant draw (`signoff/scr_c_store.toml`) therefore uses a strict model
+  of the 1024x32 (`tests/store_schedule/strict_1024x32.sv`), which shows
+  the word inverted until the edge after the read and drops an access one
+  edge after another; with it the draw catches 96.7% and 90% of control,
+  `~command_busy` stuck at 1 included. Three survivors change nothing at
+  the ports: `sram_second_q` never reset (the first command after reset
+  is a read that loads it), `slot_q` never reset (it alters only a code
+  bit read in the first circle, which no output uses) and the comb's
+  `stage_load[4]` stuck at 1 (it changes `tdata` only between beats).
+  Sign-off's own runs of C keep the kit's model.
 * The line-store assertions start after the first reset of three cycles
   or more, since a run from random state fires them before any reset.
-* The kit's SRAM model shows read data at the read edge, so the benches
-  cannot see a bank that loads one edge early; `bank_load_after_two_edges`
-  guards it instead.
+* With the kit's SRAM model, which sign-off's bench and gate-level runs
+  of C use, the benches cannot see a bank that loads one edge early;
+  `bank_load_after_two_edges` guards it there, and the strict model of
+  the line stores' mutant draw shows it at the ports.
 * The clock insertion delay grew by about 0.5 ns at the slow corner in
   release 3.0 (the registers' trunk delay that gives the SRAM lead); C's is
   2.273 ns (integration notes, "Clocks").
