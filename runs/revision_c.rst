@@ -33,6 +33,17 @@ C8          ``fs_clk`` balanced by the same steps   69.14      16.53       0.146
                                                                                                            under the goal
 ==========  ======================================  =========  ==========  ==========  =========  =======  ========================================
 
+Before C1, the trial of the plan synthesized revision C's RTL at 6.666 ns
+(42,975 cells, 10,730 registers, 2,156,494 um2 with the macros against
+revision A's 2,252,729 um2) and placed it on C's floorplan with scan
+flip-flops, clock gates, OCV and uncertainty in. The placed timing at the
+slow corner was -0.019 ns, within 5% of the period, so the RTL was frozen
+at ce50764 and the outline at 2444.64 x 1742.58 um. The RTL changed once
+after the freeze, for the reasons given under Power: the review's findings
+W2 and W3 and C1's power over the goal, and the assertions' start after a
+full reset for bench runs from random state; C3 to C8 share that netlist
+(43,008 cells after the change).
+
 C2 was judged on the flow's estimate at global route only. For C1, C5
 and C6 the skew is sign-off's figure of the clocks group, which equals the
 clock report's to the ps where both were run (C4, C7, C8).
