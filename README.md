@@ -111,9 +111,9 @@ Open, with the reason:
 Sign-off has no open item, so there is no `signoff/pending`. The skew
 misses above are the project's own figures, which no sign-off check judges.
 CI (`.ci/run`, which runs `make ci` with the function checks beside the
-layout build) passed from a clean clone of commit e7afe7e with an empty
-HOME in 1,538 s (26 min), building and checking the three revisions, with
-the same final DEF files as the release run. Commits after 5d1184e change
+layout build) passed from a clean clone of commit f65313b with an empty
+HOME in 1,608 s (27 min), building and checking the three revisions, with
+the same final DEF files as the release run (and from e7afe7e in 26 min). Commits after 5d1184e change
 only documents, records, a comment of the layout settings, the tool table
 and the kit DRC script's report of a part it did not start.
 
