@@ -77,8 +77,8 @@ figure = "die_area_um2"
 min = 4380000.0
 max = 4383000.0
 
-# Release 3.0: workload power at 150 MHz at most release 2.0's energy a cycle
-# (58.7 mW at 125 MHz, run A27, times 150/125)
+# Release 4.1: workload power at 150 MHz with revision C's clock-tree step
+# (release 3.0, run A34 69.2 mW; release 4.0's C8 clock network 16.5 mW)
 [[goal]]
 figure = "power_mw"
-max = 70.4
+max = 68.5

@@ -77,8 +77,8 @@ figure = "die_area_um2"
 min = 4073500.0
 max = 4076100.0
 
-# Release 3.0: workload power at 150 MHz at most release 2.0's energy a cycle
-# (59.6 mW at 125 MHz, run B17, times 150/125)
+# Release 4.1: workload power at 150 MHz with revision C's clock-tree step
+# (release 3.0, run B34 70.3 mW; release 4.0's C8 clock network 16.5 mW)
 [[goal]]
 figure = "power_mw"
-max = 71.4
+max = 69.5
