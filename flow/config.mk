@@ -77,7 +77,7 @@ export CTS_CLUSTER_DIAMETER := 100
 export CLOCK_TRUNK_DELAY := 4
 export SRAM_CLOCK_LEAD := 1.1
 
-# Tree pads of revision C: the buffers that pad early clock subtrees, the
+# Tree pads, in every revision since release 4.1 (revision C's step): the buffers that pad early clock subtrees, the
 # percentile of register arrivals that they aim at, the least gap that a
 # pad closes, the sizes that a leaf and another tree buffer may take, and
 # the bound on the slow-corner slew at its loads (sign-off holds a
@@ -88,7 +88,7 @@ export CLOCK_PAD_LEAST := 0.03
 export CLOCK_LEAF_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_NODE_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAF_MAX_SLEW := 0.2
-export ECO_TREE_SIZING := $(if $(filter c,$(REV)),1,0)
+export ECO_TREE_SIZING := 1
 
 # Timing repair; the slew and load margins cover what extraction adds to
 # the estimates
