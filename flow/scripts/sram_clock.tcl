@@ -5,23 +5,13 @@ source $here/clock_procs.tcl
 # Delay each SRAM's clock to the mean arrival at its read-data registers
 # less SRAM_CLOCK_LEAD. The macro trunk reaches every SRAM ahead of that
 # aim, and a chain of delay buffers beside the pin, fed from its side of
-# the trunk, takes it as near the aim as a whole buffer allows. An earlier
-# chain is taken out first, so that each pass starts from the trunk.
+# the trunk, takes it as near the aim as a whole buffer allows. The SRAMs
+# on one trunk net load each other's wire, so every chain changes by at
+# most one buffer a round, and the changed nets are routed again before
+# the next round is measured.
 set ::lead $::env(SRAM_CLOCK_LEAD)
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-
-# Take out a chain, from the net at its end up to the trunk, and return the
-# trunk net
-proc remove_branch {net} {
-  while {[string match clock_sram_* [$net getName]]} {
-    set buffer [[net_driver $net] getInst]
-    set upper [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $upper
-  }
-  return $net
-}
+set tolerance $::env(CLOCK_TAP_TOLERANCE)
 
 proc sram_aim {inst} {
   set arrivals {}
@@ -48,72 +38,100 @@ proc sram_aim {inst} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::lead}
 }
 
+# Delay buffers between the trunk and an SRAM
+proc chain_length {inst} {
+  set count 0
+  set net [[$inst findITerm A_CLK] getNet]
+  while {[string match clock_sram_* [$net getName]]} {
+    incr count
+    set net [[[net_driver $net] getInst] findITerm A]
+    set net [$net getNet]
+  }
+  return $count
+}
+
+# Add a delay buffer at the SRAM end of its chain
+proc lengthen_chain {inst} {
+  set clock_pin [$inst findITerm A_CLK]
+  set upper [$clock_pin getNet]
+  set base clock_sram_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} [$inst getName]] _] _]
+  set index [expr {[chain_length $inst] + 1}]
+  set buffer [odb::dbInst_create $::block $::delay_master [string map {clock_sram_ clock_branch_} $base]_$index]
+  set box [$clock_pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${base}_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm X] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+
+# Take out the delay buffer at the SRAM end of its chain
+proc shorten_chain {inst} {
+  set clock_pin [$inst findITerm A_CLK]
+  set net [$clock_pin getNet]
+  set buffer [[net_driver $net] getInst]
+  set upper [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $clock_pin connect $upper
+}
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams $inst
   }
 }
-begin_change
-foreach inst $srams {
-  set name [$inst getName]
-  set clock_pin [$inst findITerm A_CLK]
-  set feed [$clock_pin getNet]
-  if {[string match clock_sram_* [$feed getName]]} {
-    set feed [remove_branch $feed]
-    $clock_pin connect $feed
-  }
-  if {![string match clock_macro_* [$feed getName]]} {
-    error "$name is clocked from [$feed getName], not from the macro trunk"
-  }
-  estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
-  set target [sram_aim $inst]
-  set at [clock_arrival [get_pins $name/A_CLK]]
-  set best_gap [expr {abs($at - $target)}]
-  set chosen 0
-  set box [$clock_pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set base clock_sram_[string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
-  set upper $feed
-  set buffers {}
-  set nets {}
-  for {set count 1} {$count <= 8 && $at < $target} {incr count} {
-    set buffer [odb::dbInst_create $block $delay_master [string map {clock_sram_ clock_branch_} $base]_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${base}_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm X] connect $net
-    lappend buffers $buffer
-    lappend nets $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
-    set at [clock_arrival [get_pins $name/A_CLK]]
-    if {abs($at - $target) < $best_gap} {
-      set best_gap [expr {abs($at - $target)}]
-      set chosen $count
-    }
-    set upper $net
-  }
 
-  # Keep the chain up to the best count
-  $clock_pin disconnect
-  foreach buffer [lrange $buffers $chosen end] net [lrange $nets $chosen end] {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+# Set the chains in rounds. Each SRAM's gap to its aim is noted for every
+# chain length tried; a chain moves towards the best length tried, or
+# tries the next length while its gap exceeds the tolerance.
+set tried [dict create]
+for {set round 0} {$round < 10} {incr round} {
+  set changed 0
+  set worst 0.0
+  begin_change
+  foreach inst $srams {
+    set name [$inst getName]
+    set count [chain_length $inst]
+    set trunk [[$inst findITerm A_CLK] getNet]
+    while {[string match clock_sram_* [$trunk getName]]} {
+      set trunk [[[[net_driver $trunk] getInst] findITerm A] getNet]
+    }
+    if {![string match clock_macro_* [$trunk getName]]} {
+      error "$name is clocked from [$trunk getName], not from the macro trunk"
+    }
+    set gap [expr {[clock_arrival [get_pins $name/A_CLK]] - [sram_aim $inst]}]
+    dict set tried $name $count $gap
+    set worst [expr {max($worst, abs($gap))}]
+    set best $count
+    dict for {length seen} [dict get $tried $name] {
+      if {abs($seen) < abs([dict get $tried $name $best]) - 0.005} {
+        set best $length
+      }
+    }
+    if {$best < $count || ($best == $count && $gap > $tolerance && $count > 0 && ![dict exists $tried $name [expr {$count - 1}]])} {
+      shorten_chain $inst
+      incr changed
+    } elseif {$best > $count || ($best == $count && $gap < -$tolerance && $count < 8 && ![dict exists $tried $name [expr {$count + 1}]])} {
+      lengthen_chain $inst
+      incr changed
+    }
   }
-  $clock_pin connect [expr {$chosen ? [lindex $nets [expr {$chosen - 1}]] : $feed}]
-  estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
-  set at [clock_arrival [get_pins $name/A_CLK]]
-  set note [expr {$at > $target + $::env(CLOCK_TAP_TOLERANCE) ? ", later than the aim: the trunk delay is short" : ""}]
-  puts [format "%s: %d delay buffers, clock at %.3f ns, aim %.3f%s" $name $chosen $at $target $note]
+  end_change
+  puts [format "SRAM clock, round %d: worst gap %.3f ns, %d chains changed" $round $worst $changed]
+  if {!$changed} {
+    break
+  }
 }
-end_change
+
 foreach inst $srams {
   set name [$inst getName]
-  puts [format "%s: clock at %.3f ns, lead %.3f ns" $name [clock_arrival [get_pins $name/A_CLK]] \
-    [expr {[sram_aim $inst] + $::lead - [clock_arrival [get_pins $name/A_CLK]]}]]
+  set at [clock_arrival [get_pins $name/A_CLK]]
+  puts [format "%s: %d delay buffers, clock at %.3f ns, lead %.3f ns" $name [chain_length $inst] $at \
+    [expr {[sram_aim $inst] + $::lead - $at}]]
 }
