@@ -87,10 +87,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Set the chains in rounds. Each SRAM's gap to its aim is noted for every
-# chain length tried; a chain moves towards the best length tried, or
-# tries the next length while its gap exceeds the tolerance.
-set tried [dict create]
+# Set the chains in rounds. A chain whose SRAM is further from its aim
+# than the tolerance gains or loses one buffer. Once a chain would go back
+# to the length of the round before, it settles on the nearer of the two.
+set previous [dict create]
+set settled [dict create]
 for {set round 0} {$round < 10} {incr round} {
   set changed 0
   set worst 0.0
@@ -106,21 +107,27 @@ for {set round 0} {$round < 10} {incr round} {
       error "$name is clocked from [$trunk getName], not from the macro trunk"
     }
     set gap [expr {[clock_arrival [get_pins $name/A_CLK]] - [sram_aim $inst]}]
-    dict set tried $name $count $gap
     set worst [expr {max($worst, abs($gap))}]
-    set best $count
-    dict for {length seen} [dict get $tried $name] {
-      if {abs($seen) < abs([dict get $tried $name $best]) - 0.005} {
-        set best $length
+    if {[dict exists $settled $name] || abs($gap) <= $tolerance} {
+      continue
+    }
+    set step [expr {$gap < 0 ? 1 : -1}]
+    if {$count + $step < 0 || $count + $step > 8} {
+      continue
+    }
+    if {[dict exists $previous $name] && [lindex [dict get $previous $name] 0] == $count + $step} {
+      dict set settled $name 1
+      if {abs([lindex [dict get $previous $name] 1]) >= abs($gap)} {
+        continue
       }
     }
-    if {$best < $count || ($best == $count && $gap > $tolerance && $count > 0 && ![dict exists $tried $name [expr {$count - 1}]])} {
-      shorten_chain $inst
-      incr changed
-    } elseif {$best > $count || ($best == $count && $gap < -$tolerance && $count < 8 && ![dict exists $tried $name [expr {$count + 1}]])} {
+    dict set previous $name [list $count $gap]
+    if {$step > 0} {
       lengthen_chain $inst
-      incr changed
+    } else {
+      shorten_chain $inst
     }
+    incr changed
   }
   end_change
   puts [format "SRAM clock, round %d: worst gap %.3f ns, %d chains changed" $round $worst $changed]
