@@ -11,7 +11,7 @@ source $here/clock_procs.tcl
 # the next round is measured.
 set ::lead $::env(SRAM_CLOCK_LEAD)
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-set tolerance $::env(CLOCK_TAP_TOLERANCE)
+lassign $::env(SRAM_CLOCK_WINDOW) ::lead_min ::lead_max
 
 proc sram_aim {inst} {
   set arrivals {}
@@ -87,9 +87,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Set the chains in rounds. A chain whose SRAM is further from its aim
-# than the tolerance gains or loses one buffer. Once a chain would go back
-# to the length of the round before, it settles on the nearer of the two.
+# Distance of a clock arrival from an SRAM's aim, as a fraction of the
+# window's side that it falls on. The window is narrower below the aim.
+proc lead_cost {inst at} {
+  set lead [expr {[sram_aim $inst] + $::lead - $at}]
+  if {$lead >= $::lead} {
+    return [expr {($lead - $::lead) / ($::lead_max - $::lead)}]
+  }
+  expr {($::lead - $lead) / ($::lead - $::lead_min)}
+}
+
+# Set the chains in rounds. A chain whose SRAM lies more than half a side
+# of the window from its aim gains or loses one buffer. Once a chain would
+# go back to the length of the round before, it settles on the nearer of
+# the two as measured in adjacent rounds.
 set previous [dict create]
 set settled [dict create]
 for {set round 0} {$round < 10} {incr round} {
@@ -106,22 +117,23 @@ for {set round 0} {$round < 10} {incr round} {
     if {![string match clock_macro_* [$trunk getName]]} {
       error "$name is clocked from [$trunk getName], not from the macro trunk"
     }
-    set gap [expr {[clock_arrival [get_pins $name/A_CLK]] - [sram_aim $inst]}]
-    set worst [expr {max($worst, abs($gap))}]
-    if {[dict exists $settled $name] || abs($gap) <= $tolerance} {
+    set at [clock_arrival [get_pins $name/A_CLK]]
+    set cost [lead_cost $inst $at]
+    set worst [expr {max($worst, $cost)}]
+    if {[dict exists $settled $name] || $cost <= 0.5} {
       continue
     }
-    set step [expr {$gap < 0 ? 1 : -1}]
+    set step [expr {$at < [sram_aim $inst] ? 1 : -1}]
     if {$count + $step < 0 || $count + $step > 8} {
       continue
     }
     if {[dict exists $previous $name] && [lindex [dict get $previous $name] 0] == $count + $step} {
       dict set settled $name 1
-      if {abs([lindex [dict get $previous $name] 1]) >= abs($gap)} {
+      if {[lindex [dict get $previous $name] 1] >= $cost} {
         continue
       }
     }
-    dict set previous $name [list $count $gap]
+    dict set previous $name [list $count $cost]
     if {$step > 0} {
       lengthen_chain $inst
     } else {
@@ -130,15 +142,43 @@ for {set round 0} {$round < 10} {incr round} {
     incr changed
   }
   end_change
-  puts [format "SRAM clock, round %d: worst gap %.3f ns, %d chains changed" $round $worst $changed]
+  puts [format "SRAM clock, round %d: worst distance %.2f of the window's side, %d chains changed" $round $worst $changed]
   if {!$changed} {
     break
   }
 }
 
+# Trim each chain by the size of its last buffer, which drives only the
+# SRAM's clock pin, within the slew bound at the pin
+set trims [lmap cell $::env(CLOCK_TRIM_BUFFERS) {[ord::get_db] findMaster $cell}]
+set estimate [expr {$routed ? "-global_routing" : "-placement"}]
+begin_change
+foreach inst $srams {
+  set name [$inst getName]
+  set net [[$inst findITerm A_CLK] getNet]
+  if {![string match clock_sram_* [$net getName]]} {
+    continue
+  }
+  set buffer [[net_driver $net] getInst]
+  set best [$buffer getMaster]
+  set best_cost [lead_cost $inst [clock_arrival [get_pins $name/A_CLK]]]
+  foreach master $trims {
+    $buffer swapMaster $master
+    estimate_parasitics $estimate
+    set cost [lead_cost $inst [clock_arrival [get_pins $name/A_CLK]]]
+    if {$cost < $best_cost - 0.05 && [get_property [get_pins $name/A_CLK] slew_max_rise] <= $::env(CLOCK_LEAF_MAX_SLEW)} {
+      set best $master
+      set best_cost $cost
+    }
+  }
+  $buffer swapMaster $best
+}
+end_change
+
 foreach inst $srams {
   set name [$inst getName]
   set at [clock_arrival [get_pins $name/A_CLK]]
-  puts [format "%s: %d delay buffers, clock at %.3f ns, lead %.3f ns" $name [chain_length $inst] $at \
-    [expr {[sram_aim $inst] + $::lead - $at}]]
+  set last [[net_driver [[$inst findITerm A_CLK] getNet]] getInst]
+  puts [format "%s: %d delay buffers, last %s, clock at %.3f ns, lead %.3f ns" $name [chain_length $inst] \
+    [[$last getMaster] getName] $at [expr {[sram_aim $inst] + $::lead - $at}]]
 }
