@@ -529,8 +529,9 @@ registers' side, so that every SRAM is clocked before its registers without
 a long branch on a register trunk net. Each SRAM then gets a chain of
 ``sg13g2_buf_8`` delay buffers beside its clock pin, as many as bring the
 pin nearest the mean arrival at its read-data registers less the aim of
-1.10 ns (Timing budgets, "SRAM clock lead"). The chain is rebuilt after the
-tree on the placement and again on the global routes. Each SRAM's lead
+1.10 ns (Timing budgets, "SRAM clock lead"). The chain is set after the
+tree on the placement and again on the global routes, in rounds (Clock-tree
+step in revisions A and B). Each SRAM's lead
 must end between 1.00 and 1.30 ns at the slow corner with sign-off's
 parasitics.
 
@@ -548,6 +549,87 @@ of 0.02 ns. Built with the ``core_clk`` buffer list and bound in release
 2.0, its leaves in revision A came out as ``buf_4`` and spread the
 registers over 0.078 ns (0.020 ns in release 1.0). Its register skew
 must stay within 0.04 ns at the slow corner.
+
+Clock-tree step in revisions A and B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 lays out revisions A and B again with revision C's clock-tree
+step (Revision C, "Clock distribution of revision C", steps 1 to 3). The
+synthesized netlist, constraints, outlines, pins, macro placement, power
+grid and spare cells stay those of release 3.0. The clock trees change,
+and with them the routing and the timing repairs that follow. The targets
+are a ``core_clk`` register skew of at most 0.15 ns, an ``fs_clk`` register
+skew of at most 0.04 ns, every SRAM lead inside its window and the power
+goals of 68.5 mW (A) and 69.5 mW (B), all at the figures of sign-off's
+parasitics.
+
+The stages run as follows in every revision:
+
+=================  ==========================================================
+Stage              Clock steps
+=================  ==========================================================
+Clock tree         Tree builder below the taps, tap balance, SRAM chains on
+                   the placement
+Global route       Tap balance and SRAM chains on the global routes, the
+                   tree step for ``core_clk`` and then ``fs_clk``, the SRAM
+                   chains again, then hold and setup repair
+ECO                Tap centring and the tree step on the extracted routes,
+                   then the repairs
+=================  ==========================================================
+
+The tree step aims every register at the 99.5th percentile of the register
+arrivals, so the mean arrival moves later and towards the aim. In A34 the
+mean lies 0.09 ns below the maximum (2.185 against 2.276 ns). An SRAM's
+aim is the mean arrival at its own read-data registers less 1.10 ns, so
+every aim moves with the registers, by 0.03 to 0.06 ns at global route.
+The SRAM chains are therefore set again after the tree step, on the global
+routes, and the ECO stage's pads, which move late leaves only where the
+extracted routes made them early, shift the registers' mean by no more
+than the pad threshold (0.03 ns).
+
+The 512x32 and 64x64 window of 1.00 to 1.30 ns is narrower below the aim
+(0.10 ns) than above it (0.20 ns). A chain buffer moves a pin by about
+0.10 ns, but the first buffer on a long trunk branch, where the pin's slew
+was slow, moves it by up to 0.3 ns. The 16 line stores of the outer and
+centre rows hang on the four side buffers of the macro trunk (six SRAMs on
+each west side, four on each east side), so a change of one chain loads the
+branch of its neighbours. The chains are therefore set in rounds. Each
+round measures every SRAM's distance from its aim as a fraction of the
+window's side that it falls on, changes by one buffer each chain that lies
+more than half a side away, routes the changed nets again and measures
+again. A chain that would return to the length of the round before keeps
+the nearer of the two. The buffer that drives the SRAM is then sized from
+``sg13g2_buf_8`` down to ``buf_1`` where that brings the lead nearer the
+aim, within a slow-corner slew of 0.2 ns at the pin. Each lead should then
+lie within half a side of the aim on the global routes (1.05 to 1.20 ns),
+and the clock report judges the leads on sign-off's parasitics.
+
+The flow's figures must agree with sign-off's, because the ECO stage sizes
+and pads the tree on its own extraction and a difference between the two
+lands directly in the skew. The flow's slow-corner ``core_clk`` skew and
+mean insertion delay must lie within 0.01 ns of sign-off's on the same
+layout, and each run record gives both.
+
+The step gave revision C's clock network 16.53 mW (C8) against A34's
+17.82 mW, with 904 more registers. By part, C8's leaf buffers drew 2.2 uW
+each against A34's 3.3 uW, since most leaves take a smaller size, and its
+tree buffers above the leaves, the pads included, about the same per
+register. Applied to A34's parts this gives the estimate below, and B34's
+clock network (18.21 mW) falls by about the same amount.
+
+=========================  =========  ================  ==============
+``core_clk`` part (mW)     A34        Estimate, step    C8
+=========================  =========  ================  ==============
+Trunk buffers              1.70       1.70              1.50
+Tap delay buffers          0.23       0.23              0.18
+Tree buffers and pads      6.44       6.2               6.81
+Leaf buffers               6.62       4.4               4.96
+Clock gates                1.38       1.38              1.74
+=========================  =========  ================  ==============
+
+The clock network of A would fall by about 2.4 mW to 15.4 mW and the total
+to about 66.8 mW against the goal of 68.5 mW, B's to about 67.9 mW against
+69.5 mW.
 
 Power grid
 ----------
