@@ -76,7 +76,8 @@ export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
 export CLOCK_TRUNK_DELAY := 4
 export SRAM_CLOCK_LEAD := 1.1
-export SRAM_CLOCK_WINDOW := 1.0 1.3
+export SRAM_CLOCK_WINDOWS := RM_IHPSG13_1P_512x32_c2_bm_bist 1.00 1.30 RM_IHPSG13_1P_64x64_c2_bm_bist 1.00 1.30 \
+  RM_IHPSG13_1P_1024x32_c2_bm_bist 0.85 3.10
 
 # Tree pads, in every revision since release 4.1 (revision C's step): the buffers that pad early clock subtrees, the
 # percentile of register arrivals that they aim at, the least gap that a

@@ -55,11 +55,13 @@ foreach name [dict keys $taps] {
 }
 global_connect
 
-# Size the tree buffers again on the extracted routes, where the tree is
-# padded (revision C)
+# Size and pad the tree again on the extracted routes, then set the SRAM
+# chains on the registers' new arrivals
+set ::clock_nets_changed {}
 if {$::env(ECO_TREE_SIZING)} {
   set tree_size_only 1
   source $here/tree_pad.tcl
+  source $here/sram_clock.tcl
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -132,7 +134,7 @@ check_placement -verbose
 # Take the wires off every net whose cells are new, resized, moved or
 # removed
 set touched [dict create]
-foreach name [lsort -unique $stripped] {
+foreach name [lsort -unique [concat $stripped $::clock_nets_changed]] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set touched $name $net

@@ -11,7 +11,11 @@ source $here/clock_procs.tcl
 # the next round is measured.
 set ::lead $::env(SRAM_CLOCK_LEAD)
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-lassign $::env(SRAM_CLOCK_WINDOW) ::lead_min ::lead_max
+set in_eco [info exists ::tree_size_only]
+set ::windows [dict create]
+foreach {master low high} $::env(SRAM_CLOCK_WINDOWS) {
+  dict set ::windows $master [list $low $high]
+}
 
 proc sram_aim {inst} {
   set arrivals {}
@@ -78,6 +82,7 @@ proc shorten_chain {inst} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   $clock_pin connect $upper
+  lappend ::clock_nets_changed [$upper getName]
 }
 
 set srams {}
@@ -87,26 +92,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Distance of a clock arrival from an SRAM's aim, as a fraction of the
-# window's side that it falls on. The window is narrower below the aim.
+# Distance of a clock arrival from an SRAM's aim, as a fraction of the side
+# of its macro's window that it falls on
 proc lead_cost {inst at} {
+  lassign [dict get $::windows [[$inst getMaster] getName]] low high
   set lead [expr {[sram_aim $inst] + $::lead - $at}]
   if {$lead >= $::lead} {
-    return [expr {($lead - $::lead) / ($::lead_max - $::lead)}]
+    return [expr {($lead - $::lead) / ($high - $::lead)}]
   }
-  expr {($::lead - $lead) / ($::lead - $::lead_min)}
+  expr {($::lead - $lead) / ($::lead - $low)}
 }
 
-# Set the chains in rounds. A chain whose SRAM lies more than half a side
+# Set the chains in rounds. On the extracted routes of the ECO stage, the
+# ECO stage itself places and routes the changed cells, so the rounds time
+# the new chain nets by estimate. A chain whose SRAM lies more than half a side
 # of the window from its aim gains or loses one buffer. Once a chain would
 # go back to the length of the round before, it settles on the nearer of
 # the two as measured in adjacent rounds.
 set previous [dict create]
 set settled [dict create]
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < ($in_eco ? 3 : 10)} {incr round} {
   set changed 0
   set worst 0.0
-  begin_change
+  if {!$in_eco} {
+    begin_change
+  }
   foreach inst $srams {
     set name [$inst getName]
     set count [chain_length $inst]
@@ -141,7 +151,9 @@ for {set round 0} {$round < 10} {incr round} {
     }
     incr changed
   }
-  end_change
+  if {!$in_eco} {
+    end_change
+  }
   puts [format "SRAM clock, round %d: worst distance %.2f of the window's side, %d chains changed" $round $worst $changed]
   if {!$changed} {
     break
@@ -152,7 +164,9 @@ for {set round 0} {$round < 10} {incr round} {
 # SRAM's clock pin, within the slew bound at the pin
 set trims [lmap cell $::env(CLOCK_TRIM_BUFFERS) {[ord::get_db] findMaster $cell}]
 set estimate [expr {$routed ? "-global_routing" : "-placement"}]
-begin_change
+if {!$in_eco} {
+  begin_change
+}
 foreach inst $srams {
   set name [$inst getName]
   set net [[$inst findITerm A_CLK] getNet]
@@ -164,7 +178,9 @@ foreach inst $srams {
   set best_cost [lead_cost $inst [clock_arrival [get_pins $name/A_CLK]]]
   foreach master $trims {
     $buffer swapMaster $master
-    estimate_parasitics $estimate
+    if {!$in_eco} {
+      estimate_parasitics $estimate
+    }
     set cost [lead_cost $inst [clock_arrival [get_pins $name/A_CLK]]]
     if {$cost < $best_cost - 0.05 && [get_property [get_pins $name/A_CLK] slew_max_rise] <= $::env(CLOCK_LEAF_MAX_SLEW)} {
       set best $master
@@ -173,7 +189,9 @@ foreach inst $srams {
   }
   $buffer swapMaster $best
 }
-end_change
+if {!$in_eco} {
+  end_change
+}
 
 foreach inst $srams {
   set name [$inst getName]

@@ -47,8 +47,10 @@ proc tree_cells_on {net} {
 proc registers_on {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *dfr* [[[$iterm getInst] getMaster] getName]]} {
-      lappend found [get_pins "[[$iterm getInst] getName]/CLK"]
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *dfr* [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]} {
+      lappend found [get_pins "[$inst getName]/CLK"]
     }
   }
   return $found
@@ -80,6 +82,9 @@ proc all_arrivals {} {
   set arrivals {}
   foreach root $::roots {
     foreach register [registers_below [[cell_output $root] getNet]] {
+      if {[string match spare_* $register]} {
+        continue
+      }
       lappend arrivals [tree_arrival [get_pins $register]]
     }
   }
@@ -93,6 +98,7 @@ proc add_pad {inst master} {
     set index [incr ::pad_count]
   }
   set pad [odb::dbInst_create $::block $master clock_pad_$index]
+  lappend ::step_changes [list pad $pad $inst]
   lassign [$inst getLocation] x y
   $pad setLocation $x $y
   $pad setPlacementStatus PLACED
@@ -266,6 +272,9 @@ proc size_towards {inst pin aim masters} {
     }
   }
   $inst swapMaster $best
+  if {$best ne $original} {
+    lappend ::step_changes [list size $inst $original]
+  }
   expr {$best ne $original}
 }
 
@@ -304,8 +313,10 @@ proc balance_tree {clock roots} {
   set aim [lindex $arrivals [expr {int($::pad_aim_rank * ([llength $arrivals] - 1))}]]
   puts [format "Tree pad, %s: %d registers from %.3f to %.3f ns, aim %.3f" $clock [llength $arrivals] \
     [lindex $arrivals 0] [lindex $arrivals end] $aim]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   foreach step {size pad size} {
     set ::latest {}
+    set ::step_changes {}
     foreach root $roots {
       measure_below $root
     }
@@ -321,6 +332,7 @@ proc balance_tree {clock roots} {
     } else {
       set ::pads_added 0
       set ::pad_table [pad_delays]
+      set ::step_changes {}
       foreach root $roots {
         pad_subtree $root $aim 0.0
       }
@@ -332,6 +344,30 @@ proc balance_tree {clock roots} {
     set arrivals [all_arrivals]
     puts [format "Tree pad, %s, %s: %s, registers from %.3f to %.3f ns" $clock $step $done \
       [lindex $arrivals 0] [lindex $arrivals end]]
+
+    # Take back a step that widened the spread, the pads' own delays
+    # having been measured elsewhere in the tree
+    set widened [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    if {$widened > $spread + 0.001} {
+      if {!$::in_eco} {
+        begin_change
+      }
+      foreach change [lreverse $::step_changes] {
+        lassign $change kind cell other
+        if {$kind eq "size"} {
+          $cell swapMaster $other
+        } else {
+          remove_pad $cell $other
+        }
+      }
+      if {!$::in_eco} {
+        end_change
+      }
+      set arrivals [all_arrivals]
+      puts [format "Tree pad, %s, %s taken back: spread %.3f ns against %.3f, registers from %.3f to %.3f ns" \
+        $clock $step $widened $spread [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
   }
 }
 
