@@ -251,12 +251,14 @@ ci-checks:
 	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants killer-mutants-weak
 
 ci-checks-a:
+	$(MAKE) REV=a clock-report clock-report-bad CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_a/parasitics
 	$(MAKE) REV=a equiv equiv-merge-bad
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
 	$(MAKE) REV=a pins-1.1 pins-1.1-bad
 	$(MAKE) REV=a handoff handoff-bad
 
 ci-checks-b:
+	$(MAKE) REV=b clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_b/parasitics
 	$(MAKE) REV=b equiv
 	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=b pins-1.1
@@ -265,6 +267,7 @@ ci-checks-b:
 # Revision C keeps release 1.1's pins in their edges and order, on an
 # outline of its own
 ci-checks-c:
+	$(MAKE) REV=c clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_c/parasitics
 	$(MAKE) REV=c equiv
 	$(MAKE) REV=c scan-sim tm2
 	$(MAKE) REV=c pins-edges pins-edges-bad
@@ -280,8 +283,8 @@ signoff: ci-layout
 	signoff run $(CONFIG_B) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_b
 	signoff run $(CONFIG_C) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scr_c
 	$(MAKE) ci-checks
-	$(MAKE) REV=a clock-report CLOCK_TARGETS=report
-	$(MAKE) REV=b clock-report CLOCK_TARGETS=report
+	$(MAKE) REV=a clock-report
+	$(MAKE) REV=b clock-report
 	$(MAKE) REV=c clock-report
 
 include flow/handoff.mk

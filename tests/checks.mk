@@ -145,7 +145,7 @@ CLOCK_PARASITICS ?= build/signoff/scr_$(REV)/parasitics
 
 # Measure one corner of the layout's copy: $(call clock_corner,CORNER,LIBRARIES)
 # A corner that misses a clock target returns 2 and lets the next one run.
-clock_corner = CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_DEF=$(CHECK_DIR)/clock_layout.def CLOCK_LAYOUT=$(FINAL_DEF) \
+clock_corner = CLOCK_TARGETS=$(CLOCK_TARGETS) CLOCK_CORNER=$(1) CLOCK_LIBS="$(2)" CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_DEF=$(CHECK_DIR)/clock_layout.def CLOCK_LAYOUT=$(FINAL_DEF) \
   CLOCK_SIGNOFF_PARASITICS=$(CLOCK_PARASITICS) CLOCK_EXTRACTED=$(CHECK_DIR)/extracted.spef \
   CLOCK_REPORT=$(CHECK_DIR)/clock_$(1).log $(call open_session,tests/clock_report/clock_report.tcl) \
   > $(CHECK_DIR)/clock_$(1).run.log 2>&1; status=$$?; cat $(CHECK_DIR)/clock_$(1).log; \
@@ -165,6 +165,17 @@ clock-report:
 	  test $$status -ne 2 || echo "clock targets missed" | tee -a $(CHECK_DIR)/clock_report.txt; \
 	  $(call finish,$(CHECK_DIR)/clock_report.txt); \
 	  if [ $$status -eq 2 ] && [ "$(CLOCK_TARGETS)" = report ]; then status=0; fi; exit $$status
+
+# The same report judging the targets without sign-off's parasitics, which
+# must fail
+.PHONY: clock-report-bad
+clock-report-bad:
+	@if $(MAKE) --no-print-directory clock-report CLOCK_PARASITICS=$(CHECK_DIR)/no_parasitics CHECK_DIR=$(CHECK_DIR)/clock_bad \
+	  > $(CHECK_DIR)/clock_report_bad.log 2>&1; then \
+	  echo "FAIL: the clock report judged revision $(REV) without sign-off's parasitics"; exit 1; fi
+	@grep -m1 "FAIL: no parasitics of sign-off" $(CHECK_DIR)/clock_report_bad.log \
+	  || { echo "FAIL: the clock report failed, but not for the missing parasitics"; tail -5 $(CHECK_DIR)/clock_report_bad.log; exit 1; }
+	@echo "PASS: the clock report refuses to judge revision $(REV) without sign-off's parasitics"
 
 # Every core_clk sink of the final layout with its place, slow-corner
 # arrival and tree drivers, timed with sign-off's parasitics where they are

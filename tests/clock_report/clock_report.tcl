@@ -27,12 +27,16 @@ proc note {text} {
 }
 
 # Read sign-off's parasitics of this corner where they are newer than the
-# layout, else extract at nominal RC once for both corners
+# layout. Targets are judged only on them; a report without them extracts
+# at nominal RC once for both corners.
 set signoff_spef [lindex [glob -nocomplain [file join $::env(CLOCK_SIGNOFF_PARASITICS) ${corner}_*.spef]] 0]
 set own_spef $::env(CLOCK_EXTRACTED)
 if {$signoff_spef ne "" && [file mtime $signoff_spef] > [file mtime $::env(CLOCK_LAYOUT)]} {
   read_spef $signoff_spef
   note "Corner $corner, parasitics from sign-off: $signoff_spef"
+} elseif {$::env(CLOCK_TARGETS) ne "report"} {
+  note "FAIL: no parasitics of sign-off newer than the layout in $::env(CLOCK_SIGNOFF_PARASITICS), so the targets can't be judged"
+  exit 1
 } elseif {[file exists $own_spef]} {
   read_spef $own_spef
   note "Corner $corner, parasitics extracted at nominal RC: $own_spef"
