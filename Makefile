@@ -32,7 +32,7 @@ PLACE_STEPS := global_place scan_stitch spares detail_place spares_check report
 CTS_STEPS := cts clock_balance cts_repair spares_check report
 GROUTE_STEPS := global_route clock_balance tree_pad sram_clock global_repair spares_check report
 ROUTE_STEPS := detail_route report
-ECO_STEPS := eco spares_check report
+ECO_STEPS := eco eco spares_check report
 FINAL_STEPS := fill final report spares_check
 
 # Settings that each stage reads
@@ -128,7 +128,7 @@ $(REV_DIR)/route.odb: $(REV_DIR)/route.sum
 	CLOCK_TREE_BUILT=1 $(call lay_out,route,$(REV_DIR)/groute.odb,$(ROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/route.log
 
 # Repair on the extracted routes, and routing of the nets it changed
-$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_pad.tcl flow/scripts/sram_clock.tcl $(REV_DIR)/route.odb FORCE
+$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_pad.tcl flow/scripts/sram_clock.tcl flow/scripts/extract_corners.tcl $(REV_DIR)/route.odb FORCE
 	$(call stamp,$(REV) $(ECO_STEPS) $(ECO_SETTINGS))
 
 $(REV_DIR)/eco.odb: $(REV_DIR)/eco.sum
@@ -251,14 +251,14 @@ ci-checks:
 	$(MAKE) xprop xprop-bad pins pins-bad killer-mutants killer-mutants-weak
 
 ci-checks-a:
-	$(MAKE) REV=a clock-report clock-report-bad CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_a/parasitics
+	$(MAKE) REV=a clock-report clock-report-bad correlate correlate-bad CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_a/parasitics
 	$(MAKE) REV=a equiv equiv-merge-bad
 	$(MAKE) REV=a scan-sim scan-sim-bad tm2 tm2-bad
 	$(MAKE) REV=a pins-1.1 pins-1.1-bad
 	$(MAKE) REV=a handoff handoff-bad
 
 ci-checks-b:
-	$(MAKE) REV=b clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_b/parasitics
+	$(MAKE) REV=b clock-report correlate CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_b/parasitics
 	$(MAKE) REV=b equiv
 	$(MAKE) REV=b scan-sim tm2
 	$(MAKE) REV=b pins-1.1
@@ -267,7 +267,7 @@ ci-checks-b:
 # Revision C keeps release 1.1's pins in their edges and order, on an
 # outline of its own
 ci-checks-c:
-	$(MAKE) REV=c clock-report CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_c/parasitics
+	$(MAKE) REV=c clock-report correlate CLOCK_PARASITICS=$(SIGNOFF_OUT)/ci_layout_c/parasitics
 	$(MAKE) REV=c equiv
 	$(MAKE) REV=c scan-sim tm2
 	$(MAKE) REV=c pins-edges pins-edges-bad

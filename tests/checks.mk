@@ -351,3 +351,35 @@ pins-edges-bad:
 	  echo "FAIL: the moved pin passed" | tee -a $(CHECK_DIR)/pins_edges_bad.txt; exit 1; fi
 	@$(call must_fail,$(CHECK_DIR)/pins_edges_bad.log,west edge,$(CHECK_DIR)/pins_edges_bad.txt)
 	@$(call finish,$(CHECK_DIR)/pins_edges_bad.txt)
+# Clock trees with the ECO stage's corner parasitics against sign-off's on
+# the final layout: the skew and mean insertion delay of each clock within
+# CORRELATE_LIMIT at each corner. The bad run gives the slow corner the
+# fast corner's parasitics and must fail.
+CORRELATE_LIMIT := 0.01
+CORRELATE_SPEFS ?= $(REV_DIR)/eco
+correlate_signoff = $(CLOCK_PARASITICS)/$(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C).spef
+
+# Compare one corner: $(call correlate_corner,CORNER,LIBRARIES,SPEF,REPORT)
+correlate_corner = CORRELATE_CORNER=$(1) CORRELATE_LIBS="$(2)" CORRELATE_DEF=$(FINAL_DEF) CORRELATE_SPEF=$(3) \
+  CORRELATE_SIGNOFF_SPEF=$(call correlate_signoff,$(1)) CORRELATE_LIMIT=$(CORRELATE_LIMIT) CORRELATE_CLOCKS="$(CHECK_CLOCKS)" \
+  CORRELATE_UNLOADED=$(HANDOFF_UNLOADED) CORRELATE_REPORT=$(4) $(call open_session,tests/clock_report/correlate.tcl) > $(4).log 2>&1 \
+  || { grep -q '^FAIL' $(4) 2>/dev/null || tail -5 $(4).log; false; }
+
+.PHONY: correlate correlate-bad
+
+correlate:
+	@$(call begin,$(CHECK_DIR)/correlate.txt,Clock trees of revision $(REV) with the flow's corner parasitics against sign-off's)
+	@$(call need,$(FINAL_DEF) $(CORRELATE_SPEFS)_slow.spef $(CORRELATE_SPEFS)_fast.spef $(call correlate_signoff,slow) $(call correlate_signoff,fast))
+	@status=0; \
+	  $(call correlate_corner,slow,$(LIBS_SLOW),$(CORRELATE_SPEFS)_slow.spef,$(CHECK_DIR)/correlate_slow.txt) || status=1; \
+	  $(call correlate_corner,fast,$(LIBS_FAST),$(CORRELATE_SPEFS)_fast.spef,$(CHECK_DIR)/correlate_fast.txt) || status=1; \
+	  cat $(CHECK_DIR)/correlate_slow.txt $(CHECK_DIR)/correlate_fast.txt 2>/dev/null | tee -a $(CHECK_DIR)/correlate.txt; \
+	  $(call finish,$(CHECK_DIR)/correlate.txt); exit $$status
+
+correlate-bad:
+	@$(call begin,$(CHECK_DIR)/correlate_bad.txt,Slow-corner clock trees of revision $(REV) with the fast corner's parasitics)
+	@$(call need,$(FINAL_DEF) $(CORRELATE_SPEFS)_fast.spef $(call correlate_signoff,slow))
+	@if $(call correlate_corner,slow,$(LIBS_SLOW),$(CORRELATE_SPEFS)_fast.spef,$(CHECK_DIR)/correlate_bad_run.txt); then \
+	  echo "FAIL: the fast corner's parasitics passed at the slow corner" | tee -a $(CHECK_DIR)/correlate_bad.txt; exit 1; fi
+	@$(call must_fail,$(CHECK_DIR)/correlate_bad_run.txt,^FAIL slow core_clk mean,$(CHECK_DIR)/correlate_bad.txt)
+	@$(call finish,$(CHECK_DIR)/correlate_bad.txt)

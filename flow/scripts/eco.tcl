@@ -2,16 +2,10 @@
 
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
-set spef $::env(FLOW_OUTPUT).spef
 
-# Time the routed nets with their extracted parasitics
-proc extract_routes {spef} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef $spef
-  read_spef $spef
-}
-define_process_corner -ext_model_index 0 nominal
-extract_routes $spef
+# Time each corner with its own extracted parasitics, as sign-off does
+source $here/extract_corners.tcl
+extract_corners $::env(FLOW_OUTPUT)
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.txt
 
 # Note each cell's master and place
@@ -20,9 +14,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and load, then setup and hold. Sign-off reads 12% more capacitance at
-# the slow corner and 12% less at the fast one than this nominal extraction,
-# which the margins cover.
+# Repair slew and load, then setup and hold
 global_route -start_incremental
 
 # Centre the core_clk taps on the extracted routes. A tap that the routes
@@ -66,8 +58,8 @@ if {$::env(ECO_TREE_SIZING)} {
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Repair setup before hold. Its margin covers sign-off's slow-corner
-# extraction, which reads more capacitance than the nominal one here.
+# Repair setup before hold. Its margin covers the rerouting of the
+# changed nets that follows.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -169,5 +161,5 @@ if {[dict size $touched]} {
 check_antennas -report_file $reports/eco.antenna.rpt
 
 # Report the limits on the new extraction
-extract_routes $spef
+extract_corners $::env(FLOW_OUTPUT)
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.electrical.txt

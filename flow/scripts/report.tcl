@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 # Time the wires as extracted once the repair on extracted routes has run,
 # else estimate them from the routes or the placement
 if {$stage eq "final"} {
-  read_spef [file rootname $::env(FLOW_INPUT)].spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(FLOW_INPUT)]_$corner.spef
+  }
 } elseif {$stage eq "eco"} {
   puts "Parasitics extracted in this stage"
 } elseif {[grt::have_routes]} {
