@@ -20,7 +20,11 @@ with no part in either, after the release 2.0 layouts had been timed at
 6.666 ns and before the release 3.0 layouts were signed off. Findings W1
 to W7 come from a review of revision C's plan and the changed
 specification, by a reviewer with no part in either, before revision C's
-layouts were signed off.
+layouts were signed off. Findings X1 to X11 come from a review of the
+release 4.1 plan (revision C's clock-tree step in revisions A and B) and
+the changed specification, by a reviewer with no part in either, after
+the first layouts with the step had been built and before any was signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -663,3 +667,126 @@ layouts were signed off.
        release 3.0's RTL (12 + k cycles for channel k, 12 cycles for a
        read response, from the group that carries the input).
      - Every run of revision C's line-store bench (``make store-bench``).
+   * - X1
+     - major
+     - The ECO stage sizes and pads the register tree after the SRAM chains
+       were set on the global routes, and never sets them again. One pad
+       moves a subtree of read-data registers by 0.09 to 0.17 ns, so a lead
+       of 1.20 to 1.27 ns (the choice left to some line stores of lane 1)
+       passes 1.30 ns. The plan bounded the move by the pad threshold of
+       0.03 ns, which is only the least gap that gets a pad.
+     - The ECO stage sets the chains again after its tree step, on its
+       own extraction, and routes again the trunk nets that a shorter chain
+       changes. The plan's sentence is corrected.
+     - The ECO logs of every layout (lead of each SRAM), the clock report's
+       SRAM lines on sign-off's parasitics in CI and at the release, and
+       sign-off's setup of the SRAM read paths.
+   * - X2
+     - moderate
+     - The leads after the step were given as one range of aim moves
+       (0.03 to 0.06 ns), where A's first layout showed 0.01 to 0.11 ns.
+       Every size of the chain's last buffer below ``buf_8`` is slower at
+       an SRAM pin (``buf_4`` 0.162 against 0.132 ns), so the sizing can
+       only lower a lead, and the flow prints the leads without judging
+       them.
+     - The plan gives the measured moves and states that the sizing only
+       lowers a lead. The leads are judged on sign-off's parasitics by the
+       clock report, which fails a lead outside its window. The run records
+       give each SRAM's lead; the read slack itself is sign-off's setup
+       check, which times the earliest register.
+     - The clock report of every CI and release run, and the SRAM read
+       classes of ``make timing-paths``.
+   * - X3
+     - major
+     - The agreement of 0.01 ns had no cause, method or report. The ECO
+       stage extracted once at nominal RC for both corners, with the
+       database's 2-ohm via cuts, so on C8 the slow mean insertion delay
+       read 0.108 ns early. The new cells of the ECO stage are timed on
+       estimates until the next extraction.
+     - The causes and their figures are in the plan. The ECO stage extracts
+       each corner as sign-off does (LEF cut resistance, capacitance x1.12
+       and x0.88, OpenRCX in a session of its own) and runs twice, so that
+       the second pass times the first pass's cells on extracted routes.
+       ``make correlate`` compares the clock trees on the ECO stage's last
+       extraction with sign-off's and fails beyond 0.01 ns.
+     - ``make correlate`` for A, B and C in CI, ``make correlate-bad``
+       (the fast file at the slow corner must fail), and its failure on the
+       old extraction (slow mean -0.108 ns) in the run record.
+   * - X4
+     - major
+     - The chain rounds and the new settings are inputs of revision C's
+       clock-tree and global-route stages, so C's layout changes, and the
+       single window of 1.00 to 1.30 ns would have judged C's 1024x32
+       against the wrong limits (C8's leads reach 1.49 ns).
+     - Each macro is judged against its own window in the flow, as in the
+       clock report. Revision C is laid out again and signed off with
+       ``--record``, with its skew, ``fs_clk`` and lead targets judged.
+     - C's whole sign-off with ``--record``, its clock report and
+       ``make correlate``, and the release run.
+   * - X5
+     - major
+     - A sizing step judges each buffer at one register below it and never
+       the spread of the clock. In B's first layout one sizing step spread
+       ``fs_clk`` from 0.021 to 0.050 ns at global route, and A's first
+       layout reached 0.067 ns at sign-off (target 0.04 ns). The spare
+       flip-flops counted in the step but not in the report.
+     - A sizing or padding step that widens the spread of the clock's
+       registers is taken back whole. The spare flip-flops are left out of
+       the aim and the spread.
+     - The clock report's ``fs_clk`` line for A, B and C, and the tree
+       step's lines in the global-route and ECO logs.
+   * - X6
+     - moderate
+     - ``make signoff`` left the targets of A and B at 'report', CI ran no
+       clock report, and a report without sign-off's parasitics extracted
+       at nominal RC and judged on that.
+     - ``make signoff`` and CI judge the clock targets of all three
+       revisions, CI on its layout groups' parasitics. A judging report
+       fails without sign-off's parasitics newer than the layout.
+     - ``make clock-report-bad``, which must fail without them, and the CI
+       and release logs.
+   * - X7
+     - moderate
+     - Later, padded arrivals change hold at the fast corner (scan links,
+       SRAM inputs, port budgets from the registers' mean), and the ECO
+       stage repaired hold on the nominal extraction.
+     - The ECO stage's hold repair sees the fast corner at minimum RC, as
+       sign-off does. The run records count hold buffers against A34 and
+       B34 and give hold by corner and mode.
+     - Sign-off's slack group at both corners in both modes, and the
+       before-and-after tables.
+   * - X8
+     - moderate
+     - Nothing showed that the new layouts keep release 3.0's netlist,
+       placement of the logic, macros, pins, grid and spares.
+     - The placement stage does not run again (its stamp holds the sums of
+       its inputs, which are unchanged), and sign-off's equiv compares the
+       final netlist with release 3.0's synthesized netlist. The run record
+       counts the cells that the clock steps and the repairs added or
+       resized, by kind.
+     - Sign-off's equiv, macros, grid and placement groups, the pins check
+       against release 1.1 in CI, and the before-and-after tables.
+   * - X9
+     - minor
+     - The power estimate covered 16.4 of A34's 17.8 mW of clock network and
+       gave B no parts, with margins of about the size of revision C's
+       estimate error.
+     - The measured power by part replaces the estimate in the run record,
+       against A34 and B34.
+     - Sign-off's power group with ``flow/scripts/power_breakdown.py``.
+   * - X10
+     - moderate
+     - The plan left out the hand-off views, whose insertion delays change,
+       and the per-corner parasitics that the release asks for.
+     - The views are written again from the new layouts, their corner files
+       from the per-corner extraction, and the integration notes give the
+       new insertion delays at each corner.
+     - ``make handoff handoff-bad`` for A, B and C.
+   * - X11
+     - minor
+     - The plan counted 16 SRAMs on the macro trunk's side buffers where
+       there are 20, showed no chain step in the ECO stage, and did not
+       schedule the kit's whole DRC deck on the new GDS.
+     - The count and the stage table are corrected, and the kit's deck runs
+       on the new A and B files.
+     - The kit DRC record of the new layouts.

@@ -573,42 +573,83 @@ Clock tree         Tree builder below the taps, tap balance, SRAM chains on
 Global route       Tap balance and SRAM chains on the global routes, the
                    tree step for ``core_clk`` and then ``fs_clk``, the SRAM
                    chains again, then hold and setup repair
-ECO                Tap centring and the tree step on the extracted routes,
-                   then the repairs
+ECO, twice         Each corner extracted as sign-off extracts it, tap
+                   centring, the tree step and the SRAM chains on those
+                   parasitics, then the repairs and the routing of the
+                   changed nets
 =================  ==========================================================
+
+A sizing or padding step that widens the spread of a clock's registers is
+taken back whole, since each buffer is judged at one register below it
+and a change can move registers that it was not judged at (``fs_clk`` of
+B's first layout spread from 0.021 to 0.054 ns in one sizing step). The
+spare flip-flops set neither the aim nor the spread.
 
 The tree step aims every register at the 99.5th percentile of the register
 arrivals, so the mean arrival moves later and towards the aim. In A34 the
 mean lies 0.09 ns below the maximum (2.185 against 2.276 ns). An SRAM's
 aim is the mean arrival at its own read-data registers less 1.10 ns, so
-every aim moves with the registers, by 0.03 to 0.06 ns at global route.
-The SRAM chains are therefore set again after the tree step, on the global
-routes, and the ECO stage's pads, which move late leaves only where the
-extracted routes made them early, shift the registers' mean by no more
-than the pad threshold (0.03 ns).
+every aim moves with the registers, by 0.01 to 0.11 ns at global route in
+A's first layout with the step. The SRAM chains are therefore set again
+after the tree step, on the global routes, and again in the ECO stage
+after its own tree step, since one pad there moves a subtree of read-data
+registers by 0.09 to 0.17 ns.
 
 The 512x32 and 64x64 window of 1.00 to 1.30 ns is narrower below the aim
 (0.10 ns) than above it (0.20 ns). A chain buffer moves a pin by about
 0.10 ns, but the first buffer on a long trunk branch, where the pin's slew
 was slow, moves it by up to 0.3 ns. The 16 line stores of the outer and
-centre rows hang on the four side buffers of the macro trunk (six SRAMs on
-each west side, four on each east side), so a change of one chain loads the
-branch of its neighbours. The chains are therefore set in rounds. Each
+centre rows and the four coefficient SRAMs hang on the four side buffers
+of the macro trunk (six SRAMs on each west side, four on each east side),
+so a change of one chain loads the branch of its neighbours. The chains are therefore set in rounds. Each
 round measures every SRAM's distance from its aim as a fraction of the
 window's side that it falls on, changes by one buffer each chain that lies
 more than half a side away, routes the changed nets again and measures
 again. A chain that would return to the length of the round before keeps
 the nearer of the two. The buffer that drives the SRAM is then sized from
 ``sg13g2_buf_8`` down to ``buf_1`` where that brings the lead nearer the
-aim, within a slow-corner slew of 0.2 ns at the pin. Each lead should then
-lie within half a side of the aim on the global routes (1.05 to 1.20 ns),
-and the clock report judges the leads on sign-off's parasitics.
+aim, within a slow-corner slew of 0.2 ns at the pin. Every smaller buffer
+is slower there than ``buf_8``, so the sizing can only lower a lead. Each
+lead should then lie within half a side of the aim (1.05 to 1.20 ns), and
+the clock report judges the leads on sign-off's parasitics. The 1024x32
+of revision C is judged against its own window of 0.85 to 3.10 ns.
 
 The flow's figures must agree with sign-off's, because the ECO stage sizes
 and pads the tree on its own extraction and a difference between the two
-lands directly in the skew. The flow's slow-corner ``core_clk`` skew and
-mean insertion delay must lie within 0.01 ns of sign-off's on the same
-layout, and each run record gives both.
+lands directly in the skew. On C8's layout the ECO stage's extraction put
+the slow-corner ``core_clk`` mean insertion delay 0.108 ns early, and each
+register 0.088 to 0.143 ns early, so that a tree balanced on it spreads by
+up to 0.055 ns more at sign-off. Three causes add up:
+
+* The layout database holds the platform's estimate of 2 ohms a via cut,
+  and the router's extraction takes it. The technology LEF and sign-off's
+  extraction give 20 ohms on Via1 to Via4. Summed over the nets, the
+  flow's resistance was 0.24 of sign-off's.
+* One nominal extraction served both corners. Sign-off's corner files hold
+  its nominal extraction with capacitance scaled by 1.12 at the slow corner
+  (maximum RC) and 0.88 at the fast corner (minimum RC), and resistance
+  unscaled.
+* The router's own extraction reads about 0.1 fF a pin more than OpenRCX,
+  which sign-off runs (slow mean still 0.011 ns late with the other two
+  causes mended).
+
+The ECO stage therefore extracts the routed layout in an OpenROAD session
+of its own with the LEF's cut resistances, once for each corner, and times
+each corner on its own file. On C8's layout these files equal sign-off's
+but for their date. ``make correlate`` compares the clock trees on the ECO
+stage's last extraction with sign-off's on the final layout and fails where
+the mean insertion delay or the skew of a clock differs by more than
+0.01 ns at either corner. Each run record gives both figures.
+
+The hold repair of the ECO stage now sees the fast corner at minimum RC,
+as sign-off does. The later register arrivals move the port budgets, which
+count from the registers' mean arrival, and the SRAM input hold, which the
+lead covers. Sign-off's slack group judges both corners in both modes, and
+the run records give the hold buffers against A34's and B34's.
+
+The hand-off views are written again from the new layouts. Their corner
+parasitics come from the same per-corner extraction, and the integration
+notes give the new insertion delays at each corner.
 
 The step gave revision C's clock network 16.53 mW (C8) against A34's
 17.82 mW, with 904 more registers. By part, C8's leaf buffers drew 2.2 uW
