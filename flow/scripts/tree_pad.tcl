@@ -77,6 +77,29 @@ proc measure_below {inst} {
   return $latest
 }
 
+# Arrival of every register below the roots, by clock pin
+proc register_arrivals {} {
+  set arrivals {}
+  foreach root $::roots {
+    foreach register [registers_below [[cell_output $root] getNet]] {
+      if {![string match spare_* $register]} {
+        dict set arrivals $register [tree_arrival [get_pins $register]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Take back one change of a step
+proc take_back {change} {
+  lassign $change kind cell other
+  if {$kind eq "size"} {
+    $cell swapMaster $other
+  } else {
+    remove_pad $cell $other
+  }
+}
+
 # Every register arrival below the roots
 proc all_arrivals {} {
   set arrivals {}
@@ -313,7 +336,9 @@ proc balance_tree {clock roots} {
   set aim [lindex $arrivals [expr {int($::pad_aim_rank * ([llength $arrivals] - 1))}]]
   puts [format "Tree pad, %s: %d registers from %.3f to %.3f ns, aim %.3f" $clock [llength $arrivals] \
     [lindex $arrivals 0] [lindex $arrivals end] $aim]
-  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  set spread [expr {$high - $low}]
   foreach step {size pad size} {
     set ::latest {}
     set ::step_changes {}
@@ -345,29 +370,47 @@ proc balance_tree {clock roots} {
     puts [format "Tree pad, %s, %s: %s, registers from %.3f to %.3f ns" $clock $step $done \
       [lindex $arrivals 0] [lindex $arrivals end]]
 
-    # Take back a step that widened the spread, the pads' own delays
-    # having been measured elsewhere in the tree
+    # Take back the changes above registers that the step moved out of the
+    # range before it, since a pad's delay comes from other subtrees and a
+    # change also loads its siblings. Where the spread is still wider after
+    # three rounds, the whole step is taken back.
     set widened [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-    if {$widened > $spread + 0.001} {
+    for {set round 0} {$round < 4 && $widened > $spread + 0.001} {incr round} {
+      set changes [lreverse $::step_changes]
+      if {$round < 3} {
+        set outside {}
+        dict for {register at} [register_arrivals] {
+          if {$at > $high + 0.001 || $at < $low - 0.001} {
+            dict set outside $register 1
+          }
+        }
+        set changes [lmap change $changes {
+          set below [registers_below [[cell_output [lindex $change 1]] getNet]]
+          expr {[llength [lmap register $below {expr {[dict exists $outside $register] ? 1 : [continue]}}]] ? $change : [continue]}
+        }]
+      }
+      if {![llength $changes]} {
+        set changes [lreverse $::step_changes]
+        set round 3
+      }
       if {!$::in_eco} {
         begin_change
       }
-      foreach change [lreverse $::step_changes] {
-        lassign $change kind cell other
-        if {$kind eq "size"} {
-          $cell swapMaster $other
-        } else {
-          remove_pad $cell $other
-        }
+      foreach change $changes {
+        take_back $change
+        set ::step_changes [lsearch -all -inline -not -exact $::step_changes $change]
       }
       if {!$::in_eco} {
         end_change
       }
       set arrivals [all_arrivals]
-      puts [format "Tree pad, %s, %s taken back: spread %.3f ns against %.3f, registers from %.3f to %.3f ns" \
-        $clock $step $widened $spread [lindex $arrivals 0] [lindex $arrivals end]]
+      puts [format "Tree pad, %s, %s: %d changes taken back, spread %.3f ns against %.3f, registers from %.3f to %.3f ns" \
+        $clock $step [llength $changes] $widened $spread [lindex $arrivals 0] [lindex $arrivals end]]
+      set widened [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
     }
-    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    set low [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    set spread [expr {$high - $low}]
   }
 }
 
