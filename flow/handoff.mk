@@ -1,6 +1,7 @@
 # Hand-off views of a revision
 
 HANDOFF_INPUT ?= $(REV_DIR)/final/scr_top.odb
+HANDOFF_DEF ?= $(HANDOFF_INPUT:.odb=.def)
 HANDOFF_GDS ?= $(REV_DIR)/final/scr_top.gds
 HANDOFF_DIR ?= $(REV_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -20,13 +21,15 @@ HANDOFF_UNLOADED_b := 656
 HANDOFF_UNLOADED_c := 640
 HANDOFF_UNLOADED := $(HANDOFF_UNLOADED_$(REV))
 
-# The platform's extraction rules hold one model, the nominal one. Each
-# timing corner takes its RC corner by the spread of the kit's own maximum
-# and minimum rules against its nominal ones: sign-off times the slow corner
-# at maximum RC and the fast corner at minimum RC.
-HANDOFF_RC_slow := max
-HANDOFF_RC_fast := min
-HANDOFF_RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$(1).magic.rules
+# Sign-off's parasitics of each corner, from its latest run of this
+# revision, by make signoff or by CI. The views are timed against them.
+HANDOFF_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
+HANDOFF_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
+handoff_signoff_runs := $(wildcard $(foreach run,scr_$(REV) ci_layout_$(REV),build/signoff/$(run)/parasitics/$(HANDOFF_SIGNOFF_SPEF_slow)))
+ifndef HANDOFF_SIGNOFF
+HANDOFF_SIGNOFF := $(patsubst %/parasitics/$(HANDOFF_SIGNOFF_SPEF_slow),%,$(firstword $(if $(handoff_signoff_runs),$(shell ls -t $(handoff_signoff_runs)))))
+endif
+handoff_signoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_SPEF_$(1))
 
 # The hand-off constraints give the flow's port slacks to within 5 ps. The
 # timing views give the flat block's boundary to within the second limit.
@@ -40,27 +43,29 @@ HANDOFF_ANTENNA_RATIO := $(shell awk '/^LAYER/ { layer = $$2 } /TYPE[ \t]+ROUTIN
 
 # The layout and checkout that the constraints are made from
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
-HANDOFF_MADE_FROM := the release 4.0 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
+HANDOFF_MADE_FROM := the release 4.1 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
 
 handoff_case = $(if $(filter shift,$(1)),shift_)$(2)
 handoff_view = $(HANDOFF_DIR)/scr_top_$(call handoff_case,$(1),$(2)).lib
 handoff_sdc = $(HANDOFF_DIR)/scr_top_$(1)_$(2).sdc
 handoff_pairs := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 
-HANDOFF_LAYOUT := $(HANDOFF_DIR)/scr_top.v $(HANDOFF_WORK)/scr_top_nominal.spef $(HANDOFF_WORK)/scr_top_written.lef
+HANDOFF_LAYOUT := $(HANDOFF_DIR)/scr_top.v $(HANDOFF_WORK)/scr_top_written.lef
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scr_top_$(corner).spef)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner))))
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner))))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/scr_top.gds $(HANDOFF_DIR)/scr_top.lef $(HANDOFF_DIR)/scr_top.v $(HANDOFF_SPEF) $(HANDOFF_TIMING) $(HANDOFF_SDC)
-HANDOFF_CHECKS := $(HANDOFF_WORK)/check.txt $(foreach pair,$(handoff_pairs),$(HANDOFF_WORK)/$(pair)/constraints.txt $(HANDOFF_WORK)/$(pair)/boundary.txt)
+HANDOFF_CHECKS := $(HANDOFF_WORK)/check.txt $(foreach pair,$(handoff_pairs),$(HANDOFF_WORK)/$(pair)/constraints.txt \
+  $(HANDOFF_WORK)/$(pair)/boundary.txt $(HANDOFF_WORK)/$(pair)/signoff.txt)
 
 handoff_timer = sta -no_splash -exit -threads $(THREADS)
+handoff_extractor = openroad -no_splash -exit -threads $(THREADS)
 
 # Run a step with its log, and show the log's end if it fails: $(call logged,LOG,COMMAND)
 logged = { $(2); } > $(1) 2>&1 || { tail -20 $(1); echo "FAIL: see $(1)"; exit 1; }
 
 .PHONY: handoff handoff-bad handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-antenna-bad \
-  handoff-boundary-bad handoff-rc-compare
+  handoff-boundary-bad handoff-signoff-bad handoff-rc-compare
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "Hand-off views of revision $(REV) in $(HANDOFF_DIR):"
@@ -75,11 +80,10 @@ $(HANDOFF_DIR)/scr_top.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Write the netlist, the written abstract and the nominal parasitics
+# Write the netlist and the written abstract
 $(HANDOFF_LAYOUT) &: $(HANDOFF_INPUT) flow/scripts/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NOMINAL_SPEF=$(HANDOFF_WORK)/scr_top_nominal.spef \
-	  HANDOFF_WRITTEN_LEF=$(HANDOFF_WORK)/scr_top_written.lef \
+	HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WRITTEN_LEF=$(HANDOFF_WORK)/scr_top_written.lef \
 	  $(call lay_out_script,flow/scripts/handoff_layout.tcl) 2>&1 | tee $(HANDOFF_WORK)/layout.log
 
 # Put the antenna data of the final layout on the abstract's signal pins
@@ -89,12 +93,15 @@ $(HANDOFF_DIR)/scr_top.lef $(HANDOFF_WORK)/antenna.txt &: $(HANDOFF_INPUT) $(HAN
 	  HANDOFF_ANTENNA_RATIO=$(HANDOFF_ANTENNA_RATIO) HANDOFF_ANTENNA_REPORT=$(HANDOFF_WORK)/antenna.txt \
 	  $(call lay_out_script,flow/scripts/handoff_antenna.tcl) 2>&1 | tee $(HANDOFF_WORK)/antenna.log
 
-# Scale the nominal parasitics to each corner's RC
-$(HANDOFF_DIR)/scr_top_%.spef: $(HANDOFF_WORK)/scr_top_nominal.spef flow/scripts/handoff_rc.tcl
-	@echo "Writing the parasitics of the $* corner at $(HANDOFF_RC_$*) RC"
-	@$(call logged,$(HANDOFF_WORK)/rc_$*.log,HANDOFF_RC_CORNER=$(HANDOFF_RC_$*) tclsh flow/scripts/handoff_rc.tcl \
-	  $(call HANDOFF_RC_RULES,nom) $(call HANDOFF_RC_RULES,$(HANDOFF_RC_$*)) $< $@)
-	@cat $(HANDOFF_WORK)/rc_$*.log
+# Extract each corner's parasitics from the layout's DEF, as the ECO stage
+# does: sign-off's maximum RC for the slow corner, its minimum RC for the
+# fast one
+$(HANDOFF_SPEF) &: $(HANDOFF_DEF) flow/scripts/extract_corners.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Extracting the parasitics of each corner from $(HANDOFF_DEF)"
+	@$(call logged,$(HANDOFF_WORK)/extract.log,CORNERS="$(HANDOFF_CORNERS)" EXTRACT_DEF=$(HANDOFF_DEF) \
+	  EXTRACT_PREFIX=$(HANDOFF_DIR)/scr_top $(handoff_extractor) flow/scripts/extract_corners.tcl)
+	@grep "^Extracting\|^Wrote" $(HANDOFF_WORK)/extract.log
 
 # Constraints, timing view and checks of one mode and corner:
 # $(call handoff_mode_corner,MODE,CORNER)
@@ -151,10 +158,30 @@ $(HANDOFF_WORK)/$(1)_$(2)/boundary.txt: $(HANDOFF_WORK)/$(1)_$(2)/flat.slacks $(
     flow/scripts/handoff_compare.tcl
 	tclsh flow/scripts/handoff_compare.tcl groups "boundary $(1) $(2)" $(HANDOFF_BOUNDARY_LIMIT) \
 	  $(HANDOFF_WORK)/$(1)_$(2)/flat.slacks $(HANDOFF_WORK)/$(1)_$(2)/view.slacks $$@
+
+# The timing view against the flat block with sign-off's parasitics
+$(HANDOFF_WORK)/$(1)_$(2)/signoff.slacks: $(HANDOFF_WORK)/$(1)_$(2)/boundary.sdc $(HANDOFF_DIR)/scr_top.v \
+    $(wildcard $(call handoff_signoff_spef,$(2))) flow/scripts/handoff_timing.tcl
+	@$$(call need_signoff,$(2))
+	@echo "Timing the flat block at the boundary with sign-off's parasitics, $(1) mode, $(2) corner"
+	@$$(call logged,$(HANDOFF_WORK)/$(1)_$(2)/signoff.log,$$(call handoff_flat,$(2),$$<,$$@,$(call handoff_signoff_spef,$(2))))
+
+$(HANDOFF_WORK)/$(1)_$(2)/signoff.txt: $(HANDOFF_WORK)/$(1)_$(2)/signoff.slacks $(HANDOFF_WORK)/$(1)_$(2)/view.slacks \
+    flow/scripts/handoff_compare.tcl
+	tclsh flow/scripts/handoff_compare.tcl groups "signoff $(1) $(2)" $(HANDOFF_BOUNDARY_LIMIT) \
+	  $(HANDOFF_WORK)/$(1)_$(2)/signoff.slacks $(HANDOFF_WORK)/$(1)_$(2)/view.slacks $$@
 endef
 
-# Time the flat block with an SDC: $(call handoff_flat,CORNER,SDC,SLACKS)
-handoff_flat = HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_NETLIST=$(HANDOFF_DIR)/scr_top.v HANDOFF_SPEF=$(HANDOFF_DIR)/scr_top_$(1).spef \
+# Stop where sign-off's parasitics of a corner are missing or older than
+# the layout: $(call need_signoff,CORNER)
+need_signoff = test -n "$(HANDOFF_SIGNOFF)" -a -s "$(call handoff_signoff_spef,$(1))" \
+    || { echo "FAIL: no sign-off parasitics of revision $(REV); run sign-off or give HANDOFF_SIGNOFF, its run folder"; exit 1; }; \
+  test "$(call handoff_signoff_spef,$(1))" -nt $(HANDOFF_DEF) \
+    || { echo "FAIL: $(call handoff_signoff_spef,$(1)) is older than $(HANDOFF_DEF)"; exit 1; }
+
+# Time the flat block with an SDC, with the hand-off parasitics of the
+# corner unless others are given: $(call handoff_flat,CORNER,SDC,SLACKS[,SPEF])
+handoff_flat = HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_NETLIST=$(HANDOFF_DIR)/scr_top.v HANDOFF_SPEF=$(or $(4),$(HANDOFF_DIR)/scr_top_$(1).spef) \
   HANDOFF_TIMED_SDC=$(2) HANDOFF_SLACKS=$(3) $(handoff_timer) flow/scripts/handoff_timing.tcl
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_corner,$(mode),$(corner)))))
@@ -171,7 +198,8 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_PORT_TABLE) flow/scripts/h
 	  status=$$?; grep "^PASS\|^FAIL\|^worst\|^Netlist\|^HANDOFF" $(HANDOFF_WORK)/check.log | tee $@; exit $$status
 
 # Each check of the hand-off, seen to refuse a bad input
-handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-antenna-bad handoff-boundary-bad
+handoff-bad: handoff-abstract-bad handoff-constraints-bad handoff-order-bad handoff-antenna-bad handoff-boundary-bad \
+  handoff-signoff-bad
 
 # Run a check that must fail, and find the sign of its fault in the log:
 # $(call refused,COMMAND,LOG,PATTERN,WHAT)
@@ -218,12 +246,19 @@ handoff-boundary-bad: $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func
 	  $(HANDOFF_WORK)/func_slow/flat.slacks $(HANDOFF_WORK)/func_fast/view.slacks \
 	  $(HANDOFF_WORK)/bad/boundary.txt,$(HANDOFF_WORK)/bad/boundary.log,^FAIL boundary,the fast view against the slow block)
 
+# The comparison with sign-off's slow-corner slacks of the slow function
+# block timed with the fast corner's parasitics, as a view written from the
+# wrong extraction would be
+handoff-signoff-bad: $(HANDOFF_WORK)/func_slow/signoff.slacks $(HANDOFF_WORK)/func_slow/boundary.sdc $(HANDOFF_DIR)/scr_top_fast.spef
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@$(call logged,$(HANDOFF_WORK)/bad/fast_rc.log,\
+	  $(call handoff_flat,slow,$(HANDOFF_WORK)/func_slow/boundary.sdc,$(HANDOFF_WORK)/bad/fast_rc.slacks,$(HANDOFF_DIR)/scr_top_fast.spef))
+	@$(call refused,tclsh flow/scripts/handoff_compare.tcl groups "signoff func slow" $(HANDOFF_BOUNDARY_LIMIT) \
+	  $(HANDOFF_WORK)/func_slow/signoff.slacks $(HANDOFF_WORK)/bad/fast_rc.slacks \
+	  $(HANDOFF_WORK)/bad/signoff.txt,$(HANDOFF_WORK)/bad/signoff.log,^FAIL signoff,the slow corner timed with the fast corner's parasitics)
+
 # Each corner's parasitics against sign-off's, when its folder is there
-HANDOFF_SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
-HANDOFF_SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
 handoff-rc-compare: $(HANDOFF_SPEF)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  case $$corner in slow) theirs=$(HANDOFF_SIGNOFF_SPEF_slow);; fast) theirs=$(HANDOFF_SIGNOFF_SPEF_fast);; esac; \
-	  tclsh tests/handoff/compare_parasitics.tcl $(HANDOFF_DIR)/scr_top_$$corner.spef \
-	    build/signoff/scr_$(REV)/parasitics/$$theirs $(HANDOFF_WORK)/rc_compare_$$corner.txt || exit 1; \
-	done
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call need_signoff,$(corner)) && \
+	  tclsh tests/handoff/compare_parasitics.tcl $(HANDOFF_DIR)/scr_top_$(corner).spef \
+	    $(call handoff_signoff_spef,$(corner)) $(HANDOFF_WORK)/rc_compare_$(corner).txt &&) true

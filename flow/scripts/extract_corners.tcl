@@ -1,8 +1,8 @@
 # Parasitics of each timing corner
 
-# RC corner and capacitance factor of each timing corner. Resistance
-# stays as extracted at every corner, as in sign-off's timing.
-# Factors: sign-off's corner SPEFs hold its nominal extraction with C_UNIT 1.12 PF (slow, max RC) and 0.88 PF (fast, min RC), R_UNIT 1 OHM.
+# RC corner and capacitance factor of each timing corner. Resistance stays
+# as extracted at every corner, as in sign-off's timing.
+# Factors: sign-off's corner SPEFs are its nominal extraction with C_UNIT 1.12 PF (slow, max RC) and 0.88 PF (fast, min RC), R_UNIT 1 OHM.
 set rc_corners {slow {max 1.12} fast {min 0.88}}
 set extract_script [file normalize [info script]]
 
@@ -39,6 +39,7 @@ proc extract_corners {prefix} {
   set ::env(EXTRACT_DEF) $def
   set ::env(EXTRACT_PREFIX) $prefix
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  puts "Extracting [file tail $def] in OpenROAD, log in $prefix.extract.log"
   set failed [catch {exec $openroad -no_splash -exit -threads [ord::thread_count] $::extract_script >& $prefix.extract.log}]
   unset ::env(EXTRACT_DEF) ::env(EXTRACT_PREFIX)
   if {$failed} {
