@@ -50,6 +50,7 @@ global_connect
 # Size and pad the tree again on the extracted routes, then set the SRAM
 # chains on the registers' new arrivals
 set ::clock_nets_changed {}
+incr ::eco_pass
 if {$::env(ECO_TREE_SIZING)} {
   set tree_size_only 1
   source $here/tree_pad.tcl

@@ -103,15 +103,18 @@ proc lead_cost {inst at} {
   expr {($::lead - $lead) / ($::lead - $low)}
 }
 
-# Set the chains in rounds. On the extracted routes of the ECO stage, the
-# ECO stage itself places and routes the changed cells, so the rounds time
-# the new chain nets by estimate. A chain whose SRAM lies more than half a side
+# Set the chains in rounds. On the extracted routes of the ECO stage a
+# changed chain is timed on an estimate of its trunk net until the stage
+# has routed it, which put two leads of B 0.11 ns off, so each pass there
+# changes chains once and the last pass only those outside their window. A chain whose SRAM lies more than half a side
 # of the window from its aim gains or loses one buffer. Once a chain would
 # go back to the length of the round before, it settles on the nearer of
 # the two as measured in adjacent rounds.
 set previous [dict create]
 set settled [dict create]
-for {set round 0} {$round < ($in_eco ? 3 : 10)} {incr round} {
+set eco_pass [expr {$in_eco ? $::eco_pass : 0}]
+set move_above [expr {$eco_pass > 1 ? 1.0 : 0.5}]
+for {set round 0} {$round < ($in_eco ? 1 : 10)} {incr round} {
   set changed 0
   set worst 0.0
   if {!$in_eco} {
@@ -130,7 +133,7 @@ for {set round 0} {$round < ($in_eco ? 3 : 10)} {incr round} {
     set at [clock_arrival [get_pins $name/A_CLK]]
     set cost [lead_cost $inst $at]
     set worst [expr {max($worst, $cost)}]
-    if {[dict exists $settled $name] || $cost <= 0.5} {
+    if {[dict exists $settled $name] || $cost <= $move_above} {
       continue
     }
     set step [expr {$at < [sram_aim $inst] ? 1 : -1}]

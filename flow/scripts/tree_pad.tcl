@@ -308,7 +308,12 @@ proc size_towards {inst pin aim masters} {
 proc size_subtree {inst aim} {
   set net [[cell_output $inst] getNet]
   set children [tree_cells_on $net]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_pad_* [$inst getName]]} {
+  if {$::in_eco && [string match clock_pad_* [$inst getName]]} {
+    lassign [dict get $::latest [$inst getName]] late pin
+    if {$late >= 0} {
+      incr ::resized [size_towards $inst $pin $aim $::pad_masters]
+    }
+  } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_pad_* [$inst getName]]} {
     lassign [dict get $::latest [$inst getName]] late pin
     set leaf [llength [registers_on $net]]
     if {$late >= 0 && ($leaf || [tree_arrival $pin] < $aim)} {
@@ -321,8 +326,11 @@ proc size_subtree {inst aim} {
 }
 
 # Size the tree, pad what is still early, then size the leaves again. On
-# the extracted routes of the ECO stage, the ECO stage itself places and
-# routes the changed cells.
+# the extracted routes of the ECO stage the tree is only sized, the pads
+# among its buffers, since a new pad's nets are timed without wires until
+# the ECO stage has routed them, which made the pads of A's and B's ECO
+# stages 0.02 to 0.03 ns slower after routing than when they were chosen.
+# The ECO stage itself places and routes the changed cells.
 set leaf_masters [lmap cell $::env(CLOCK_LEAF_BUFFERS) {[ord::get_db] findMaster $cell}]
 set node_masters [lmap cell $::env(CLOCK_NODE_BUFFERS) {[ord::get_db] findMaster $cell}]
 set leaf_slew $::env(CLOCK_LEAF_MAX_SLEW)
@@ -339,7 +347,7 @@ proc balance_tree {clock roots} {
   set low [lindex $arrivals 0]
   set high [lindex $arrivals end]
   set spread [expr {$high - $low}]
-  foreach step {size pad size} {
+  foreach step [expr {$::in_eco ? {size size} : {size pad size}}] {
     set ::latest {}
     set ::step_changes {}
     foreach root $roots {
