@@ -30,7 +30,7 @@ def table(header, rows):
 
 
 def layout_counts(path):
-    counts = {"flip-flops": 0, "clock buffers": 0, "hold buffers": 0, "clock gates": 0}
+    counts = {"flip-flops": 0, "clock buffers": 0, "of which tree pads": 0, "hold buffers": 0, "clock gates": 0}
     in_components = False
     with open(path) as handle:
         for line in handle:
@@ -53,6 +53,8 @@ def layout_counts(path):
                 counts["clock gates"] += 1
             elif name.startswith(("clkbuf", "clock_")):
                 counts["clock buffers"] += 1
+                if name.startswith("clock_pad_"):
+                    counts["of which tree pads"] += 1
             elif name.startswith("hold"):
                 counts["hold buffers"] += 1
     return counts
@@ -65,7 +67,9 @@ def clock_figures(path):
     if not match:
         sys.exit(f"{path}: no slow core_clk register line")
     figures["core_clk skew (ns)"] = match.group(4)
+    figures["core_clk insertion, min (ns)"] = match.group(1)
     figures["core_clk insertion, mean (ns)"] = match.group(2)
+    figures["core_clk insertion, max (ns)"] = match.group(3)
     match = re.search(r"^slow fs_clk registers: .* skew ([\d.]+)", text, re.M)
     figures["fs_clk skew (ns)"] = match.group(1) if match else "-"
     leads = [float(value) for value in re.findall(r"^slow SRAM \S+: clock [\d.]+ ns, \d+ read-data registers at [\d.]+ ns mean, lead ([-\d.]+) ns", text, re.M)]
@@ -92,6 +96,18 @@ def class_slacks(folder):
     return slacks
 
 
+def hold_slacks(report):
+    slacks = {}
+    for item in report["checks"].get("slack", {}).get("items", []):
+        check, mode, corner = item["name"].split("/")
+        if ("hold" in check or check == "removal") and corner.startswith("fast"):
+            match = re.match(r"([-\d.]+) ns", item["text"])
+            if not match:
+                sys.exit(f"unreadable slack item {item['name']}: {item['text']}")
+            slacks[f"Hold, {check.replace('_', ' ')}, {mode} mode, fast (ns)"] = f"{float(match.group(1)):+.3f}"
+    return slacks
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
@@ -99,7 +115,8 @@ def main():
     columns = []
     for label, folder in releases:
         folder = Path(folder)
-        figures = json.loads((folder / "report.json").read_text())["figures"]
+        report = json.loads((folder / "report.json").read_text())
+        figures = report["figures"]
         column = {
             "Cells (placed)": f"{figures['placed_cells']:,}",
             "Cell area (um2)": f"{figures['cell_area_um2']:,.0f}",
@@ -112,6 +129,7 @@ def main():
             column[name.replace("Power, total", "Power, total")] = f"{figures[key]:.2f}"
         for name, (worst, failing) in class_slacks(folder).items():
             column[f"Setup at 6.666 ns, {name} (ns)"] = f"{float(worst):+.3f} ({failing} failing)" if worst != "-" else "-"
+        column.update(hold_slacks(report))
         columns.append(column)
     keys = list(dict.fromkeys(key for column in columns for key in column))
     rows = [[key] + [column.get(key, "-") for column in columns] for key in keys]
