@@ -325,12 +325,13 @@ proc size_subtree {inst aim} {
   }
 }
 
-# Size the tree, pad what is still early, then size the leaves again. On
-# the extracted routes of the ECO stage the tree is only sized, the pads
-# among its buffers, since a new pad's nets are timed without wires until
-# the ECO stage has routed them, which made the pads of A's and B's ECO
-# stages 0.02 to 0.03 ns slower after routing than when they were chosen.
-# The ECO stage itself places and routes the changed cells.
+# Size the tree, pad what is still early, then size the leaves again. A
+# new pad's nets are timed without wires until the ECO stage has routed
+# them, which made the pads of A's and B's ECO stages 0.02 to 0.03 ns
+# slower after routing than when they were chosen, so the ECO stage pads
+# only in its first pass, and its later pass sizes the tree, the pads
+# among its buffers, on the routes of the first. The ECO stage itself
+# places and routes the changed cells.
 set leaf_masters [lmap cell $::env(CLOCK_LEAF_BUFFERS) {[ord::get_db] findMaster $cell}]
 set node_masters [lmap cell $::env(CLOCK_NODE_BUFFERS) {[ord::get_db] findMaster $cell}]
 set leaf_slew $::env(CLOCK_LEAF_MAX_SLEW)
@@ -347,7 +348,7 @@ proc balance_tree {clock roots} {
   set low [lindex $arrivals 0]
   set high [lindex $arrivals end]
   set spread [expr {$high - $low}]
-  foreach step [expr {$::in_eco ? {size size} : {size pad size}}] {
+  foreach step [expr {$::in_eco && $::eco_pass > 1 ? {size size} : {size pad size}}] {
     set ::latest {}
     set ::step_changes {}
     foreach root $roots {
