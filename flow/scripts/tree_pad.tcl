@@ -302,9 +302,11 @@ proc size_towards {inst pin aim masters} {
 }
 
 # Size the buffers of a subtree from its root down, each measured at the
-# latest register below it. Only leaves take a larger size, and buffers
-# that drive buffers keep a larger size than leaves, since a weak driver on
-# a tree net moves most between the flow's extraction and sign-off's.
+# latest register below it. Buffers that drive buffers keep a larger size
+# than leaves, since a weak driver on a tree net moves most with its wire.
+# A late buffer that drives buffers may take a larger size too: B's latest
+# registers sat behind gated subtrees whose buf_4 roots no step could
+# speed up.
 proc size_subtree {inst aim} {
   set net [[cell_output $inst] getNet]
   set children [tree_cells_on $net]
@@ -316,7 +318,7 @@ proc size_subtree {inst aim} {
   } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_pad_* [$inst getName]]} {
     lassign [dict get $::latest [$inst getName]] late pin
     set leaf [llength [registers_on $net]]
-    if {$late >= 0 && ($leaf || [tree_arrival $pin] < $aim)} {
+    if {$late >= 0} {
       incr ::resized [size_towards $inst $pin $aim [expr {$leaf && ![llength $children] ? $::leaf_masters : $::node_masters}]]
     }
   }
