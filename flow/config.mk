@@ -90,6 +90,16 @@ export CLOCK_PAD_LEAST := 0.03
 export CLOCK_LEAF_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_NODE_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAF_MAX_SLEW := 0.2
+
+# Late tree buffers that drive buffers may take a larger size in revision
+# B, whose latest registers sit behind gated subtrees with buf_4 and buf_8
+# roots (spread 0.172 ns in B45 without, 0.141 ns in B46 with). In A and C
+# the same sizing made the early side earlier (A45 0.138 against A46
+# 0.159 ns, C44 0.133 against C45 0.158 ns).
+CLOCK_NODE_UPSIZE_a := 0
+CLOCK_NODE_UPSIZE_b := 1
+CLOCK_NODE_UPSIZE_c := 0
+export CLOCK_NODE_UPSIZE := $(CLOCK_NODE_UPSIZE_$(REV))
 export ECO_TREE_SIZING := 1
 
 # Timing repair; the slew and load margins cover what extraction adds to

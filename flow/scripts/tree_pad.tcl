@@ -304,21 +304,20 @@ proc size_towards {inst pin aim masters} {
 # Size the buffers of a subtree from its root down, each measured at the
 # latest register below it. Buffers that drive buffers keep a larger size
 # than leaves, since a weak driver on a tree net moves most with its wire.
-# A late buffer that drives buffers may take a larger size too: B's latest
-# registers sat behind gated subtrees whose buf_4 roots no step could
-# speed up.
+# Only leaves take a larger size, unless CLOCK_NODE_UPSIZE lets late
+# buffers that drive buffers do so as well.
 proc size_subtree {inst aim} {
   set net [[cell_output $inst] getNet]
   set children [tree_cells_on $net]
   if {$::in_eco && [string match clock_pad_* [$inst getName]]} {
     lassign [dict get $::latest [$inst getName]] late pin
-    if {$late >= 0} {
+    if {$late >= 0 && ($leaf || $::env(CLOCK_NODE_UPSIZE) || [tree_arrival $pin] < $aim)} {
       incr ::resized [size_towards $inst $pin $aim $::pad_masters]
     }
   } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_pad_* [$inst getName]]} {
     lassign [dict get $::latest [$inst getName]] late pin
     set leaf [llength [registers_on $net]]
-    if {$late >= 0} {
+    if {$late >= 0 && ($leaf || $::env(CLOCK_NODE_UPSIZE) || [tree_arrival $pin] < $aim)} {
       incr ::resized [size_towards $inst $pin $aim [expr {$leaf && ![llength $children] ? $::leaf_masters : $::node_masters}]]
     }
   }
