@@ -412,47 +412,38 @@ inside the block reaches a ratio of 1.0, has none.
 Parasitics
 ~~~~~~~~~~
 
-The platform's extraction rules hold one model, the kit's nominal one, so
-``define_process_corner`` has no maximum or minimum model to choose. The
-block is extracted once with these rules, and each corner's SPEF is the
-nominal one scaled by the spread of the kit's own maximum and minimum rule
-tables against its nominal table (``ihp-sg13g2.max.magic.rules`` and
-``ihp-sg13g2.min.magic.rules`` against ``ihp-sg13g2.nom.magic.rules``). The
-factor of each quantity is the median ratio over all table entries.
+Each corner's SPEF is extracted from the final DEF by OpenRCX with the
+platform's rules, in the same way as sign-off extracts the layout, and
+equals sign-off's parasitics of that corner but for the date. The rules hold
+one model, the nominal one, so the slow corner takes the extracted
+capacitance 12% higher (maximum RC) and the fast corner 12% lower (minimum
+RC), as sign-off's corner files do. Resistance stays nominal at both
+corners, as in sign-off's timing.
 
-======================  =====================  =====================
-Quantity                Slow, maximum RC       Fast, minimum RC
-======================  =====================  =====================
-Resistance              x1.1705                x0.8295
-Ground capacitance      x1.1539                x0.8533
-Coupling capacitance    x1.1050                x0.8958
-======================  =====================  =====================
+====================  ================  ================
+Quantity              Slow, maximum RC  Fast, minimum RC
+====================  ================  ================
+Resistance            x1.00             x1.00
+Ground capacitance    x1.12             x0.88
+Coupling capacitance  x1.12             x0.88
+====================  ================  ================
+
+The kit's own maximum and minimum rules would put resistance 17% higher
+and lower than nominal (the median of their resistance tables against the
+nominal ones, 1.1705 and 0.8295). Neither sign-off nor these files apply
+it, so a chip that times the block at the kit's full RC corners must add
+that spread itself (README, "Known weaknesses").
 
 The extraction takes the cut resistance of the kit's technology LEF, 20 ohms
-a cut on Via1 to Via4, as sign-off does. The final database holds the
-platform's estimate of 2 ohms, which the flow's RC settings put there. With
-it the long nets had a third of sign-off's resistance.
+a cut on Via1 to Via4, as sign-off does. The layout database holds the
+platform's estimate of 2 ohms, which the flow's RC settings put there, so
+the DEF is extracted and not the database.
 
-``make REV=a handoff-rc-compare`` compares each corner's SPEF with the one
-that sign-off extracted, where its run folder is there. The wire delay is
-the Elmore delay from the driver to the farthest load of the five nets of
-the largest capacitance. The table is that of runs A16 and B11 (release
-1.0); it was not run on release 2.0.
-
-========  ======  ===========================  =======================
-Revision  Corner  Total wire capacitance       Wire delay, largest nets
-========  ======  ===========================  =======================
-A         Slow    652.9 pF, 3.3% over 632.1    8% to 13% longer
-A         Fast    506.3 pF, 1.9% over 496.6    19% to 23% shorter
-B         Slow    705.6 pF, 2.9% over 685.8    0% to 13% longer
-B         Fast    547.7 pF, 1.6% over 538.8    19% to 28% shorter
-========  ======  ===========================  =======================
-
-Sign-off scales the capacitance alone (x1.12 and x0.88) and keeps the
-resistance, so the slow SPEF's wires are slower and the fast SPEF's faster
-than sign-off's by about the kit's resistance spread. The port nets' wires
-take under 2 ps in both. The comparison was run against the parasitics of
-the whole sign-off runs of A16 and B11.
+``make REV=x handoff-rc-compare`` compares each corner's SPEF with the one
+that sign-off extracted from the same layout. Up to release 4.0 the files
+scaled one nominal extraction by the kit's rule spread, resistance
+included, and came out 2% to 4% over sign-off's wire capacitance; since
+release 4.1 they equal sign-off's.
 
 Constraints
 ~~~~~~~~~~~
@@ -536,6 +527,14 @@ B         shift  Slow    2.4      3.2       3.2     2.5      2.9   3.3
 B         shift  Fast    1.3      1.2       0.8     0.9      1.3   2.0
 ========  =====  ======  =======  ========  ======  =======  ====  =====
 
+``make handoff`` also times the flat block with sign-off's own parasitics
+of the same layout against the same boundary SDC (``signoff`` lines) and
+fails if a view's port slack differs from it by more than 20 ps. It takes
+them from the latest sign-off run of the revision
+(``build/signoff/scr_x`` or ``build/signoff/ci_layout_x``, or
+``HANDOFF_SIGNOFF=FOLDER``) and fails where there is none or where it is
+older than the layout.
+
 The differences are in ps, and the scan column covers ``scan_in`` and
 ``scan_out``. The largest is 5.9 ps, on the setup of ``fsb_s2n_out[10]`` of
 revision A at the slow corner.
@@ -575,4 +574,6 @@ Target                       Bad input
 ``handoff-order-bad``        A timing view with its pins in the writer's order
 ``handoff-antenna-bad``      An abstract without antenna data on ``s0_axis_tvalid``
 ``handoff-boundary-bad``     The fast function view against the slow flat block
+``handoff-signoff-bad``      The slow flat block timed with the fast corner's
+                             parasitics against sign-off's slow slacks
 ===========================  ======================================================

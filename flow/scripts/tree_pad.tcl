@@ -311,7 +311,7 @@ proc size_subtree {inst aim} {
   set children [tree_cells_on $net]
   if {$::in_eco && [string match clock_pad_* [$inst getName]]} {
     lassign [dict get $::latest [$inst getName]] late pin
-    if {$late >= 0 && ($leaf || $::env(CLOCK_NODE_UPSIZE) || [tree_arrival $pin] < $aim)} {
+    if {$late >= 0} {
       incr ::resized [size_towards $inst $pin $aim $::pad_masters]
     }
   } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_pad_* [$inst getName]]} {
