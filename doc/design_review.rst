@@ -676,8 +676,9 @@ off.
        passes 1.30 ns. The plan bounded the move by the pad threshold of
        0.03 ns, which is only the least gap that gets a pad.
      - The ECO stage sets the chains again after its tree step, on its
-       own extraction, and routes again the trunk nets that a shorter chain
-       changes. The plan's sentence is corrected.
+       own extraction, once in each of its two passes and in the last only
+       where a lead lies outside its window, and routes again the trunk
+       nets that a shorter chain changes. The plan's sentence is corrected.
      - The ECO logs of every layout (lead of each SRAM), the clock report's
        SRAM lines on sign-off's parasitics in CI and at the release, and
        sign-off's setup of the SRAM read paths.
@@ -731,8 +732,10 @@ off.
        layout reached 0.067 ns at sign-off (target 0.04 ns). The spare
        flip-flops counted in the step but not in the report.
      - A sizing or padding step that widens the spread of the clock's
-       registers is taken back whole. The spare flip-flops are left out of
-       the aim and the spread.
+       registers is taken back, first the changes above the registers that
+       it moved out of range, then whole. The spare flip-flops are left out
+       of the aim and the spread, and the clock report gives their spread
+       apart.
      - The clock report's ``fs_clk`` line for A, B and C, and the tree
        step's lines in the global-route and ECO logs.
    * - X6

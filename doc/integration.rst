@@ -93,27 +93,25 @@ each SRAM is clocked 1.0 to 1.3 ns before its read-data registers.
 ``fs_clk`` reaches the two pass-through banks through a tree of its own.
 Balance the chip's clocks to the block's insertion delay below, the mean
 arrival at the registers that the port budgets count from. The figures come
-from the whole sign-off runs of A34 and B34 (release 3.0).
+from the whole sign-off runs of A47, B48 and C46 (release 4.1).
 
 ========  ========  ==============  ==============  ==============
 Revision  Clock     Slow (ns)       Typical (ns)    Fast (ns)
 ========  ========  ==============  ==============  ==============
-A         core_clk  2.185           1.386           0.944
-A         fs_clk    0.854           0.566           0.399
-B         core_clk  2.159           1.371           0.934
-B         fs_clk    0.820           0.537           0.375
-C         core_clk  2.273           1.435           0.975
-C         fs_clk    0.934           0.590           0.394
+A         core_clk  2.267           1.431           0.968
+A         fs_clk    0.842           0.552           0.387
+B         core_clk  2.327           1.469           0.995
+B         fs_clk    0.817           0.535           0.374
+C         core_clk  2.286     1.444      0.981
+C         fs_clk    0.954       0.609        0.411
 ========  ========  ==============  ==============  ==============
 
-The ``core_clk`` insertion delay is about 0.50 ns (A) and 0.34 ns (B)
-longer than in release 2.0 at the slow corner, the delay on the registers'
-trunk that gives the SRAMs their lead. At the slow corner the ``core_clk``
-registers see the clock between 2.080 and 2.276 ns in revision A and
-between 2.084 and 2.273 ns in revision B, so the register skew is 0.197 and
-0.189 ns. Timing slack is +0.187 ns (A) and +0.216 ns (B) for ``core_clk``
-setup at the slow corner and +0.068 and +0.072 ns for hold at the fast
-corner.
+At the slow corner the ``core_clk`` registers see the clock between 2.191
+and 2.329 ns in revision A, between 2.248 and 2.389 ns in revision B and
+between 2.211 and 2.344 ns in revision C, so the register skew is 0.138,
+0.141 and 0.133 ns. Timing slack is +0.187 ns (A), +0.278 ns (B) and
++0.390 ns (C) for ``core_clk`` setup at the slow corner and +0.097, +0.101
+and +0.093 ns for hold at the fast corner.
 
 Power and supplies
 ------------------
@@ -250,6 +248,27 @@ same places of the floorplan, and all of them are free again: the colour
 killer that release 1.1 built from 43 (A) and 45 (B) spares is now logic of
 the RTL. The spare flip-flops' clock arrival lies within the registers'
 range (one of revision A's at its edge) at the slow corner.
+
+What changes for the chip in release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock trees of all three revisions are new, on the same netlists,
+  outlines, pins, macros and power grid. The ``core_clk`` insertion delay
+  grows at the slow corner by 0.082 ns in A (2.185 to 2.267 ns), 0.168 ns
+  in B (2.159 to 2.327 ns) and 0.013 ns in C, and at the fast corner by
+  0.024, 0.061 and 0.006 ns. ``fs_clk`` moves by at most 0.020 ns
+  (C, 0.934 to 0.954 ns). Balance the chip's clocks to the table above.
+* The register skew is 0.138 ns (A), 0.141 ns (B) and 0.133 ns (C) on
+  ``core_clk`` and at most 0.027 ns on ``fs_clk``.
+* Workload power at 150 MHz falls to 65.7 mW (A), 67.3 mW (B) and 68.2 mW
+  (C).
+* The corner SPEFs of the views are now extracted at each corner as
+  sign-off extracts them (see "Parasitics"), and ``make handoff`` checks
+  each view against sign-off's own slack of the same layout.
+* Three of revision A's 44 spare flip-flops see ``core_clk`` up to 0.046 ns
+  before the earliest register, and one of C's 0.011 ns, since the clock
+  step balances the registers alone. A metal-only change that uses one of them must time it
+  with its own arrival.
 
 What changes for the chip in release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +555,11 @@ them from the latest sign-off run of the revision
 older than the layout.
 
 The differences are in ps, and the scan column covers ``scan_in`` and
-``scan_out``. The largest is 5.9 ps, on the setup of ``fsb_s2n_out[10]`` of
+``scan_out``. The table is that of an earlier release's views; on the
+views of release 4.1 the largest difference of any port, against the flat
+block and against sign-off's own slack alike, is 8.8 ps in A
+(``fsb_n2s_out[63]``, shift mode, slow corner), 4.8 ps in B and 7.1 ps in
+C. The largest is 5.9 ps, on the setup of ``fsb_s2n_out[10]`` of
 revision A at the slow corner.
 
 Read-back

@@ -1,6 +1,118 @@
 Sandstone-SCR release notes
 ===========================
 
+Release 4.1
+-----------
+
+Release 4.1 gives revisions A and B the clock-tree step of revision C, on
+release 3.0's netlist, constraints, outlines, pins, floorplans, macro
+placement, power grid and spare cells. Both now meet the ``core_clk``
+register skew target of 0.15 ns that release 1.0 had left open, every
+SRAM lead lies inside its window, and the workload power falls under the
+new goals of 68.5 mW (A) and 69.5 mW (B). The layout flow's extraction now
+equals sign-off's, corner by corner, and the hand-off views carry each
+corner's own parasitics. Revision C is laid out again on the shared
+scripts and meets its targets with more margin than in release 4.0.
+Function, ports, latency, modes and timing targets are unchanged. Whole sign-off runs with ``--record`` of the layouts A47, B48 and C46
+gave SIGNOFF PASS for all three (runs/release_4_1_clock_trees.rst).
+
+The plan
+~~~~~~~~
+
+The specification's clock distribution ("Clock-tree step in revisions A
+and B") gives the plan: the stages of the step, how the SRAM aims move
+with the registers and how the chains follow them in rounds inside each
+macro's window, the causes of the difference between the flow's
+extraction and sign-off's, and the power estimate by clock-network part
+against A34 and C8. A reviewer with no part in the plan gave findings X1
+to X11 (design review), among them the SRAM chains left behind by the ECO
+stage's tree step, the extraction's agreement without a cause or a check,
+revision C's layout changing with the shared scripts and an ``fs_clk``
+spread that one sizing step could widen.
+
+Measures
+~~~~~~~~
+
+* The tree step of revision C (sizing towards the 99.5th percentile of
+  the register arrivals, pads in front of early subtrees) runs in every
+  revision, on the global routes and in the ECO stage. A step that widens
+  a clock's spread is taken back, change by change and then whole, and
+  the spare flip-flops set neither the aim nor the spread.
+* The ECO stage extracts each corner as sign-off does: the LEF's cut
+  resistance of 20 ohms in place of the database's 2, capacitance scaled
+  by 1.12 at the slow corner and 0.88 at the fast one, in an OpenROAD
+  session of its own, since the router's own extraction read about 0.1 fF
+  a pin more. It runs twice, padding in its first pass only, since a new
+  pad is timed without its wires until the stage has routed it.
+  ``make correlate`` holds the flow's skew and mean insertion delay to
+  sign-off's within 0.01 ns at both corners, in CI and at the release.
+* The SRAM chains are set in rounds of one buffer, with the changed nets
+  routed again between rounds, and the buffer that drives each SRAM is
+  sized down where that brings the lead nearer its aim. The ECO stage sets
+  them again after its own tree step.
+* In revision B, late tree buffers that drive buffers may take a larger
+  size (``CLOCK_NODE_UPSIZE``), since its latest registers sat behind
+  gated subtrees whose roots no other step could speed up. In A and C the
+  same sizing made the skew worse, so it stays off there.
+* ``make signoff`` and CI judge the clock targets of all three revisions,
+  and a report that judges fails without sign-off's parasitics.
+
+Results
+~~~~~~~
+
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                          A34 (3.0)    A47 (4.1)    B34 (3.0)    B48 (4.1)    C8 (4.0)     C46 (4.1)
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+``core_clk`` register skew      0.197 ns     0.138 ns     0.189 ns     0.141 ns     0.146 ns     0.133 ns
+``core_clk`` insertion, slow    2.185 ns     2.267 ns     2.159 ns     2.327 ns     2.273 ns     2.286 ns
+``fs_clk`` register skew        0.024 ns     0.027 ns     0.019 ns     0.015 ns     0.021 ns     0.019 ns
+SRAM leads                      1.02 to      1.03 to      1.05 to      1.10 to      1.17 to      1.14 to
+                                1.21 ns      1.20 ns      1.23 ns      1.26 ns      1.49 ns      1.57 ns
+Setup, slow corner              +0.187 ns    +0.187 ns    +0.216 ns    +0.278 ns    +0.514 ns    +0.390 ns
+Hold, fast corner               +0.068 ns    +0.097 ns    +0.072 ns    +0.101 ns    +0.091 ns    +0.093 ns
+Power, workload at 150 MHz      69.20 mW     65.66 mW     70.27 mW     67.32 mW     69.14 mW     68.17 mW
+Clock network power             17.82 mW     14.29 mW     18.21 mW     15.30 mW     16.53 mW     15.84 mW
+Power goal                      70.4 mW      68.5 mW      71.4 mW      69.5 mW      70.4 mW      70.4 mW
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The run record ``runs/release_4_1_clock_trees.rst`` gives every deciding
+run, failed ones too, the full tables of A34 against A47 and B34 against
+B48, each SRAM's lead, and the power by part.
+
+Checks beside sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make correlate`` compares the clock trees on the ECO stage's last corner
+files with sign-off's parasitics of the same layout and fails beyond
+0.01 ns; it passes in A, B and C with every figure equal, failed on the
+earlier extraction (slow mean -0.108 ns) and is seen to fail on the fast
+file at the slow corner (``make correlate-bad``). The clock report judges
+the targets of all three revisions and fails without sign-off's
+parasitics (``make clock-report-bad``). The hand-off views of A, B and C
+are built again, each compared with sign-off's own slack of the same
+layout (at most 8.8 ps apart in A, 4.8 ps in B and 7.1 ps in C, against
+a limit of 20 ps).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* No metal fill; the density rules are the chip's.
+* The upsizing of late inner tree buffers applies to revision B alone,
+  since it raised the skew of A and C.
+* Three of A47's spare flip-flops see ``core_clk`` up to 0.046 ns before
+  the registers' range, and one of C46's 0.011 ns.
+
+Rebuilding releases 1.0 to 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 is head at its commit: ``make ci`` builds and checks the three
+revisions, ``make signoff`` adds the whole sign-off runs at the release
+bars. Release 4.0 (commit 5d1184e), 3.0 (c9247c1), 2.0 (bc1285e), 1.1
+(4ece6c4) and 1.0 (930086b) rebuild from their own commits in a checkout
+of their own with a ``build/`` of its own. Their sign-off used the limits
+of their time; the locked power goals of A and B are now release 4.1's,
+so the sign-off command's lock check and goals fail on earlier commits.
+
 Release 4.0
 -----------
 

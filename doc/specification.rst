@@ -574,16 +574,25 @@ Global route       Tap balance and SRAM chains on the global routes, the
                    tree step for ``core_clk`` and then ``fs_clk``, the SRAM
                    chains again, then hold and setup repair
 ECO, twice         Each corner extracted as sign-off extracts it, tap
-                   centring, the tree step and the SRAM chains on those
-                   parasitics, then the repairs and the routing of the
-                   changed nets
+                   centring, the tree step (pads in the first pass only)
+                   and the SRAM chains on those parasitics, then the
+                   repairs and the routing of the changed nets
 =================  ==========================================================
 
 A sizing or padding step that widens the spread of a clock's registers is
-taken back whole, since each buffer is judged at one register below it
-and a change can move registers that it was not judged at (``fs_clk`` of
-B's first layout spread from 0.021 to 0.054 ns in one sizing step). The
-spare flip-flops set neither the aim nor the spread.
+taken back, first the changes above the registers that it moved out of
+the range before it and then whole, since each buffer is judged at one
+register below it and a change can move registers that it was not judged
+at (``fs_clk`` of B's first layout spread from 0.021 to 0.054 ns in one
+sizing step). The spare flip-flops set neither the aim nor the spread. A
+new pad is timed without its wires until the ECO stage has routed it,
+which made the pads chosen on the extracted routes 0.02 to 0.03 ns slower
+after routing, so the ECO stage pads only in its first pass and sizes the
+tree and its pads in the second. In revision B the late buffers that drive
+buffers may also take a larger size, since B's latest registers sit behind
+gated subtrees whose roots no other step speeds up; in A and C the same
+sizing moved the early registers below those buffers earlier and raised
+the skew, so there only the leaves take a larger size.
 
 The tree step aims every register at the 99.5th percentile of the register
 arrivals, so the mean arrival moves later and towards the aim. In A34 the
@@ -650,6 +659,13 @@ the run records give the hold buffers against A34's and B34's.
 The hand-off views are written again from the new layouts. Their corner
 parasitics come from the same per-corner extraction, and the integration
 notes give the new insertion delays at each corner.
+
+Runs A47, B48 and C46 reach a ``core_clk`` register skew of 0.138, 0.141
+and 0.133 ns and an ``fs_clk`` skew of 0.027, 0.015 and 0.019 ns, every SRAM
+lead inside its window (1.031 to 1.198 ns in A, 1.100 to 1.263 ns in B),
+the flow's figures equal to sign-off's, and workload power of 65.66,
+67.32 and 68.17 mW, with clock networks of 14.29, 15.30 and 15.84 mW
+(release 4.1's run record).
 
 The step gave revision C's clock network 16.53 mW (C8) against A34's
 17.82 mW, with 904 more registers. By part, C8's leaf buffers drew 2.2 uW
@@ -1418,4 +1434,11 @@ Release      Change and reason
              assertions guard (Revision C). Function, latency, ports,
              clocks, modes and timing targets are revision A's, and
              revisions A and B are unchanged.
+4.1          Revision C's clock-tree step in revisions A and B, on
+             release 3.0's netlist, outlines, pins and floorplans: the
+             ``core_clk`` register skew target of 0.15 ns met in both and
+             workload power under 68.5 mW (A) and 69.5 mW (B). The ECO
+             stage extracts each corner as sign-off does. Function,
+             latency, ports, clocks, modes and timing targets are
+             unchanged.
 ===========  ==============================================================

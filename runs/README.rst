@@ -3,7 +3,8 @@ Runs
 
 Every run of the layout flow that decided something is listed here, failed
 ones too. Runs A1 to A34 are revision A, B1 to B34 revision B and C1 to
-C8 revision C (release 4.0); A17, A18,
+C8 revision C (release 4.0), and A41 to A47, B41 to B48 and C41 to C46 are
+release 4.1 (the clock trees of every revision on revision C's step); A17, A18,
 B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
 A27 and B14 to B17 are release 2.0, and A28 to A34 and B28 to B34 (B18 to
 B27 are not used, so that a release 3.0 run of B carries the number of its
@@ -687,6 +688,187 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 57,308
      - 57.7%
+   * - A41
+     - release 4.1, tree step in A, ECO stage on one nominal extraction
+     - +0.131
+     - 0
+     - +2.114 (flow)
+     - +0.087
+     - none
+     - 0
+     - 55,655
+     - 57.9%
+   * - B41
+     - release 4.1, first layout of B with the step, stopped after routing
+     - -0.005 (flow)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - A42
+     - ECO stage extracts each corner as sign-off does, twice
+     - +0.285
+     - 0
+     - +2.060 (flow)
+     - +0.079
+     - none
+     - 0
+     - 55,534
+     - 58.1%
+   * - B42
+     - same, stopped in the ECO stage
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/r
+     - n/r
+   * - C41
+     - revision C on the shared scripts, stopped after routing
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - A43
+     - changes taken back above registers moved out of range
+     - +0.180 (flow)
+     - 0
+     - +2.002 (flow)
+     - +0.094 (flow)
+     - none
+     - 0
+     - 55,976
+     - 58.0%
+   * - B43
+     - same
+     - +0.274 (flow)
+     - 0
+     - +1.941 (flow)
+     - +0.076 (flow)
+     - 34 edges, 46 tracks (first global route)
+     - 0
+     - 56,319
+     - 62.5%
+   * - C42
+     - same
+     - +0.378 (flow)
+     - 0
+     - +2.083 (flow)
+     - +0.103 (flow)
+     - 2 edges, 2 tracks (first global route)
+     - 0
+     - 57,587
+     - 57.7%
+   * - A44/B44
+     - ECO stage sizes only, stopped in the ECO stage
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/r
+     - n/r
+   * - A45
+     - ECO stage pads in its first pass only
+     - +0.186 (flow)
+     - 0
+     - +2.002 (flow)
+     - +0.085 (flow)
+     - none
+     - 0
+     - 55,724
+     - 57.9%
+   * - B45
+     - same
+     - +0.247 (flow)
+     - 0
+     - +1.940 (flow)
+     - +0.100 (flow)
+     - 34 edges, 46 tracks (first global route)
+     - 0
+     - 56,001
+     - 62.4%
+   * - C44
+     - same
+     - +0.390 (flow)
+     - 0
+     - +2.083 (flow)
+     - +0.103 (flow)
+     - 2 edges, 2 tracks (first global route)
+     - 0
+     - 57,337
+     - 57.6%
+   * - B46/B47
+     - late inner tree buffers upsized
+     - +0.278 (flow)
+     - 0
+     - +1.870 (flow)
+     - +0.097 (flow)
+     - 34 edges, 46 tracks (first global route)
+     - 0
+     - 56,027
+     - 62.4%
+   * - A46
+     - same
+     - +0.215 (flow)
+     - 0
+     - +2.064 (flow)
+     - +0.102 (flow)
+     - none
+     - 0
+     - 55,713
+     - 57.9%
+   * - C45
+     - same
+     - +0.357 (flow)
+     - 0
+     - +2.258 (flow)
+     - +0.094 (flow)
+     - 2 edges, 2 tracks (first global route)
+     - 0
+     - 57,349
+     - 57.6%
+   * - A47
+     - release 4.1, whole sign-off with --record
+     - +0.187
+     - 0
+     - +2.002 (flow)
+     - +0.097
+     - none
+     - 0
+     - 55,724
+     - 57.9%
+   * - B48
+     - release 4.1, whole sign-off with --record
+     - +0.278
+     - 0
+     - +1.870 (flow)
+     - +0.101
+     - 34 edges, 46 tracks (first global route)
+     - 0
+     - 56,027
+     - 62.4%
+   * - C46
+     - release 4.1, whole sign-off with --record
+     - +0.390
+     - 0
+     - +2.083 (flow)
+     - +0.093
+     - 2 edges, 2 tracks (first global route)
+     - 0
+     - 57,337
+     - 57.6%
+
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -722,7 +904,12 @@ power, clocks and parasitics groups and the clock report on their
 parasitics, C2 by the flow's estimate at global route, and C8 by a whole
 sign-off run of release 4.0 with ``--record`` and then at the release
 bars. Their utilization counts cells and macros over the outline of
-revision C (2444.64 x 1742.58 um).
+revision C (2444.64 x 1742.58 um). A41 and A42 were judged by sign-off's
+parasitics, clocks, slack and electrical groups (A42 also power), the
+release 4.1 runs from A43 on by the clock report on the ECO stage's corner
+files, which equal sign-off's parasitics (``make correlate``), with the
+flow's own slack on them ("(flow)"), and A47, B48 and C46 by whole sign-off
+runs of release 4.1 with ``--record``.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
@@ -733,4 +920,4 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``release_2_0.rst``, ``kit_drc_a27_b17.rst``, ``release_2_0_at_150mhz.rst``,
 ``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``,
 ``revision_c.rst``, ``revision_c_timing.rst``, ``release_4_0.rst``,
-``kit_drc_c8.rst``.
+``kit_drc_c8.rst``, ``release_4_1_clock_trees.rst``.

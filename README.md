@@ -12,55 +12,53 @@ line-store and 4 coefficient SRAMs, differ in the position of the east
 edge; C keeps each channel's line stores in one 1024x32 SRAM (8 + 4 SRAMs)
 on a smaller outline.
 
-![Revision A, release 3.0, routed](doc/scr_a_layout.png)
-![Revision C, release 4.0, routed](doc/scr_c_layout.png)
+![Revision A, release 4.1, routed](doc/scr_a_layout.png)
+![Revision C, release 4.1, routed](doc/scr_c_layout.png)
 
-Release 4.0 adds revision C: revision A's function, ports, clocks, modes,
-latency and timing targets on 2444.64 x 1742.58 um (4.260 mm2, 2.8% less
-than A), with a two-cycle read of the 1024x32 line stores, a floorplan and
-pin plan of its own, and clock trees sized towards one arrival
-(specification, "Revision C"). Revisions A and B are unchanged: at head
-they rebuild to release 3.0's final DEF files. Revision C's whole sign-off
-with `--record` (run C8) gave SIGNOFF PASS (29 passed). Release 4.0 is
-commit 5d1184e: from a clean checkout, `make signoff` gave SIGNOFF PASS
-for A, B and C at the release bars (30 passed each, with the locked
-testbench and the goals), the layouts equal to A34, B34 and C8
-([runs/release_4_0.rst](runs/release_4_0.rst)). The worst paths of C and
-the table of A34 against C are in
-[runs/revision_c_timing.rst](runs/revision_c_timing.rst) and
-[runs/revision_c.rst](runs/revision_c.rst); release notes are in
-[doc/release_notes.rst](doc/release_notes.rst). Release 3.0 is commit
-c9247c1, release 2.0 commit bc1285e, release 1.1 commit 4ece6c4 and
-release 1.0 commit 930086b; see "Building and testing" for rebuilding them.
+Release 4.1 gives revisions A and B revision C's clock-tree step on
+release 3.0's netlist, constraints, outlines, pins, floorplans, macros,
+power grid and spare cells: `core_clk` register skew 0.138 ns (A) and
+0.141 ns (B) against the specification's 0.15 ns, every SRAM lead inside
+its window, and workload power of 65.7 and 67.3 mW against the new goals
+of 68.5 and 69.5 mW. The flow's extraction now equals sign-off's at each
+corner (`make correlate`), and the hand-off views carry each corner's own
+parasitics. Revision C is laid out again on the shared scripts (0.133 ns,
+68.2 mW). Whole sign-off runs with `--record` of A47, B48 and C46 gave
+SIGNOFF PASS (29 passed each). The release run, `make signoff` from a clean checkout, is still to be made (see "Status"). The records of release 4.1
+are in [runs/release_4_1_clock_trees.rst](runs/release_4_1_clock_trees.rst)
+and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
+Release 4.0 is commit 5d1184e, release 3.0 commit c9247c1, release 2.0
+commit bc1285e, release 1.1 commit 4ece6c4 and release 1.0 commit 930086b;
+see "Building and testing" for rebuilding them.
 
 ## Targets and results
 
-Figures of A and B come from the whole sign-off runs of release 3.0 with
-`--record`, A34 and B34, at commit 23de79a; at head both rebuild to the
-same final DEF files. Figures of C come from the whole sign-off run of
-release 4.0 with `--record`, C8, at commit 5d1184e. Slow corner 1.08 V,
-125 C unless stated, with extracted parasitics, 5% OCV and the
+Figures come from the whole sign-off runs of release 4.1 with `--record`
+of A47, B48 and C46 at commit d26920b, whose layouts the scripts of commit
+c0a9997 built (d26920b removes only the pending rows). Slow corner
+1.08 V, 125 C unless stated, with extracted parasitics, 5% OCV and the
 specification's clock uncertainty; skew and SRAM leads come from the clock
 report on those runs' parasitics. Records are in [runs/](runs/README.rst).
 
-| Target | Specification | Revision A (run A34) | Revision B (run B34) | Revision C (run C8) |
+| Target | Specification | Revision A (run A47) | Revision B (run B48) | Revision C (run C46) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
-| Workload power at 150 MHz, typical corner | at most 70.4 mW (A, C), 71.4 mW (B) | 69.2 mW | 70.3 mW | 69.1 mW |
-| `core_clk` setup, 150 MHz | slack >= 0 | +0.187 ns | +0.216 ns | +0.514 ns |
-| `core_clk` hold, fast corner | slack >= 0 | +0.068 ns | +0.072 ns | +0.091 ns |
-| Shift mode, 25 MHz | slack >= 0 | setup +1.242, hold +0.108 ns | setup +1.300, hold +0.095 ns | setup +2.197, hold +0.099 ns |
-| Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.072 ns | met, port skew 0.075 ns | met, port skew 0.056 ns |
-| SRAM clock lead | 1.00 to 1.30 ns; 1024x32 0.85 to 3.10 ns (plan) | 20 of 20, 1.024 to 1.213 ns | 20 of 20, 1.048 to 1.208 ns | 12 of 12, 1.172 to 1.491 ns |
-| `core_clk` register skew | 0.15 ns (plan) | 0.197 ns, missed | 0.189 ns, missed | 0.146 ns |
-| `fs_clk` register skew | 0.04 ns (plan) | 0.024 ns | 0.019 ns | 0.021 ns |
+| Workload power at 150 MHz, typical corner | at most 68.5 mW (A), 69.5 mW (B), 70.4 mW (C) | 65.7 mW | 67.3 mW | 68.2 mW |
+| `core_clk` setup, 150 MHz | slack >= 0 | +0.187 ns | +0.278 ns | +0.390 ns |
+| `core_clk` hold, fast corner | slack >= 0 | +0.097 ns | +0.101 ns | +0.093 ns |
+| Shift mode, 25 MHz | slack >= 0 | setup +0.766, hold +0.103 ns | setup +0.914, hold +0.105 ns | setup +1.615, hold +0.103 ns |
+| Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.055 ns | met, port skew 0.062 ns | met, port skew 0.046 ns |
+| SRAM clock lead | 1.00 to 1.30 ns; 1024x32 0.85 to 3.10 ns | 20 of 20, 1.031 to 1.198 ns | 20 of 20, 1.100 to 1.263 ns | 12 of 12, 1.135 to 1.568 ns |
+| `core_clk` register skew | 0.15 ns | 0.138 ns | 0.141 ns | 0.133 ns |
+| `fs_clk` register skew | 0.04 ns | 0.027 ns | 0.015 ns | 0.019 ns |
+| Flow's skew and mean insertion delay against sign-off's | within 0.01 ns | equal (0.000 ns) | equal | equal |
 | Sustained rate a channel | >= 27 MS/s | 32.4 MS/s (bench workload at 150 MHz) | 32.4 MS/s | 32.4 MS/s |
-| Static IR drop a rail | <= 2.5% | 0.131% | 0.138% | 0.136% |
+| Static IR drop a rail | <= 2.5% | 0.126% | 0.135% | 0.139% |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no TopMetal | same | same |
 | Outline (goals) | 2476.8 x 1769.04 um (A), 2303.4 x 1769.04 um (B), at most 4.30 mm2 (C) | met | met | 2444.64 x 1742.58 um, 4.260 mm2 |
 | Pins | those of release 1.1 | 591 signal pins equal | 591 equal | 591, same edges and order |
-| Utilization | 58% (A, C), about 65% (B) | 58.6% of the outline | 63.0% | 57.7% |
-| Cells | | 40,458 synthesized, 55,393 placed | 55,537 placed | 43,008 synthesized, 57,308 placed |
+| Utilization | 58% (A, C), about 65% (B) | 57.9% of the outline | 62.4% | 57.6% |
+| Cells | | 40,458 synthesized, 55,724 placed | 56,027 placed | 43,008 synthesized, 57,337 placed |
 | Flip-flops | | 9,826 and 48 spares | same netlist | 10,730 and 48 spares |
 | SRAMs | 16 x 512x32 + 4 x 64x64 (A, B); 8 x 1024x32 + 4 x 64x64 (C) | 16 + 4 | 16 + 4 | 8 + 4 |
 | DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
@@ -70,52 +68,44 @@ report on those runs' parasitics. Records are in [runs/](runs/README.rst).
 
 ## Status
 
-Closed in release 4.0:
+Closed in release 4.1:
 
-* The lock of release 4.0 (`signoff/scr_c.limits.toml`) is copied in.
-* The plan of revision C in the specification ("Revision C"), reviewed by
-  a reviewer with no part in it (design review W1 to W7, each with its
-  fix and covering test or run).
-* Revision C's RTL (two files of its own, chosen by `design_c.json`), its
-  line-store bench, assertions seen to fail on broken schedules
-  (`make store-assertions-bad`), coverage 100%/100%, mutants 93%/95% over
-  the design and 97%/90% over the line stores alone.
-* Revision C's layout: whole sign-off with `--record` SIGNOFF PASS (C8),
-  power 69.1 mW, every SRAM lead inside its window, `core_clk` skew
-  0.146 ns and `fs_clk` 0.021 ns, by a clock-tree step treating the cause
-  found in release 3.0 ([runs/revision_c.rst](runs/revision_c.rst)).
-* Revisions A and B at head rebuild to release 3.0's final DEF files.
-* B34's extra DRC rules ran to their end: no marker
-  ([runs/kit_drc_a34_b34.rst](runs/kit_drc_a34_b34.rst)).
-
-* Release run: `make signoff` from a clean checkout of commit 5d1184e with
-  an empty HOME, 59 min: SIGNOFF PASS for A, B and C at the release bars,
-  every own check and hand-off view passing, C's clock report meeting its
-  targets ([runs/release_4_0.rst](runs/release_4_0.rst)).
-* The kit's whole DRC deck on C8's GDS ran to its end: no marker in the
-  extra rules, and in the rule tables only the kit SRAMs' off-grid Metal1
-  pins and the density rules of a block without fill
-  ([runs/kit_drc_c8.rst](runs/kit_drc_c8.rst)).
+* The lock of release 4.1 (power goals of 68.5 mW for A and 69.5 mW for
+  B) is copied in; the pending rows of the release 3.0 layouts' power were
+  removed once A47 and B48 met the goals.
+* The plan in the specification (Clock distribution, "Clock-tree step in
+  revisions A and B"), reviewed by a reviewer with no part in it (design
+  review X1 to X11, each with its fix and covering test or run).
+* The `core_clk` register skew target of 0.15 ns, open since release 1.0
+  in A and B: 0.138 ns (A47) and 0.141 ns (B48) on sign-off's parasitics,
+  every SRAM lead inside its window, `fs_clk` at 0.027 and 0.015 ns.
+* Workload power within the new goals: 65.7 mW (A) and 67.3 mW (B).
+* The flow's extraction equals sign-off's: the ECO stage extracts each
+  corner as sign-off does, and `make correlate` finds the flow's skew and
+  mean insertion delay equal to sign-off's (0.000 ns) at both corners in
+  A, B and C; it failed on the earlier extraction (slow mean -0.108 ns).
+* Revision C laid out again on the shared scripts: 0.133 ns, 68.2 mW,
+  SIGNOFF PASS with `--record` (C46).
+* Hand-off views of all three revisions with per-corner parasitics that
+  equal sign-off's, checked against sign-off's own slack of the same layout
+  (at most 8.8 ps apart in A, 4.8 ps in B, 7.1 ps in C, limit 20 ps).
+* `make signoff` and CI judge the clock targets of all three revisions.
 
 Open, with the reason:
 
-* The `core_clk` register skew target of 0.15 ns is missed in A and B:
-  0.197 ns in A34 and 0.189 ns in B34. Their layouts stay release 3.0's in
-  release 4.0; revision C's clock-tree step was not carried over to them.
-  Skew is not a sign-off limit, and setup, hold and port skew pass.
-* Revision C meets its skew target with 0.004 ns to spare; the skew moved
-  by up to 0.05 ns between the flow's extraction and sign-off's in runs C3
-  to C8, so a later change to C's layout can miss it again.
-* No metal fill (the kit's density rules are the chip's), as before.
+* The release run of 4.1, `make signoff` from a clean checkout at the
+  release bars, and CI from a clean clone of the release commit have not
+  been made yet.
+* The kit's whole DRC deck, extra rules included, on A47's and B48's GDS
+  has not ended yet and is not recorded.
 
-Sign-off has no open item, so there is no `signoff/pending`. The skew
-misses above are the project's own figures, which no sign-off check judges.
-CI (`.ci/run`, which runs `make ci` with the function checks beside the
-layout build) passed from a clean clone of commit f65313b with an empty
-HOME in 1,608 s (27 min), building and checking the three revisions, with
-the same final DEF files as the release run (and from e7afe7e in 26 min). Commits after 5d1184e change
-only documents, records, a comment of the layout settings, the tool table
-and the kit DRC script's report of a part it did not start.
+* No metal fill (the kit's density rules are the chip's), as before.
+* The late inner tree buffers of revision B alone may take a larger size
+  (`CLOCK_NODE_UPSIZE`): in A and C the same sizing raised the skew to
+  0.159 and 0.158 ns (A46, C45). The step is therefore tuned by revision,
+  and a layout change can call for the setting to be judged again.
+
+Sign-off has no open item, so there is no `signoff/pending`.
 
 Known weaknesses:
 
@@ -140,8 +130,9 @@ Known weaknesses:
   `bank_load_after_two_edges` guards it there, and the strict model of
   the line stores' mutant draw shows it at the ports.
 * The clock insertion delay grew by about 0.5 ns at the slow corner in
-  release 3.0 (the registers' trunk delay that gives the SRAM lead); C's is
-  2.273 ns (integration notes, "Clocks").
+  release 3.0 (the registers' trunk delay that gives the SRAM lead), and
+  by 0.08 ns (A) and 0.17 ns (B) more in release 4.1, where the step aims
+  the registers at a late percentile (integration notes, "Clocks").
 * Two mutants of the sign-off draw survive on the read-data gates of the
   SRAM wrappers of A and B (a read strobe stuck at 1): with the strobe
   held, the register loads on every clock, and the macro holds its output
@@ -149,10 +140,21 @@ Known weaknesses:
 * The weak bench of `make killer-mutants-weak` has every check of the
   killer removed; with only the monochrome run's check of C removed, the
   model comparison still catches all 10 mutants.
-* The hand-off corner SPEFs scale resistance as well as capacitance, so the
-  slow views are a little slower and the fast views faster than sign-off's
-  timing; the views carry full arcs on `scan_in`, `scan_out` and
-  `core_rst_n`, which the chip must time with its own exceptions.
+* The hand-off corner SPEFs keep resistance nominal at both corners, as
+  sign-off's timing does, although the kit's maximum and minimum rules put
+  it 17% higher and lower; only capacitance follows the corner (x1.12
+  slow, x0.88 fast). The views carry full arcs on `scan_in`, `scan_out`
+  and `core_rst_n`, which the chip must time with its own exceptions.
+* The clock step balances the registers and leaves the spare flip-flops
+  out: three of A47's 44 spares see `core_clk` up to 0.046 ns before the
+  earliest register, and one of C46's 0.011 ns before it, which sign-off's
+  clock skew figures (0.184 and 0.144 ns) count; B48's all lie within the
+  registers' range. A metal-only change that uses one must time it with
+  its own arrival.
+* The ECO stage's changes of clock connectivity (pads, SRAM chains) are
+  timed on estimates until the stage has routed them, so it pads only in
+  its first pass; the skew that it leaves can still differ from its own
+  figure before routing by up to 0.02 ns (runs A43 to C45).
 * PAL lock returns slowly after a long loss of burst (over 22 lines after 17
   lines without burst in a trial of the testbench), since the loop runs on
   good bursts only; model and RTL agree, so the `monochrome` run uses NTSC.
