@@ -458,6 +458,8 @@ a smaller size.
 Not run
 -------
 
-The kit's whole DRC deck on A47's and B48's GDS files was started after
-these runs and is recorded on its own. Revision C's new GDS (C46) was not
-run with the kit's whole deck; sign-off's DRC passed it.
+The kit's whole DRC deck ran to its end on A47's and B48's GDS files
+(``kit_drc_a47_b48.rst``): no marker in the extra rules, and in the rule
+tables only the kit SRAMs' off-grid pins and the density rules of a block
+without fill. Revision C's new GDS (C46) was not run with the kit's whole
+deck; sign-off's DRC passed it.

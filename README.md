@@ -90,14 +90,17 @@ Closed in release 4.1:
   equal sign-off's, checked against sign-off's own slack of the same layout
   (at most 8.8 ps apart in A, 4.8 ps in B, 7.1 ps in C, limit 20 ps).
 * `make signoff` and CI judge the clock targets of all three revisions.
+* The kit's whole DRC deck, extra rules included, ran to its end on A47's
+  and B48's GDS: no marker in the extra rules, and in the rule tables only
+  the kit SRAMs' off-grid Metal1 pins and the density rules of a block
+  without fill ([runs/kit_drc_a47_b48.rst](runs/kit_drc_a47_b48.rst)).
+  C46's GDS was not run with the whole deck.
 
 Open, with the reason:
 
 * The release run of 4.1, `make signoff` from a clean checkout at the
   release bars, and CI from a clean clone of the release commit have not
   been made yet.
-* The kit's whole DRC deck, extra rules included, on A47's and B48's GDS
-  has not ended yet and is not recorded.
 
 * No metal fill (the kit's density rules are the chip's), as before.
 * The late inner tree buffers of revision B alone may take a larger size
