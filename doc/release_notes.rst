@@ -13,8 +13,12 @@ new goals of 68.5 mW (A) and 69.5 mW (B). The layout flow's extraction now
 equals sign-off's, corner by corner, and the hand-off views carry each
 corner's own parasitics. Revision C is laid out again on the shared
 scripts and meets its targets with more margin than in release 4.0.
-Function, ports, latency, modes and timing targets are unchanged. Whole sign-off runs with ``--record`` of the layouts A47, B48 and C46
-gave SIGNOFF PASS for all three (runs/release_4_1_clock_trees.rst).
+Function, ports, latency, modes and timing targets are unchanged. Release 4.1 is commit 757fb50: from a clean checkout the three revisions
+give SIGNOFF PASS at the sign-off command's release bars, with the locked
+testbench and goals and the clock targets of all three met
+(runs/release_4_1.rst). Their figures were recorded by whole runs with
+``--record`` of the layouts A47, B48 and C46, which the release run
+rebuilt to the byte.
 
 The plan
 ~~~~~~~~

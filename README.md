@@ -24,7 +24,10 @@ of 68.5 and 69.5 mW. The flow's extraction now equals sign-off's at each
 corner (`make correlate`), and the hand-off views carry each corner's own
 parasitics. Revision C is laid out again on the shared scripts (0.133 ns,
 68.2 mW). Whole sign-off runs with `--record` of A47, B48 and C46 gave
-SIGNOFF PASS (29 passed each). The release run, `make signoff` from a clean checkout, is still to be made (see "Status"). The records of release 4.1
+SIGNOFF PASS (29 passed each). Release 4.1 is commit 757fb50: from a clean checkout, `make signoff` gave
+SIGNOFF PASS for A, B and C at the release bars (30 passed each), with the
+clock reports meeting every target of all three revisions
+([runs/release_4_1.rst](runs/release_4_1.rst)). The records of release 4.1
 are in [runs/release_4_1_clock_trees.rst](runs/release_4_1_clock_trees.rst)
 and the release notes in [doc/release_notes.rst](doc/release_notes.rst).
 Release 4.0 is commit 5d1184e, release 3.0 commit c9247c1, release 2.0
@@ -90,6 +93,11 @@ Closed in release 4.1:
   equal sign-off's, checked against sign-off's own slack of the same layout
   (at most 8.8 ps apart in A, 4.8 ps in B, 7.1 ps in C, limit 20 ps).
 * `make signoff` and CI judge the clock targets of all three revisions.
+* Release run: `make signoff` from a clean checkout of commit 757fb50 with
+  an empty HOME, 91 min: SIGNOFF PASS for A, B and C at the release bars,
+  the final DEF files equal to A47, B48 and C46, every own check and
+  hand-off view passing, the clock reports meeting their targets
+  ([runs/release_4_1.rst](runs/release_4_1.rst)).
 * The kit's whole DRC deck, extra rules included, ran to its end on A47's
   and B48's GDS: no marker in the extra rules, and in the rule tables only
   the kit SRAMs' off-grid Metal1 pins and the density rules of a block
@@ -98,9 +106,8 @@ Closed in release 4.1:
 
 Open, with the reason:
 
-* The release run of 4.1, `make signoff` from a clean checkout at the
-  release bars, and CI from a clean clone of the release commit have not
-  been made yet.
+* CI from a clean clone of the commits of release 4.1 has not been seen
+  to end yet (see below).
 
 * No metal fill (the kit's density rules are the chip's), as before.
 * The late inner tree buffers of revision B alone may take a larger size
@@ -176,12 +183,15 @@ floorplan checks, the early sign-off groups on the placements, the layout
 groups of each revision with the outline and power goals, the equivalence
 proofs of the layouts, the scan simulations, the pins against release 1.1,
 the colour killer mutants (and their survival on a bench without the
-killer's checks), the project's other checks and the hand-off views.
+killer's checks), the clock report of each revision judging its targets,
+`make correlate` (the flow's clock trees against sign-off's parasitics),
+the project's other checks and the hand-off views.
 `make signoff` adds the whole sign-off of each revision at the release
 bars (`signoff/scr_a.toml`, `signoff/scr_b.toml`, `signoff/scr_c.toml`),
-one after the other, and the clock reports, which must meet the targets
-for C; a release compares its figures with `runs/signoff.csv`, which a run
-of its own with `--record` writes.
+one after the other, and the clock reports on their parasitics, which
+must meet the targets of all three revisions; a release compares its
+figures with `runs/signoff.csv`, which a run of its own with `--record`
+writes.
 
 Single stages are `make synth`, `make REV=a floorplan`, `place`, `cts`,
 `groute`, `route`, `eco`, `final` and `handoff` (REV is `a`, `b` or `c`;
@@ -190,13 +200,13 @@ layout's setup paths by class, its worst paths and each SRAM's slacks and
 lead. `tests/kit_drc/run.sh` runs the kit's whole DRC deck on a GDS,
 outside CI.
 
-Release 3.0 (commit c9247c1) and earlier releases rebuild from their own
-commits, for example `git worktree add ../release_3_0 c9247c1`, then
+Release 4.0 (commit 5d1184e) and earlier releases rebuild from their own
+commits, for example `git worktree add ../release_4_0 5d1184e`, then
 `make ci` or `make signoff` in that folder with a `build/` of its own
-(release 2.0: commit bc1285e; 1.1: 4ece6c4; 1.0: 930086b, `make REV=a
-final`). Release 3.0's A and B equal head's. The locked limits have since
-gained revision C's (commit 99ad143), so the sign-off command's lock check
-fails on earlier commits today.
+(release 3.0: commit c9247c1; 2.0: bc1285e; 1.1: 4ece6c4; 1.0: 930086b,
+`make REV=a final`). The locked limits have since gained release 4.1's
+power goals, so the sign-off command's lock check fails on earlier commits
+today, and their A and B miss the new goals.
 
 The project needs the installed `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
