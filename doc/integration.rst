@@ -13,7 +13,10 @@ Release 3.0 is the 150 MHz speed grade of both revisions: ``core_clk`` at
 cells of release 2.0. The same block serves a chip whose ``core_clk`` runs
 at 125 MHz, since nothing but the period changes (see "What changes for the
 chip in release 3.0"). The figures below come from the release 3.0 layouts
-of runs A34 and B34.
+of runs A34 and B34 unless they name another run. Release 4.1 gives all
+three revisions new clock trees on the same netlists, placement, pins and
+outlines (see "What changes for the chip in release 4.1"), and the clock
+figures come from its runs A47, B48 and C46.
 
 Revisions
 ---------
@@ -65,7 +68,7 @@ chains (16, stitched on C's own placement, so their order differs from
 A's) and the 24 clusters of spare cells (at the places of
 ``build/scr_c/reports/spares.txt``) are otherwise as described below for
 A. Figures of C in this document come from the release 4.0 layout of run
-C8.
+C8, its clock figures from the release 4.1 layout of run C46.
 
 Placing the block
 -----------------
@@ -156,7 +159,9 @@ Shift runs at 25 MHz (both clocks at 40 ns) with ``scan_en`` and
 ``test_mode`` high. Chains are stitched once on revision A and revision B
 takes over their order, so both revisions share one scan netlist order and
 one pattern set. The lengths below are those that ``make scan-sim`` traced
-through the final netlists of runs A34 and B34, and no chain inverts.
+through the final netlists of runs A34 and B34, and no chain inverts. The
+release 4.1 layouts keep that placement and those chains, and the release
+run's scan simulations passed on them.
 
 ==========  ==========  ====================================================
 Chains      Clock       Length
@@ -379,7 +384,8 @@ layouts of release 2.0, made into views by ``make handoff``, unless a
 paragraph names another run; the clock arrivals of the hand-off SDCs are
 those of release 3.0 (A34, B34). The release 3.0 views pass the same
 checks, and "What changes for the chip in release 3.0" gives how their
-timing differs from release 2.0's.
+timing differs from release 2.0's. The views of release 4.1 are written
+from A47, B48 and C46, with the parasitics and checks described below.
 
 Abstract
 ~~~~~~~~

@@ -194,6 +194,16 @@ The spare flip-flops are reported apart: three of A47's 44 lie up to 0.046
 ns before the registers' range, one of C46's 0.011 ns, none of B48's.
 Sign-off's own clock skew figure counts them (0.184, 0.141 and 0.144 ns).
 
+Outside the clock trees the placement stage did not run again, and
+sign-off's equiv group proved each final netlist against release 3.0's
+synthesized netlist. The repairs that follow the new trees changed other
+cells: hold buffers went from 261 to 299 in A and 333 to 366 in B, from
+the ECO stage's hold repair at minimum RC, and the setup repairs resized
+logic on paths whose clocks moved (cell area 1,078,278 to 1,060,410 um2 in
+A, 1,080,234 to 1,064,741 um2 in B, the clock cells' smaller sizes
+included). Their reasons stand in the tables below: the fast-corner hold
+slack rose from +0.068 to +0.097 ns (A) and +0.072 to +0.101 ns (B).
+
 The first global route of B left 34 gcell edges over their adjusted
 capacity by 46 tracks in all, and C 2 edges by 2 tracks; A none. The
 router's incremental passes rerouted them, and detailed routing and the ECO
