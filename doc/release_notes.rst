@@ -110,8 +110,8 @@ Rebuilding releases 1.0 to 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 4.1 is head at its commit: ``make ci`` builds and checks the three
-revisions, ``make signoff`` adds the whole sign-off runs at the release
-bars. Release 4.0 (commit 5d1184e), 3.0 (c9247c1), 2.0 (bc1285e), 1.1
+revisions (48 min from a clean clone on the project's machine), ``make
+signoff`` adds the whole sign-off runs at the release bars (91 min). Release 4.0 (commit 5d1184e), 3.0 (c9247c1), 2.0 (bc1285e), 1.1
 (4ece6c4) and 1.0 (930086b) rebuild from their own commits in a checkout
 of their own with a ``build/`` of its own. Their sign-off used the limits
 of their time; the locked power goals of A and B are now release 4.1's,

@@ -106,8 +106,6 @@ Closed in release 4.1:
 
 Open, with the reason:
 
-* CI from a clean clone of the commits of release 4.1 has not been seen
-  to end yet (see below).
 
 * No metal fill (the kit's density rules are the chip's), as before.
 * The late inner tree buffers of revision B alone may take a larger size
@@ -115,7 +113,11 @@ Open, with the reason:
   0.159 and 0.158 ns (A46, C45). The step is therefore tuned by revision,
   and a layout change can call for the setting to be judged again.
 
-Sign-off has no open item, so there is no `signoff/pending`.
+Sign-off has no open item, so there is no `signoff/pending`. CI
+(`.ci/run`, which runs `make ci`) passed from a clean clone of commit
+5ba5cc0 with an empty HOME in 2,874 s (48 min), building and checking the
+three revisions with their clock reports judged; the commits after it
+change only documents and records.
 
 Known weaknesses:
 
