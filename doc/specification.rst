@@ -49,7 +49,9 @@ Module                 Instances                   Function
                                                    read
 ``scr_sram_64x64``     4                           Coefficient SRAM wrapper
 ``scr_clock_gate``     per register bank           Clock gate, test enable from ``scan_en``
-``scr_reset_sync``     1                           ``core_rst_n`` synchronizer with test bypass
+``scr_reset_sync``     1                           ``core_rst_n`` synchronizers with test bypass:
+                                                   asynchronous assertion for the logic, assertion at
+                                                   an edge for the coefficient SRAM controls
 =====================  ==========================  ===============================================
 
 Per-channel state sits in banks of four entries, read in the channel's turn
@@ -133,7 +135,8 @@ Name                Width  Meaning                                 Reset
 ==================  =====  ======================================  =========
 
 The grid side adds ``grid_count`` (11, reset 0), ``mismatch_run`` (3),
-``match_run`` (4), ``nonstd`` (1), ``measure`` (11), the store pointer ``ptr``
+``match_run`` (4), ``nonstd`` (1), ``measure`` (11), ``sch_last`` (8), the
+store pointer ``ptr``
 (11), the counts ``V`` (11) and ``F`` (12), the flag queue, the last five line
 n-1 samples, and the output flags, all reset to 0.
 
@@ -166,15 +169,33 @@ For each sample x (10 bits, unsigned) of the channel, in order:
 4. Burst. If ``h_count == BSTART`` both accumulators clear first. If
    ``gate``, ``acc_i += xs * c`` and ``acc_q += xs * s``, modulo 2^26.
 5. Burst end. If ``burst_end``: ``err = sat_16(acc_i >>> ERR_SHIFT)``,
-   ``amp = sat_16(acc_q >>> ERR_SHIFT)``, and the burst is good if
-   ``amp >= LOCK_AMP`` (``amp`` signed, LOCK_AMP unsigned). A good burst sets
-   ``good_run = min(good_run + 1, 31)`` and ``bad_run = 0``; a bad one sets
-   ``bad_run = min(bad_run + 1, 31)`` and ``good_run = 0``. Then lock rises if
-   ``good_run == 4`` and falls if ``bad_run == 16``. On a good burst ``vsw``
-   becomes ``STANDARD ? err[15] : 0``, and if LOOP_EN is set,
-   ``integ = sat_32(integ + (err << KI))`` and a step change is requested to
-   ``clamp(STEP + integ + (err << KP), 2^28, 2^30 - 1)``, computed without
-   overflow (the new ``integ`` is used).
+   ``amp = sat_16(acc_q >>> ERR_SHIFT)`` and ``size = |err| + |amp|`` (on
+   integers). The burst is present if ``size >= LOCK_AMP``, and good if
+   ``amp >= LOCK_AMP`` (``amp`` signed, LOCK_AMP unsigned); a good burst is
+   always present.
+
+   * Lock. A good burst sets ``good_run = min(good_run + 1, 31)`` and
+     ``bad_run = 0``; any other sets ``bad_run = min(bad_run + 1, 31)`` and
+     ``good_run = 0``. Then lock rises if ``good_run == 4`` and falls if
+     ``bad_run == 16``. On a good burst ``vsw`` becomes ``STANDARD ? err[15]
+     : 0``.
+   * Phase error. ``pe = err`` if ``amp >= 0``. Otherwise the burst lies more
+     than 90 degrees from the NCO's sine, and ``pe = sat_16(size)`` if
+     ``err >= 0`` and ``pe = sat_16(-size)`` if ``err < 0``. ``err`` alone
+     follows the sine of the phase difference and falls to 0 at 180 degrees;
+     ``pe`` equals it up to 90 degrees, keeps a magnitude of at least the
+     burst's beyond, and so pulls the loop in from any phase.
+   * Loop. On a present burst, if LOOP_EN is set, ``integ = sat_32(integ +
+     (pe << KI))`` and a step change is requested to ``clamp(STEP + integ +
+     (pe << KP), 2^28, 2^30 - 1)``, computed without overflow (the new
+     ``integ`` is used). A burst that is not present leaves the loop as it
+     is.
+
+   The loop runs on every present burst and the lock detector judges the
+   in-phase part alone, so the loop can pull in from a phase where no burst
+   is good. A PAL burst, whose phase swings by 45 degrees either way from
+   line to line, makes the loop settle on the mean of the two swings, where
+   both are good and ``err`` takes the sign of the swing.
 6. SCH. On a line start ``sch = phase_new[31:24]``.
 7. Crossing. ``cross = phase_new[31:30] != phase[31:30]``, ``q =
    phase_new[31:30]``, ``r = phase_new[29:0]`` and ``idx = min(63,
@@ -219,8 +240,11 @@ Grid sample
 
 For each grid sample g of the channel, with its quadrant q and line flag lf:
 
-1. Measure. If lf: ``measure = grid_count``, the line mismatches if
-   ``|grid_count - L| > 2``, a mismatch sets ``mismatch_run =
+1. Measure. If lf: ``measure = grid_count``, ``d = (sch - sch_last - 64 (L
+   mod 4)) mod 256`` taken as a signed 8-bit value (-128 to 127), and
+   ``sch_last = sch``. The line mismatches if ``|grid_count - L| > 2``, or if
+   ``lock`` was set before this input sample and ``|d| > SCH_TOL``, with
+   ``SCH_TOL = 16``. A mismatch sets ``mismatch_run =
    min(mismatch_run + 1, 7)`` and ``match_run = 0``, a match sets
    ``match_run = min(match_run + 1, 15)`` and ``mismatch_run = 0``;
    ``nonstd`` rises when ``mismatch_run == 4`` and falls when
@@ -233,7 +257,8 @@ For each grid sample g of the channel, with its quadrant q and line flag lf:
 3. Store writes. The first store takes g and lf at ``ptr``, the second store
    takes b and mb. ``ptr = (ptr + 1) mod L``.
 4. Flag queue. If lf, the flags FIELD, LOCK, NONSTD and VSW (as they are now)
-   are pushed, unless four are already queued. If ``mb`` counts, one entry is
+   are pushed, unless four are already queued. VSW is ``vsw`` while STANDARD
+   is 1 and 0 while it is 0, here and in STATUS. If ``mb`` counts, one entry is
    popped, if any, into the line flags of the line n-1 history.
 5. Counts. ``V = min(V + 1, 2047)``. If ``lock`` is low or ``nonstd``
    changed in step 1, ``F = 0``, otherwise ``F = min(F + 1, 4095)``.
@@ -246,7 +271,7 @@ For each grid sample g of the channel, with its quadrant q and line flag lf:
 
    * Notch: ``Yn = (b4 + 2 b2 + b0) >> 1``, ``Cn = (2 b2 - b4 - b0) >>> 2``.
    * NTSC comb: ``Yc = (a + 2 b2 + c) >> 1``, ``Cc = (2 b2 - a - c) >>> 2``.
-   * PAL comb: ``Yc = a + c``, ``Cc = (c - a) >>> 1``.
+   * PAL comb: ``Yc = a + c``, ``Cc = sat_10((2 b2 - a - c) >>> 1)``.
    * The comb is used if COMB_EN is set, ``nonstd`` is low,
      ``F >= 2 L + 3`` and ``|Yc - Yn| <= COMB_THRESH``; otherwise the notch,
      with NOTCH set.
@@ -269,6 +294,28 @@ For each grid sample g of the channel, with its quadrant q and line flag lf:
 
 A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. A
 write of CTRL that changes STANDARD sets F to 0. A reset clears all of them.
+
+The combs take line n-1's chroma from ``b2`` and the luma of lines n and
+n-2 from a and c. In NTSC, L = 910 is 2 mod 4, so a and c lie two quadrants
+from ``b2`` and carry the opposite chroma: ``a + c`` is twice the luma and
+``2 b2 - a - c`` four times the chroma of ``b2``. In PAL, L = 1135 is 3 mod
+4, so a and c lie one quadrant either side of ``b2``, with the V-switch of
+line n: their U parts and their V parts cancel in ``a + c``, which is twice
+the luma, and ``2 b2 - a - c`` is twice the chroma of ``b2``. Both combs
+therefore give the chroma of the output sample itself, at its QUAD and VSW,
+as the notch does.
+
+The SCH test asks a locked line to advance the NCO's phase by ``L / 4``
+subcarrier cycles, modulo one cycle: a line of L grid samples is L / 4
+cycles long, and ``sch`` counts 256 to a cycle, so the expected step is
+``64 (L mod 4)``: 128 for NTSC's 227.5 cycles, 192 for PAL's 283.75. A line
+start is found to the input sample, 34 units of ``sch`` in NTSC at 27 MS/s,
+so a standard source whose line does not hold a whole number of input
+samples steps by up to 34 units off on single lines; four lines running are
+needed to raise ``nonstd``. A console line of 228 cycles steps 128 units
+off on every line, and one of 227.37 cycles 34 units, which the line length
+alone (within 2 grid samples of L) does not show. The test runs only under
+lock, since ``sch`` means nothing while the NCO is free.
 
 The thresholds follow from the store delays. The oldest notch sample ``b4``
 was written L + 4 grid samples before the newest write, so V must have counted
@@ -334,6 +381,21 @@ The two clocks are asynchronous and no signal crosses between them.
 ``core_rst_n`` is asserted asynchronously and released through
 ``scr_reset_sync``, which is bypassed in test mode. The pass-through registers
 have no reset.
+
+The registers that drive the coefficient SRAMs' ``A_MEN``, ``A_WEN``,
+``A_REN`` and ``A_ADDR`` (each lane's stage 1 valid bits and the four
+channels' waiting crossings in ``scr_interp``) take a second reset,
+``mem_rst_n``, which ``scr_reset_sync`` forms from ``core_rst_n`` in a
+two-stage synchronizer of its own, so that it is asserted as well as
+released just after a ``core_clk`` edge. An asynchronous assertion of
+``core_rst_n`` therefore never moves those pins between the macro's clock
+edges, where its setup and hold windows lie, and no write lands in a phase
+that the host did not write. The reset reaches them at the second edge, and
+their inputs, which the first reset clears, already hold them idle from the
+first. Both resets are released at the second edge after ``core_rst_n``
+rises; a release that meets an edge inside the flip-flops' window can part
+them by one edge, while no beat is in the pipeline. Test mode bypasses both
+synchronizers.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 40 ns and ``scan_en`` and ``test_mode`` are high. Every flip-flop becomes a

@@ -94,6 +94,7 @@ module scr_burst_pll (
   logic [25:0] acc_q_bank [4];
   logic [4:0]  good_run_bank [4];
   logic [4:0]  bad_run_bank [4];
+  logic        vsw_bank [4];
   logic [5:0]  apply_count_bank [4];
   logic [29:0] step_pend_bank [4];
   logic [16:0] recip_pend_bank [4];
@@ -114,12 +115,18 @@ module scr_burst_pll (
   logic signed [25:0] acc_q_start;
   logic signed [15:0] error;
   logic signed [15:0] amplitude;
+  logic [16:0]        error_size;
+  logic [16:0]        amplitude_size;
+  logic [17:0]        size;
+  logic signed [15:0] phase_error;
 
   // stage 3
   logic signed [18:0] product_i_q;
   logic signed [18:0] product_q_q;
-  logic signed [15:0] error_stage3_q;
+  logic               error_sign_q;
+  logic signed [15:0] phase_error_stage3_q;
   logic               good_q;
+  logic               present_q;
   logic [5:0]         index_q;
   logic [1:0]         quadrant_q;
   logic [25:0]        acc_i_start_q;
@@ -145,7 +152,7 @@ module scr_burst_pll (
 
   // stage 4
   logic               request_q;
-  logic signed [15:0] error_stage4_q;
+  logic signed [15:0] phase_error_stage4_q;
   logic signed [33:0] step_sum;
   logic [29:0]        step_request_value;
 
@@ -211,11 +218,32 @@ module scr_burst_pll (
   assign error       = saturate16(acc_i_start >>> err_shift[channel_stage2]);
   assign amplitude   = saturate16(acc_q_start >>> err_shift[channel_stage2]);
 
+  // Size of the burst on both axes, and the phase error of the loop
+  // Beyond 90 degrees (amplitude below 0) the error keeps the sign of the
+  // cosine product and the burst's whole size, so the loop pulls in from any
+  // phase instead of stalling where the cosine product falls to 0.
+  assign error_size     = error[15] ? 17'(-$signed({error[15], error})) : {1'b0, error};
+  assign amplitude_size = amplitude[15] ? 17'(-$signed({amplitude[15], amplitude})) : {1'b0, amplitude};
+  assign size           = {1'b0, error_size} + {1'b0, amplitude_size};
+
+  always_comb begin
+    phase_error = error;
+    if (amplitude[15]) begin
+      if (!error[15]) begin
+        phase_error = (size > 18'd32767) ? 16'sh7FFF : size[15:0];
+      end else begin
+        phase_error = (size > 18'd32768) ? 16'sh8000 : 16'(-$signed(size));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     product_i_q    <= signed_sample_q * cosine_q;
     product_q_q    <= signed_sample_q * sine_q;
-    error_stage3_q <= error;
+    error_sign_q   <= error[15];
+    phase_error_stage3_q <= phase_error;
     good_q         <= $signed({amplitude[15], amplitude}) >= $signed({1'b0, lock_amp[channel_stage2]});
+    present_q      <= size >= {2'd0, lock_amp[channel_stage2]};
     index_q        <= 6'((33'(remainder_q) * 33'(recip_q)) >> 24);
     crossing       <= crossing_stage2_q;
     quadrant_q     <= quadrant_stage2_q;
@@ -265,7 +293,7 @@ module scr_burst_pll (
   assign good_run_next = good_q ? good_run + 5'(good_run != 5'd31) : 5'd0;
   assign bad_run_next  = good_q ? 5'd0 : bad_run + 5'(bad_run != 5'd31);
   assign lock_next     = (good_run_next == 5'd4) | (lock[channel_stage3] & (bad_run_next != 5'd16));
-  assign vsw_next      = good_q ? standard[channel_stage3] & error_stage3_q[15] : vsw[channel_stage3];
+  assign vsw_next      = good_q ? standard[channel_stage3] & error_sign_q : vsw_bank[channel_stage3];
 
   for (genvar c = 0; c < 4; c++) begin : g_burst
     logic       bank_clk;
@@ -297,14 +325,16 @@ module scr_burst_pll (
 
     assign good_run_bank[c] = good_run_q;
     assign bad_run_bank[c]  = bad_run_q;
+    assign vsw_bank[c]      = vsw_q;
     assign lock[c]          = lock_q;
-    assign vsw[c]           = vsw_q;
+    // VSW is 0 in NTSC, at once after a write of CTRL
+    assign vsw[c]           = vsw_q & standard[c];
   end
 
-  // stage 3: update the loop integrator
-  assign loop_update = burst_done & good_q & loop_enable[channel_stage3];
+  // stage 3: update the loop integrator on every present burst
+  assign loop_update = burst_done & present_q & loop_enable[channel_stage3];
   assign integ_sum   = $signed({integ[channel_stage3][31], integ[channel_stage3]})
-                     + (33'(error_stage3_q) <<< ki[channel_stage3]);
+                     + (33'(phase_error_stage3_q) <<< ki[channel_stage3]);
 
   always_comb begin
     integ_next = integ_sum[31:0];
@@ -408,13 +438,13 @@ module scr_burst_pll (
   end
 
   always_ff @(posedge clk) begin
-    error_stage4_q <= step_write ? 16'sd0 : error_stage3_q;
+    phase_error_stage4_q <= step_write ? 16'sd0 : phase_error_stage3_q;
   end
 
   // stage 4: clamp the requested step
   assign step_sum = $signed({4'd0, step[channel_stage4]})
                   + 34'(signed'(integ[channel_stage4]))
-                  + (34'(error_stage4_q) <<< kp[channel_stage4]);
+                  + (34'(phase_error_stage4_q) <<< kp[channel_stage4]);
 
   always_comb begin
     step_request_value = step_sum[29:0];

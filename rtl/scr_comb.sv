@@ -134,7 +134,8 @@ module scr_comb (
   logic [10:0]   comb_sides;
   logic [11:0]   comb_luma_sum;
   logic signed [11:0] comb_chroma_sum;
-  logic signed [10:0] pal_chroma_sum;
+  logic signed [10:0] pal_chroma_half;
+  logic [9:0]         pal_chroma;
   logic [10:0]   notch_luma;
   logic [9:0]    notch_chroma;
   logic [10:0]   comb_luma;
@@ -514,9 +515,14 @@ module scr_comb (
   assign comb_sides = {1'b0, a} + {1'b0, c};
   assign comb_luma_sum = {1'b0, comb_sides} + {1'b0, b2, 1'b0};
   assign comb_chroma_sum = $signed({1'b0, b2, 1'b0}) - $signed({1'b0, comb_sides});
-  assign pal_chroma_sum = $signed({1'b0, c}) - $signed({1'b0, a});
+  // PAL: a and c lie one quadrant either side of b2, so the same sum is
+  // twice the chroma of b2, clamped to the range of C.
+  assign pal_chroma_half = 11'(comb_chroma_sum >>> 1);
+  assign pal_chroma = (pal_chroma_half > 11'sd511) ? 10'h1FF
+                    : (pal_chroma_half < -11'sd512) ? 10'h200
+                    : pal_chroma_half[9:0];
   assign comb_luma = stage_fields[4].standard ? comb_sides : 11'(comb_luma_sum >> 1);
-  assign comb_chroma = stage_fields[4].standard ? 10'(pal_chroma_sum >>> 1) : 10'(comb_chroma_sum >>> 2);
+  assign comb_chroma = stage_fields[4].standard ? pal_chroma : 10'(comb_chroma_sum >>> 2);
 
   // Register both candidates
   always_ff @(posedge clk or negedge rst_n) begin

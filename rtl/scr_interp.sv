@@ -3,6 +3,7 @@
 module scr_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,
   input  logic        scan_en,
 
   // turn pipeline
@@ -143,19 +144,27 @@ module scr_interp (
       .gated_clk   (bank_clk)
     );
 
-    always_ff @(posedge bank_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // The waiting crossings give the coefficient SRAM's address and read
+    // enable, so they take the reset that is asserted at an edge.
+    always_ff @(posedge bank_clk or negedge mem_rst_n) begin
+      if (!mem_rst_n) begin
         for (int position = 1; position < 4; position++) begin
           delay_q[position] <= '0;
-        end
-        ls_pend_q <= 1'b0;
-        for (int t = 1; t < 8; t++) begin
-          x_hist_q[t] <= '0;
         end
       end else begin
         delay_q[1] <= crossing_new;
         delay_q[2] <= delay_q[1];
         delay_q[3] <= delay_q[2];
+      end
+    end
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ls_pend_q <= 1'b0;
+        for (int t = 1; t < 8; t++) begin
+          x_hist_q[t] <= '0;
+        end
+      end else begin
         ls_pend_q  <= line_flag & ~crossing;
         for (int t = 1; t < 8; t++) begin
           x_hist_q[t] <= window[t - 1];

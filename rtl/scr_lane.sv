@@ -3,6 +3,7 @@
 module scr_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,
   input  logic        scan_en,
   input  logic [39:0] s_tdata,
   input  logic        s_tvalid,
@@ -109,6 +110,7 @@ module scr_lane (
   scr_lane_input u_input (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .mem_rst_n           (mem_rst_n),
     .scan_en             (scan_en),
     .s_tdata             (s_tdata),
     .s_tvalid            (s_tvalid),
@@ -231,6 +233,7 @@ module scr_lane (
   scr_interp u_interp (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .mem_rst_n           (mem_rst_n),
     .scan_en             (scan_en),
     .sample_valid_stage1 (sample_valid_stage1),
     .sample_valid_stage3 (sample_valid_stage3),

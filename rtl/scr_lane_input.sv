@@ -3,6 +3,7 @@
 module scr_lane_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        mem_rst_n,
   input  logic        scan_en,
   input  logic [39:0] s_tdata,
   input  logic        s_tvalid,
@@ -170,19 +171,28 @@ module scr_lane_input (
   assign sample_stage0       = group_data_q[10 * group_phase_q +: 10];
 
   // carry turns through stages 1 to 4
+  // The stage 1 valid bits drive the coefficient SRAM's enables, so they
+  // take the reset that is asserted at an edge. Their inputs already fall at
+  // the first edge after an asynchronous reset.
+  always_ff @(posedge clk or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      sample_valid_stage1_q <= 1'b0;
+      config_valid_stage1_q <= 1'b0;
+    end else begin
+      sample_valid_stage1_q <= sample_valid_stage0;
+      config_valid_stage1_q <= config_valid_stage0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid_stage1_q <= 1'b0;
       sample_valid_stage2_q <= 1'b0;
       sample_valid_stage3_q <= 1'b0;
-      config_valid_stage1_q <= 1'b0;
       config_valid_stage2_q <= 1'b0;
       config_valid_stage3_q <= 1'b0;
     end else begin
-      sample_valid_stage1_q <= sample_valid_stage0;
       sample_valid_stage2_q <= sample_valid_stage1_q;
       sample_valid_stage3_q <= sample_valid_stage2_q;
-      config_valid_stage1_q <= config_valid_stage0;
       config_valid_stage2_q <= config_valid_stage1_q;
       config_valid_stage3_q <= config_valid_stage2_q;
     end

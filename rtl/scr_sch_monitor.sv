@@ -68,9 +68,12 @@ module scr_sch_monitor (
   logic [10:0] grid_count_bank [4];
   logic [2:0]  mismatch_run_bank [4];
   logic [3:0]  match_run_bank [4];
+  logic [7:0]  sch_last_bank [4];
 
   logic [10:0]        grid_count;
   logic signed [11:0] difference;
+  logic signed [7:0]  sch_step;
+  logic               sch_mismatch;
   logic               mismatch;
   logic [2:0]         mismatch_run;
   logic [3:0]         match_run;
@@ -118,7 +121,13 @@ module scr_sch_monitor (
   assign mismatch_run      = mismatch_run_bank[channel_stage1];
   assign match_run         = match_run_bank[channel_stage1];
   assign difference        = $signed({1'b0, grid_count}) - $signed({1'b0, line_length[channel_stage1]});
-  assign mismatch          = (difference > 12'sd2) | (difference < -12'sd2);
+  // A locked line must advance the SCH phase by L / 4 subcarrier cycles,
+  // modulo one cycle. lock and sch are read here before this sample's own
+  // burst end and line start could change them.
+  assign sch_step          = $signed(sch[channel_stage1] - sch_last_bank[channel_stage1]
+                                     - {line_length[channel_stage1][1:0], 6'd0});
+  assign sch_mismatch      = lock[channel_stage1] & ((sch_step > 8'sd16) | (sch_step < -8'sd16));
+  assign mismatch          = (difference > 12'sd2) | (difference < -12'sd2) | sch_mismatch;
   assign mismatch_run_next = mismatch ? mismatch_run + 3'(mismatch_run != 3'd7) : 3'd0;
   assign match_run_next    = mismatch ? 4'd0 : match_run + 4'(match_run != 4'd15);
   assign nonstd_next       = (mismatch_run_next == 3'd4) | (nonstd[channel_stage1] & (match_run_next != 4'd8));
@@ -154,6 +163,7 @@ module scr_sch_monitor (
     logic [3:0]  match_run_q;
     logic        nonstd_q;
     logic [10:0] measure_q;
+    logic [7:0]  sch_last_q;
 
     scr_clock_gate u_gate (
       .clk         (clk),
@@ -168,11 +178,13 @@ module scr_sch_monitor (
         match_run_q    <= '0;
         nonstd_q       <= 1'b0;
         measure_q      <= '0;
+        sch_last_q     <= '0;
       end else begin
         mismatch_run_q <= mismatch_run_next;
         match_run_q    <= match_run_next;
         nonstd_q       <= nonstd_next;
         measure_q      <= grid_count;
+        sch_last_q     <= sch[c];
       end
     end
 
@@ -180,6 +192,7 @@ module scr_sch_monitor (
     assign match_run_bank[c]    = match_run_q;
     assign nonstd[c]            = nonstd_q;
     assign measure[c]           = measure_q;
+    assign sch_last_bank[c]     = sch_last_q;
   end
 
   // carry grid sample flags to stage 4

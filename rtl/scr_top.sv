@@ -32,42 +32,46 @@ module scr_top #(
 );
 
   logic core_rst_sync_n;
+  logic mem_rst_sync_n;
 
   // Chains are stitched after the floorplan, so the RTL only ties the
   // outputs; scan_in is read once the chains exist.
   assign scan_out = 16'd0;
 
   scr_reset_sync u_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n)
+    .clk           (core_clk),
+    .rst_n_in      (core_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (core_rst_sync_n),
+    .mem_rst_n_out (mem_rst_sync_n)
   );
 
   scr_lane u_lane0 (
-    .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
-    .scan_en  (scan_en),
-    .s_tdata  (s0_axis_tdata),
-    .s_tvalid (s0_axis_tvalid),
-    .s_tuser  (s0_axis_tuser),
-    .m_tdata  (m0_axis_tdata),
-    .m_tvalid (m0_axis_tvalid),
-    .m_tdest  (m0_axis_tdest)
+    .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
+    .mem_rst_n (mem_rst_sync_n),
+    .scan_en   (scan_en),
+    .s_tdata   (s0_axis_tdata),
+    .s_tvalid  (s0_axis_tvalid),
+    .s_tuser   (s0_axis_tuser),
+    .m_tdata   (m0_axis_tdata),
+    .m_tvalid  (m0_axis_tvalid),
+    .m_tdest   (m0_axis_tdest)
   );
 
   // lane 1, or quiet outputs when one lane is built
   if (LANES > 1) begin : g_lane1
     scr_lane u_lane1 (
-      .clk      (core_clk),
-      .rst_n    (core_rst_sync_n),
-      .scan_en  (scan_en),
-      .s_tdata  (s1_axis_tdata),
-      .s_tvalid (s1_axis_tvalid),
-      .s_tuser  (s1_axis_tuser),
-      .m_tdata  (m1_axis_tdata),
-      .m_tvalid (m1_axis_tvalid),
-      .m_tdest  (m1_axis_tdest)
+      .clk       (core_clk),
+      .rst_n     (core_rst_sync_n),
+      .mem_rst_n (mem_rst_sync_n),
+      .scan_en   (scan_en),
+      .s_tdata   (s1_axis_tdata),
+      .s_tvalid  (s1_axis_tvalid),
+      .s_tuser   (s1_axis_tuser),
+      .m_tdata   (m1_axis_tdata),
+      .m_tvalid  (m1_axis_tvalid),
+      .m_tdest   (m1_axis_tdest)
     );
   end else begin : g_no_lane1
     assign m1_axis_tdata  = 32'd0;
