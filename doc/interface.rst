@@ -43,6 +43,10 @@ Port                       Width  Direction  Clock       Use
 ``fsb_s2n_out``            100    out        fs_clk      Frame-store bus to the north neighbour
 =========================  =====  =========  ==========  ===========================================
 
+The block is built with two lanes. With the ``LANES`` parameter at 1 (see
+the specification, "Structure") the ``s1_`` inputs are ignored and
+``m1_axis_tvalid``, ``m1_axis_tdata`` and ``m1_axis_tdest`` are held at 0.
+
 Neither stream has TREADY. The block takes every beat that its input FIFO
 has room for, and the east neighbour must take every beat offered.
 
@@ -123,8 +127,10 @@ of this interface.
 the lane's last beat, and it is 0 from a core reset until the first beat.
 Beats of one lane leave in the order of the input beats that caused them:
 within a sample group in channel order, and a read response in the place of
-its configuration beat. At most one beat leaves a lane in a cycle. The
-latency from input to output is fixed but is not part of this interface.
+its configuration beat. At most one beat leaves a lane in a cycle. A video
+beat of channel k is driven from the (12 + k)th rising edge after the edge
+at which the group of its input sample starts, and a read response from the
+12th rising edge after the edge at which its configuration group starts.
 
 Video beat (``tdata[31]`` = 0)
 
@@ -140,7 +146,8 @@ Bits         Name    Meaning
 ``[25]``     NONSTD  Nonstandard source, at the time the beat is formed
 ``[26]``     NOTCH   Y and C come from the notch and not from the comb
 ``[28:27]``  QUAD    Subcarrier quadrant of the grid sample
-``[29]``     VSW     PAL V-switch state of the line (0 in NTSC)
+``[29]``     VSW     PAL V-switch state of the line (0 in NTSC, and on every
+                     line that starts after a write of STANDARD = 0)
 ``[30]``             0
 ``[31]``             0
 ===========  ======  ===========================================================
@@ -186,8 +193,9 @@ Index  Name         Access  Reset           Fields
 5      BLANK_LEVEL  rw      240             ``[9:0]`` blanking level
 6      BURST        rw      ``0x00380096``  ``[10:0]`` BSTART (150), ``[22:16]`` BLEN (56)
 7      THRESH       rw      ``0x01000040``  ``[10:0]`` COMB_THRESH (64), ``[31:16]`` LOCK_AMP (256)
-8      STATUS       ro      0               ``[0]`` LOCK, ``[1]`` NONSTD, ``[2]`` NOTCH of the last
-                                            video beat, ``[3]`` FIELD, ``[4]`` VSW, ``[8]`` lane
+8      STATUS       ro      0               ``[0]`` LOCK, ``[1]`` NONSTD, ``[3]`` FIELD and ``[4]``
+                                            VSW, the channel's present state; ``[2]`` NOTCH of
+                                            the channel's last video beat; ``[8]`` lane
                                             overflow (sticky)
 9      SCH          ro      0               ``[7:0]`` NCO phase bits 31:24 at the last line start
 10     MEASURE      ro      0               ``[10:0]`` last measured line length in grid samples
@@ -204,7 +212,10 @@ L to 16 to 1137, STEP to 2^28 to 2^30 - 1. Unnamed bits of a rw register read
 A write has these side effects in its channel:
 
 * LINE_LEN: both line stores restart empty at word 0, the video-valid and
-  comb counts clear, and the line flag queue empties.
+  comb counts clear, and the line flag queue empties. The line flags last
+  popped are kept, so the video beats before the first line flag of the
+  restarted store, up to a line of them, carry the FIELD, LOCK and VSW of an
+  earlier line.
 * CTRL with a new STANDARD: the comb count clears.
 * STEP: the loop integrator clears and a step change to the new value is
   requested (specification, "Step changes").
@@ -225,8 +236,9 @@ state, and one that entered after it with the new state. In particular:
 * A register read returns the value after every earlier beat has been fully
   processed and before any later beat. Its response leaves in the
   configuration group's output slot, so it never meets a video beat.
-* OVERFLOW is read and cleared at the edge where the configuration group
-  starts, not later in the pipeline. A read returns the count before any drop
+* OVERFLOW, and the lane overflow bit STATUS[8], are read, and OVERFLOW is
+  cleared, at the edge where the configuration group starts, not later in
+  the pipeline. A read returns the count before any drop
   decided at that edge. A write clears it at that edge, and a drop decided at
   the same edge counts after the clear, so the count reads 1 and the sticky bit
   is set.
@@ -249,7 +261,15 @@ frame-store bus, which runs on through it.
 * The first beat that is taken is one presented at the third rising edge of
   ``core_clk`` after ``core_rst_n`` rises.
 * After reset the coefficient table must be loaded before video is sent, unless
-  it was loaded before the reset.
+  it was loaded before the reset. A coefficient write whose beat is in the
+  FIFO, or whose group has started, when the reset is asserted may be lost,
+  and no other coefficient changes. A register read's response that
+  follows the last coefficient write shows that every earlier write is done
+  (Ordering), so the host can tell when a load is complete.
+* The coefficient SRAMs' enables, write enables and address come from
+  registers whose reset is synchronized to ``core_clk`` as well, so they
+  change only at a clock edge even when ``core_rst_n`` falls in the middle of
+  a cycle.
 * In test mode the synchronizer is bypassed and ``core_rst_n`` acts directly.
   A core reset must follow every end of test mode, because scan leaves
   arbitrary data in every register.

@@ -162,7 +162,9 @@ For each sample x (10 bits, unsigned) of the channel, in order:
    ``sync_run == 256`` and ``lines_since_v >= 8``, the field flips and
    ``lines_since_v = 0``. Finally ``prev_below = below``.
 2. Burst window. ``gate = BSTART <= h_count < BSTART + BLEN`` and
-   ``burst_end = h_count == BSTART + BLEN``.
+   ``burst_end = h_count == BSTART + BLEN``, with the sum taken on integers.
+   Since ``h_count`` stops at 2047, a window with ``BSTART + BLEN > 2047``
+   never ends, and the loop and the lock detector then never run.
 3. NCO. ``phase_new = phase + step_cur`` modulo 2^32, ``k =
    phase_new[31:26]``, ``s = SIN64[k]``, ``c = SIN64[(k + 16) mod 64]``,
    ``xs = x - BLANK_LEVEL`` (11 bits, signed).
@@ -292,8 +294,11 @@ For each grid sample g of the channel, with its quadrant q and line flag lf:
      burst still carry LOCK = 1, and a line formed by the notch around a
      change of lock can carry LOCK = 1 and keep its C.
 
-A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. A
-write of CTRL that changes STANDARD sets F to 0. A reset clears all of them.
+A write of LINE_LEN sets ``ptr``, V and F to 0 and empties the flag queue. It
+keeps the line flags last popped, so the beats before the first line flag of
+the restarted store, up to a line of them, carry the FIELD, LOCK and VSW of
+an earlier line. A write of CTRL that changes STANDARD sets F to 0. A reset
+clears all of them.
 
 The combs take line n-1's chroma from ``b2`` and the luma of lines n and
 n-2 from a and c. In NTSC, L = 910 is 2 mod 4, so a and c lie two quadrants
