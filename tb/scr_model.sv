@@ -162,6 +162,8 @@ package scr_model_pkg;
     local int        match_run;
     local bit        nonstd;
     local int        measure;
+    local bit [7:0]  sch_last;
+    local bit        lock_before;
     local int        ptr;
     local int        valid_count;
     local int        comb_count;
@@ -242,6 +244,8 @@ package scr_model_pkg;
       match_run    = 0;
       nonstd       = 0;
       measure      = 0;
+      sch_last     = 0;
+      lock_before  = 0;
       ptr          = 0;
       valid_count  = 0;
       comb_count   = 0;
@@ -272,7 +276,7 @@ package scr_model_pkg;
         REG_BLANK_LEVEL: return 32'(blank_level);
         REG_BURST:       return (32'(burst_length) << 16) | 32'(burst_start);
         REG_THRESH:      return (32'(lock_amp) << 16) | 32'(comb_thresh);
-        REG_STATUS:      return {27'd0, vsw, field, last_notch, nonstd, lock};
+        REG_STATUS:      return {27'd0, vsw_flag(), field, last_notch, nonstd, lock};
         REG_SCH:         return {24'd0, sch};
         REG_MEASURE:     return 32'(measure);
         REG_STEP_CUR:    return 32'(step_cur);
@@ -316,6 +320,11 @@ package scr_model_pkg;
       endcase
     endfunction
 
+    // VSW as the flag queue and STATUS carry it
+    local function bit vsw_flag();
+      return ctrl[0] ? vsw : 1'b0;
+    endfunction
+
     // Run one input sample, returning 1 with the video beat it emits
     function bit sample(int x, output scr_beat_t beat);
       bit        below;
@@ -338,6 +347,9 @@ package scr_model_pkg;
       beat = '{tdest: channel, tdata: 32'd0, is_video: 1'b0, position: 0.0, channel_sample: 0,
                formed_chroma: 11'd0};
       emitted = 0;
+
+      // keep lock as it stood before this sample for the SCH test
+      lock_before = lock;
 
       // detect sync and count the line
       below = x < sync_level;
@@ -382,6 +394,10 @@ package scr_model_pkg;
       if (burst_end) begin
         longint err;
         longint amp;
+        longint size;
+        longint phase_error;
+        bit     present;
+        bit     good;
         int     kp;
         int     ki;
         int     err_shift;
@@ -390,7 +406,12 @@ package scr_model_pkg;
         err_shift = int'(loop_gains[11:8]);
         err = scr_saturate(acc_i >>> err_shift, 16);
         amp = scr_saturate(acc_q >>> err_shift, 16);
-        if (amp >= longint'(lock_amp)) begin
+        size = (err < 0 ? -err : err) + (amp < 0 ? -amp : amp);
+        present = size >= longint'(lock_amp);
+        good = amp >= longint'(lock_amp);
+
+        // judge lock on the in-phase part alone
+        if (good) begin
           good_run = scr_min(good_run + 1, 31);
           bad_run = 0;
         end else begin
@@ -399,13 +420,19 @@ package scr_model_pkg;
         end
         if (good_run == 4) lock = 1;
         if (bad_run == 16) lock = 0;
-        if (amp >= longint'(lock_amp)) begin
-          vsw = ctrl[0] ? (err < 0) : 1'b0;
-          if (ctrl[2]) begin
-            integ = scr_saturate(integ + (err <<< ki), 32);
-            request_step = scr_clamp(step_nominal + integ + (err <<< kp), STEP_MIN, STEP_MAX);
-            request = 1;
-          end
+        if (good) vsw = ctrl[0] ? (err < 0) : 1'b0;
+
+        // Beyond 90 degrees the error keeps the burst's size, so that the loop pulls in
+        // from any phase.
+        if (amp >= 0) phase_error = err;
+        else if (err >= 0) phase_error = scr_saturate(size, 16);
+        else phase_error = scr_saturate(-size, 16);
+
+        // run the loop on every present burst
+        if (present && ctrl[2]) begin
+          integ = scr_saturate(integ + (phase_error <<< ki), 32);
+          request_step = scr_clamp(step_nominal + integ + (phase_error <<< kp), STEP_MIN, STEP_MAX);
+          request = 1;
         end
       end
 
@@ -476,10 +503,15 @@ package scr_model_pkg;
 
       nonstd_before = nonstd;
 
-      // measure the line
+      // measure the line and the SCH step
       if (lf) begin
+        int sch_step;
+        bit mismatch;
         measure = grid_count;
-        if (scr_abs(grid_count - line_len) > 2) begin
+        sch_step = int'(signed'(8'(sch - sch_last - 8'(64 * (line_len % 4)))));
+        sch_last = sch;
+        mismatch = scr_abs(grid_count - line_len) > 2 || (lock_before && scr_abs(sch_step) > 16);
+        if (mismatch) begin
           mismatch_run = scr_min(mismatch_run + 1, 7);
           match_run = 0;
         end else begin
@@ -513,7 +545,7 @@ package scr_model_pkg;
         flags[FLAG_FIELD]  = field;
         flags[FLAG_LOCK]   = lock;
         flags[FLAG_NONSTD] = nonstd;
-        flags[FLAG_VSW]    = vsw;
+        flags[FLAG_VSW]    = vsw_flag();
         flag_queue[flag_count] = flags;
         flag_count++;
       end
@@ -572,7 +604,7 @@ package scr_model_pkg;
         c_notch = (2 * b2 - b4 - b0) >>> 2;
         if (ctrl[0]) begin
           y_comb = a + cc;
-          c_comb = (cc - a) >>> 1;
+          c_comb = int'(scr_saturate((2 * b2 - a - cc) >>> 1, 10));
         end else begin
           y_comb = (a + 2 * b2 + cc) >> 1;
           c_comb = (2 * b2 - a - cc) >>> 2;
