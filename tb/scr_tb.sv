@@ -2353,6 +2353,7 @@ module scr_tb;
   task automatic run_stores();
     bit [31:0] steps[4]      = '{32'h1000_0000, 32'h1068_0000, 32'h10D0_0000, 32'h1138_0000};
     int        phases[4]     = '{3, 0, 1, 1};
+    int        final_lengths[2][4] = '{'{1204, 1221, 1203, 1208}, '{1221, 1222, 1208, 1212}};
     int        lengths[2][4];
     int        restart_line[2][4];
     bench_log::note("stores: line flags queued at every fill in every channel, then LINE_LEN restarts");
@@ -2402,14 +2403,15 @@ module scr_tb;
     // flag, and has popped them.
     wait_samples(0, 23800);
 
-    // lines of one length from the next on, and L to match
+    // Lines of one length from the next on, and L to match. Each length also advances the
+    // subcarrier by L / 4 cycles within 4 units of SCH, so that the SCH test passes these lines.
     bench_log::note("stores: lines of one length, and restarts at the L that they match");
     for (int lane = 0; lane < 2; lane++)
       for (int ch = 0; ch < 4; ch++) begin
         video_source source;
         source = agent[lane].source[ch];
-        source.lengths_from(source.line + 1, 1201 + 6 * lane);
-        lengths[lane][ch] = int'($floor(real'(1201 + 6 * lane) * real'(steps[(ch + lane) % 4]) / 1073741824.0 + 0.5));
+        source.lengths_from(source.line + 1, final_lengths[lane][ch]);
+        lengths[lane][ch] = int'($floor(real'(final_lengths[lane][ch]) * real'(steps[(ch + lane) % 4]) / 1073741824.0 + 0.5));
       end
     fork
       restart_stores(0, lengths[0]);
