@@ -66,10 +66,12 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 endmodule
 EOF
 
+# The coefficient SRAM takes the bench's own model, which also fails the run
+# when its controls move between clock edges.
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  "$root/tb/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$build/sg13g2_slgcp_1.v"
 )
