@@ -38,11 +38,30 @@ package scr_tb_pkg;
   class bench_log;
     static int     errors;
     static int     error_limit;
+    static int     shown_limit;
+    static int     hidden;
+    static int     check_errors[string];
     static longint cycle;
 
+    // With a shown limit, errors past it are counted but not printed
     static function void error(string text);
       errors++;
-      $display("ERROR [%0d] %s", cycle, text);
+      if (shown_limit == 0 || errors <= shown_limit) $display("ERROR [%0d] %s", cycle, text);
+      else hidden++;
+      stop_at_limit();
+    endfunction
+
+    // The first errors of each named check are printed whatever the shown limit
+    static function void check_error(string check, string text);
+      errors++;
+      if (!check_errors.exists(check)) check_errors[check] = 0;
+      check_errors[check]++;
+      if (check_errors[check] <= 12) $display("ERROR [%0d] %s: %s", cycle, check, text);
+      else hidden++;
+      stop_at_limit();
+    endfunction
+
+    static function void stop_at_limit();
       if (errors >= error_limit) begin
         $display("stopped after %0d errors", errors);
         $display("BENCH FAIL");
@@ -269,6 +288,8 @@ package scr_tb_pkg;
     int       monochrome_to;
     real      burst_turn;
     real      burst_swing;
+    int       burst_first;
+    int       burst_last;
     int       invert_from;
     int       chroma_amplitude;
     real      hue;
@@ -297,6 +318,8 @@ package scr_tb_pkg;
       monochrome_to = -1;
       burst_turn = 0.0;
       burst_swing = pal ? 0.125 : 0.0;
+      burst_first = -1;
+      burst_last = -1;
       invert_from = -1;
       chroma_amplitude = 80;
       hue = 0.1;
@@ -388,6 +411,10 @@ package scr_tb_pkg;
       if (pos == length - 1) return 131;
       burst_begin = pal ? 146 : 143;
       burst_length = pal ? 62 : 68;
+      if (burst_first >= 0) begin
+        burst_begin = burst_first;
+        burst_length = burst_last - burst_first + 1;
+      end
       result = 240.0;
       if (pos >= burst_begin && pos < burst_begin + burst_length) begin
         real swing;
@@ -532,6 +559,10 @@ package scr_tb_pkg;
     real           interp_square[4];
     int            interp_count[4];
 
+    // port observations for the direct checks, apart from the model
+    bit [15:0]     read_value[64];
+    int            read_count[64];
+
     // one channel without burst for a stretch of lines
     int            monochrome_channel;
     int            monochrome_stage;
@@ -577,6 +608,10 @@ package scr_tb_pkg;
       guarded_beats = 0;
       line_checked = 0;
       interp_check = 0;
+      for (int i = 0; i < 64; i++) begin
+        read_value[i] = 0;
+        read_count[i] = 0;
+      end
       monochrome_channel = -1;
       monochrome_stage = 0;
       colour_before = 0;
@@ -776,6 +811,7 @@ package scr_tb_pkg;
         end
       end
       if (!valid) return;
+      observe(dest, data);
 
       if (model.expected.size() == 0) begin
         bench_log::error($sformatf("lane %0d: beat that the model does not expect: %s", lane, describe(dest, data)));
@@ -806,6 +842,14 @@ package scr_tb_pkg;
 
       if (beat.is_video) check_video(beat, data);
       else check_response(dest, data);
+    endfunction
+
+    // direct checks on the beats as they leave, whatever the model expects
+    local function void observe(bit [1:0] dest, bit [31:0] data);
+      if (data[31]) begin
+        if (!data[30]) read_value[data[29:24]] = data[15:0];
+        read_count[data[29:24]]++;
+      end
     endfunction
 
     local function int category_of(scr_beat_t beat);
@@ -1202,6 +1246,8 @@ module scr_tb;
   initial begin
     bench_log::errors = 0;
     bench_log::error_limit = 10;
+    bench_log::shown_limit = 0;
+    bench_log::hidden = 0;
     bench_log::cycle = 0;
     started = 0;
     cycle = 0;
@@ -1261,6 +1307,7 @@ module scr_tb;
       "overflow":  watchdog_cycles = 150000;
       "registers": watchdog_cycles = 60000;
       "stores":    watchdog_cycles = 300000;
+      "pullin":    watchdog_cycles = 160000;
       default:     watchdog_cycles = 1000;
     endcase
     $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
@@ -1284,6 +1331,7 @@ module scr_tb;
       "overflow":  run_overflow();
       "registers": run_registers();
       "stores":    run_stores();
+      "pullin":    run_pullin();
       default:     bench_log::error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -1530,6 +1578,9 @@ module scr_tb;
     if (agent[0].video_beats + agent[1].video_beats + agent[0].responses + agent[1].responses == 0)
       bench_log::error("no east beat was checked");
     if (bus_words == 0) bench_log::error("no frame-store word was checked");
+    foreach (bench_log::check_errors[check])
+      $display("ERROR %s: %0d errors in all", check, bench_log::check_errors[check]);
+    if (bench_log::hidden > 0) $display("%0d errors past the first %0d not shown", bench_log::hidden, bench_log::shown_limit);
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, bench_log::errors);
     if (bench_log::errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -2469,6 +2520,143 @@ module scr_tb;
                                   read_beat(3, INDEX_STATUS, 0)});
     end
     wait_cycles(400);
+  endtask
+
+  // Pull-in time of the specification, in line starts after reset: the worst NTSC case from
+  // any phase at the default registers, rounded up to a multiple of 4, plus 4.
+  localparam int PULL_IN_LINES = 12;
+
+  // read STATUS of every channel of a lane and wait for the four responses
+  task automatic read_status(int lane, output bit [15:0] status[4]);
+    int count[4];
+    int waited;
+    bit arrived;
+    for (int ch = 0; ch < 4; ch++) count[ch] = agent[lane].read_count[{2'(ch), 4'(INDEX_STATUS)}];
+    agent[lane].send_packet('{read_beat(0, INDEX_STATUS, 0), read_beat(1, INDEX_STATUS, 0), read_beat(2, INDEX_STATUS, 0),
+                              read_beat(3, INDEX_STATUS, 0)});
+    waited = 0;
+    arrived = 0;
+    while (!arrived && waited < 4000) begin
+      wait_cycles(4);
+      waited += 4;
+      arrived = 1;
+      for (int ch = 0; ch < 4; ch++)
+        if (agent[lane].read_count[{2'(ch), 4'(INDEX_STATUS)}] == count[ch]) arrived = 0;
+    end
+    if (!arrived) bench_log::error($sformatf("lane %0d: no response to the STATUS reads", lane));
+    for (int ch = 0; ch < 4; ch++) status[ch] = agent[lane].read_value[{2'(ch), 4'(INDEX_STATUS)}];
+  endtask
+
+  // a flat field with its burst at a phase from the NCO's sine
+  function automatic video_source flat_source(bit pal, int luma, int chroma, real degrees);
+    video_source source;
+    source = new(pal, PICTURE_LINES);
+    source.fixed_level = luma;
+    source.colour_every_line = 1;
+    source.chroma_amplitude = chroma;
+    source.burst_turn = degrees / 360.0;
+    // In PAL the first 32 samples still run at the reset step, so the burst is aligned with
+    // the NCO as it runs from then on.
+    source.carrier_phase = pal ? real'(32 * (longint'(STEP_NTSC) - longint'(STEP_PAL)) % 64'h1_0000_0000) / 4294967296.0 : 0.0;
+    return source;
+  endfunction
+
+  function automatic void parse_list(string name, ref int values[4]);
+    string text;
+    if ($value$plusargs({name, "=%s"}, text))
+      void'($sscanf(text, "%d,%d,%d,%d", values[0], values[1], values[2], values[3]));
+  endfunction
+
+  // The NCO must pull in from any phase, NTSC on lane 0 and PAL on lane 1, within the
+  // pull-in time. In PAL the loop settles on the mean of the two burst swings, where VSW
+  // follows the swing from line to line.
+  task automatic run_pullin();
+    int ntsc_degrees[4] = '{100, 125, 150, 175};
+    int pal_degrees[4]  = '{40, 50, 60, 70};
+    int pal_ppm[4]      = '{0, 5, 10, 15};
+    int lines;
+    parse_list("ntsc_degrees", ntsc_degrees);
+    parse_list("pal_degrees", pal_degrees);
+    parse_list("pal_ppm", pal_ppm);
+    if (!$value$plusargs("pullin_lines=%d", lines)) lines = PULL_IN_LINES;
+    bench_log::error_limit = 100000;
+    bench_log::shown_limit = 10;
+    bench_log::note($sformatf("pullin: NTSC bursts %0d, %0d, %0d and %0d degrees from the NCO on lane 0, PAL means %0d, %0d, %0d and %0d degrees at %0d, %0d, %0d and %0d ppm on lane 1",
+                              ntsc_degrees[0], ntsc_degrees[1], ntsc_degrees[2], ntsc_degrees[3], pal_degrees[0],
+                              pal_degrees[1], pal_degrees[2], pal_degrees[3], pal_ppm[0], pal_ppm[1], pal_ppm[2], pal_ppm[3]));
+    for (int ch = 0; ch < 4; ch++) begin
+      agent[0].source[ch] = flat_source(0, 400, 60, real'(ntsc_degrees[ch]));
+      agent[1].source[ch] = flat_source(1, 400, 60, real'(pal_degrees[ch]));
+      agent[1].source[ch].carrier = agent[1].source[ch].carrier * (1.0 + 1.0e-6 * real'(pal_ppm[ch]));
+      for (int lane = 0; lane < 2; lane++) begin
+        agent[lane].source[ch].burst_amplitude = 110;
+        agent[lane].source[ch].burst_first = 140;
+        agent[lane].source[ch].burst_last = 215;
+      end
+    end
+
+    apply_reset(4, 0.35, 0.4);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) configure_pal(1, ch);
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+    fork
+      pull_in(0, lines);
+      pull_in(1, lines);
+    join
+  endtask
+
+  // read STATUS after each line's burst until every channel has locked
+  task automatic pull_in(int lane, int lines);
+    string     standard;
+    int        locked_line[4] = '{-1, -1, -1, -1};
+    bit        was_locked[4] = '{0, 0, 0, 0};
+    bit        last_vsw[4];
+    int        alternations[4] = '{0, 0, 0, 0};
+    int        all_locked;
+    bit [15:0] status[4];
+    standard = lane ? "PAL" : "NTSC";
+    all_locked = -1;
+    for (int line = 1; line <= lines; line++) begin
+      wait_position(lane, 0, line, 400);
+      read_status(lane, status);
+      for (int ch = 0; ch < 4; ch++) begin
+        bit lock;
+        bit vsw;
+        lock = status[ch][0];
+        vsw = status[ch][4];
+        if (lock && locked_line[ch] < 0) begin
+          locked_line[ch] = line;
+          bench_log::note($sformatf("pull-in: lane %0d channel %0d (%s) locked after %0d lines", lane, ch, standard, line));
+        end
+        if (lane == 1 && lock && was_locked[ch]) begin
+          if (vsw == last_vsw[ch])
+            bench_log::check_error("pull-in", $sformatf("lane 1 channel %0d: VSW %0d after the bursts of lines %0d and %0d, not alternating under lock",
+                                                      ch, vsw, line - 1, line));
+          else alternations[ch]++;
+        end
+        was_locked[ch] = lock;
+        last_vsw[ch] = vsw;
+      end
+      if (all_locked < 0 && locked_line[0] >= 0 && locked_line[1] >= 0 && locked_line[2] >= 0 && locked_line[3] >= 0)
+        all_locked = line;
+      // PAL reads two more lines to see VSW alternate
+      if (all_locked >= 0 && line >= all_locked + (lane ? 2 : 0)) break;
+    end
+    agent[lane].video_on = 0;
+
+    for (int ch = 0; ch < 4; ch++) begin
+      if (locked_line[ch] < 0 || locked_line[ch] > PULL_IN_LINES)
+        bench_log::check_error("pull-in", $sformatf("lane %0d channel %0d (%s): LOCK did not rise within the pull-in time of %0d lines",
+                                                  lane, ch, standard, PULL_IN_LINES));
+      if (lane == 1 && alternations[ch] < 2)
+        bench_log::check_error("pull-in", $sformatf("lane 1 channel %0d: VSW alternated %0d times under lock, at least 2 expected",
+                                                  ch, alternations[ch]));
+    end
   endtask
 
   // every register, both halves, clamps, unnamed bits, then video with random settings
