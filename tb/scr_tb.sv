@@ -563,6 +563,26 @@ package scr_tb_pkg;
     bit [15:0]     read_value[64];
     int            read_count[64];
 
+    // comb beats of channels 0 and 1 against notch beats of channels 2 and 3
+    bit            pair_check;
+    int            pair_bound;
+    bit [31:0]     pair_waiting[2][$];
+    int            pair_grid[2];
+    longint        pairs_compared[2];
+    longint        pairs_coloured[2];
+    int            pair_worst[2];
+
+    // NONSTD and NOTCH of console lines
+    bit            console_check;
+    bit            console_channel[4];
+    bit            console_flagged[4];
+    longint        console_beats[4];
+
+    // VSW after a change to NTSC
+    bit            vsw_check;
+    int            vsw_lines[4];
+    longint        vsw_beats[4];
+
     // one channel without burst for a stretch of lines
     int            monochrome_channel;
     int            monochrome_stage;
@@ -612,6 +632,23 @@ package scr_tb_pkg;
         read_value[i] = 0;
         read_count[i] = 0;
       end
+      pair_check = 0;
+      pair_bound = 0;
+      console_check = 0;
+      vsw_check = 0;
+      for (int i = 0; i < 2; i++) begin
+        pair_grid[i] = -1;
+        pairs_compared[i] = 0;
+        pairs_coloured[i] = 0;
+        pair_worst[i] = 0;
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        console_channel[ch] = 0;
+        console_flagged[ch] = 0;
+        console_beats[ch] = 0;
+        vsw_lines[ch] = 0;
+        vsw_beats[ch] = 0;
+      end
       monochrome_channel = -1;
       monochrome_stage = 0;
       colour_before = 0;
@@ -638,6 +675,10 @@ package scr_tb_pkg;
       model.expected.delete();
       enqueued.delete();
       tickets.delete();
+      pair_waiting[0].delete();
+      pair_waiting[1].delete();
+      pair_grid[0] = -1;
+      pair_grid[1] = -1;
       current = null;
       script.delete();
       restart_pending = 1;
@@ -846,10 +887,76 @@ package scr_tb_pkg;
 
     // direct checks on the beats as they leave, whatever the model expects
     local function void observe(bit [1:0] dest, bit [31:0] data);
+      int ch;
+      ch = int'(dest);
       if (data[31]) begin
         if (!data[30]) read_value[data[29:24]] = data[15:0];
         read_count[data[29:24]]++;
+        return;
       end
+      if (pair_check) compare_pair(ch, data);
+      if (console_check) watch_console(ch, data);
+      if (vsw_check) watch_vsw(ch, data);
+    endfunction
+
+    // The comb channels and the notch channels see the same samples with the same settings, so
+    // their beats pair up in order. Both forms give the chroma of the same grid sample. Only
+    // the flat part of the line is compared, away from its edges and the swinging burst.
+    local function void compare_pair(int ch, bit [31:0] data);
+      bit [31:0] combed;
+      int        difference;
+      int        grid;
+      if (ch < 2) begin
+        pair_waiting[ch].push_back(data);
+        return;
+      end
+      if (pair_waiting[ch - 2].size() == 0) begin
+        bench_log::check_error("PAL comb chroma", $sformatf("lane %0d channel %0d: beat without a beat of channel %0d before it: %s",
+                                                           lane, ch, ch - 2, describe(2'(ch), data)));
+        return;
+      end
+      combed = pair_waiting[ch - 2].pop_front();
+      if (combed[22]) pair_grid[ch - 2] = 0;
+      else if (pair_grid[ch - 2] >= 0) pair_grid[ch - 2]++;
+      grid = pair_grid[ch - 2];
+      if (!data[26])
+        bench_log::check_error("PAL comb chroma", $sformatf("lane %0d channel %0d: comb used with COMB_EN 0: %s", lane, ch,
+                                                           describe(2'(ch), data)));
+      if (combed[26] || grid < 210 || grid > 1090) return;
+      difference = int'($signed(combed[21:11])) - int'($signed(data[21:11]));
+      if (difference < 0) difference = -difference;
+      pairs_compared[ch - 2]++;
+      if (combed[24]) pairs_coloured[ch - 2]++;
+      if (difference > pair_worst[ch - 2]) pair_worst[ch - 2] = difference;
+      if (difference > pair_bound || combed[29:27] != data[29:27] || combed[22] != data[22])
+        bench_log::check_error("PAL comb chroma", $sformatf("lane %0d: comb and notch differ by more than %0d in C, or in QUAD, VSW or LINE\n    comb  %s\n    notch %s",
+                                                           lane, pair_bound, describe(2'(ch - 2), combed), describe(2'(ch), data)));
+    endfunction
+
+    // once its NONSTD has read 1, every beat of a console channel comes from the notch
+    local function void watch_console(int ch, bit [31:0] data);
+      if (!console_channel[ch]) begin
+        if (data[25])
+          bench_log::check_error("console flag", $sformatf("lane %0d channel %0d: NONSTD on a channel of standard lines: %s", lane,
+                                                         ch, describe(2'(ch), data)));
+        return;
+      end
+      if (!console_flagged[ch]) return;
+      console_beats[ch]++;
+      if (!data[25] || !data[26])
+        bench_log::check_error("console flag", $sformatf("lane %0d channel %0d: beat after NONSTD was set without NONSTD and NOTCH: %s",
+                                                       lane, ch, describe(2'(ch), data)));
+    endfunction
+
+    // The first LINE beat after the write starts the line that was in progress. Every later
+    // line started with STANDARD 0 and must carry VSW 0.
+    local function void watch_vsw(int ch, bit [31:0] data);
+      if (data[22]) vsw_lines[ch]++;
+      if (vsw_lines[ch] < 2) return;
+      vsw_beats[ch]++;
+      if (data[29])
+        bench_log::check_error("VSW in NTSC", $sformatf("lane %0d channel %0d: VSW 1 on a line that started in NTSC: %s", lane, ch,
+                                                      describe(2'(ch), data)));
     endfunction
 
     local function int category_of(scr_beat_t beat);
@@ -1308,6 +1415,7 @@ module scr_tb;
       "registers": watchdog_cycles = 60000;
       "stores":    watchdog_cycles = 300000;
       "pullin":    watchdog_cycles = 160000;
+      "palcomb":   watchdog_cycles = 160000;
       default:     watchdog_cycles = 1000;
     endcase
     $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
@@ -1332,6 +1440,7 @@ module scr_tb;
       "registers": run_registers();
       "stores":    run_stores();
       "pullin":    run_pullin();
+      "palcomb":   run_palcomb();
       default:     bench_log::error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -2526,6 +2635,14 @@ module scr_tb;
   // any phase at the default registers, rounded up to a multiple of 4, plus 4.
   localparam int PULL_IN_LINES = 12;
 
+  // The comb and the notch truncate their sums differently, up to a code each, and weight the
+  // interpolation errors of b2 and of its neighbours differently. At about a code of error a
+  // grid sample for this chroma, their C may part by up to 4 codes.
+  localparam int COMB_NOTCH_BOUND = 4;
+
+  // first line of the console sources in the palcomb run
+  localparam int CONSOLE_FROM = 4;
+
   // read STATUS of every channel of a lane and wait for the four responses
   task automatic read_status(int lane, output bit [15:0] status[4]);
     int count[4];
@@ -2657,6 +2774,131 @@ module scr_tb;
         bench_log::check_error("pull-in", $sformatf("lane 1 channel %0d: VSW alternated %0d times under lock, at least 2 expected",
                                                   ch, alternations[ch]));
     end
+  endtask
+
+  // Lane 0 runs PAL with the comb on channels 0 and 1 and the notch on channels 2 and 3, all
+  // fed one locked source, then changes to NTSC and loses its burst. Lane 1 runs NTSC with
+  // console lines of 228 and 227.37 subcarrier cycles on channels 0 and 1 from line 4.
+  task automatic run_palcomb();
+    bench_log::error_limit = 100000;
+    bench_log::shown_limit = 10;
+    bench_log::note("palcomb: lane 0 PAL comb against notch, then NTSC without burst; lane 1 NTSC console lines");
+    for (int ch = 0; ch < 4; ch++) begin
+      agent[0].source[ch] = flat_source(1, 420, 80, 5.0);
+      agent[1].source[ch] = flat_source(0, 400, 60, 5.0);
+    end
+    agent[1].source[0].lengths_from(CONSOLE_FROM, 1720);
+    agent[1].source[1].lengths_from(CONSOLE_FROM, 1715);
+
+    apply_reset(4, 0.55, 0.25);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) begin
+      set_register(0, ch, INDEX_CTRL, ch < 2 ? 32'h7 : 32'h5);
+      set_register(0, ch, INDEX_LINE_LEN, 32'd1135);
+      set_register(0, ch, INDEX_STEP, STEP_PAL);
+    end
+    wait_idle();
+    agent[0].pair_check = 1;
+    agent[0].pair_bound = COMB_NOTCH_BOUND;
+    agent[1].console_check = 1;
+    agent[1].console_channel[0] = 1;
+    agent[1].console_channel[1] = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+    fork
+      comb_then_ntsc();
+      console_lines();
+    join
+  endtask
+
+  task automatic comb_then_ntsc();
+    bit [15:0] status[4];
+
+    // comb against notch until channels 2 and 3 take the comb as well
+    wait_position(0, 0, 7, 500);
+    agent[0].pair_check = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      bench_log::note($sformatf("PAL comb chroma: channels %0d and %0d, %0d combed beats compared (%0d under lock), C apart by %0d at most",
+                                pair, pair + 2, agent[0].pairs_compared[pair], agent[0].pairs_coloured[pair],
+                                agent[0].pair_worst[pair]));
+      if (agent[0].pairs_coloured[pair] < 1000)
+        bench_log::check_error("PAL comb chroma", $sformatf("lane 0: only %0d combed beats of channel %0d under lock compared with channel %0d",
+                                                          agent[0].pairs_coloured[pair], pair, pair + 2));
+    end
+
+    // every channel PAL with the comb and a lower LOCK_AMP for a line
+    agent[0].send_packet('{write_reg(0, 2, INDEX_CTRL, 32'h7), write_reg(0, 3, INDEX_CTRL, 32'h7),
+                           write_reg(0, 0, INDEX_THRESH, 32'h0096_0040), write_reg(0, 1, INDEX_THRESH, 32'h0096_0040)});
+    agent[0].send_packet('{write_reg(0, 2, INDEX_THRESH, 32'h0096_0040), write_reg(0, 3, INDEX_THRESH, 32'h0096_0040)});
+
+    // The burst of line 8 swings negative, so VSW is 1 when NTSC is written after it.
+    wait_position(0, 0, 8, 400);
+    read_status(0, status);
+    for (int ch = 0; ch < 4; ch++)
+      if (!status[ch][0] || !status[ch][4])
+        bench_log::check_error("VSW in NTSC", $sformatf("lane 0 channel %0d reads LOCK %0d and VSW %0d before the change to NTSC, both must be 1",
+                                                      ch, status[ch][0], status[ch][4]));
+    for (int ch = 0; ch < 4; ch++) begin
+      agent[0].source[ch].monochrome_from = 9;
+      agent[0].source[ch].monochrome_to = 1 << 20;
+    end
+    agent[0].send_packet('{write_reg(0, 0, INDEX_CTRL, 32'h6), write_reg(0, 1, INDEX_CTRL, 32'h6),
+                           write_reg(0, 2, INDEX_CTRL, 32'h6), write_reg(0, 3, INDEX_CTRL, 32'h6)});
+    wait_config(0);
+    agent[0].vsw_check = 1;
+    bench_log::note("VSW in NTSC: lane 0 in NTSC from line 8, without burst from line 9");
+
+    // STATUS shows VSW 0 from the write on
+    for (int line = 9; line <= 10; line++) begin
+      wait_position(0, 0, line, 400);
+      read_status(0, status);
+      for (int ch = 0; ch < 4; ch++)
+        if (status[ch][4])
+          bench_log::check_error("VSW in NTSC", $sformatf("lane 0 channel %0d: STATUS reads VSW 1 in line %0d, in NTSC", ch, line));
+    end
+    wait_position(0, 0, 10, 1500);
+    agent[0].video_on = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      bench_log::note($sformatf("VSW in NTSC: lane 0 channel %0d, %0d beats of lines started in NTSC checked", ch, agent[0].vsw_beats[ch]));
+      if (agent[0].vsw_beats[ch] < 500)
+        bench_log::check_error("VSW in NTSC", $sformatf("lane 0 channel %0d: only %0d beats of lines started in NTSC", ch,
+                                                      agent[0].vsw_beats[ch]));
+    end
+  endtask
+
+  // Four mismatching line starts raise NONSTD. The first is the end of line CONSOLE_FROM, so
+  // NONSTD reads 1 after the burst of line CONSOLE_FROM + 4; one more line is allowed for the
+  // grid sample that carries the line flag and for the place of the read in the line.
+  task automatic console_lines();
+    bit [15:0] status[4];
+    for (int line = CONSOLE_FROM; line <= CONSOLE_FROM + 6; line++) begin
+      wait_position(1, 2, line, 400);
+      read_status(1, status);
+      for (int ch = 0; ch < 4; ch++) begin
+        if (line == CONSOLE_FROM && !status[ch][0])
+          bench_log::check_error("console flag", $sformatf("lane 1 channel %0d is not locked when the console lines begin", ch));
+        if (!agent[1].console_channel[ch]) begin
+          if (status[ch][1])
+            bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: STATUS reads NONSTD 1 in line %0d with standard lines",
+                                                           ch, line));
+        end else if (status[ch][1]) begin
+          if (!agent[1].console_flagged[ch])
+            bench_log::note($sformatf("console flag: lane 1 channel %0d NONSTD in line %0d", ch, line));
+          agent[1].console_flagged[ch] = 1;
+        end else if (agent[1].console_flagged[ch] || line >= CONSOLE_FROM + 5) begin
+          bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: STATUS reads NONSTD 0 in line %0d, console lines from line %0d",
+                                                         ch, line, CONSOLE_FROM));
+        end
+      end
+    end
+    agent[1].video_on = 0;
+    for (int ch = 0; ch < 2; ch++)
+      if (agent[1].console_beats[ch] < 500)
+        bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: only %0d beats checked for the notch after NONSTD",
+                                                       ch, agent[1].console_beats[ch]));
   endtask
 
   // every register, both halves, clamps, unnamed bits, then video with random settings
