@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +period_ns=6.666", "+test=config +period_ns=6.666", "+test=reset +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.666", "+test=events +period_ns=6.666", "+test=interp +period_ns=6.666", "+test=overflow +period_ns=6.666", "+test=registers +period_ns=6.666", "+test=stores +period_ns=6.666", "+test=monochrome +period_ns=6.666", "+test=pullin +period_ns=6.666", "+test=palcomb +period_ns=6.666"]
+    "plusargs": ["+test=workload +period_ns=6.666", "+test=config +period_ns=6.666", "+test=reset +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.666", "+test=events +period_ns=6.666", "+test=interp +period_ns=6.666", "+test=overflow +period_ns=6.666", "+test=registers +period_ns=6.666", "+test=stores +period_ns=6.666", "+test=monochrome +period_ns=6.666", "+test=pullin +period_ns=6.666", "+test=palcomb +period_ns=6.666", "+test=coefreset +period_ns=6.666"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scr_model.sv",

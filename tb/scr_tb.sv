@@ -512,6 +512,7 @@ package scr_tb_pkg;
     int            armed_position;
 
     // accepted beats
+    longint        coefficient_taken;
     int            samples_since_reset;
     longint        drops;
     int            drops_since_clear;
@@ -562,6 +563,7 @@ package scr_tb_pkg;
     // port observations for the direct checks, apart from the model
     bit [15:0]     read_value[64];
     int            read_count[64];
+    longint        model_mismatches;
 
     // comb beats of channels 0 and 1 against notch beats of channels 2 and 3
     bit            pair_check;
@@ -614,6 +616,7 @@ package scr_tb_pkg;
       armed_channel = 0;
       armed_line = -1;
       armed_position = 0;
+      coefficient_taken = -1;
       drops = 0;
       drops_since_clear = 0;
       forbid_drops = 0;
@@ -628,6 +631,7 @@ package scr_tb_pkg;
       guarded_beats = 0;
       line_checked = 0;
       interp_check = 0;
+      model_mismatches = 0;
       for (int i = 0; i < 64; i++) begin
         read_value[i] = 0;
         read_count[i] = 0;
@@ -779,6 +783,7 @@ package scr_tb_pkg;
         tickets.push_back(ticket);
       end
       if (drive_data[39:38] == 2'b00) note_write(drive_beat);
+      if (drive_data[39:38] == 2'b01) coefficient_taken = cycle;
     endfunction
 
     local function void note_write(config_beat_t beat);
@@ -861,6 +866,7 @@ package scr_tb_pkg;
       beat = model.expected.pop_front();
       sent = enqueued.pop_front();
       if (beat.tdest != dest || beat.tdata != data) begin
+        model_mismatches++;
         bench_log::error($sformatf("lane %0d: beat differs from the model\n    expected %s\n    got      %s\n    channel sample %0d, position %.3f",
                                    lane, describe(beat.tdest, beat.tdata), describe(dest, data), beat.channel_sample,
                                    beat.position));
@@ -1416,6 +1422,7 @@ module scr_tb;
       "stores":    watchdog_cycles = 300000;
       "pullin":    watchdog_cycles = 160000;
       "palcomb":   watchdog_cycles = 160000;
+      "coefreset": watchdog_cycles = 60000;
       default:     watchdog_cycles = 1000;
     endcase
     $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
@@ -1441,6 +1448,7 @@ module scr_tb;
       "stores":    run_stores();
       "pullin":    run_pullin();
       "palcomb":   run_palcomb();
+      "coefreset": run_coefreset();
       default:     bench_log::error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -2643,6 +2651,10 @@ module scr_tb;
   // first line of the console sources in the palcomb run
   localparam int CONSOLE_FROM = 4;
 
+  // edge after the one that takes a coefficient beat into an empty FIFO at which the beat's
+  // write reaches the coefficient SRAM
+  localparam int COEFFICIENT_WRITE_EDGE = 4;
+
   // read STATUS of every channel of a lane and wait for the four responses
   task automatic read_status(int lane, output bit [15:0] status[4]);
     int count[4];
@@ -2899,6 +2911,74 @@ module scr_tb;
       if (agent[1].console_beats[ch] < 500)
         bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: only %0d beats checked for the notch after NONSTD",
                                                        ch, agent[1].console_beats[ch]));
+  endtask
+
+  // A core reset that lands while a coefficient write stands at the SRAM pins. The write
+  // rewrites the value that the table already holds, so the table is the same whether the
+  // interface's rule lets it land or lose it, and the model needs no unknown entry.
+  task automatic run_coefreset();
+    int    write_edge;
+    int    rounds;
+    real   asserts[4] = '{0.45, 0.3, 0.6, 0.75};
+    bench_log::error_limit = 100000;
+    bench_log::shown_limit = 10;
+    if (!$value$plusargs("write_edge=%d", write_edge)) write_edge = COEFFICIENT_WRITE_EDGE;
+    bench_log::note("coefreset: core resets while a coefficient write is at the SRAM pins, then video with the table as loaded");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        agent[lane].source[ch] = new_source(lane == 1, PICTURE_SINE, ch);
+        agent[lane].source[ch].sine_cycles[0] = 0.037 + 0.041 * real'(ch) + 0.013 * real'(lane);
+      end
+
+    apply_reset(4, 0.3, 0.3);
+    load_table(0, hann);
+    load_table(1, hann);
+    wait_idle();
+    wait_cycles(16);
+
+    for (int round = 0; round < 4; round++) begin
+      int     phase;
+      int     tap;
+      longint taken;
+      phase = 9 + 17 * round;
+      tap = (3 * round + 1) % 8;
+      taken = agent[0].coefficient_taken;
+      for (int lane = 0; lane < 2; lane++) agent[lane].send(coefficient_beat(phase, tap, hann.value[phase][tap]));
+      while (agent[0].coefficient_taken == taken) wait_cycles(1);
+      taken = agent[0].coefficient_taken;
+
+      // assert the reset in the cycle before the edge of the write, while the pins show it
+      while (cycle < taken + write_edge - 2) wait_cycles(1);
+      bench_log::note($sformatf("coefreset: round %0d, phase %0d tap %0d taken at edge %0d, reset asserted %.2f of a cycle after edge %0d",
+                                round, phase, tap, taken, asserts[round], taken + write_edge - 1));
+      apply_reset(4 + round, asserts[round], 0.3);
+      wait_cycles(8);
+    end
+
+    // Video through every phase of the table, with short lines so that beats leave at once.
+    // The loop is off, so that the grid and the table alone set each beat.
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        set_register(lane, ch, INDEX_CTRL, 32'h0);
+        set_register(lane, ch, INDEX_LINE_LEN, 32'd16);
+      end
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(1500, cycle + 1);
+    end
+    wait_video();
+    drain();
+    for (int lane = 0; lane < 2; lane++) begin
+      bench_log::note($sformatf("coefficient SRAM reset: lane %0d, %0d video beats after the resets, %0d differ from the model",
+                                lane, agent[lane].video_beats, agent[lane].model_mismatches));
+      if (agent[lane].model_mismatches > 0)
+        bench_log::check_error("coefficient SRAM reset", $sformatf("lane %0d: %0d beats after the resets differ from the model with the table as loaded",
+                                                                 lane, agent[lane].model_mismatches));
+      if (agent[lane].video_beats < 2000)
+        bench_log::check_error("coefficient SRAM reset", $sformatf("lane %0d: only %0d video beats after the resets", lane,
+                                                                 agent[lane].video_beats));
+    end
   endtask
 
   // every register, both halves, clamps, unnamed bits, then video with random settings
