@@ -1335,6 +1335,7 @@ module scr_tb;
   real            core_period;
   real            fs_period;
   longint         watchdog_cycles;
+  int             pullin_lines;
   bit             started;
   longint         cycle;
   int             edges_after_release;
@@ -1425,6 +1426,9 @@ module scr_tb;
       "coefreset": watchdog_cycles = 60000;
       default:     watchdog_cycles = 1000;
     endcase
+    // a pull-in run told to wait longer needs about 8000 cycles a line
+    if (test_name == "pullin" && $value$plusargs("pullin_lines=%d", pullin_lines))
+      watchdog_cycles = 8000 * longint'(pullin_lines + 8);
     $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
     started = 1;
 
