@@ -38,11 +38,30 @@ package scr_tb_pkg;
   class bench_log;
     static int     errors;
     static int     error_limit;
+    static int     shown_limit;
+    static int     hidden;
+    static int     check_errors[string];
     static longint cycle;
 
+    // With a shown limit, errors past it are counted but not printed
     static function void error(string text);
       errors++;
-      $display("ERROR [%0d] %s", cycle, text);
+      if (shown_limit == 0 || errors <= shown_limit) $display("ERROR [%0d] %s", cycle, text);
+      else hidden++;
+      stop_at_limit();
+    endfunction
+
+    // The first errors of each named check are printed whatever the shown limit
+    static function void check_error(string check, string text);
+      errors++;
+      if (!check_errors.exists(check)) check_errors[check] = 0;
+      check_errors[check]++;
+      if (check_errors[check] <= 12) $display("ERROR [%0d] %s: %s", cycle, check, text);
+      else hidden++;
+      stop_at_limit();
+    endfunction
+
+    static function void stop_at_limit();
       if (errors >= error_limit) begin
         $display("stopped after %0d errors", errors);
         $display("BENCH FAIL");
@@ -269,6 +288,8 @@ package scr_tb_pkg;
     int       monochrome_to;
     real      burst_turn;
     real      burst_swing;
+    int       burst_first;
+    int       burst_last;
     int       invert_from;
     int       chroma_amplitude;
     real      hue;
@@ -297,6 +318,8 @@ package scr_tb_pkg;
       monochrome_to = -1;
       burst_turn = 0.0;
       burst_swing = pal ? 0.125 : 0.0;
+      burst_first = -1;
+      burst_last = -1;
       invert_from = -1;
       chroma_amplitude = 80;
       hue = 0.1;
@@ -388,6 +411,10 @@ package scr_tb_pkg;
       if (pos == length - 1) return 131;
       burst_begin = pal ? 146 : 143;
       burst_length = pal ? 62 : 68;
+      if (burst_first >= 0) begin
+        burst_begin = burst_first;
+        burst_length = burst_last - burst_first + 1;
+      end
       result = 240.0;
       if (pos >= burst_begin && pos < burst_begin + burst_length) begin
         real swing;
@@ -485,6 +512,7 @@ package scr_tb_pkg;
     int            armed_position;
 
     // accepted beats
+    longint        coefficient_taken;
     int            samples_since_reset;
     longint        drops;
     int            drops_since_clear;
@@ -532,6 +560,31 @@ package scr_tb_pkg;
     real           interp_square[4];
     int            interp_count[4];
 
+    // port observations for the direct checks, apart from the model
+    bit [15:0]     read_value[64];
+    int            read_count[64];
+    longint        model_mismatches;
+
+    // comb beats of channels 0 and 1 against notch beats of channels 2 and 3
+    bit            pair_check;
+    int            pair_bound;
+    bit [31:0]     pair_waiting[2][$];
+    int            pair_grid[2];
+    longint        pairs_compared[2];
+    longint        pairs_coloured[2];
+    int            pair_worst[2];
+
+    // NONSTD and NOTCH of console lines
+    bit            console_check;
+    bit            console_channel[4];
+    bit            console_flagged[4];
+    longint        console_beats[4];
+
+    // VSW after a change to NTSC
+    bit            vsw_check;
+    int            vsw_lines[4];
+    longint        vsw_beats[4];
+
     // one channel without burst for a stretch of lines
     int            monochrome_channel;
     int            monochrome_stage;
@@ -563,6 +616,7 @@ package scr_tb_pkg;
       armed_channel = 0;
       armed_line = -1;
       armed_position = 0;
+      coefficient_taken = -1;
       drops = 0;
       drops_since_clear = 0;
       forbid_drops = 0;
@@ -577,6 +631,28 @@ package scr_tb_pkg;
       guarded_beats = 0;
       line_checked = 0;
       interp_check = 0;
+      model_mismatches = 0;
+      for (int i = 0; i < 64; i++) begin
+        read_value[i] = 0;
+        read_count[i] = 0;
+      end
+      pair_check = 0;
+      pair_bound = 0;
+      console_check = 0;
+      vsw_check = 0;
+      for (int i = 0; i < 2; i++) begin
+        pair_grid[i] = -1;
+        pairs_compared[i] = 0;
+        pairs_coloured[i] = 0;
+        pair_worst[i] = 0;
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        console_channel[ch] = 0;
+        console_flagged[ch] = 0;
+        console_beats[ch] = 0;
+        vsw_lines[ch] = 0;
+        vsw_beats[ch] = 0;
+      end
       monochrome_channel = -1;
       monochrome_stage = 0;
       colour_before = 0;
@@ -603,6 +679,10 @@ package scr_tb_pkg;
       model.expected.delete();
       enqueued.delete();
       tickets.delete();
+      pair_waiting[0].delete();
+      pair_waiting[1].delete();
+      pair_grid[0] = -1;
+      pair_grid[1] = -1;
       current = null;
       script.delete();
       restart_pending = 1;
@@ -703,6 +783,7 @@ package scr_tb_pkg;
         tickets.push_back(ticket);
       end
       if (drive_data[39:38] == 2'b00) note_write(drive_beat);
+      if (drive_data[39:38] == 2'b01) coefficient_taken = cycle;
     endfunction
 
     local function void note_write(config_beat_t beat);
@@ -776,6 +857,7 @@ package scr_tb_pkg;
         end
       end
       if (!valid) return;
+      observe(dest, data);
 
       if (model.expected.size() == 0) begin
         bench_log::error($sformatf("lane %0d: beat that the model does not expect: %s", lane, describe(dest, data)));
@@ -784,6 +866,7 @@ package scr_tb_pkg;
       beat = model.expected.pop_front();
       sent = enqueued.pop_front();
       if (beat.tdest != dest || beat.tdata != data) begin
+        model_mismatches++;
         bench_log::error($sformatf("lane %0d: beat differs from the model\n    expected %s\n    got      %s\n    channel sample %0d, position %.3f",
                                    lane, describe(beat.tdest, beat.tdata), describe(dest, data), beat.channel_sample,
                                    beat.position));
@@ -806,6 +889,80 @@ package scr_tb_pkg;
 
       if (beat.is_video) check_video(beat, data);
       else check_response(dest, data);
+    endfunction
+
+    // direct checks on the beats as they leave, whatever the model expects
+    local function void observe(bit [1:0] dest, bit [31:0] data);
+      int ch;
+      ch = int'(dest);
+      if (data[31]) begin
+        if (!data[30]) read_value[data[29:24]] = data[15:0];
+        read_count[data[29:24]]++;
+        return;
+      end
+      if (pair_check) compare_pair(ch, data);
+      if (console_check) watch_console(ch, data);
+      if (vsw_check) watch_vsw(ch, data);
+    endfunction
+
+    // The comb channels and the notch channels see the same samples with the same settings, so
+    // their beats pair up in order. Both forms give the chroma of the same grid sample. Only
+    // the flat part of the line is compared, away from its edges and the swinging burst.
+    local function void compare_pair(int ch, bit [31:0] data);
+      bit [31:0] combed;
+      int        difference;
+      int        grid;
+      if (ch < 2) begin
+        pair_waiting[ch].push_back(data);
+        return;
+      end
+      if (pair_waiting[ch - 2].size() == 0) begin
+        bench_log::check_error("PAL comb chroma", $sformatf("lane %0d channel %0d: beat without a beat of channel %0d before it: %s",
+                                                           lane, ch, ch - 2, describe(2'(ch), data)));
+        return;
+      end
+      combed = pair_waiting[ch - 2].pop_front();
+      if (combed[22]) pair_grid[ch - 2] = 0;
+      else if (pair_grid[ch - 2] >= 0) pair_grid[ch - 2]++;
+      grid = pair_grid[ch - 2];
+      if (!data[26])
+        bench_log::check_error("PAL comb chroma", $sformatf("lane %0d channel %0d: comb used with COMB_EN 0: %s", lane, ch,
+                                                           describe(2'(ch), data)));
+      if (combed[26] || grid < 210 || grid > 1090) return;
+      difference = int'($signed(combed[21:11])) - int'($signed(data[21:11]));
+      if (difference < 0) difference = -difference;
+      pairs_compared[ch - 2]++;
+      if (combed[24]) pairs_coloured[ch - 2]++;
+      if (difference > pair_worst[ch - 2]) pair_worst[ch - 2] = difference;
+      if (difference > pair_bound || combed[29:27] != data[29:27] || combed[22] != data[22])
+        bench_log::check_error("PAL comb chroma", $sformatf("lane %0d: comb and notch differ by more than %0d in C, or in QUAD, VSW or LINE\n    comb  %s\n    notch %s",
+                                                           lane, pair_bound, describe(2'(ch - 2), combed), describe(2'(ch), data)));
+    endfunction
+
+    // once its NONSTD has read 1, every beat of a console channel comes from the notch
+    local function void watch_console(int ch, bit [31:0] data);
+      if (!console_channel[ch]) begin
+        if (data[25])
+          bench_log::check_error("console flag", $sformatf("lane %0d channel %0d: NONSTD on a channel of standard lines: %s", lane,
+                                                         ch, describe(2'(ch), data)));
+        return;
+      end
+      if (!console_flagged[ch]) return;
+      console_beats[ch]++;
+      if (!data[25] || !data[26])
+        bench_log::check_error("console flag", $sformatf("lane %0d channel %0d: beat after NONSTD was set without NONSTD and NOTCH: %s",
+                                                       lane, ch, describe(2'(ch), data)));
+    endfunction
+
+    // The first LINE beat after the write starts the line that was in progress. Every later
+    // line started with STANDARD 0 and must carry VSW 0.
+    local function void watch_vsw(int ch, bit [31:0] data);
+      if (data[22]) vsw_lines[ch]++;
+      if (vsw_lines[ch] < 2) return;
+      vsw_beats[ch]++;
+      if (data[29])
+        bench_log::check_error("VSW in NTSC", $sformatf("lane %0d channel %0d: VSW 1 on a line that started in NTSC: %s", lane, ch,
+                                                      describe(2'(ch), data)));
     endfunction
 
     local function int category_of(scr_beat_t beat);
@@ -1178,6 +1335,7 @@ module scr_tb;
   real            core_period;
   real            fs_period;
   longint         watchdog_cycles;
+  int             pullin_lines;
   bit             started;
   longint         cycle;
   int             edges_after_release;
@@ -1202,6 +1360,8 @@ module scr_tb;
   initial begin
     bench_log::errors = 0;
     bench_log::error_limit = 10;
+    bench_log::shown_limit = 0;
+    bench_log::hidden = 0;
     bench_log::cycle = 0;
     started = 0;
     cycle = 0;
@@ -1261,8 +1421,14 @@ module scr_tb;
       "overflow":  watchdog_cycles = 150000;
       "registers": watchdog_cycles = 60000;
       "stores":    watchdog_cycles = 300000;
+      "pullin":    watchdog_cycles = 160000;
+      "palcomb":   watchdog_cycles = 160000;
+      "coefreset": watchdog_cycles = 60000;
       default:     watchdog_cycles = 1000;
     endcase
+    // a pull-in run told to wait longer needs about 8000 cycles a line
+    if (test_name == "pullin" && $value$plusargs("pullin_lines=%d", pullin_lines))
+      watchdog_cycles = 8000 * longint'(pullin_lines + 8);
     $display("scr_tb: test %s, seed %0d, core_clk %.3f ns, fs_clk %.3f ns", test_name, seed, core_period, fs_period);
     started = 1;
 
@@ -1284,6 +1450,9 @@ module scr_tb;
       "overflow":  run_overflow();
       "registers": run_registers();
       "stores":    run_stores();
+      "pullin":    run_pullin();
+      "palcomb":   run_palcomb();
+      "coefreset": run_coefreset();
       default:     bench_log::error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
@@ -1530,6 +1699,9 @@ module scr_tb;
     if (agent[0].video_beats + agent[1].video_beats + agent[0].responses + agent[1].responses == 0)
       bench_log::error("no east beat was checked");
     if (bus_words == 0) bench_log::error("no frame-store word was checked");
+    foreach (bench_log::check_errors[check])
+      $display("ERROR %s: %0d errors in all", check, bench_log::check_errors[check]);
+    if (bench_log::hidden > 0) $display("%0d errors past the first %0d not shown", bench_log::hidden, bench_log::shown_limit);
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, bench_log::errors);
     if (bench_log::errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -2353,6 +2525,7 @@ module scr_tb;
   task automatic run_stores();
     bit [31:0] steps[4]      = '{32'h1000_0000, 32'h1068_0000, 32'h10D0_0000, 32'h1138_0000};
     int        phases[4]     = '{3, 0, 1, 1};
+    int        final_lengths[2][4] = '{'{1204, 1221, 1203, 1208}, '{1221, 1222, 1208, 1212}};
     int        lengths[2][4];
     int        restart_line[2][4];
     bench_log::note("stores: line flags queued at every fill in every channel, then LINE_LEN restarts");
@@ -2402,14 +2575,15 @@ module scr_tb;
     // flag, and has popped them.
     wait_samples(0, 23800);
 
-    // lines of one length from the next on, and L to match
+    // Lines of one length from the next on, and L to match. Each length also advances the
+    // subcarrier by L / 4 cycles within 4 units of SCH, so that the SCH test passes these lines.
     bench_log::note("stores: lines of one length, and restarts at the L that they match");
     for (int lane = 0; lane < 2; lane++)
       for (int ch = 0; ch < 4; ch++) begin
         video_source source;
         source = agent[lane].source[ch];
-        source.lengths_from(source.line + 1, 1201 + 6 * lane);
-        lengths[lane][ch] = int'($floor(real'(1201 + 6 * lane) * real'(steps[(ch + lane) % 4]) / 1073741824.0 + 0.5));
+        source.lengths_from(source.line + 1, final_lengths[lane][ch]);
+        lengths[lane][ch] = int'($floor(real'(final_lengths[lane][ch]) * real'(steps[(ch + lane) % 4]) / 1073741824.0 + 0.5));
       end
     fork
       restart_stores(0, lengths[0]);
@@ -2467,6 +2641,348 @@ module scr_tb;
                                   read_beat(3, INDEX_STATUS, 0)});
     end
     wait_cycles(400);
+  endtask
+
+  // Pull-in time of the specification, in line starts after reset: the worst NTSC case from
+  // any phase at the default registers, rounded up to a multiple of 4, plus 4.
+  localparam int PULL_IN_LINES = 12;
+
+  // The comb and the notch truncate their sums differently, up to a code each, and weight the
+  // interpolation errors of b2 and of its neighbours differently. At about a code of error a
+  // grid sample for this chroma, their C may part by up to 4 codes.
+  localparam int COMB_NOTCH_BOUND = 4;
+
+  // first line of the console sources in the palcomb run
+  localparam int CONSOLE_FROM = 4;
+
+  // edge after the one that takes a coefficient beat into an empty FIFO at which the beat's
+  // write reaches the coefficient SRAM
+  localparam int COEFFICIENT_WRITE_EDGE = 4;
+
+  // read STATUS of every channel of a lane and wait for the four responses
+  task automatic read_status(int lane, output bit [15:0] status[4]);
+    int count[4];
+    int waited;
+    bit arrived;
+    for (int ch = 0; ch < 4; ch++) count[ch] = agent[lane].read_count[{2'(ch), 4'(INDEX_STATUS)}];
+    agent[lane].send_packet('{read_beat(0, INDEX_STATUS, 0), read_beat(1, INDEX_STATUS, 0), read_beat(2, INDEX_STATUS, 0),
+                              read_beat(3, INDEX_STATUS, 0)});
+    waited = 0;
+    arrived = 0;
+    while (!arrived && waited < 4000) begin
+      wait_cycles(4);
+      waited += 4;
+      arrived = 1;
+      for (int ch = 0; ch < 4; ch++)
+        if (agent[lane].read_count[{2'(ch), 4'(INDEX_STATUS)}] == count[ch]) arrived = 0;
+    end
+    if (!arrived) bench_log::error($sformatf("lane %0d: no response to the STATUS reads", lane));
+    for (int ch = 0; ch < 4; ch++) status[ch] = agent[lane].read_value[{2'(ch), 4'(INDEX_STATUS)}];
+  endtask
+
+  // a flat field with its burst at a phase from the NCO's sine
+  function automatic video_source flat_source(bit pal, int luma, int chroma, real degrees);
+    video_source source;
+    source = new(pal, PICTURE_LINES);
+    source.fixed_level = luma;
+    source.colour_every_line = 1;
+    source.chroma_amplitude = chroma;
+    source.burst_turn = degrees / 360.0;
+    // In PAL the first 32 samples still run at the reset step, so the burst is aligned with
+    // the NCO as it runs from then on.
+    source.carrier_phase = pal ? real'(32 * (longint'(STEP_NTSC) - longint'(STEP_PAL)) % 64'h1_0000_0000) / 4294967296.0 : 0.0;
+    return source;
+  endfunction
+
+  function automatic void parse_list(string name, ref int values[4]);
+    string text;
+    if ($value$plusargs({name, "=%s"}, text))
+      void'($sscanf(text, "%d,%d,%d,%d", values[0], values[1], values[2], values[3]));
+  endfunction
+
+  // The NCO must pull in from any phase, NTSC on lane 0 and PAL on lane 1, within the
+  // pull-in time. In PAL the loop settles on the mean of the two burst swings, where VSW
+  // follows the swing from line to line.
+  task automatic run_pullin();
+    int ntsc_degrees[4] = '{100, 125, 150, 175};
+    int pal_degrees[4]  = '{40, 50, 60, 70};
+    int pal_ppm[4]      = '{0, 5, 10, 15};
+    int lines;
+    parse_list("ntsc_degrees", ntsc_degrees);
+    parse_list("pal_degrees", pal_degrees);
+    parse_list("pal_ppm", pal_ppm);
+    if (!$value$plusargs("pullin_lines=%d", lines)) lines = PULL_IN_LINES;
+    bench_log::error_limit = 100000;
+    bench_log::shown_limit = 10;
+    bench_log::note($sformatf("pullin: NTSC bursts %0d, %0d, %0d and %0d degrees from the NCO on lane 0, PAL means %0d, %0d, %0d and %0d degrees at %0d, %0d, %0d and %0d ppm on lane 1",
+                              ntsc_degrees[0], ntsc_degrees[1], ntsc_degrees[2], ntsc_degrees[3], pal_degrees[0],
+                              pal_degrees[1], pal_degrees[2], pal_degrees[3], pal_ppm[0], pal_ppm[1], pal_ppm[2], pal_ppm[3]));
+    for (int ch = 0; ch < 4; ch++) begin
+      agent[0].source[ch] = flat_source(0, 400, 60, real'(ntsc_degrees[ch]));
+      agent[1].source[ch] = flat_source(1, 400, 60, real'(pal_degrees[ch]));
+      agent[1].source[ch].carrier = agent[1].source[ch].carrier * (1.0 + 1.0e-6 * real'(pal_ppm[ch]));
+      for (int lane = 0; lane < 2; lane++) begin
+        agent[lane].source[ch].burst_amplitude = 110;
+        agent[lane].source[ch].burst_first = 140;
+        agent[lane].source[ch].burst_last = 215;
+      end
+    end
+
+    apply_reset(4, 0.35, 0.4);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) configure_pal(1, ch);
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+    fork
+      pull_in(0, lines);
+      pull_in(1, lines);
+    join
+  endtask
+
+  // read STATUS after each line's burst until every channel has locked
+  task automatic pull_in(int lane, int lines);
+    string     standard;
+    int        locked_line[4] = '{-1, -1, -1, -1};
+    bit        was_locked[4] = '{0, 0, 0, 0};
+    bit        last_vsw[4];
+    int        alternations[4] = '{0, 0, 0, 0};
+    int        all_locked;
+    bit [15:0] status[4];
+    standard = lane ? "PAL" : "NTSC";
+    all_locked = -1;
+    for (int line = 1; line <= lines; line++) begin
+      wait_position(lane, 0, line, 400);
+      read_status(lane, status);
+      for (int ch = 0; ch < 4; ch++) begin
+        bit lock;
+        bit vsw;
+        lock = status[ch][0];
+        vsw = status[ch][4];
+        if (lock && locked_line[ch] < 0) begin
+          locked_line[ch] = line;
+          bench_log::note($sformatf("pull-in: lane %0d channel %0d (%s) locked after %0d lines", lane, ch, standard, line));
+        end
+        if (lane == 1 && lock && was_locked[ch]) begin
+          if (vsw == last_vsw[ch])
+            bench_log::check_error("pull-in", $sformatf("lane 1 channel %0d: VSW %0d after the bursts of lines %0d and %0d, not alternating under lock",
+                                                      ch, vsw, line - 1, line));
+          else alternations[ch]++;
+        end
+        was_locked[ch] = lock;
+        last_vsw[ch] = vsw;
+      end
+      if (all_locked < 0 && locked_line[0] >= 0 && locked_line[1] >= 0 && locked_line[2] >= 0 && locked_line[3] >= 0)
+        all_locked = line;
+      // PAL reads two more lines to see VSW alternate
+      if (all_locked >= 0 && line >= all_locked + (lane ? 2 : 0)) break;
+    end
+    agent[lane].video_on = 0;
+
+    for (int ch = 0; ch < 4; ch++) begin
+      if (locked_line[ch] < 0 || locked_line[ch] > PULL_IN_LINES)
+        bench_log::check_error("pull-in", $sformatf("lane %0d channel %0d (%s): LOCK did not rise within the pull-in time of %0d lines",
+                                                  lane, ch, standard, PULL_IN_LINES));
+      if (lane == 1 && alternations[ch] < 2)
+        bench_log::check_error("pull-in", $sformatf("lane 1 channel %0d: VSW alternated %0d times under lock, at least 2 expected",
+                                                  ch, alternations[ch]));
+    end
+  endtask
+
+  // Lane 0 runs PAL with the comb on channels 0 and 1 and the notch on channels 2 and 3, all
+  // fed one locked source, then changes to NTSC and loses its burst. Lane 1 runs NTSC with
+  // console lines of 228 and 227.37 subcarrier cycles on channels 0 and 1 from line 4.
+  task automatic run_palcomb();
+    bench_log::error_limit = 100000;
+    bench_log::shown_limit = 10;
+    bench_log::note("palcomb: lane 0 PAL comb against notch, then NTSC without burst; lane 1 NTSC console lines");
+    for (int ch = 0; ch < 4; ch++) begin
+      agent[0].source[ch] = flat_source(1, 420, 80, 5.0);
+      agent[1].source[ch] = flat_source(0, 400, 60, 5.0);
+    end
+    agent[1].source[0].lengths_from(CONSOLE_FROM, 1720);
+    agent[1].source[1].lengths_from(CONSOLE_FROM, 1715);
+
+    apply_reset(4, 0.55, 0.25);
+    load_table(0, hann);
+    load_table(1, hann);
+    for (int ch = 0; ch < 4; ch++) begin
+      set_register(0, ch, INDEX_CTRL, ch < 2 ? 32'h7 : 32'h5);
+      set_register(0, ch, INDEX_LINE_LEN, 32'd1135);
+      set_register(0, ch, INDEX_STEP, STEP_PAL);
+    end
+    wait_idle();
+    agent[0].pair_check = 1;
+    agent[0].pair_bound = COMB_NOTCH_BOUND;
+    agent[1].console_check = 1;
+    agent[1].console_channel[0] = 1;
+    agent[1].console_channel[1] = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+    fork
+      comb_then_ntsc();
+      console_lines();
+    join
+  endtask
+
+  task automatic comb_then_ntsc();
+    bit [15:0] status[4];
+
+    // comb against notch until channels 2 and 3 take the comb as well
+    wait_position(0, 0, 7, 500);
+    agent[0].pair_check = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      bench_log::note($sformatf("PAL comb chroma: channels %0d and %0d, %0d combed beats compared (%0d under lock), C apart by %0d at most",
+                                pair, pair + 2, agent[0].pairs_compared[pair], agent[0].pairs_coloured[pair],
+                                agent[0].pair_worst[pair]));
+      if (agent[0].pairs_coloured[pair] < 1000)
+        bench_log::check_error("PAL comb chroma", $sformatf("lane 0: only %0d combed beats of channel %0d under lock compared with channel %0d",
+                                                          agent[0].pairs_coloured[pair], pair, pair + 2));
+    end
+
+    // every channel PAL with the comb and a lower LOCK_AMP for a line
+    agent[0].send_packet('{write_reg(0, 2, INDEX_CTRL, 32'h7), write_reg(0, 3, INDEX_CTRL, 32'h7),
+                           write_reg(0, 0, INDEX_THRESH, 32'h0096_0040), write_reg(0, 1, INDEX_THRESH, 32'h0096_0040)});
+    agent[0].send_packet('{write_reg(0, 2, INDEX_THRESH, 32'h0096_0040), write_reg(0, 3, INDEX_THRESH, 32'h0096_0040)});
+
+    // The burst of line 8 swings negative, so VSW is 1 when NTSC is written after it.
+    wait_position(0, 0, 8, 400);
+    read_status(0, status);
+    for (int ch = 0; ch < 4; ch++)
+      if (!status[ch][0] || !status[ch][4])
+        bench_log::check_error("VSW in NTSC", $sformatf("lane 0 channel %0d reads LOCK %0d and VSW %0d before the change to NTSC, both must be 1",
+                                                      ch, status[ch][0], status[ch][4]));
+    for (int ch = 0; ch < 4; ch++) begin
+      agent[0].source[ch].monochrome_from = 9;
+      agent[0].source[ch].monochrome_to = 1 << 20;
+    end
+    agent[0].send_packet('{write_reg(0, 0, INDEX_CTRL, 32'h6), write_reg(0, 1, INDEX_CTRL, 32'h6),
+                           write_reg(0, 2, INDEX_CTRL, 32'h6), write_reg(0, 3, INDEX_CTRL, 32'h6)});
+    wait_config(0);
+    agent[0].vsw_check = 1;
+    bench_log::note("VSW in NTSC: lane 0 in NTSC from line 8, without burst from line 9");
+
+    // STATUS shows VSW 0 from the write on
+    for (int line = 9; line <= 10; line++) begin
+      wait_position(0, 0, line, 400);
+      read_status(0, status);
+      for (int ch = 0; ch < 4; ch++)
+        if (status[ch][4])
+          bench_log::check_error("VSW in NTSC", $sformatf("lane 0 channel %0d: STATUS reads VSW 1 in line %0d, in NTSC", ch, line));
+    end
+    wait_position(0, 0, 10, 1500);
+    agent[0].video_on = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      bench_log::note($sformatf("VSW in NTSC: lane 0 channel %0d, %0d beats of lines started in NTSC checked", ch, agent[0].vsw_beats[ch]));
+      if (agent[0].vsw_beats[ch] < 500)
+        bench_log::check_error("VSW in NTSC", $sformatf("lane 0 channel %0d: only %0d beats of lines started in NTSC", ch,
+                                                      agent[0].vsw_beats[ch]));
+    end
+  endtask
+
+  // Four mismatching line starts raise NONSTD. The first is the end of line CONSOLE_FROM, so
+  // NONSTD reads 1 after the burst of line CONSOLE_FROM + 4; one more line is allowed for the
+  // grid sample that carries the line flag and for the place of the read in the line.
+  task automatic console_lines();
+    bit [15:0] status[4];
+    for (int line = CONSOLE_FROM; line <= CONSOLE_FROM + 6; line++) begin
+      wait_position(1, 2, line, 400);
+      read_status(1, status);
+      for (int ch = 0; ch < 4; ch++) begin
+        if (line == CONSOLE_FROM && !status[ch][0])
+          bench_log::check_error("console flag", $sformatf("lane 1 channel %0d is not locked when the console lines begin", ch));
+        if (!agent[1].console_channel[ch]) begin
+          if (status[ch][1])
+            bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: STATUS reads NONSTD 1 in line %0d with standard lines",
+                                                           ch, line));
+        end else if (status[ch][1]) begin
+          if (!agent[1].console_flagged[ch])
+            bench_log::note($sformatf("console flag: lane 1 channel %0d NONSTD in line %0d", ch, line));
+          agent[1].console_flagged[ch] = 1;
+        end else if (agent[1].console_flagged[ch] || line >= CONSOLE_FROM + 5) begin
+          bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: STATUS reads NONSTD 0 in line %0d, console lines from line %0d",
+                                                         ch, line, CONSOLE_FROM));
+        end
+      end
+    end
+    agent[1].video_on = 0;
+    for (int ch = 0; ch < 2; ch++)
+      if (agent[1].console_beats[ch] < 500)
+        bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: only %0d beats checked for the notch after NONSTD",
+                                                       ch, agent[1].console_beats[ch]));
+  endtask
+
+  // A core reset that lands while a coefficient write stands at the SRAM pins. The write
+  // rewrites the value that the table already holds, so the table is the same whether the
+  // interface's rule lets it land or lose it, and the model needs no unknown entry.
+  task automatic run_coefreset();
+    int    write_edge;
+    int    rounds;
+    real   asserts[4] = '{0.45, 0.3, 0.6, 0.75};
+    bench_log::error_limit = 100000;
+    bench_log::shown_limit = 10;
+    if (!$value$plusargs("write_edge=%d", write_edge)) write_edge = COEFFICIENT_WRITE_EDGE;
+    bench_log::note("coefreset: core resets while a coefficient write is at the SRAM pins, then video with the table as loaded");
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        agent[lane].source[ch] = new_source(lane == 1, PICTURE_SINE, ch);
+        agent[lane].source[ch].sine_cycles[0] = 0.037 + 0.041 * real'(ch) + 0.013 * real'(lane);
+      end
+
+    apply_reset(4, 0.3, 0.3);
+    load_table(0, hann);
+    load_table(1, hann);
+    wait_idle();
+    wait_cycles(16);
+
+    for (int round = 0; round < 4; round++) begin
+      int     phase;
+      int     tap;
+      longint taken;
+      phase = 9 + 17 * round;
+      tap = (3 * round + 1) % 8;
+      taken = agent[0].coefficient_taken;
+      for (int lane = 0; lane < 2; lane++) agent[lane].send(coefficient_beat(phase, tap, hann.value[phase][tap]));
+      while (agent[0].coefficient_taken == taken) wait_cycles(1);
+      taken = agent[0].coefficient_taken;
+
+      // assert the reset in the cycle before the edge of the write, while the pins show it
+      while (cycle < taken + write_edge - 2) wait_cycles(1);
+      bench_log::note($sformatf("coefreset: round %0d, phase %0d tap %0d taken at edge %0d, reset asserted %.2f of a cycle after edge %0d",
+                                round, phase, tap, taken, asserts[round], taken + write_edge - 1));
+      apply_reset(4 + round, asserts[round], 0.3);
+      wait_cycles(8);
+    end
+
+    // Video through every phase of the table, with short lines so that beats leave at once.
+    // The loop is off, so that the grid and the table alone set each beat.
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        set_register(lane, ch, INDEX_CTRL, 32'h0);
+        set_register(lane, ch, INDEX_LINE_LEN, 32'd16);
+      end
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].forbid_drops = 1;
+      agent[lane].start_video(1500, cycle + 1);
+    end
+    wait_video();
+    drain();
+    for (int lane = 0; lane < 2; lane++) begin
+      bench_log::note($sformatf("coefficient SRAM reset: lane %0d, %0d video beats after the resets, %0d differ from the model",
+                                lane, agent[lane].video_beats, agent[lane].model_mismatches));
+      if (agent[lane].model_mismatches > 0)
+        bench_log::check_error("coefficient SRAM reset", $sformatf("lane %0d: %0d beats after the resets differ from the model with the table as loaded",
+                                                                 lane, agent[lane].model_mismatches));
+      if (agent[lane].video_beats < 2000)
+        bench_log::check_error("coefficient SRAM reset", $sformatf("lane %0d: only %0d video beats after the resets", lane,
+                                                                 agent[lane].video_beats));
+    end
   endtask
 
   // every register, both halves, clamps, unnamed bits, then video with random settings
