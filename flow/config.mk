@@ -59,7 +59,7 @@ export MACRO_STRAP_OFFSET := 2.0
 export PLACE_DENSITY := 0.62
 export PASS_BANK_HEIGHT := 90
 export SCAN_CHAINS := 16
-export SYNC_FIRST_STAGES := *u_reset_sync.stage1_q*
+export SYNC_FIRST_STAGES := *u_reset_sync.*stage1_q*
 
 # Spare cells; the east clusters stand within this distance of the east edge
 export SPARE_EAST_REACH := 150

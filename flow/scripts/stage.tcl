@@ -37,6 +37,11 @@ proc read_constraints {} {
   # repair and scan_en its buffer tree; the sign-off modes hold it.
   unset_case_analysis [get_ports scan_en]
 
+  # Leave test_mode free as well, so that the reset synchronizers' test
+  # bypass is repaired against the bound from core_rst_n to every reset pin,
+  # which sign-off's shift mode times and function mode does not.
+  unset_case_analysis [get_ports test_mode]
+
   # Bound data slew in the layout only. A weak driver on a long net reads
   # far slower with sign-off's slow-corner extraction than the flow's
   # estimate shows, and its setup time grows with the slew.
