@@ -237,6 +237,24 @@ that the shared divider has finished. A new request restarts the count. A
 write of STEP requests the clamped value and clears ``integ``. The request
 is counted from the first sample after the configuration beat.
 
+Pull-in
+~~~~~~~
+
+At the reset values of LOOP, BURST and THRESH, a burst of 40 IRE (+-110
+codes) gives ``err`` and ``amp`` of about 1,500 in size. The loop then
+pulls in and raises lock within 12 lines of the first burst in NTSC, from
+any phase of the burst against the NCO and with no offset of the
+subcarrier: the reference model and the RTL agree at every 5 degrees and
+at exactly 180 degrees, with at most 8 lines, at 165 to 190 degrees. The
+``pullin`` run holds the design to the 12 lines.
+
+In PAL the swings of the burst pull against each other while their mean
+lies near 180 degrees from the NCO, since their phase errors then nearly
+cancel, and the loop leaves that point slowly. Over means at every 5
+degrees, at 0 and 15 ppm of subcarrier offset, lock rose within 69 lines
+(at a mean of 195 degrees, 0 ppm), and within 12 lines for means outside
+150 to 225 degrees.
+
 Grid sample
 ~~~~~~~~~~~
 
@@ -1508,4 +1526,17 @@ Release      Change and reason
              stage extracts each corner as sign-off does. Function,
              latency, ports, clocks, modes and timing targets are
              unchanged.
+5.0          Function repairs, with new synthesis and layouts of A, B and
+             C. The burst loop runs on every present burst with a phase
+             error that keeps the burst's size beyond 90 degrees, so it
+             pulls in from any phase and settles on the mean of PAL's two
+             swings; the lock test is unchanged ("Input sample", step 5).
+             The PAL comb's chroma is that of ``b2`` at its own quadrant
+             and V-switch ("Grid sample", step 7). A locked line whose SCH
+             phase does not step by ``64 (L mod 4)`` within 16 units
+             mismatches, so console lines are flagged ("Grid sample",
+             step 1). VSW is 0 while STANDARD is 0. The coefficient SRAMs'
+             controls take a reset that is asserted at a clock edge
+             (Clocks, resets and modes). Latency, ports, clocks, modes and
+             timing targets are unchanged.
 ===========  ==============================================================

@@ -15,8 +15,11 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# The coefficient SRAM's bench model fails a run whose controls change
+# between clock edges, as an asynchronous reset could make them
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 
 # Revision C's own line-store bench, beside the locked one
 [[extra_bench]]
@@ -43,4 +46,4 @@ reason = "scan flip-flops and chains are added after the floorplan; function is 
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+reason = "the pin reaches only the two reset synchronizers: the logic's, asserted at once and released after two edges, and the coefficient SRAM controls', which samples it as data through two stages"
