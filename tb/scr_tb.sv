@@ -2983,6 +2983,65 @@ module scr_tb;
         bench_log::check_error("coefficient SRAM reset", $sformatf("lane %0d: only %0d video beats after the resets", lane,
                                                                  agent[lane].video_beats));
     end
+    divider_order();
+  endtask
+
+  // Single STEP writes that leave channel 0 or 1 alone waiting for the shared divider, just
+  // after it served the channel two places or one place before. In the passes of one place
+  // that channel asks again every third turn, so that a round robin that keeps passing the
+  // waiting channel by shows as well. Each waiting channel takes a step far from its last, so
+  // that a stale reciprocal moves the crossing indexes of its grid once the step applies.
+  // A division started for the wrong channel when the waiting one is three places on delays
+  // it no more than the round robin already allows, so its reciprocal is still in time and no
+  // pass aims at that case.
+  task automatic divider_order();
+    int        ahead[4]    = '{2, 3, 3, 0};
+    int        waiting[4]  = '{0, 1, 0, 1};
+    int        rewrites[4] = '{0, 0, 21, 21};
+    bit [31:0] steps[4]    = '{STEP_PAL, STEP_PAL, STEP_NTSC, STEP_NTSC};
+    longint    mismatches[2];
+    longint    beats[2];
+    bench_log::note("step divider order: STEP writes that leave channel 0 or 1 alone waiting for the divider");
+    for (int lane = 0; lane < 2; lane++) begin
+      script_item_t items[$];
+      mismatches[lane] = agent[lane].model_mismatches;
+      beats[lane] = agent[lane].channel_beats[0] + agent[lane].channel_beats[1];
+      for (int k = 0; k < 8; k++) items.push_back(script_sample());
+      for (int pass = 0; pass < 4; pass++) begin
+        // Write the channel ahead twice, so that the divider ends on it whatever the pass
+        // before left waiting.
+        for (int i = 0; i < 2; i++) begin
+          items.push_back(script_beat(write_reg(lane, ahead[pass], INDEX_STEP, shadow[lane][ahead[pass]][INDEX_STEP])));
+          for (int k = 0; k < 8; k++) items.push_back(script_sample());
+        end
+        items.push_back(script_beat(write_reg(lane, waiting[pass], INDEX_STEP, steps[pass])));
+        for (int i = 0; i < rewrites[pass]; i++) begin
+          items.push_back(script_beat(write_reg(lane, ahead[pass], INDEX_STEP, shadow[lane][ahead[pass]][INDEX_STEP])));
+          items.push_back(script_sample());
+          items.push_back(script_sample());
+        end
+        for (int k = 0; k < 40; k++) items.push_back(script_sample());
+      end
+      agent[lane].script = items;
+      agent[lane].start_video(16, cycle + 1);
+    end
+    wait_video();
+    drain();
+
+    // Judge each lane by its beats since the first write. A beat that differs from the model
+    // is left out of the channel counts, so it is added back.
+    for (int lane = 0; lane < 2; lane++) begin
+      mismatches[lane] = agent[lane].model_mismatches - mismatches[lane];
+      beats[lane] = agent[lane].channel_beats[0] + agent[lane].channel_beats[1] + mismatches[lane] - beats[lane];
+      bench_log::note($sformatf("step divider order: lane %0d, %0d video beats of channels 0 and 1, %0d beats differ from the model",
+                                lane, beats[lane], mismatches[lane]));
+      if (mismatches[lane] > 0)
+        bench_log::check_error("step divider order", $sformatf("lane %0d: %0d beats differ from the model after STEP writes of single channels, as from a reciprocal that lags its step",
+                                                             lane, mismatches[lane]));
+      if (beats[lane] < 300)
+        bench_log::check_error("step divider order", $sformatf("lane %0d: only %0d video beats of channels 0 and 1 after the STEP writes",
+                                                             lane, beats[lane]));
+    end
   endtask
 
   // every register, both halves, clamps, unnamed bits, then video with random settings
