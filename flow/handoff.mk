@@ -43,7 +43,7 @@ HANDOFF_ANTENNA_RATIO := $(shell awk '/^LAYER/ { layer = $$2 } /TYPE[ \t]+ROUTIN
 
 # The layout and checkout that the constraints are made from
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
-HANDOFF_MADE_FROM := the release 4.1 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
+HANDOFF_MADE_FROM := the release 5.0 layout of revision $(shell echo $(REV) | tr a-z A-Z), commit $(or $(HANDOFF_COMMIT),unknown)$(if $(shell git status --porcelain 2>/dev/null), modified)
 
 handoff_case = $(if $(filter shift,$(1)),shift_)$(2)
 handoff_view = $(HANDOFF_DIR)/scr_top_$(call handoff_case,$(1),$(2)).lib
