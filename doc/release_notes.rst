@@ -1,6 +1,90 @@
 Sandstone-SCR release notes
 ===========================
 
+Release 5.0
+-----------
+
+Release 5.0 mends five faults of the function and lays out revisions A, B
+and C again from the new RTL, at the targets of release 4.1: ``core_clk``
+at 6.666 ns, the power goals, the skew and SRAM lead targets, and the
+pins and outlines. Ports, registers, latency, clocks and modes are
+unchanged. The whole sign-off runs with ``--record`` of A52, B52 and C52
+gave SIGNOFF PASS; the release run and its commit are given in the
+README.
+
+Function
+~~~~~~~~
+
+* Burst lock from any phase. The loop now runs on every burst that is
+  present, judged by its size on both axes (``|err| + |amp| >=
+  LOCK_AMP``), with a phase error that keeps the burst's size beyond 90
+  degrees; lock still rises on four bursts whose in-phase part reaches
+  LOCK_AMP. Release 4.1 ran the loop on good bursts alone, so it never
+  pulled in from beyond about 80 degrees, and in PAL it could lock onto
+  one swing of the burst and hold the other at 90 degrees. At the reset
+  values NTSC locks within 12 lines from any phase (8 at most in the
+  model and the RTL); PAL settles on the mean of the two swings, more
+  slowly where that mean lies near 180 degrees (specification,
+  "Pull-in").
+* PAL comb chroma. The PAL comb gives ``sat_10((2 b2 - a - c) >>> 1)``,
+  the chroma of the output sample at its own QUAD and VSW, as the notch
+  does; release 4.1's ``(c - a) >>> 1`` was the chroma of line n-2 one
+  quadrant on, a hue error of about 90 degrees wherever the comb was used.
+* Console sources. A locked line whose SCH phase does not step by ``64 (L
+  mod 4)`` within 16 units mismatches, so lines of 228 and 227.37
+  subcarrier cycles, which lie within 2 grid samples of L, raise NONSTD
+  after four lines and force the notch.
+* VSW is 0 while STANDARD is 0, in the beats of every line that starts
+  after the write and in STATUS at once.
+* Coefficient SRAM controls. The registers that drive the coefficient
+  SRAMs' enables and address take a reset from a second synchronizer,
+  asserted at a clock edge, so an asynchronous reset can no longer move
+  them inside the macro's setup and hold window and write into a phase
+  that the host did not write.
+
+The testbench gains three runs, ``pullin``, ``palcomb`` and
+``coefreset``, with a check of its own for each fault, each seen to fail
+on release 4.1's RTL (runs/release_5_0.rst). The coefficient SRAM of the
+testbench and of sign-off's bench and gate-level runs is a model of the
+project's own that fails a run whose SRAM controls change between clock
+edges. The reference model follows the corrected algorithm. The
+interface description also gives the latency by the edges it counts,
+which STATUS bits are present state, when STATUS[8] is read, the lane 1
+ports at ``LANES`` = 1, the line flags kept by a LINE_LEN write and the
+coefficient writes that a reset may lose.
+
+Layout
+~~~~~~
+
+Synthesis gives 41,395 cells with 9,896 registers for A and B. The flow
+now leaves ``test_mode`` free, as it does ``scan_en``: A's first layout
+(A51) failed sign-off's shift-mode recovery by 0.419 ns on the reset's
+test bypass, which function-mode timing cuts, after placement had drawn
+the synchronizers 1,440 um from their pin. No setting of the clock-tree
+step changed.
+
+Results
+~~~~~~~
+
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                          A47 (4.1)    A52 (5.0)    B48 (4.1)    B52 (5.0)    C46 (4.1)    C52 (5.0)
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+Synthesized cells               40,458       41,395       same as A    same as A    43,008       43,985
+Flip-flops                      9,826        9,896        same as A    same as A    10,730       10,800
+``core_clk`` register skew      0.138 ns     0.145 ns     0.141 ns     0.124 ns     0.133 ns     0.140 ns
+``core_clk`` insertion, slow    2.267 ns     2.279 ns     2.327 ns     2.215 ns     2.286 ns     2.303 ns
+``fs_clk`` register skew        0.027 ns     0.027 ns     0.015 ns     0.029 ns     0.019 ns     0.026 ns
+SRAM leads                      1.03 to      1.06 to      1.10 to      1.09 to      1.14 to      1.16 to
+                                1.20 ns      1.25 ns      1.26 ns      1.19 ns      1.57 ns      1.60 ns
+Setup, slow corner              +0.187 ns    +0.250 ns    +0.278 ns    +0.246 ns    +0.390 ns    +0.352 ns
+Hold, fast corner               +0.097 ns    +0.100 ns    +0.101 ns    +0.098 ns    +0.093 ns    +0.090 ns
+Power, workload at 150 MHz      65.66 mW     67.11 mW     67.32 mW     67.58 mW     68.17 mW     69.25 mW
+Clock network power             14.29 mW     15.38 mW     15.30 mW     15.19 mW     15.84 mW     16.94 mW
+Power goal                      68.5 mW      68.5 mW      69.5 mW      69.5 mW      70.4 mW      70.4 mW
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Open items and weaknesses are listed in the README.
+
 Release 4.1
 -----------
 

@@ -3,8 +3,9 @@ Runs
 
 Every run of the layout flow that decided something is listed here, failed
 ones too. Runs A1 to A34 are revision A, B1 to B34 revision B and C1 to
-C8 revision C (release 4.0), and A41 to A47, B41 to B48 and C41 to C46 are
-release 4.1 (the clock trees of every revision on revision C's step); A17, A18,
+C8 revision C (release 4.0), A41 to A47, B41 to B48 and C41 to C46 are
+release 4.1 (the clock trees of every revision on revision C's step), and
+A51, A52, B51, B52, C51 and C52 are release 5.0 (the new RTL); A17, A18,
 B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
 A27 and B14 to B17 are release 2.0, and A28 to A34 and B28 to B34 (B18 to
 B27 are not used, so that a release 3.0 run of B carries the number of its
@@ -868,6 +869,66 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 57,337
      - 57.6%
+   * - A51
+     - release 5.0 first layout; slack and electrical
+     - -0.419 (shift recovery); +0.267 (flow)
+     - n/r
+     - n/r
+     - +0.098
+     - n/r
+     - 0
+     - n/r
+     - 58.8%
+   * - B51
+     - release 5.0 first layout; slack and electrical
+     - +0.236
+     - 0
+     - n/r
+     - +0.102
+     - n/r
+     - 0
+     - n/r
+     - n/r
+   * - C51
+     - release 5.0 first layout; slack and electrical
+     - +0.328
+     - 0
+     - n/r
+     - +0.092
+     - n/r
+     - 0
+     - n/r
+     - 58.5%
+   * - A52
+     - release 5.0, whole sign-off with --record
+     - +0.250
+     - 0
+     - n/r
+     - +0.100
+     - n/r
+     - 0
+     - 57,193
+     - 58.6%
+   * - B52
+     - release 5.0, whole sign-off with --record
+     - +0.246
+     - 0
+     - n/r
+     - +0.098
+     - n/r
+     - 0
+     - 56,708
+     - 63.0%
+   * - C52
+     - release 5.0, whole sign-off with --record
+     - +0.352
+     - 0
+     - n/r
+     - +0.090
+     - n/r
+     - 0
+     - 58,653
+     - 58.4%
 
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
@@ -909,7 +970,10 @@ parasitics, clocks, slack and electrical groups (A42 also power), the
 release 4.1 runs from A43 on by the clock report on the ECO stage's corner
 files, which equal sign-off's parasitics (``make correlate``), with the
 flow's own slack on them ("(flow)"), and A47, B48 and C46 by whole sign-off
-runs of release 4.1 with ``--record``.
+runs of release 4.1 with ``--record``. A51, B51 and C51 were judged by
+sign-off's slack and electrical groups and the clock report on their
+parasitics (A51's shift-mode recovery failed), A52, B52 and C52 by whole
+sign-off runs of release 5.0 with ``--record``.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
@@ -920,4 +984,5 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``release_2_0.rst``, ``kit_drc_a27_b17.rst``, ``release_2_0_at_150mhz.rst``,
 ``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``,
 ``revision_c.rst``, ``revision_c_timing.rst``, ``release_4_0.rst``,
-``kit_drc_c8.rst``, ``release_4_1_clock_trees.rst``, ``kit_drc_a47_b48.rst``, ``release_4_1.rst``.
+``kit_drc_c8.rst``, ``release_4_1_clock_trees.rst``, ``kit_drc_a47_b48.rst``, ``release_4_1.rst``,
+``release_5_0.rst``.
