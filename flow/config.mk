@@ -115,6 +115,9 @@ export CAP_MARGIN := 10
 # that extraction puts near a miss, while the earlier margin would pad every
 # short scan link once more.
 export ECO_HOLD_MARGIN := 0.05
+# An input's first cell farther than this from its pin (um) is moved to it;
+# the port nets of A and B reach 240 um at most
+export PORT_CELL_REACH := 300
 export ECO_SETUP_MARGIN := 0.3
 
 # Routing

@@ -57,6 +57,48 @@ if {$::env(ECO_TREE_SIZING)} {
   source $here/sram_clock.tcl
 }
 
+# Move an input's first cell, and the diode beside it, to the pin where
+# placement left it far away. Timing-driven global placement can buffer an
+# input at its loads before the port buffers go in, and the long port net
+# that remains made the timing views of four pins of revision C differ from
+# the flat block by up to 27 ps (run C52). The first pass moves them, and
+# the repairs below drive the long net that the cell now has behind it.
+if {$::eco_pass == 1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set reach [expr {$::env(PORT_CELL_REACH) * $dbu}]
+  set moved_ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    set far 0
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      if {![string match port_diode_* [$inst getName]] && abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+    }
+    puts "ECO: first cell of [$bterm getName] moved to its pin"
+    incr moved_ports
+  }
+  puts "ECO: $moved_ports inputs had their first cell moved to the pin"
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Repair setup before hold. Its margin covers the rerouting of the
@@ -113,7 +155,7 @@ set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
