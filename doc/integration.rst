@@ -15,8 +15,11 @@ at 125 MHz, since nothing but the period changes (see "What changes for the
 chip in release 3.0"). The figures below come from the release 3.0 layouts
 of runs A34 and B34 unless they name another run. Release 4.1 gives all
 three revisions new clock trees on the same netlists, placement, pins and
-outlines (see "What changes for the chip in release 4.1"), and the clock
-figures come from its runs A47, B48 and C46.
+outlines (see "What changes for the chip in release 4.1"). Release 5.0
+mends five faults of the function and lays out all three revisions again
+from the new RTL, with the same ports, pins, outlines, latency and timing
+targets (see "What changes for the chip in release 5.0"); the clock,
+power and hand-off figures below come from its runs A52, B52 and C53.
 
 Revisions
 ---------
@@ -96,25 +99,25 @@ each SRAM is clocked 1.0 to 1.3 ns before its read-data registers.
 ``fs_clk`` reaches the two pass-through banks through a tree of its own.
 Balance the chip's clocks to the block's insertion delay below, the mean
 arrival at the registers that the port budgets count from. The figures come
-from the whole sign-off runs of A47, B48 and C46 (release 4.1).
+from the whole sign-off runs of A52, B52 and C53 (release 5.0).
 
 ========  ========  ==============  ==============  ==============
 Revision  Clock     Slow (ns)       Typical (ns)    Fast (ns)
 ========  ========  ==============  ==============  ==============
-A         core_clk  2.267           1.431           0.968
-A         fs_clk    0.842           0.552           0.387
-B         core_clk  2.327           1.469           0.995
-B         fs_clk    0.817           0.535           0.374
-C         core_clk  2.286     1.444      0.981
-C         fs_clk    0.954       0.609        0.411
+A         core_clk  2.279           1.436           0.971
+A         fs_clk    0.823           0.534           0.370
+B         core_clk  2.215           1.399           0.947
+B         fs_clk    0.841           0.553           0.388
+C         core_clk  2.303           1.454           0.988
+C         fs_clk    0.899           0.584           0.405
 ========  ========  ==============  ==============  ==============
 
-At the slow corner the ``core_clk`` registers see the clock between 2.191
-and 2.329 ns in revision A, between 2.248 and 2.389 ns in revision B and
-between 2.211 and 2.344 ns in revision C, so the register skew is 0.138,
-0.141 and 0.133 ns. Timing slack is +0.187 ns (A), +0.278 ns (B) and
-+0.390 ns (C) for ``core_clk`` setup at the slow corner and +0.097, +0.101
-and +0.093 ns for hold at the fast corner.
+At the slow corner the ``core_clk`` registers see the clock between 2.193
+and 2.338 ns in revision A, between 2.157 and 2.281 ns in revision B and
+between 2.218 and 2.353 ns in revision C, so the register skew is 0.145,
+0.124 and 0.135 ns. Timing slack is +0.250 ns (A), +0.246 ns (B) and
++0.352 ns (C) for ``core_clk`` setup at the slow corner and +0.100, +0.098
+and +0.090 ns for hold at the fast corner.
 
 Power and supplies
 ------------------
@@ -125,15 +128,15 @@ The supply pins are VDD and VSS, the upright TopMetal1 straps of the grid
 Feed them over their full length from the chip's TopMetal2 grid. On the
 bench workload at 150 MHz (32.4 MS/s a channel, since the bench keeps its
 sample spacing in clock cycles), sign-off gives the power below at the
-typical corner, with the parasitics of the final layout; release 2.0's
-figures at 125 MHz in brackets.
+typical corner, with the parasitics of the final layout (runs A52, B52
+and C53).
 
 ========  ===============  ===============  ===========  =========  ================
 Revision  Total            Clock network    SRAMs        Leakage    Static drop
 ========  ===============  ===============  ===========  =========  ================
-A         69.2 mW (58.7)   17.8 mW (14.9)   6.7 mW       0.02 mW    0.131% (1.6 mV)
-B         70.3 mW (59.6)   18.2 mW (15.2)   6.7 mW       0.02 mW    0.138% (1.7 mV)
-C         69.1 mW          16.5 mW          7.0 mW       0.02 mW    0.136% (1.6 mV)
+A         67.1 mW          15.4 mW          6.7 mW       0.02 mW    0.125% (1.5 mV)
+B         67.6 mW          15.2 mW          6.7 mW       0.02 mW    0.122% (1.5 mV)
+C         69.3 mW          17.0 mW          7.0 mW       0.02 mW    0.133% (1.6 mV)
 ========  ===============  ===============  ===========  =========  ================
 
 The drop is the block's own with ideal supplies at the straps, which leaves
@@ -147,8 +150,14 @@ Resets and test
 
 * ``core_rst_n`` must be held low for at least four ``core_clk`` edges. The
   first beat is taken at the third ``core_clk`` edge after it rises.
+* The registers that drive the coefficient SRAMs take a copy of the reset
+  that a second synchronizer asserts at the second ``core_clk`` edge, so
+  the SRAM pins never change between edges. A coefficient write whose beat
+  is in flight when the reset asserts may be lost; reload that coefficient,
+  or the table, if the reset can meet a load. Every other coefficient
+  survives.
 * The frame-store bus has no reset and keeps running through a core reset.
-* In test mode ``core_rst_n`` acts without the synchronizer. A core reset must
+* In test mode ``core_rst_n`` acts without the synchronizers. A core reset must
   follow every end of test mode.
 
 Scan chains
@@ -253,6 +262,29 @@ same places of the floorplan, and all of them are free again: the colour
 killer that release 1.1 built from 43 (A) and 45 (B) spares is now logic of
 the RTL. The spare flip-flops' clock arrival lies within the registers'
 range (one of revision A's at its edge) at the slow corner.
+
+What changes for the chip in release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function. The burst loop pulls in from any phase (NTSC within 12 lines
+  at the reset values) and settles on the mean of PAL's swings, so a
+  source that release 4.1 left unlocked, with C at 0, now locks. The PAL
+  comb's chroma is that of the output sample at its QUAD and VSW, which a
+  demodulator that takes them from the interface needs; release 4.1's
+  comb beats were about 90 degrees off in hue. Console sources whose lines
+  lie within 2 grid samples of L now raise NONSTD and use the notch. VSW
+  is 0 in NTSC. A reset can lose a coefficient write in flight but no
+  other coefficient (see "Resets and test").
+* Ports, pins, outlines, registers, latency, clocks, modes, scan chains
+  and spare cells are unchanged; the netlist, placement and trees are new.
+* The ``core_clk`` insertion delay moves at the slow corner from 2.267 to
+  2.279 ns in A, 2.327 to 2.215 ns in B and 2.286 to 2.303 ns in C, and at
+  the fast corner by +0.003, -0.048 and +0.007 ns. ``fs_clk`` moves by at
+  most 0.055 ns (C, 0.954 to 0.899 ns at the slow corner). Balance the
+  chip's clocks to the table above.
+* Workload power at 150 MHz is 67.1 mW (A), 67.6 mW (B) and 69.3 mW (C).
+* The hand-off views, SDCs, abstract and corner SPEFs are rebuilt from
+  the new layouts with their checks.
 
 What changes for the chip in release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,20 +522,24 @@ the layout and the commit of the checkout that made the file, for example::
 =========  ========  ======  =================  =================
 Revision   Clock     Corner  Early arrival, ns  Late arrival, ns
 =========  ========  ======  =================  =================
-A          core_clk  Slow    2.1209             2.3442
-A          core_clk  Fast    0.8752             0.9674
-A          fs_clk    Slow    0.8345             0.9223
-A          fs_clk    Fast    0.3591             0.3969
-B          core_clk  Slow    2.0989             2.3198
-B          core_clk  Fast    0.8674             0.9587
-B          fs_clk    Slow    0.7957             0.8795
-B          fs_clk    Fast    0.3411             0.3770
+A          core_clk  Slow    2.1624             2.3900
+A          core_clk  Fast    0.9219             1.0190
+A          fs_clk    Slow    0.7821             0.8645
+A          fs_clk    Fast    0.3512             0.3881
+B          core_clk  Slow    2.1019             2.3231
+B          core_clk  Fast    0.8988             0.9934
+B          fs_clk    Slow    0.7985             0.8825
+B          fs_clk    Fast    0.3689             0.4077
+C          core_clk  Slow    2.1864             2.4165
+C          core_clk  Fast    0.9375             1.0362
+C          fs_clk    Slow    0.8536             0.9434
+C          fs_clk    Fast    0.3849             0.4254
 =========  ========  ======  =================  =================
 
 ``make handoff`` times the flat block with the flow's SDC and with the
 hand-off SDC of each mode and corner, and fails if the setup or hold slack
 of any port differs by more than 5 ps. On both revisions the largest
-difference is 0.0 ps.
+difference is 0.0 ps, in C as well.
 
 Timing views
 ~~~~~~~~~~~~
@@ -562,11 +598,12 @@ older than the layout.
 
 The differences are in ps, and the scan column covers ``scan_in`` and
 ``scan_out``. The table is that of an earlier release's views; on the
-views of release 4.1 the largest difference of any port, against the flat
-block and against sign-off's own slack alike, is 8.8 ps in A
-(``fsb_n2s_out[63]``, shift mode, slow corner), 4.8 ps in B and 7.1 ps in
-C. The largest is 5.9 ps, on the setup of ``fsb_s2n_out[10]`` of
-revision A at the slow corner.
+views of release 5.0 the largest difference of any port, against the flat
+block and against sign-off's own slack alike, is 4.3 ps in A (the setup
+of ``scan_out[10]``, slow corner), 8.2 ps in B (``fsb_s2n_out[10]``) and
+5.9 ps in C (``fsb_s2n_out[33]``). An input whose first cell stood far
+from its pin once made C's views differ by up to 27 ps, so the ECO stage
+keeps every input's first cell within 300 um of its pin.
 
 Read-back
 ~~~~~~~~~

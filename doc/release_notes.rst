@@ -8,7 +8,7 @@ Release 5.0 mends five faults of the function and lays out revisions A, B
 and C again from the new RTL, at the targets of release 4.1: ``core_clk``
 at 6.666 ns, the power goals, the skew and SRAM lead targets, and the
 pins and outlines. Ports, registers, latency, clocks and modes are
-unchanged. The whole sign-off runs with ``--record`` of A52, B52 and C52
+unchanged. The whole sign-off runs with ``--record`` of A52, B52 and C53
 gave SIGNOFF PASS; the release run and its commit are given in the
 README.
 
@@ -60,26 +60,29 @@ Synthesis gives 41,395 cells with 9,896 registers for A and B. The flow
 now leaves ``test_mode`` free, as it does ``scan_en``: A's first layout
 (A51) failed sign-off's shift-mode recovery by 0.419 ns on the reset's
 test bypass, which function-mode timing cuts, after placement had drawn
-the synchronizers 1,440 um from their pin. No setting of the clock-tree
-step changed.
+the synchronizers 1,440 um from their pin. The ECO stage also moves an
+input's first cell to its pin where placement left it more than 300 um
+away: twelve of C's lane 0 inputs had kept long port nets, which made
+their timing views differ from the flat block by up to 27 ps (C52). No
+setting of the clock-tree step changed.
 
 Results
 ~~~~~~~
 
 ==============================  ===========  ===========  ===========  ===========  ===========  ===========
-Figure                          A47 (4.1)    A52 (5.0)    B48 (4.1)    B52 (5.0)    C46 (4.1)    C52 (5.0)
+Figure                          A47 (4.1)    A52 (5.0)    B48 (4.1)    B52 (5.0)    C46 (4.1)    C53 (5.0)
 ==============================  ===========  ===========  ===========  ===========  ===========  ===========
 Synthesized cells               40,458       41,395       same as A    same as A    43,008       43,985
 Flip-flops                      9,826        9,896        same as A    same as A    10,730       10,800
-``core_clk`` register skew      0.138 ns     0.145 ns     0.141 ns     0.124 ns     0.133 ns     0.140 ns
+``core_clk`` register skew      0.138 ns     0.145 ns     0.141 ns     0.124 ns     0.133 ns     0.135 ns
 ``core_clk`` insertion, slow    2.267 ns     2.279 ns     2.327 ns     2.215 ns     2.286 ns     2.303 ns
 ``fs_clk`` register skew        0.027 ns     0.027 ns     0.015 ns     0.029 ns     0.019 ns     0.026 ns
 SRAM leads                      1.03 to      1.06 to      1.10 to      1.09 to      1.14 to      1.16 to
                                 1.20 ns      1.25 ns      1.26 ns      1.19 ns      1.57 ns      1.60 ns
 Setup, slow corner              +0.187 ns    +0.250 ns    +0.278 ns    +0.246 ns    +0.390 ns    +0.352 ns
 Hold, fast corner               +0.097 ns    +0.100 ns    +0.101 ns    +0.098 ns    +0.093 ns    +0.090 ns
-Power, workload at 150 MHz      65.66 mW     67.11 mW     67.32 mW     67.58 mW     68.17 mW     69.25 mW
-Clock network power             14.29 mW     15.38 mW     15.30 mW     15.19 mW     15.84 mW     16.94 mW
+Power, workload at 150 MHz      65.66 mW     67.11 mW     67.32 mW     67.58 mW     68.17 mW     69.31 mW
+Clock network power             14.29 mW     15.38 mW     15.30 mW     15.19 mW     15.84 mW     16.97 mW
 Power goal                      68.5 mW      68.5 mW      69.5 mW      69.5 mW      70.4 mW      70.4 mW
 ==============================  ===========  ===========  ===========  ===========  ===========  ===========
 

@@ -5,7 +5,7 @@ Every run of the layout flow that decided something is listed here, failed
 ones too. Runs A1 to A34 are revision A, B1 to B34 revision B and C1 to
 C8 revision C (release 4.0), A41 to A47, B41 to B48 and C41 to C46 are
 release 4.1 (the clock trees of every revision on revision C's step), and
-A51, A52, B51, B52, C51 and C52 are release 5.0 (the new RTL); A17, A18,
+A51, A52, B51, B52 and C51 to C53 are release 5.0 (the new RTL); A17, A18,
 B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
 A27 and B14 to B17 are release 2.0, and A28 to A34 and B28 to B34 (B18 to
 B27 are not used, so that a release 3.0 run of B carries the number of its
@@ -920,7 +920,7 @@ before it. Area is the standard-cell area without fill.
      - 56,708
      - 63.0%
    * - C52
-     - release 5.0, whole sign-off with --record
+     - release 5.0, whole sign-off with --record; hand-off check failed
      - +0.352
      - 0
      - n/r
@@ -928,6 +928,16 @@ before it. Area is the standard-cell area without fill.
      - n/r
      - 0
      - 58,653
+     - 58.4%
+   * - C53
+     - release 5.0, whole sign-off with --record
+     - +0.352
+     - 0
+     - n/r
+     - +0.090
+     - n/r
+     - 0
+     - 58,658
      - 58.4%
 
 
@@ -972,7 +982,7 @@ files, which equal sign-off's parasitics (``make correlate``), with the
 flow's own slack on them ("(flow)"), and A47, B48 and C46 by whole sign-off
 runs of release 4.1 with ``--record``. A51, B51 and C51 were judged by
 sign-off's slack and electrical groups and the clock report on their
-parasitics (A51's shift-mode recovery failed), A52, B52 and C52 by whole
+parasitics (A51's shift-mode recovery failed), A52, B52, C52 and C53 by whole
 sign-off runs of release 5.0 with ``--record``.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,

@@ -1,5 +1,5 @@
-Release 5.0: function repairs and new layouts (A51, A52, B51, B52, C51, C52)
-============================================================================
+Release 5.0: function repairs and new layouts (A51 to C53)
+==========================================================
 
 Release 5.0 mends five faults of the function and lays out revisions A, B
 and C again from the new RTL. This record gives the testbench runs that
@@ -66,9 +66,11 @@ Layout runs
 
 Synthesis of the new RTL gave 41,395 cells with 9,896 registers for A and
 B (release 4.1's netlist: 40,458 and 9,826). Every run was built by
-``make REV=x final`` at 8 threads from the floorplan, and judged by
-sign-off's slack and electrical groups and the project's clock report on
-their parasitics.
+``make REV=x final`` at 8 threads from the floorplan (C53 from the ECO
+stage), and judged by sign-off's slack and electrical groups and the
+project's clock report on their parasitics; A52, B52, C52 and C53 also by
+whole sign-off runs with ``--record`` (SIGNOFF PASS, 29 passed each) and
+the hand-off check.
 
 =======  ========  ======================================  =====  ======  ==============  ==========================================
 Run      Commit    Change                                  Skew   fs_clk  SRAM leads      Outcome
@@ -82,7 +84,10 @@ C51      a8c3714   Same                                    0.190  0.034   1.156 
 A52      61d4445   The flow leaves test_mode free          0.145  0.027   1.062 to 1.248  Every target met; shift recovery
                                                                                           +1.330 ns
 B52      61d4445   Same                                    0.124  0.029   1.093 to 1.193  Every target met
-C52      61d4445   Same                                    0.140  0.026   1.158 to 1.604  Every target met
+C52      61d4445   Same                                    0.140  0.026   1.158 to 1.604  Every target met; hand-off check failed
+                                                                                          on four lane 0 inputs (20.6 to 27.2 ps)
+C53      b9466e4   ECO stage moves an input's first cell   0.135  0.026   1.157 to 1.600  Every target met; hand-off check passed
+                   to its pin beyond 300 um
 =======  ========  ======================================  =====  ======  ==============  ==========================================
 
 A51, shift-mode recovery
@@ -119,3 +124,27 @@ most of them behind copies of lane 0's loop integrator gates on the
 and C52, with the reset repair of the first item and new trees, met every
 target. The step's outcome still depends on the layout that it starts
 from (README, "Open").
+
+C52, hand-off views
+~~~~~~~~~~~~~~~~~~~
+
+``make REV=c handoff`` failed on C52: the function-mode timing view of the
+slow corner differed from the flat block on four lane 0 inputs::
+
+    FAIL boundary func slow: s0_axis_tdata[38] setup slack 1.9590 ns in flat.slacks, 1.9360 ns in view.slacks
+    FAIL boundary func slow: s0_axis_tdata[15] setup slack 1.9252 ns in flat.slacks, 1.8980 ns in view.slacks
+    FAIL boundary func slow: 5 slacks differ by more than 20.0 ps or are timed in one session only
+
+Each of them, and eight more of lane 0's inputs, had as its first cell a
+buffer that timing-driven global placement had inserted at the loads
+(``rebuffer*``), 302 to 754 um from the pin, before the port buffers went
+in, so the port net itself was long (a pin capacitance of 155 fF on
+``s0_axis_tdata[15]``); the writer's tables then follow the flat timing
+less closely. In A52 and B52 every input has its own port buffer within
+240 um of the pin. From b9466e4 the first ECO pass moves such a cell and
+its diode to the pin (``PORT_CELL_REACH``, 300 um), and the repairs drive
+the long net behind it. A52 and B52 rebuilt with it to the byte. C53
+moved the twelve cells and kept C52's clock trees (2.198 to 2.353 ns with
+the spares in the flow's figure, as C52); its views follow the flat block
+within 5.9 ps.
+

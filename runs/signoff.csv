@@ -56,17 +56,17 @@ scr_b_1_1,synth_cells,41734
 scr_b_1_1,timed_endpoints,52017
 scr_b_1_1,wire_length_um,4.08827e+06
 scr_c,bench_channel_msps,32.4034
-scr_c,cell_area_um2,1.1516e+06
+scr_c,cell_area_um2,1.15172e+06
 scr_c,core_area_um2,4.2415e+06
 scr_c,die_area_um2,4.25998e+06
 scr_c,excepted_endpoints,11806
 scr_c,exceptions,18
-scr_c,hold_slack_ns,0.090279
+scr_c,hold_slack_ns,0.090239
 scr_c,max_delays_ns,66.666
 scr_c,multicycles,3
 scr_c,period_ns,6.666
-scr_c,power_mw,69.2508
-scr_c,setup_slack_ns,0.352485
+scr_c,power_mw,69.3116
+scr_c,setup_slack_ns,0.352444
 scr_c,synth_cells,43985
 scr_c,timed_endpoints,56470
-scr_c,wire_length_um,3.65317e+06
+scr_c,wire_length_um,3.65289e+06

@@ -23,7 +23,7 @@ of L, are flagged nonstandard by their SCH step; VSW reads 0 in NTSC; and
 an asynchronous reset can no longer move the coefficient SRAMs' controls
 between clock edges. The testbench has a run for each fault, failing on
 release 4.1's RTL (runs/release_5_0.rst). Whole sign-off runs with
-`--record` of A52, B52 and C52 gave SIGNOFF PASS (29 passed each), with
+`--record` of A52, B52 and C53 gave SIGNOFF PASS (29 passed each), with
 every skew, SRAM lead, power and outline target met. The release run and
 its commit are given under "Status". Release 4.1 is commit 757fb50,
 release 4.0 commit 5d1184e, release 3.0 commit c9247c1, release 2.0 commit
@@ -34,14 +34,14 @@ bc1285e, release 1.1 commit 4ece6c4 and release 1.0 commit 930086b; see
 ## Targets and results
 
 Figures come from the whole sign-off runs of release 5.0 with `--record`
-of A52 and B52 at commit 62c16a0 and of C52 at commit 2971ba1, whose
-layouts the scripts of commit 61d4445 built from the RTL of commit
-a8c3714. Slow corner 1.08 V, 125 C unless stated, with extracted
+of A52 and B52 at commit 62c16a0 and of C53 at commit b9466e4, whose
+layouts the scripts of commit 61d4445 (A, B) and b9466e4 (C, which
+rebuilds A and B to the byte) built from the RTL of commit a8c3714. Slow corner 1.08 V, 125 C unless stated, with extracted
 parasitics, 5% OCV and the specification's clock uncertainty; skew and
 SRAM leads come from the project's clock report on those runs'
 parasitics. Records are in [runs/](runs/README.rst).
 
-| Target | Specification | Revision A (run A52) | Revision B (run B52) | Revision C (run C52) |
+| Target | Specification | Revision A (run A52) | Revision B (run B52) | Revision C (run C53) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed) |
 | Workload power at 150 MHz, typical corner | at most 68.5 mW (A), 69.5 mW (B), 70.4 mW (C) | 67.1 mW | 67.6 mW | 69.3 mW |
@@ -49,8 +49,8 @@ parasitics. Records are in [runs/](runs/README.rst).
 | `core_clk` hold, fast corner | slack >= 0 | +0.100 ns | +0.098 ns | +0.090 ns |
 | Shift mode, 25 MHz | slack >= 0 | setup +1.330, hold +0.104 ns | setup +1.090, hold +0.106 ns | setup +1.010, hold +0.102 ns |
 | Port budgets | 3.2 in, 3.6 out, 3.75 fsb ns | met, port skew 0.049 ns | met, port skew 0.058 ns | met, port skew 0.048 ns |
-| SRAM clock lead | 1.00 to 1.30 ns; 1024x32 0.85 to 3.10 ns | 20 of 20, 1.062 to 1.248 ns | 20 of 20, 1.093 to 1.193 ns | 12 of 12, 1.158 to 1.604 ns |
-| `core_clk` register skew | 0.15 ns | 0.145 ns | 0.124 ns | 0.140 ns |
+| SRAM clock lead | 1.00 to 1.30 ns; 1024x32 0.85 to 3.10 ns | 20 of 20, 1.062 to 1.248 ns | 20 of 20, 1.093 to 1.193 ns | 12 of 12, 1.157 to 1.600 ns |
+| `core_clk` register skew | 0.15 ns | 0.145 ns | 0.124 ns | 0.135 ns |
 | `fs_clk` register skew | 0.04 ns | 0.027 ns | 0.029 ns | 0.026 ns |
 | Flow's skew and mean insertion delay against sign-off's | within 0.01 ns | equal (0.000 ns) | equal | equal |
 | Sustained rate a channel | >= 27 MS/s | 32.4 MS/s (bench workload at 150 MHz) | 32.4 MS/s | 32.4 MS/s |
@@ -60,7 +60,7 @@ parasitics. Records are in [runs/](runs/README.rst).
 | Outline (goals) | 2476.8 x 1769.04 um (A), 2303.4 x 1769.04 um (B), at most 4.30 mm2 (C) | met | met | 2444.64 x 1742.58 um, 4.260 mm2 |
 | Pins | those of release 1.1 | 591 signal pins equal | 591 equal | 591, same edges and order |
 | Utilization | 58% (A, C), about 65% (B) | 58.6% of the outline | 63.0% | 58.4% |
-| Cells | | 41,395 synthesized, 57,193 placed | 56,708 placed | 43,985 synthesized, 58,653 placed |
+| Cells | | 41,395 synthesized, 57,193 placed | 56,708 placed | 43,985 synthesized, 58,658 placed |
 | Flip-flops | | 9,896 and 48 spares | same netlist | 10,800 and 48 spares |
 | SRAMs | 16 x 512x32 + 4 x 64x64 (A, B); 8 x 1024x32 + 4 x 64x64 (C) | 16 + 4 | 16 + 4 | 8 + 4 |
 | DRC (sign-off deck), LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
@@ -90,7 +90,7 @@ Closed in release 5.0:
   interface description describe the mended function
   ([runs/release_5_0.rst](runs/release_5_0.rst)).
 * New synthesis and layouts of A, B and C at release 4.1's targets: whole
-  sign-off with `--record` of A52, B52 and C52, SIGNOFF PASS, every skew,
+  sign-off with `--record` of A52, B52 and C53, SIGNOFF PASS, every skew,
   SRAM lead, power and outline target met (table above). B keeps A's RTL,
   netlist and chain order; its north, south and west pins equal A's and
   its east pins keep their order (`make pins`).
@@ -98,7 +98,10 @@ Closed in release 5.0:
   layout of A missed by 0.419 ns (A51): the flow now times it.
 * Own equivalence proofs, scan simulations, pins against release 1.1,
   clock reports, `make correlate` and the hand-off views of all three
-  revisions, rebuilt from the new layouts.
+  revisions, rebuilt from the new layouts. C52's views missed the
+  hand-off check by up to 7.2 ps on four inputs whose first cell stood
+  640 to 710 um from the pin; the ECO stage now moves such a cell to its
+  pin (C53, 5.9 ps at most; A and B unchanged).
 * The interface description and the specification give the latency by
   the edges it counts, which STATUS bits are present state, the edge at
   which STATUS[8] is read, a burst window that ends past 2047, the lane 1
@@ -162,7 +165,7 @@ Known weaknesses:
   and `core_rst_n`, which the chip must time with its own exceptions.
 * The clock step balances the registers and leaves the spare flip-flops
   out: three of A52's 44 spares see `core_clk` up to 0.047 ns before the
-  earliest register, and four of C52's lie up to 0.016 ns outside the
+  earliest register, and four of C53's lie up to 0.020 ns outside the
   registers' range, which sign-off's clock skew figures (0.193 and
   0.156 ns) count; B52's all lie within the registers' range. A
   metal-only change that uses one must time it with its own arrival.
