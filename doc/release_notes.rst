@@ -9,8 +9,10 @@ and C again from the new RTL, at the targets of release 4.1: ``core_clk``
 at 6.666 ns, the power goals, the skew and SRAM lead targets, and the
 pins and outlines. Ports, registers, latency, clocks and modes are
 unchanged. The whole sign-off runs with ``--record`` of A52, B52 and C53
-gave SIGNOFF PASS; the release run and its commit are given in the
-README.
+gave SIGNOFF PASS. Release 5.0 is commit b9466e4: from a clean checkout
+``make signoff`` gave SIGNOFF PASS for the three revisions at the release
+bars, with the final DEFs of the record runs and every clock target met
+(runs/release_5_0.rst).
 
 Function
 ~~~~~~~~

@@ -148,3 +148,66 @@ moved the twelve cells and kept C52's clock trees (2.198 to 2.353 ns with
 the spares in the flow's figure, as C52); its views follow the flat block
 within 5.9 ps.
 
+Release run
+-----------
+
+Release 5.0 is commit b9466e4. In a clean clone of it, with an empty HOME
+and a ``build/`` of its own, ``make signoff`` ran with status 0 in 112 min
+52 s, beside a CI run in another clone from 04:00 on. It built the two
+netlists and the three revisions through the whole flow to GDS at 8
+threads, ran the floorplan checks, the early and layout groups of the
+sign-off command, the whole sign-off of each revision at the release bars,
+the project's own checks and hand-off views, and the clock reports of all
+three revisions, each judging its targets.
+
+The final DEF files equal those of the record runs: A 31475596 (A52),
+B cc15b3a8 (B52), C 662f56d6 (C53).
+
+Sign-off at the release bars::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS scr_a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS scr_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS scr_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+C's record check compared the run with C52's rows of
+``runs/signoff.csv``, which b9466e4 holds, since C53's were recorded after
+it; the run's figures equal C53's rows, which later commits hold.
+
+The clock reports, on the release run's parasitics::
+
+   A: core_clk register skew 0.145 ns, target 0.15 ns: met
+      fs_clk register skew 0.027 ns, target 0.04 ns: met
+      SRAM leads: 20 of 20 within their windows
+   B: core_clk register skew 0.124 ns, target 0.15 ns: met
+      fs_clk register skew 0.029 ns, target 0.04 ns: met
+      SRAM leads: 20 of 20 within their windows
+   C: core_clk register skew 0.135 ns, target 0.15 ns: met
+      fs_clk register skew 0.026 ns, target 0.04 ns: met
+      SRAM leads: 12 of 12 within their windows
+
+The own checks passed, each bad-input counterpart seen to fail where it
+should: ``make correlate`` in A, B and C and ``correlate-bad``,
+``clock-report-bad``, the proofs of the three layouts against the RTL
+(EQUIVALENT), the scan shift simulations, TopMetal2, the pins against
+release 1.1 (A, B) and by edge and order (C), A against B (``make pins``),
+the floorplan checks with their bad pin and chained spare, the four-state
+simulation of the reset, the colour killer mutants (and their survival on
+the weak bench), and the hand-off views of A, B and C with their eight bad
+inputs refused. The 19 ``FAIL`` lines in the log are those of the bad
+inputs, for example::
+
+   FAIL slow core_clk mean: flow -0.1296 ns from sign-off, limit 0.010 ns
+   FAIL abstract: 592 pins, 1 netlist ports missing m0_axis_tvalid
+   FAIL: 3 colour killer mutants survived, unchanged design passes
+
+Commits after b9466e4 change only records and documents.
+

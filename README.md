@@ -24,8 +24,12 @@ an asynchronous reset can no longer move the coefficient SRAMs' controls
 between clock edges. The testbench has a run for each fault, failing on
 release 4.1's RTL (runs/release_5_0.rst). Whole sign-off runs with
 `--record` of A52, B52 and C53 gave SIGNOFF PASS (29 passed each), with
-every skew, SRAM lead, power and outline target met. The release run and
-its commit are given under "Status". Release 4.1 is commit 757fb50,
+every skew, SRAM lead, power and outline target met. Release 5.0 is
+commit b9466e4: from a clean checkout, `make signoff` gave SIGNOFF PASS
+for A, B and C at the release bars (30 passed each), rebuilt the final
+DEFs equal to A52, B52 and C53, and its clock reports met every target
+of the three revisions
+([runs/release_5_0.rst](runs/release_5_0.rst)). Release 4.1 is commit 757fb50,
 release 4.0 commit 5d1184e, release 3.0 commit c9247c1, release 2.0 commit
 bc1285e, release 1.1 commit 4ece6c4 and release 1.0 commit 930086b; see
 "Building and testing" for rebuilding them. The release notes are in
@@ -84,6 +88,11 @@ Closed in release 5.0:
 * Coefficient SRAM controls on a reset asserted at a clock edge:
   `coefreset` run with the bench's checked SRAM model, also used by
   sign-off's bench and gate-level runs.
+* Release run: `make signoff` from a clean checkout of commit b9466e4
+  with an empty HOME, 113 min: SIGNOFF PASS for A, B and C at the release
+  bars (30 passed each), the final DEF files equal to A52, B52 and C53,
+  every own check and hand-off view passing, the clock reports meeting
+  their targets ([runs/release_5_0.rst](runs/release_5_0.rst)).
 * Each of the five checks failed on release 4.1's RTL (commit c46ee29)
   and passes on the new RTL; the reference model, the specification
   ("Channel algorithm", "Pull-in", "Clocks, resets and modes") and the
@@ -110,9 +119,6 @@ Closed in release 5.0:
 
 Open, with the reason:
 
-* The release run (`make signoff` from a clean checkout) and CI of
-  release 5.0 have not run yet; the figures above come from the record
-  runs.
 * No metal fill (the kit's density rules are the chip's), as before.
 * The late inner tree buffers of revision B alone may take a larger size
   (`CLOCK_NODE_UPSIZE`), as in release 4.1. The tree step's outcome
@@ -123,7 +129,9 @@ Open, with the reason:
 * The kit's whole DRC deck has not run on the release 5.0 GDS files
   (sign-off's DRC passed on all three).
 
-Sign-off has no open item, so there is no `signoff/pending`.
+Sign-off has no open item, so there is no `signoff/pending`. CI
+(`.ci/run`, which runs `make ci`) of release 5.0 was running from a clean
+clone of commit b6c16ee when this was written (see the next commit).
 
 Known weaknesses:
 
