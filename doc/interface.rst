@@ -270,7 +270,7 @@ frame-store bus, which runs on through it.
   registers whose reset is synchronized to ``core_clk`` as well, so they
   change only at a clock edge even when ``core_rst_n`` falls in the middle of
   a cycle.
-* In test mode the synchronizer is bypassed and ``core_rst_n`` acts directly.
+* In test mode both synchronizers are bypassed and ``core_rst_n`` acts directly.
   A core reset must follow every end of test mode, because scan leaves
   arbitrary data in every register.
 

@@ -130,8 +130,11 @@ Open, with the reason:
   (sign-off's DRC passed on all three).
 
 Sign-off has no open item, so there is no `signoff/pending`. CI
-(`.ci/run`, which runs `make ci`) of release 5.0 was running from a clean
-clone of commit b6c16ee when this was written (see the next commit).
+(`.ci/run`, which runs `make ci`) passed from a clean clone of commit
+b6c16ee with an empty HOME in 4,224 s (70 min, beside the release run),
+building and checking the three revisions to the same final DEFs with
+their clock reports judged; the commits after it change only documents
+and records.
 
 Known weaknesses:
 
