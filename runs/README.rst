@@ -995,4 +995,4 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``,
 ``revision_c.rst``, ``revision_c_timing.rst``, ``release_4_0.rst``,
 ``kit_drc_c8.rst``, ``release_4_1_clock_trees.rst``, ``kit_drc_a47_b48.rst``, ``release_4_1.rst``,
-``release_5_0.rst``.
+``release_5_0.rst``, ``kit_drc_c53.rst``.

@@ -126,8 +126,11 @@ Open, with the reason:
   release 4.1's scripts B51 and C51 missed the skew target (0.165 and
   0.190 ns), and with the reset repair of A52 the new trees of B52 and
   C52 met it without a change of the step's settings.
-* The kit's whole DRC deck has not run on the release 5.0 GDS files
-  (sign-off's DRC passed on all three).
+* The kit's extra DRC rules have not run on the release 5.0 GDS files,
+  nor its rule tables on A52's and B52's (sign-off's DRC passed on all
+  three). The rule tables and density deck ran to their end on C53's GDS:
+  only the kit SRAMs' off-grid Metal1 pins and the density rules of a
+  block without fill ([runs/kit_drc_c53.rst](runs/kit_drc_c53.rst)).
 
 Sign-off has no open item, so there is no `signoff/pending`. CI
 (`.ci/run`, which runs `make ci`) passed from a clean clone of commit
