@@ -136,6 +136,7 @@ Name                Width  Meaning                                 Reset
 
 The grid side adds ``grid_count`` (11, reset 0), ``mismatch_run`` (3),
 ``match_run`` (4), ``nonstd`` (1), ``measure`` (11), ``sch_last`` (8), the
+last three SCH steps ``sch_d[1..3]`` (8 each, signed), the
 store pointer ``ptr``
 (11), the counts ``V`` (11) and ``F`` (12), the flag queue, the last five line
 n-1 samples, and the output flags, all reset to 0.
@@ -260,12 +261,17 @@ Grid sample
 
 For each grid sample g of the channel, with its quadrant q and line flag lf:
 
-1. Measure. If lf: ``measure = grid_count``, ``d = (sch - sch_last - 64 (L
-   mod 4)) mod 256`` taken as a signed 8-bit value (-128 to 127), and
-   ``sch_last = sch``. The line mismatches if ``|grid_count - L| > 2``, or if
-   ``lock`` was set before this input sample and ``|d| > SCH_TOL``, with
-   ``SCH_TOL = 16``. A mismatch sets ``mismatch_run =
-   min(mismatch_run + 1, 7)`` and ``match_run = 0``, a match sets
+1. Measure. If lf: ``measure = grid_count`` and ``d = (sch - sch_last - 64 (L
+   mod 4)) mod 256``, taken as a signed 8-bit value (-128 to 127). The
+   line's step ``dl`` is d if ``lock`` was set before this input sample,
+   and 0 otherwise. The drift of the last four lines is ``s = dl + sch_d[1]
+   + sch_d[2] + sch_d[3]``, on integers. Then ``sch_d[3] = sch_d[2]``,
+   ``sch_d[2] = sch_d[1]``, ``sch_d[1] = dl`` and ``sch_last = sch``. The
+   line mismatches if ``|grid_count - L| > 2``, or if ``lock`` was set
+   before this input sample and ``|d| > SCH_TOL`` or ``|s| > DRIFT_TOL``,
+   with ``SCH_TOL = 72`` and ``DRIFT_TOL = 80``. A mismatch sets
+   ``mismatch_run = min(mismatch_run + 1, 7)`` and ``match_run = 0``, a
+   match sets
    ``match_run = min(match_run + 1, 15)`` and ``mismatch_run = 0``;
    ``nonstd`` rises when ``mismatch_run == 4`` and falls when
    ``match_run == 8``; ``grid_count = 1``. Otherwise ``grid_count =
@@ -332,13 +338,29 @@ The SCH test asks a locked line to advance the NCO's phase by ``L / 4``
 subcarrier cycles, modulo one cycle: a line of L grid samples is L / 4
 cycles long, and ``sch`` counts 256 to a cycle, so the expected step is
 ``64 (L mod 4)``: 128 for NTSC's 227.5 cycles, 192 for PAL's 283.75. A line
-start is found to the input sample, 34 units of ``sch`` in NTSC at 27 MS/s,
-so a standard source whose line does not hold a whole number of input
-samples steps by up to 34 units off on single lines; four lines running are
-needed to raise ``nonstd``. A console line of 228 cycles steps 128 units
-off on every line, and one of 227.37 cycles 34 units, which the line length
-alone (within 2 grid samples of L) does not show. The test runs only under
-lock, since ``sch`` means nothing while the NCO is free.
+start is found to the input sample, 34 units of ``sch`` in NTSC and 42 in
+PAL at 27 MS/s. Where the line does not hold a whole number of input
+samples, or where noise at the sync edge moves the start by one sample
+from line to line, single lines of a standard source step up to one input
+sample off, and the loop's own noise and PAL's alternating burst add a few
+units. Such jitter does not accumulate: the four steps ``s`` sums are the
+movement of the line start over four lines, which stays within one input
+sample and the loop's noise. A console's lines step off the same way on
+every line, so their drift grows. A line of 227.37 cycles (1,715 samples
+in NTSC) steps 34 units off, which no single line shows beside the
+jitter, and four of them drift by 136, at least 102 with a moving start.
+A line of 228 cycles steps 128 units off, at least 94 with a moving start,
+and is judged by its single step: a step of 128 is one of -128, so such
+steps can cancel in the sum. ``SCH_TOL`` lies between the largest single
+step of a standard source, one PAL input sample with PAL's alternating
+loop step, and the smallest step of a 228-cycle line; ``DRIFT_TOL``
+between the drift of a standard source and the smallest drift of a
+227.37-cycle line. A 228-cycle console therefore mismatches from its first
+line and a 227.37-cycle one from its third (a drift of 102), and four
+mismatching lines running raise ``nonstd``. The line length alone (within
+2 grid samples of L) shows neither. The test runs only under lock, since
+``sch`` means nothing while the NCO is free, and lines taken without lock
+enter the sum as 0.
 
 The thresholds follow from the store delays. The oldest notch sample ``b4``
 was written L + 4 grid samples before the newest write, so V must have counted
@@ -1538,5 +1560,13 @@ Release      Change and reason
              step 1). VSW is 0 while STANDARD is 0. The coefficient SRAMs'
              controls take a reset that is asserted at a clock edge
              (Clocks, resets and modes). Latency, ports, clocks, modes and
+             timing targets are unchanged.
+5.1          SCH test: a standard source whose line start moves by one
+             input sample from line to line keeps ``nonstd`` low. A line
+             mismatches if its SCH step is more than ``SCH_TOL = 72`` units
+             off, or the steps of its last four lines sum to more than
+             ``DRIFT_TOL = 80`` units off ("Grid sample", step 1), in
+             place of a single step more than 16 units off. New synthesis
+             and layouts of A, B and C; latency, ports, clocks, modes and
              timing targets are unchanged.
 ===========  ==============================================================

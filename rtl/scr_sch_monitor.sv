@@ -65,14 +65,22 @@ module scr_sch_monitor (
   localparam logic [1:0] KIND_GRID = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd3;
 
+  // SCH tolerances: one line's step, and the drift of four lines
+  localparam logic signed [7:0] SCH_TOL   = 8'sd72;
+  localparam logic signed [9:0] DRIFT_TOL = 10'sd80;
+
   logic [10:0] grid_count_bank [4];
   logic [2:0]  mismatch_run_bank [4];
   logic [3:0]  match_run_bank [4];
   logic [7:0]  sch_last_bank [4];
+  logic [2:0][7:0] sch_d_bank [4];
 
   logic [10:0]        grid_count;
   logic signed [11:0] difference;
   logic signed [7:0]  sch_step;
+  logic signed [7:0]  sch_step_locked;
+  logic [2:0][7:0]    sch_d;
+  logic signed [9:0]  sch_drift;
   logic               sch_mismatch;
   logic               mismatch;
   logic [2:0]         mismatch_run;
@@ -126,7 +134,16 @@ module scr_sch_monitor (
   // burst end and line start could change them.
   assign sch_step          = $signed(sch[channel_stage1] - sch_last_bank[channel_stage1]
                                      - {line_length[channel_stage1][1:0], 6'd0});
-  assign sch_mismatch      = lock[channel_stage1] & ((sch_step > 8'sd16) | (sch_step < -8'sd16));
+  // The drift of the last four lines sums the steps taken under lock, so a
+  // line start that moves by an input sample and back cancels, while a
+  // console's steady step builds up. A step of 128 reads as -128 and can
+  // cancel in the sum, so the single step is judged as well.
+  assign sch_d             = sch_d_bank[channel_stage1];
+  assign sch_step_locked   = lock[channel_stage1] ? sch_step : 8'sd0;
+  assign sch_drift         = 10'(sch_step_locked) + 10'($signed(sch_d[0])) + 10'($signed(sch_d[1]))
+                             + 10'($signed(sch_d[2]));
+  assign sch_mismatch      = lock[channel_stage1] & ((sch_step > SCH_TOL) | (sch_step < -SCH_TOL) |
+                                                     (sch_drift > DRIFT_TOL) | (sch_drift < -DRIFT_TOL));
   assign mismatch          = (difference > 12'sd2) | (difference < -12'sd2) | sch_mismatch;
   assign mismatch_run_next = mismatch ? mismatch_run + 3'(mismatch_run != 3'd7) : 3'd0;
   assign match_run_next    = mismatch ? 4'd0 : match_run + 4'(match_run != 4'd15);
@@ -164,6 +181,7 @@ module scr_sch_monitor (
     logic        nonstd_q;
     logic [10:0] measure_q;
     logic [7:0]  sch_last_q;
+    logic [2:0][7:0] sch_d_q;
 
     scr_clock_gate u_gate (
       .clk         (clk),
@@ -179,12 +197,14 @@ module scr_sch_monitor (
         nonstd_q       <= 1'b0;
         measure_q      <= '0;
         sch_last_q     <= '0;
+        sch_d_q        <= '0;
       end else begin
         mismatch_run_q <= mismatch_run_next;
         match_run_q    <= match_run_next;
         nonstd_q       <= nonstd_next;
         measure_q      <= grid_count;
         sch_last_q     <= sch[c];
+        sch_d_q        <= {sch_d_q[1:0], sch_step_locked};
       end
     end
 
@@ -193,6 +213,7 @@ module scr_sch_monitor (
     assign nonstd[c]            = nonstd_q;
     assign measure[c]           = measure_q;
     assign sch_last_bank[c]     = sch_last_q;
+    assign sch_d_bank[c]        = sch_d_q;
   end
 
   // carry grid sample flags to stage 4
