@@ -73,14 +73,17 @@ module scr_sch_monitor (
   logic [2:0]  mismatch_run_bank [4];
   logic [3:0]  match_run_bank [4];
   logic [7:0]  sch_last_bank [4];
-  logic [2:0][7:0] sch_d_bank [4];
+  logic [1:0][7:0] sch_d_bank [4];
+  logic [9:0]  sch_drift3_bank [4];
 
   logic [10:0]        grid_count;
   logic signed [11:0] difference;
   logic signed [7:0]  sch_step;
   logic signed [7:0]  sch_step_locked;
-  logic [2:0][7:0]    sch_d;
+  logic [1:0][7:0]    sch_d;
+  logic signed [9:0]  sch_drift3;
   logic signed [9:0]  sch_drift;
+  logic signed [9:0]  sch_drift3_next;
   logic               sch_mismatch;
   logic               mismatch;
   logic [2:0]         mismatch_run;
@@ -137,11 +140,14 @@ module scr_sch_monitor (
   // The drift of the last four lines sums the steps taken under lock, so a
   // line start that moves by an input sample and back cancels, while a
   // console's steady step builds up. A step of 128 reads as -128 and can
-  // cancel in the sum, so the single step is judged as well.
+  // cancel in the sum, so the single step is judged as well. The bank keeps
+  // the last two steps and the sum of the last three, so that only one
+  // addition stands between the step and the test.
   assign sch_d             = sch_d_bank[channel_stage1];
+  assign sch_drift3        = $signed(sch_drift3_bank[channel_stage1]);
   assign sch_step_locked   = lock[channel_stage1] ? sch_step : 8'sd0;
-  assign sch_drift         = 10'(sch_step_locked) + 10'($signed(sch_d[0])) + 10'($signed(sch_d[1]))
-                             + 10'($signed(sch_d[2]));
+  assign sch_drift         = 10'(sch_step_locked) + sch_drift3;
+  assign sch_drift3_next   = 10'(sch_step_locked) + 10'($signed(sch_d[0])) + 10'($signed(sch_d[1]));
   assign sch_mismatch      = lock[channel_stage1] & ((sch_step > SCH_TOL) | (sch_step < -SCH_TOL) |
                                                      (sch_drift > DRIFT_TOL) | (sch_drift < -DRIFT_TOL));
   assign mismatch          = (difference > 12'sd2) | (difference < -12'sd2) | sch_mismatch;
@@ -181,7 +187,8 @@ module scr_sch_monitor (
     logic        nonstd_q;
     logic [10:0] measure_q;
     logic [7:0]  sch_last_q;
-    logic [2:0][7:0] sch_d_q;
+    logic [1:0][7:0] sch_d_q;
+    logic [9:0]  sch_drift3_q;
 
     scr_clock_gate u_gate (
       .clk         (clk),
@@ -198,13 +205,15 @@ module scr_sch_monitor (
         measure_q      <= '0;
         sch_last_q     <= '0;
         sch_d_q        <= '0;
+        sch_drift3_q   <= '0;
       end else begin
         mismatch_run_q <= mismatch_run_next;
         match_run_q    <= match_run_next;
         nonstd_q       <= nonstd_next;
         measure_q      <= grid_count;
         sch_last_q     <= sch[c];
-        sch_d_q        <= {sch_d_q[1:0], sch_step_locked};
+        sch_d_q        <= {sch_d_q[0], sch_step_locked};
+        sch_drift3_q   <= sch_drift3_next;
       end
     end
 
@@ -214,6 +223,7 @@ module scr_sch_monitor (
     assign measure[c]           = measure_q;
     assign sch_last_bank[c]     = sch_last_q;
     assign sch_d_bank[c]        = sch_d_q;
+    assign sch_drift3_bank[c]   = sch_drift3_q;
   end
 
   // carry grid sample flags to stage 4
