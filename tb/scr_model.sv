@@ -40,6 +40,8 @@ package scr_model_pkg;
   localparam longint STEP_RESET    = 64'h21F07C1F;
   localparam int     FIFO_DEPTH    = 8;
   localparam int     OVERFLOW_MAX  = 65535;
+  localparam int     SCH_TOL       = 72;
+  localparam int     DRIFT_TOL     = 80;
 
   // place the flags of a queue entry
   localparam int FLAG_FIELD  = 0;
@@ -163,6 +165,7 @@ package scr_model_pkg;
     local bit        nonstd;
     local int        measure;
     local bit [7:0]  sch_last;
+    local int        sch_d[1:3];
     local bit        lock_before;
     local int        ptr;
     local int        valid_count;
@@ -178,6 +181,11 @@ package scr_model_pkg;
     local int        a_delay[3];
     local int        c_delay[3];
     local bit        last_notch;
+
+    // largest SCH step and drift of locked lines since reset, for the testbench's notes
+    int              sch_lines;
+    int              sch_step_peak;
+    int              sch_drift_peak;
 
     // Keep the line stores through reset, as the SRAMs do. The position
     // array rides along for the testbench and is not part of the design.
@@ -245,6 +253,7 @@ package scr_model_pkg;
       nonstd       = 0;
       measure      = 0;
       sch_last     = 0;
+      for (int i = 1; i <= 3; i++) sch_d[i] = 0;
       lock_before  = 0;
       ptr          = 0;
       valid_count  = 0;
@@ -264,6 +273,9 @@ package scr_model_pkg;
         c_delay[i] = 0;
       end
       last_notch = 0;
+      sch_lines      = 0;
+      sch_step_peak  = 0;
+      sch_drift_peak = 0;
     endfunction
 
     function bit [31:0] read_register(int index);
@@ -503,14 +515,27 @@ package scr_model_pkg;
 
       nonstd_before = nonstd;
 
-      // measure the line and the SCH step
+      // measure the line, the SCH step and the drift of four lines
       if (lf) begin
         int sch_step;
+        int line_step;
+        int drift;
         bit mismatch;
         measure = grid_count;
         sch_step = int'(signed'(8'(sch - sch_last - 8'(64 * (line_len % 4)))));
+        line_step = lock_before ? sch_step : 0;
+        drift = line_step + sch_d[1] + sch_d[2] + sch_d[3];
+        sch_d[3] = sch_d[2];
+        sch_d[2] = sch_d[1];
+        sch_d[1] = line_step;
         sch_last = sch;
-        mismatch = scr_abs(grid_count - line_len) > 2 || (lock_before && scr_abs(sch_step) > 16);
+        mismatch = scr_abs(grid_count - line_len) > 2
+                   || (lock_before && (scr_abs(sch_step) > SCH_TOL || scr_abs(drift) > DRIFT_TOL));
+        if (lock_before) begin
+          sch_lines++;
+          sch_step_peak = scr_max(sch_step_peak, scr_abs(sch_step));
+          sch_drift_peak = scr_max(sch_drift_peak, scr_abs(drift));
+        end
         if (mismatch) begin
           mismatch_run = scr_min(mismatch_run + 1, 7);
           match_run = 0;
@@ -710,6 +735,12 @@ package scr_model_pkg;
           overflow_sticky = 1;
         end
       end
+    endfunction
+
+    function void sch_peaks(int ch, output int lines, output int step, output int drift);
+      lines = channels[ch].sch_lines;
+      step = channels[ch].sch_step_peak;
+      drift = channels[ch].sch_drift_peak;
     endfunction
 
     function bit [31:0] peek_register(bit [5:0] address);

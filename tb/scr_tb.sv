@@ -295,6 +295,10 @@ package scr_tb_pkg;
     real      hue;
     bit       colour_every_line;
     int       fixed_level;
+    int       edge_level;
+    int       noise;
+    bench_random noise_random;
+    bit       edge_taken[$];
 
     real      sine_cycles[2];
     int       sine_switch;
@@ -325,6 +329,9 @@ package scr_tb_pkg;
       hue = 0.1;
       colour_every_line = 0;
       fixed_level = -1;
+      edge_level = 70;
+      noise = 0;
+      noise_random = null;
       sine_cycles[0] = 0.0;
       sine_cycles[1] = 0.0;
       sine_switch = 1 << 30;
@@ -387,7 +394,31 @@ package scr_tb_pkg;
       return 512.0 + real'(sine_amplitude) * $sin(2.0 * PI * sine_phase(position));
     endfunction
 
+    // Noise of up to the given number of codes lands on every sample, from the source's own
+    // generator, so that the stimulus does not depend on the beat schedule.
     function int value();
+      int x;
+      x = clean_value();
+      if (noise > 0) x = int'(scr_model_pkg::scr_clamp(x + noise_random.range(-noise, noise), 0, 1023));
+      // note whether the reset SYNC_LEVEL takes the edge as the line start
+      if (pos == 0 && picture != PICTURE_SINE) edge_taken.push_back(x < 128);
+      return x;
+    endfunction
+
+    // longest run of line starts from the given line on that each moved from the line before
+    function int moving_starts(int first_line);
+      int run;
+      int longest;
+      run = 0;
+      longest = 0;
+      for (int number = (first_line < 1 ? 1 : first_line); number < edge_taken.size(); number++) begin
+        run = (edge_taken[number] != edge_taken[number - 1]) ? run + 1 : 0;
+        if (run > longest) longest = run;
+      end
+      return longest;
+    endfunction
+
+    function int clean_value();
       real cycles;
       real result;
       int  sync_length;
@@ -401,7 +432,7 @@ package scr_tb_pkg;
       // of it for nearby SYNC_LEVEL values, while the default of 128 keeps the line start at
       // position 0.
       if (broad_at.exists(line) && pos >= broad_at[line] && pos < broad_at[line] + 729) return 16;
-      if (pos == 0) return 70;
+      if (pos == 0) return edge_level;
       if (pos < sync_length) return 16;
       if (pos == sync_length) return 60;
       if (pos == sync_length + 1) return 129;
@@ -580,6 +611,19 @@ package scr_tb_pkg;
     bit            console_flagged[4];
     longint        console_beats[4];
 
+    // standard and console sources whose line start moves by an input sample
+    bit            jitter_check;
+    bit            jitter_console[4];
+    bit            jitter_flagged[4];
+    int            jitter_lines[4];
+    int            jitter_locked[4];
+    int            jitter_grid[4];
+    longint        jitter_beats[4];
+    longint        jitter_flat[4];
+    longint        jitter_console_beats[4];
+    longint        jitter_flagged_beats[4];
+    longint        jitter_notched_beats[4];
+
     // VSW after a change to NTSC
     bit            vsw_check;
     int            vsw_lines[4];
@@ -639,6 +683,7 @@ package scr_tb_pkg;
       pair_check = 0;
       pair_bound = 0;
       console_check = 0;
+      jitter_check = 0;
       vsw_check = 0;
       for (int i = 0; i < 2; i++) begin
         pair_grid[i] = -1;
@@ -650,6 +695,16 @@ package scr_tb_pkg;
         console_channel[ch] = 0;
         console_flagged[ch] = 0;
         console_beats[ch] = 0;
+        jitter_console[ch] = 0;
+        jitter_flagged[ch] = 0;
+        jitter_lines[ch] = 0;
+        jitter_locked[ch] = -1;
+        jitter_grid[ch] = -1;
+        jitter_beats[ch] = 0;
+        jitter_flat[ch] = 0;
+        jitter_console_beats[ch] = 0;
+        jitter_flagged_beats[ch] = 0;
+        jitter_notched_beats[ch] = 0;
         vsw_lines[ch] = 0;
         vsw_beats[ch] = 0;
       end
@@ -902,6 +957,7 @@ package scr_tb_pkg;
       end
       if (pair_check) compare_pair(ch, data);
       if (console_check) watch_console(ch, data);
+      if (jitter_check) watch_jitter(ch, data);
       if (vsw_check) watch_vsw(ch, data);
     endfunction
 
@@ -952,6 +1008,46 @@ package scr_tb_pkg;
       if (!data[25] || !data[26])
         bench_log::check_error("console flag", $sformatf("lane %0d channel %0d: beat after NONSTD was set without NONSTD and NOTCH: %s",
                                                        lane, ch, describe(2'(ch), data)));
+    endfunction
+
+    // A standard source never shows NONSTD, and from its second line flagged with LOCK, F has
+    // counted two lines under lock, so the flat part of the line comes from the comb. A console
+    // channel whose NONSTD has read 1 takes the notch from then on.
+    local function void watch_jitter(int ch, bit [31:0] data);
+      int first;
+      int last;
+      if (jitter_console[ch]) begin
+        if (!jitter_flagged[ch]) return;
+        jitter_console_beats[ch]++;
+        if (!data[25] || !data[26])
+          bench_log::check_error("SCH jitter console", $sformatf("lane %0d channel %0d: console beat after NONSTD read 1 without NONSTD and NOTCH: %s",
+                                                                lane, ch, describe(2'(ch), data)));
+        return;
+      end
+
+      jitter_beats[ch]++;
+      if (data[25]) begin
+        jitter_flagged_beats[ch]++;
+        bench_log::check_error("SCH jitter NONSTD", $sformatf("lane %0d channel %0d: NONSTD on a beat of a standard source: %s", lane,
+                                                             ch, describe(2'(ch), data)));
+      end
+
+      // count the grid samples from each LINE beat
+      if (data[22]) begin
+        jitter_grid[ch] = 0;
+        jitter_lines[ch] = data[24] ? jitter_lines[ch] + 1 : 0;
+      end else if (jitter_grid[ch] >= 0) begin
+        jitter_grid[ch]++;
+      end
+      first = source[ch].pal ? 210 : 170;
+      last = source[ch].pal ? 1090 : 870;
+      if (jitter_lines[ch] < 2 || jitter_grid[ch] < first || jitter_grid[ch] > last) return;
+      jitter_flat[ch]++;
+      if (data[26]) begin
+        jitter_notched_beats[ch]++;
+        bench_log::check_error("SCH jitter comb", $sformatf("lane %0d channel %0d: notch in the flat part of a standard line, %0d grid samples after LINE, two lines after lock: %s",
+                                                           lane, ch, jitter_grid[ch], describe(2'(ch), data)));
+      end
     endfunction
 
     // The first LINE beat after the write starts the line that was in progress. Every later
@@ -1422,7 +1518,7 @@ module scr_tb;
       "registers": watchdog_cycles = 60000;
       "stores":    watchdog_cycles = 300000;
       "pullin":    watchdog_cycles = 160000;
-      "palcomb":   watchdog_cycles = 160000;
+      "palcomb":   watchdog_cycles = 300000;
       "coefreset": watchdog_cycles = 60000;
       default:     watchdog_cycles = 1000;
     endcase
@@ -2590,9 +2686,11 @@ module scr_tb;
       restart_stores(1, lengths[1]);
     join
 
-    // NONSTD falls at the eighth matching line, the comb 2 L + 3 grid samples later
+    // NONSTD falls at the eighth matching line, the comb 2 L + 3 grid samples later. The
+    // drift test still sums the steps of the three line ends before the first line of the
+    // final length, so the matching lines can begin up to three lines (3,666 samples) later.
     wait_samples(0, agent[0].samples_since_reset + 9000);
-    while (agent[0].samples_since_reset < 40000 && !combed_all()) wait_cycles(64);
+    while (agent[0].samples_since_reset < 44000 && !combed_all()) wait_cycles(64);
     for (int lane = 0; lane < 2; lane++) begin
       for (int ch = 0; ch < 4; ch++)
         if (agent[lane].comb_beats[ch] == 0)
@@ -2654,6 +2752,33 @@ module scr_tb;
 
   // first line of the console sources in the palcomb run
   localparam int CONSOLE_FROM = 4;
+
+  // Lines after CONSOLE_FROM at whose start NONSTD rises, for channels 0 (228 cycles) and 1
+  // (227.37 cycles) of lane 1. A 228-cycle line fails the single-step test from the end of
+  // line CONSOLE_FROM on. A 227.37-cycle line with a clean edge steps 34 units off, and its
+  // drift first passes DRIFT_TOL at the end of its third line (102 units), two lines later.
+  localparam int CONSOLE_RISE[2] = '{4, 6};
+
+  // SCH jitter part of the palcomb run: sync edge levels and burst phases by lane and channel,
+  // PAL standard lines on channels 0 to 2 of lane 0, NTSC standard lines on channels 0 to 2 of
+  // lane 1, and console lines on channel 3 of each lane
+  localparam int JITTER_EDGE[2][4]    = '{'{127, 128, 129, 128}, '{128, 127, 129, 127}};
+  localparam int JITTER_DEGREES[2][4] = '{'{10, 15, 330, 20}, '{20, 340, 45, 10}};
+
+  // The noise generators start from this offset, at which the default seed gives a PAL and an
+  // NTSC standard channel each four locked lines running whose line start moved, the case that
+  // a single-step test flags. Other seeds may lack it, and the run then fails on its own check
+  // of the edges.
+  localparam int JITTER_NOISE_SEED = 132;
+
+  // Lines after the one whose burst raised LOCK at whose start NONSTD rises on the consoles.
+  // Lines of 228 cycles (1,720 samples) step at least 86 units off, more than SCH_TOL, so the
+  // four locked line ends that follow the lock raise it. Lines of 227.37 cycles (1,715 samples)
+  // drift by at least 102 units over four locked lines however the edge moves the start, so
+  // they mismatch from the fourth locked line end at the latest, and NONSTD rises three lines
+  // later.
+  localparam int JITTER_RISE_228 = 4;
+  localparam int JITTER_RISE_227 = 7;
 
   // edge after the one that takes a coefficient beat into an empty FIFO at which the beat's
   // write reaches the coefficient SRAM
@@ -2828,6 +2953,7 @@ module scr_tb;
       comb_then_ntsc();
       console_lines();
     join
+    sch_jitter();
   endtask
 
   task automatic comb_then_ntsc();
@@ -2885,12 +3011,12 @@ module scr_tb;
     end
   endtask
 
-  // Four mismatching line starts raise NONSTD. The first is the end of line CONSOLE_FROM, so
-  // NONSTD reads 1 after the burst of line CONSOLE_FROM + 4; one more line is allowed for the
-  // grid sample that carries the line flag and for the place of the read in the line.
+  // Four mismatching line starts running raise NONSTD, which reads 1 after the burst of line
+  // CONSOLE_FROM + CONSOLE_RISE. One more line is allowed for the grid sample that carries the
+  // line flag and for the place of the read in the line.
   task automatic console_lines();
     bit [15:0] status[4];
-    for (int line = CONSOLE_FROM; line <= CONSOLE_FROM + 6; line++) begin
+    for (int line = CONSOLE_FROM; line <= CONSOLE_FROM + CONSOLE_RISE[1] + 1; line++) begin
       wait_position(1, 2, line, 400);
       read_status(1, status);
       for (int ch = 0; ch < 4; ch++) begin
@@ -2904,7 +3030,7 @@ module scr_tb;
           if (!agent[1].console_flagged[ch])
             bench_log::note($sformatf("console flag: lane 1 channel %0d NONSTD in line %0d", ch, line));
           agent[1].console_flagged[ch] = 1;
-        end else if (agent[1].console_flagged[ch] || line >= CONSOLE_FROM + 5) begin
+        end else if (agent[1].console_flagged[ch] || line >= CONSOLE_FROM + CONSOLE_RISE[ch] + 1) begin
           bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: STATUS reads NONSTD 0 in line %0d, console lines from line %0d",
                                                          ch, line, CONSOLE_FROM));
         end
@@ -2915,6 +3041,164 @@ module scr_tb;
       if (agent[1].console_beats[ch] < 500)
         bench_log::check_error("console flag", $sformatf("lane 1 channel %0d: only %0d beats checked for the notch after NONSTD",
                                                        ch, agent[1].console_beats[ch]));
+  endtask
+
+  // A flat field with a noisy sync edge. Its burst of 110 codes lies at samples 140 to 215.
+  function automatic video_source jitter_source(bit pal, int sync_edge, int samples, real degrees, int number);
+    video_source source;
+    source = flat_source(pal, 400, 60, degrees);
+    source.burst_amplitude = 110;
+    source.burst_first = 140;
+    source.burst_last = 215;
+    source.edge_level = sync_edge;
+    source.noise = 2;
+    source.noise_random = new(longint'(seed) * 31 + JITTER_NOISE_SEED + number);
+    if (samples != source.nominal_length) source.lengths_from(0, samples);
+    return source;
+  endfunction
+
+  // Standard sources whose sync edge lies at SYNC_LEVEL within the noise have their line
+  // start found at the edge on some lines and one sample later on others. They must keep
+  // NONSTD low and take the comb, while consoles with the same edge must still raise NONSTD.
+  // The coefficient table loaded before stays through the core reset.
+  task automatic sch_jitter();
+    string text;
+    int    console_length[2] = '{1715, 1720};
+    int    step_peak[2] = '{0, 0};
+    int    drift_peak[2] = '{0, 0};
+    int    moving_peak[2] = '{0, 0};
+
+    // +sch_console_lengths=1716,1716 gives the consoles standard lines, on which their check must fail
+    if ($value$plusargs("sch_console_lengths=%s", text))
+      void'($sscanf(text, "%d,%d", console_length[0], console_length[1]));
+    drain();
+    agent[0].vsw_check = 0;
+    agent[1].console_check = 0;
+    bench_log::note($sformatf("SCH jitter: noisy sync edges, lane 0 PAL on channels 0 to 2 and %0d-sample NTSC console lines on channel 3, lane 1 NTSC on channels 0 to 2 and %0d-sample console lines on channel 3",
+                              console_length[0], console_length[1]));
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        bit pal;
+        int samples;
+        pal = lane == 0 && ch < 3;
+        samples = ch < 3 ? (pal ? 1728 : 1716) : console_length[lane];
+        agent[lane].source[ch] = jitter_source(pal, JITTER_EDGE[lane][ch], samples, real'(JITTER_DEGREES[lane][ch]), 4 * lane + ch);
+      end
+
+    apply_reset(4, 0.3, 0.6);
+    for (int ch = 0; ch < 3; ch++) configure_pal(0, ch);
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      agent[lane].jitter_check = 1;
+      agent[lane].jitter_console[3] = 1;
+      agent[lane].start_video(-1, cycle + 1);
+    end
+    fork
+      jitter_lines(0);
+      jitter_lines(1);
+    join
+
+    // report the edges and the model's SCH steps and drifts under lock
+    for (int lane = 0; lane < 2; lane++)
+      for (int ch = 0; ch < 4; ch++) begin
+        video_source source;
+        int taken;
+        int moving;
+        int lines;
+        int step;
+        int drift;
+        source = agent[lane].source[ch];
+        taken = 0;
+        foreach (source.edge_taken[number]) taken += source.edge_taken[number];
+        moving = source.moving_starts(agent[lane].jitter_locked[ch] + 1);
+        agent[lane].model.sch_peaks(ch, lines, step, drift);
+        bench_log::note($sformatf("SCH jitter: lane %0d channel %0d, %0d samples a line, edge %0d: start at the edge on %0d of %0d lines, at most %0d locked line starts running moved; %0d lines under lock, |d| up to %0d, |s| up to %0d",
+                                  lane, ch, source.length, JITTER_EDGE[lane][ch], taken, source.edge_taken.size(), moving,
+                                  lines, step, drift));
+        if (ch == 3) continue;
+        if (step > step_peak[lane]) step_peak[lane] = step;
+        if (drift > drift_peak[lane]) drift_peak[lane] = drift;
+        if (moving > moving_peak[lane]) moving_peak[lane] = moving;
+        if (taken == 0 || taken == source.edge_taken.size())
+          bench_log::error($sformatf("lane %0d channel %0d: the line start was found at the same sample on all %0d lines",
+                                     lane, ch, source.edge_taken.size()));
+      end
+    for (int lane = 0; lane < 2; lane++)
+      if (moving_peak[lane] < 4)
+        bench_log::error($sformatf("lane %0d: no standard channel had its line start move on four locked lines running",
+                                   lane));
+    bench_log::note($sformatf("SCH jitter: standard sources under lock, largest |d| %0d (PAL) and %0d (NTSC) against SCH_TOL 72, largest |s| %0d (PAL) and %0d (NTSC) against DRIFT_TOL 80",
+                              step_peak[0], step_peak[1], drift_peak[0], drift_peak[1]));
+  endtask
+
+  // Read STATUS after each line's burst. Once every channel of the lane is locked, run through
+  // the bound line of the slower console, far enough for a few hundred of its notch beats.
+  task automatic jitter_lines(int lane);
+    bit [15:0] status[4];
+    int        locked_line[4] = '{-1, -1, -1, -1};
+    int        rise;
+    int        last_line;
+    int        reads[4] = '{0, 0, 0, 0};
+    rise = agent[lane].source[3].length > 1716 ? JITTER_RISE_228 : JITTER_RISE_227;
+    last_line = PULL_IN_LINES;
+    for (int line = 1; line <= last_line; line++) begin
+      wait_position(lane, 0, line, 400);
+      read_status(lane, status);
+      for (int ch = 0; ch < 4; ch++) begin
+        bit lock;
+        bit nonstd;
+        lock = status[ch][0];
+        nonstd = status[ch][1];
+        if (lock && locked_line[ch] < 0) locked_line[ch] = line;
+        if (locked_line[ch] < 0) continue;
+        if (!agent[lane].jitter_console[ch]) begin
+          reads[ch]++;
+          if (nonstd)
+            bench_log::check_error("SCH jitter NONSTD", $sformatf("lane %0d channel %0d: STATUS reads NONSTD 1 in line %0d of a standard source, locked from line %0d",
+                                                                 lane, ch, line, locked_line[ch]));
+        end else if (nonstd) begin
+          if (!agent[lane].jitter_flagged[ch])
+            bench_log::note($sformatf("SCH jitter console: lane %0d channel %0d NONSTD in line %0d, locked from line %0d, bound line %0d",
+                                      lane, ch, line, locked_line[ch], locked_line[ch] + rise));
+          agent[lane].jitter_flagged[ch] = 1;
+        end else if (agent[lane].jitter_flagged[ch] || line >= locked_line[ch] + rise) begin
+          bench_log::check_error("SCH jitter console", $sformatf("lane %0d channel %0d: STATUS reads NONSTD 0 in line %0d, console lines of %0d samples locked from line %0d",
+                                                                lane, ch, line, agent[lane].source[ch].length, locked_line[ch]));
+        end
+      end
+      if (locked_line[0] >= 0 && locked_line[1] >= 0 && locked_line[2] >= 0 && locked_line[3] >= 0) begin
+        int latest;
+        latest = locked_line[0];
+        for (int ch = 1; ch < 4; ch++) if (locked_line[ch] > latest) latest = locked_line[ch];
+        last_line = latest + JITTER_RISE_227;
+      end
+    end
+    wait_position(lane, 0, last_line, 1300);
+    agent[lane].video_on = 0;
+    agent[lane].jitter_locked = locked_line;
+
+    for (int ch = 0; ch < 4; ch++) begin
+      if (locked_line[ch] < 0) begin
+        bench_log::error($sformatf("lane %0d channel %0d: LOCK did not rise within the pull-in time of %0d lines", lane, ch,
+                                   PULL_IN_LINES));
+      end else if (agent[lane].jitter_console[ch]) begin
+        bench_log::note($sformatf("SCH jitter console: lane %0d channel %0d, %0d beats checked for NONSTD and the notch after NONSTD read 1",
+                                  lane, ch, agent[lane].jitter_console_beats[ch]));
+        if (agent[lane].jitter_console_beats[ch] < 300)
+          bench_log::check_error("SCH jitter console", $sformatf("lane %0d channel %0d: only %0d beats checked for the notch after NONSTD",
+                                                                lane, ch, agent[lane].jitter_console_beats[ch]));
+      end else begin
+        bench_log::note($sformatf("SCH jitter: lane %0d channel %0d, %0d beats and %0d STATUS reads after lock checked for NONSTD 0 (%0d beats with NONSTD 1), %0d beats of the flat field checked for the comb (%0d from the notch)",
+                                  lane, ch, agent[lane].jitter_beats[ch], reads[ch], agent[lane].jitter_flagged_beats[ch],
+                                  agent[lane].jitter_flat[ch], agent[lane].jitter_notched_beats[ch]));
+        if (agent[lane].jitter_beats[ch] < 5000 || reads[ch] < 6)
+          bench_log::check_error("SCH jitter NONSTD", $sformatf("lane %0d channel %0d: only %0d beats and %0d STATUS reads checked",
+                                                               lane, ch, agent[lane].jitter_beats[ch], reads[ch]));
+        if (agent[lane].jitter_flat[ch] < 3000)
+          bench_log::check_error("SCH jitter comb", $sformatf("lane %0d channel %0d: only %0d beats of the flat field checked for the comb",
+                                                             lane, ch, agent[lane].jitter_flat[ch]));
+      end
+    end
   endtask
 
   // A core reset that lands while a coefficient write stands at the SRAM pins. The write
