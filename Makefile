@@ -32,7 +32,7 @@ PLACE_STEPS := global_place scan_stitch spares detail_place spares_check report
 CTS_STEPS := cts clock_balance cts_repair spares_check report
 GROUTE_STEPS := global_route clock_balance tree_pad sram_clock global_repair spares_check report
 ROUTE_STEPS := detail_route report
-ECO_STEPS := eco eco spares_check report
+ECO_STEPS := $(ECO_PASSES) spares_check report
 FINAL_STEPS := fill final report spares_check
 
 # Settings that each stage reads
@@ -46,7 +46,7 @@ TREE_PAD_SETTINGS = $(CLOCK_PAD_BUFFERS) $(CLOCK_PAD_AIM) $(CLOCK_PAD_LEAST) $(C
 CTS_SETTINGS = $(CTS_TOOL_ARGS) $(FS_CTS_TOOL_ARGS) $(FS_CTS_BUFFERS) $(CLOCK_TRUNK_DELAY) $(CLOCK_BALANCE_SETTINGS) $(LINE_STORE_CELL) $(COEFFICIENT_CELL) $(MACRO_HALO) $(CLOCK_EAST_TAPS) $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SETUP_MARGIN) $(HOLD_MARGIN)
 GROUTE_SETTINGS = $(CLOCK_BALANCE_SETTINGS) $(TREE_PAD_SETTINGS) $(PORT_DIODE) $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNAL_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 ROUTE_SETTINGS = $(SIGNAL_LAYERS)
-ECO_SETTINGS = $(PORT_CELL_REACH) $(ECO_TREE_SIZING) $(TREE_PAD_SETTINGS) $(CLOCK_BALANCE_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(EXTRACTION_RULES)
+ECO_SETTINGS = $(PORT_CELL_REACH) $(ECO_TREE_SIZING) $(ECO_SIZE_PASSES) $(ECO_PAD_PASSES) $(CLOCK_ENDS_STEPS) $(CLOCK_ENDS_LEVELS) $(TREE_PAD_SETTINGS) $(CLOCK_BALANCE_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(EXTRACTION_RULES)
 FINAL_SETTINGS = $(FILL_CELLS) $(KLAYOUT_TECH) $(CELL_GDS)
 
 # Chains are stitched on revision A and revision B takes over their order.
@@ -114,7 +114,7 @@ $(REV_DIR)/cts.odb: $(REV_DIR)/cts.sum
 	CLOCK_TREE_BUILT=0 $(call lay_out,cts,$(REV_DIR)/place.odb,$(CTS_STEPS)) 2>&1 | tee $(REV_DIR)/logs/cts.log
 
 # Global routing, where the layout is judged before detailed routing
-$(REV_DIR)/groute.sum: $(REV_DIR)/cts.sum $(call stage_scripts,$(GROUTE_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/sram_clock.tcl $(REV_DIR)/cts.odb FORCE
+$(REV_DIR)/groute.sum: $(REV_DIR)/cts.sum $(call stage_scripts,$(GROUTE_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_procs.tcl flow/scripts/sram_clock.tcl $(REV_DIR)/cts.odb FORCE
 	$(call stamp,$(REV) $(GROUTE_STEPS) $(GROUTE_SETTINGS))
 
 $(REV_DIR)/groute.odb: $(REV_DIR)/groute.sum
@@ -128,7 +128,7 @@ $(REV_DIR)/route.odb: $(REV_DIR)/route.sum
 	CLOCK_TREE_BUILT=1 $(call lay_out,route,$(REV_DIR)/groute.odb,$(ROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/route.log
 
 # Repair on the extracted routes, and routing of the nets it changed
-$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_pad.tcl flow/scripts/sram_clock.tcl flow/scripts/extract_corners.tcl $(REV_DIR)/route.odb FORCE
+$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_procs.tcl flow/scripts/tree_pad.tcl flow/scripts/tree_ends.tcl flow/scripts/sram_clock.tcl flow/scripts/extract_corners.tcl $(REV_DIR)/route.odb FORCE
 	$(call stamp,$(REV) $(ECO_STEPS) $(ECO_SETTINGS))
 
 $(REV_DIR)/eco.odb: $(REV_DIR)/eco.sum

@@ -102,6 +102,39 @@ CLOCK_NODE_UPSIZE_c := 0
 export CLOCK_NODE_UPSIZE := $(CLOCK_NODE_UPSIZE_$(REV))
 export ECO_TREE_SIZING := 1
 
+# Passes of the ECO stage, each on the extracted routes of the pass before
+# it. The first ECO_SIZE_PASSES size the tree (tree_pad.tcl), and the first
+# ECO_PAD_PASSES of those also pad early subtrees. Every pass after
+# ECO_PAD_PASSES ends with the end sizing (tree_ends.tcl), which sizes the
+# cells above the registers at either end of the spread: up to
+# CLOCK_ENDS_STEPS changes, each among the CLOCK_ENDS_LEVELS tree cells
+# nearest the register.
+#
+# Revision B takes four passes. In B53 the first pass's sizing and pads
+# left the registers' spread at 0.132 ns before routing and 0.177 ns after
+# it, and the second pass, which only sizes, could not raise the early
+# side: its subtrees already stood on the smallest leaf and node sizes.
+# With pads in the second pass as well (B54) the spread came to 0.151 ns,
+# its late end behind pads and leaves that the third pass had sized and
+# that came out about 0.01 ns later once the pass had routed them. The
+# end sizing in the third pass (B55) saw that pass's routes, on which those
+# registers were not yet the late end, and changed one cell. B's fourth
+# pass therefore only sizes the ends, on the routes of the third.
+ECO_PASSES_a := eco eco
+ECO_PASSES_b := eco eco eco eco
+ECO_PASSES_c := eco eco
+ECO_SIZE_PASSES_a := 2
+ECO_SIZE_PASSES_b := 3
+ECO_SIZE_PASSES_c := 2
+ECO_PAD_PASSES_a := 1
+ECO_PAD_PASSES_b := 2
+ECO_PAD_PASSES_c := 1
+ECO_PASSES := $(ECO_PASSES_$(REV))
+export ECO_SIZE_PASSES := $(ECO_SIZE_PASSES_$(REV))
+export ECO_PAD_PASSES := $(ECO_PAD_PASSES_$(REV))
+export CLOCK_ENDS_STEPS := 40
+export CLOCK_ENDS_LEVELS := 2
+
 # Timing repair; the slew and load margins cover what extraction adds to
 # the estimates
 export SETUP_MARGIN := 0.05

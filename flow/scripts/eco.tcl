@@ -53,7 +53,12 @@ set ::clock_nets_changed {}
 incr ::eco_pass
 if {$::env(ECO_TREE_SIZING)} {
   set tree_size_only 1
-  source $here/tree_pad.tcl
+  if {$::eco_pass <= $::env(ECO_SIZE_PASSES)} {
+    source $here/tree_pad.tcl
+  }
+  if {$::eco_pass > $::env(ECO_PAD_PASSES)} {
+    source $here/tree_ends.tcl
+  }
   source $here/sram_clock.tcl
 }
 

@@ -1,6 +1,6 @@
 # Tree pad: early clock subtrees delayed towards the late ones
 
-source $here/clock_procs.tcl
+source $here/tree_procs.tcl
 
 # The tree builder balances the number of levels below a tap, not their
 # delay. A clock gate or a small buffer driving a large one stands level
@@ -10,51 +10,11 @@ source $here/clock_procs.tcl
 # small buffer driving one pin moves many registers. The aim is a high
 # percentile of the register arrivals rather than their maximum, which a
 # few late leaves set. The core_clk taps are balanced first, then fs_clk.
-set pad_masters [lmap cell $::env(CLOCK_PAD_BUFFERS) {[ord::get_db] findMaster $cell}]
 set pad_aim_rank $::env(CLOCK_PAD_AIM)
 set pad_least $::env(CLOCK_PAD_LEAST)
 
-# Clock input and output of a tree cell, a buffer or a clock gate
-proc cell_input {inst} {
-  expr {[string match *gcp* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
-}
-proc cell_output {inst} {
-  expr {[string match *gcp* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm X]}
-}
 
-# Arrival at a pin of the clock being balanced, at the slow corner, midway
-# between early and late
-proc tree_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $::tree_clock] $text -> early late]} {
-    error "no $::tree_clock arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
 
-# Tree cells and register clock pins on a net
-proc tree_cells_on {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match *gcp* $master])} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-proc registers_on {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *dfr* [[$inst getMaster] getName]]
-        && ![string match spare_* [$inst getName]]} {
-      lappend found [get_pins "[$inst getName]/CLK"]
-    }
-  }
-  return $found
-}
 
 # Latest register arrival below each tree cell, and its pin, measured once
 # a pass. The registers of one net lie within a few ps, so one of them
@@ -258,17 +218,6 @@ proc pad_subtree {inst aim shift} {
   }
 }
 
-# Worst clock slew at the loads of a tree cell
-proc load_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-  }
-  return $worst
-}
 
 # Size a buffer of the tree towards the aim at one of its registers. An
 # early buffer tries each smaller size, and a late leaf each larger one,
@@ -330,12 +279,9 @@ proc size_subtree {inst aim} {
 # new pad's nets are timed without wires until the ECO stage has routed
 # them, which made the pads of A's and B's ECO stages 0.02 to 0.03 ns
 # slower after routing than when they were chosen, so the ECO stage pads
-# only in its first pass, and its later pass sizes the tree, the pads
-# among its buffers, on the routes of the first. The ECO stage itself
+# only in its first ECO_PAD_PASSES passes, and its last pass sizes the
+# tree, the pads among its buffers, on the routes of the pass before. The ECO stage itself
 # places and routes the changed cells.
-set leaf_masters [lmap cell $::env(CLOCK_LEAF_BUFFERS) {[ord::get_db] findMaster $cell}]
-set node_masters [lmap cell $::env(CLOCK_NODE_BUFFERS) {[ord::get_db] findMaster $cell}]
-set leaf_slew $::env(CLOCK_LEAF_MAX_SLEW)
 set in_eco [info exists ::tree_size_only]
 set pad_count 0
 
@@ -349,7 +295,7 @@ proc balance_tree {clock roots} {
   set low [lindex $arrivals 0]
   set high [lindex $arrivals end]
   set spread [expr {$high - $low}]
-  foreach step [expr {$::in_eco && $::eco_pass > 1 ? {size size} : {size pad size}}] {
+  foreach step [expr {$::in_eco && $::eco_pass > $::env(ECO_PAD_PASSES) ? {size size} : {size pad size}}] {
     set ::latest {}
     set ::step_changes {}
     foreach root $roots {
@@ -424,15 +370,8 @@ proc balance_tree {clock roots} {
   }
 }
 
-# Roots of the core_clk tap trees, then of the fs_clk tree
-set roots {}
-foreach name [dict keys $taps] {
-  lappend roots {*}[tree_cells_on [dict get $taps $name]]
-  foreach clone [tap_clones $name] {
-    lappend roots {*}[tree_cells_on [[$clone findITerm X] getNet]]
-  }
-}
-balance_tree core_clk $roots
+# The core_clk taps first, then fs_clk
+balance_tree core_clk [core_clk_roots]
 balance_tree fs_clk [tree_cells_on [$block findNet fs_clk]]
 
 set pads {}
