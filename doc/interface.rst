@@ -161,6 +161,17 @@ QUAD counts in steps of 90 degrees of the recovered subcarrier and rises by
 one from each grid sample of a channel to the next. It already allows for the
 line-store delay L, so it gives the quadrant of the output sample itself.
 
+NONSTD rises after four mismatching line starts running and falls after
+eight matching ones. A line start mismatches when the line is more than 2
+grid samples off L or, under lock, when its SCH step is more than 72 units
+off ``64 (L mod 4)`` or the steps of its last four lines sum to more than
+80 units off (specification, "Grid sample", step 1). A standard source
+whose line start moves by one input sample from line to line, which moves
+the SCH phase by about 34 units (NTSC) or 42 (PAL) and back, therefore
+keeps NONSTD at 0 and the comb, while console lines of 227.37 and 228
+subcarrier cycles, whose phase drifts by 34 or 128 units a line, raise it
+and take the notch.
+
 Read response (``tdata[31]`` = 1)
 
 ===========  =========================================

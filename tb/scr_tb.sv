@@ -2772,8 +2772,9 @@ module scr_tb;
   localparam int JITTER_NOISE_SEED = 132;
 
   // Lines after the one whose burst raised LOCK at whose start NONSTD rises on the consoles.
-  // Lines of 228 cycles (1,720 samples) step at least 86 units off, more than SCH_TOL, so the
-  // four locked line ends that follow the lock raise it. Lines of 227.37 cycles (1,715 samples)
+  // Lines of 228 cycles (1,720 samples) step 128 units off, 94 with a moving start and 86 at
+  // least with the loop's noise in the model, more than SCH_TOL, so the four locked line ends
+  // that follow the lock raise it. Lines of 227.37 cycles (1,715 samples)
   // drift by at least 102 units over four locked lines however the edge moves the start, so
   // they mismatch from the fourth locked line end at the latest, and NONSTD rises three lines
   // later.
