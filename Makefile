@@ -32,7 +32,7 @@ PLACE_STEPS := global_place scan_stitch spares detail_place spares_check report
 CTS_STEPS := cts clock_balance cts_repair spares_check report
 GROUTE_STEPS := global_route clock_balance tree_pad sram_clock global_repair spares_check report
 ROUTE_STEPS := detail_route report
-ECO_STEPS := $(ECO_PASSES) spares_check report
+ECO_STEPS := $(strip $(ECO_PASSES) $(ECO_FIXES) spares_check report)
 FINAL_STEPS := fill final report spares_check
 
 # Settings that each stage reads
@@ -128,7 +128,7 @@ $(REV_DIR)/route.odb: $(REV_DIR)/route.sum
 	CLOCK_TREE_BUILT=1 $(call lay_out,route,$(REV_DIR)/groute.odb,$(ROUTE_STEPS)) 2>&1 | tee $(REV_DIR)/logs/route.log
 
 # Repair on the extracted routes, and routing of the nets it changed
-$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_procs.tcl flow/scripts/tree_pad.tcl flow/scripts/tree_ends.tcl flow/scripts/sram_clock.tcl flow/scripts/extract_corners.tcl $(REV_DIR)/route.odb FORCE
+$(REV_DIR)/eco.sum: $(REV_DIR)/route.sum $(call stage_scripts,$(ECO_STEPS)) flow/scripts/clock_procs.tcl flow/scripts/tree_procs.tcl flow/scripts/tree_pad.tcl flow/scripts/tree_ends.tcl flow/scripts/sram_clock.tcl flow/scripts/extract_corners.tcl $(CELL_FLIPS) $(REV_DIR)/route.odb FORCE
 	$(call stamp,$(REV) $(ECO_STEPS) $(ECO_SETTINGS))
 
 $(REV_DIR)/eco.odb: $(REV_DIR)/eco.sum

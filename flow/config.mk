@@ -132,6 +132,12 @@ ECO_PAD_PASSES_c := 1
 ECO_PASSES := $(ECO_PASSES_$(REV))
 export ECO_SIZE_PASSES := $(ECO_SIZE_PASSES_$(REV))
 export ECO_PAD_PASSES := $(ECO_PAD_PASSES_$(REV))
+# Steps of the ECO stage after its passes: revision C turns the cells of
+# its list in their rows and routes their nets again (cell_flip.tcl)
+ECO_FIXES_c := cell_flip
+ECO_FIXES := $(ECO_FIXES_$(REV))
+CELL_FLIPS_c := flow/cell_flips_c.txt
+export CELL_FLIPS := $(CELL_FLIPS_$(REV))
 export CLOCK_ENDS_STEPS := 40
 export CLOCK_ENDS_LEVELS := 2
 
