@@ -18,8 +18,11 @@ three revisions new clock trees on the same netlists, placement, pins and
 outlines (see "What changes for the chip in release 4.1"). Release 5.0
 mends five faults of the function and lays out all three revisions again
 from the new RTL, with the same ports, pins, outlines, latency and timing
-targets (see "What changes for the chip in release 5.0"); the clock,
-power and hand-off figures below come from its runs A52, B52 and C53.
+targets (see "What changes for the chip in release 5.0"). Release 5.1
+mends the SCH test and lays out all three revisions again, with the same
+ports, pins, outlines, latency and timing targets (see "What changes for
+the chip in release 5.1"); the clock, power and hand-off figures below
+come from its runs A54, B56 and C56.
 
 Revisions
 ---------
@@ -99,25 +102,25 @@ each SRAM is clocked 1.0 to 1.3 ns before its read-data registers.
 ``fs_clk`` reaches the two pass-through banks through a tree of its own.
 Balance the chip's clocks to the block's insertion delay below, the mean
 arrival at the registers that the port budgets count from. The figures come
-from the whole sign-off runs of A52, B52 and C53 (release 5.0).
+from the whole sign-off runs of A54, B56 and C56 (release 5.1).
 
 ========  ========  ==============  ==============  ==============
 Revision  Clock     Slow (ns)       Typical (ns)    Fast (ns)
 ========  ========  ==============  ==============  ==============
-A         core_clk  2.279           1.436           0.971
-A         fs_clk    0.823           0.534           0.370
-B         core_clk  2.215           1.399           0.947
-B         fs_clk    0.841           0.553           0.388
-C         core_clk  2.303           1.454           0.988
-C         fs_clk    0.899           0.584           0.405
+A         core_clk  2.267           1.431           0.970
+A         fs_clk    0.822           0.527           0.360
+B         core_clk  2.362           1.491           1.008
+B         fs_clk    0.874           0.577           0.406
+C         core_clk  2.300           1.453           0.987
+C         fs_clk    0.843           0.557           0.393
 ========  ========  ==============  ==============  ==============
 
-At the slow corner the ``core_clk`` registers see the clock between 2.193
-and 2.338 ns in revision A, between 2.157 and 2.281 ns in revision B and
-between 2.218 and 2.353 ns in revision C, so the register skew is 0.145,
-0.124 and 0.135 ns. Timing slack is +0.250 ns (A), +0.246 ns (B) and
-+0.352 ns (C) for ``core_clk`` setup at the slow corner and +0.100, +0.098
-and +0.090 ns for hold at the fast corner.
+At the slow corner the ``core_clk`` registers see the clock between 2.203
+and 2.323 ns in revision A, between 2.283 and 2.425 ns in revision B and
+between 2.215 and 2.358 ns in revision C, so the register skew is 0.120,
+0.141 and 0.143 ns. Timing slack is +0.211 ns (A), +0.258 ns (B) and
++0.306 ns (C) for ``core_clk`` setup at the slow corner and +0.101, +0.102
+and +0.098 ns for hold at the fast corner.
 
 Power and supplies
 ------------------
@@ -128,15 +131,15 @@ The supply pins are VDD and VSS, the upright TopMetal1 straps of the grid
 Feed them over their full length from the chip's TopMetal2 grid. On the
 bench workload at 150 MHz (32.4 MS/s a channel, since the bench keeps its
 sample spacing in clock cycles), sign-off gives the power below at the
-typical corner, with the parasitics of the final layout (runs A52, B52
-and C53).
+typical corner, with the parasitics of the final layout (runs A54, B56
+and C56).
 
 ========  ===============  ===============  ===========  =========  ================
 Revision  Total            Clock network    SRAMs        Leakage    Static drop
 ========  ===============  ===============  ===========  =========  ================
-A         67.1 mW          15.4 mW          6.7 mW       0.02 mW    0.125% (1.5 mV)
-B         67.6 mW          15.2 mW          6.7 mW       0.02 mW    0.122% (1.5 mV)
-C         69.3 mW          17.0 mW          7.0 mW       0.02 mW    0.133% (1.6 mV)
+A         67.1 mW          15.1 mW          6.7 mW       0.02 mW    0.117% (1.4 mV)
+B         68.3 mW          15.3 mW          6.7 mW       0.02 mW    0.122% (1.5 mV)
+C         69.5 mW          16.2 mW          7.0 mW       0.02 mW    0.118% (1.4 mV)
 ========  ===============  ===============  ===========  =========  ================
 
 The drop is the block's own with ideal supplies at the straps, which leaves
@@ -262,6 +265,29 @@ same places of the floorplan, and all of them are free again: the colour
 killer that release 1.1 built from 43 (A) and 45 (B) spares is now logic of
 the RTL. The spare flip-flops' clock arrival lies within the registers'
 range (one of revision A's at its edge) at the slow corner.
+
+What changes for the chip in release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function. A standard source whose line start moves by one input sample
+  from line to line, as noise at the sync edge makes it, keeps NONSTD at
+  0 and the comb; release 5.0 flagged such sources and gave them the
+  notch. Consoles of 227.37 and 228 cycles a line still raise NONSTD
+  (see NONSTD in the interface description). Where a source settles on a
+  standard line length, NONSTD may fall up to three lines later than in
+  release 5.0.
+* Ports, pins, outlines, registers, latency, clocks, modes, scan chains
+  and spare cells are unchanged; the netlist, placement and trees are new.
+* The ``core_clk`` insertion delay moves at the slow corner from 2.279 to
+  2.267 ns in A, 2.215 to 2.362 ns in B and 2.303 to 2.300 ns in C,
+  and at the fast corner from 0.971 to 0.970, 0.947 to 1.008 and 0.988 to
+  0.987 ns. ``fs_clk`` moves by at most 0.056 ns (C, 0.899 to
+  0.843 ns at the slow corner). Balance the
+  chip's clocks to the table above.
+* Workload power at 150 MHz is 67.1 mW (A), 68.3 mW (B) and 69.5
+  mW (C).
+* The hand-off views, SDCs, abstract and corner SPEFs are rebuilt from
+  the new layouts with their checks.
 
 What changes for the chip in release 5.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,10 +624,10 @@ older than the layout.
 
 The differences are in ps, and the scan column covers ``scan_in`` and
 ``scan_out``. The table is that of an earlier release's views; on the
-views of release 5.0 the largest difference of any port, against the flat
-block and against sign-off's own slack alike, is 4.3 ps in A (the setup
-of ``scan_out[10]``, slow corner), 8.2 ps in B (``fsb_s2n_out[10]``) and
-5.9 ps in C (``fsb_s2n_out[33]``). An input whose first cell stood far
+views of release 5.1 the largest difference of any port, against the flat
+block and against sign-off's own slack alike, is 3.6 ps in A (the setup
+of ``scan_out[8]``, slow corner), 8.4 ps in B (``fsb_n2s_out[10]``) and
+5.0 ps in C (``scan_out[5]``). An input whose first cell stood far
 from its pin once made C's views differ by up to 27 ps, so the ECO stage
 keeps every input's first cell within 300 um of its pin.
 

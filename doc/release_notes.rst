@@ -1,6 +1,80 @@
 Sandstone-SCR release notes
 ===========================
 
+Release 5.1
+-----------
+
+Release 5.1 mends the sync-to-subcarrier test, which flagged standard
+sources as nonstandard when noise at the sync edge moved the line start by
+one input sample from line to line, and lays out revisions A, B and C
+again from the new RTL, at the targets of release 5.0: ``core_clk`` at
+6.666 ns, the power goals, the skew and SRAM lead targets, and the pins
+and outlines. Ports, registers, latency, clocks and modes are unchanged.
+Whole sign-off runs with ``--record`` of A54, B56 and C56 gave SIGNOFF
+PASS, and the same layouts gave SIGNOFF PASS at the release bars, with
+every clock, power and outline target met (runs/release_5_1.rst). No
+release run from a clean checkout was made.
+
+Function
+~~~~~~~~
+
+* SCH test. A locked line mismatches when its SCH step is more than
+  ``SCH_TOL = 72`` units off ``64 (L mod 4)``, or when the steps of its
+  last four lines sum to more than ``DRIFT_TOL = 80`` units off
+  (specification, "Grid sample", step 1). Release 5.0 judged each step
+  alone against 16 units, so a start that moved by one input sample and
+  back (34 units in NTSC, 42 in PAL) gave two mismatching lines, and with
+  a noisy sync edge a standard source held NONSTD and the notch on most
+  lines. Jitter of the start does not accumulate over four lines, while
+  console lines of 227.37 and 228 cycles still raise NONSTD after four
+  mismatching lines and take the notch. Where a source settles on a
+  standard line length, the comb can return up to three lines later than
+  in release 5.0, since the last three steps stay in the sum.
+
+The ``palcomb`` run gains a part with noisy sync edges on standard PAL and
+NTSC sources and on consoles of both lengths, each seen to fail on release
+5.0's RTL (runs/release_5_1.rst). The reference model follows the mended
+test, and the interface description says when NONSTD rises.
+
+Layout
+~~~~~~
+
+Synthesis gives 42,294 cells with 10,104 registers for A and B (sign-off's
+count), the SCH monitor's banks now holding the last two steps and the sum
+of the last three of each channel. The ECO stage's passes are set by
+revision, and every pass after the padding ones ends with an end sizing
+of the clock tree (``flow/scripts/tree_ends.tcl``): it takes the register
+at the late, then the early end of the spread and tries the other sizes of
+the two tree cells above it, keeping a size that moves that end in without
+widening the spread. The new netlist's first layouts missed two skew
+targets, B53 on ``core_clk`` (0.163 ns against 0.15) and C54 on
+``fs_clk`` (0.041 ns against 0.04); with the end sizing, and for B a
+fourth ECO pass that only sizes the ends, B56 gives 0.141 ns and C55
+0.020 ns (runs/release_5_1.rst). B pads in its first two ECO passes
+instead of one.
+
+Results
+~~~~~~~
+
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+Figure                          A52 (5.0)    A54 (5.1)    B52 (5.0)    B56 (5.1)    C53 (5.0)    C56 (5.1)
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+Synthesized cells               41,395       42,294       same as A    same as A    43,985       44,824
+Flip-flops                      9,896        10,104       same as A    same as A    10,800       11,008
+``core_clk`` register skew      0.145 ns     0.120 ns     0.124 ns     0.141 ns     0.135 ns     0.143 ns
+``core_clk`` insertion, slow    2.279 ns     2.267 ns     2.215 ns     2.362 ns     2.303 ns     2.300 ns
+``fs_clk`` register skew        0.027 ns     0.018 ns     0.029 ns     0.027 ns     0.026 ns     0.020 ns
+SRAM leads                      1.06 to      1.03 to      1.09 to      1.11 to      1.16 to      1.10 to
+                                1.25 ns      1.19 ns      1.19 ns      1.25 ns      1.60 ns      1.62 ns
+Setup, slow corner              +0.250 ns    +0.211 ns    +0.246 ns    +0.258 ns    +0.352 ns    +0.306 ns
+Hold, fast corner               +0.100 ns    +0.101 ns    +0.098 ns    +0.102 ns    +0.090 ns    +0.098 ns
+Power, workload at 150 MHz      67.11 mW     67.14 mW     67.58 mW     68.27 mW     69.31 mW     69.47 mW
+Clock network power             15.38 mW     15.13 mW     15.19 mW     15.30 mW     16.97 mW     16.19 mW
+Power goal                      68.5 mW      68.5 mW      69.5 mW      69.5 mW      70.4 mW      70.4 mW
+==============================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Open items and weaknesses are listed in the README.
+
 Release 5.0
 -----------
 

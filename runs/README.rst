@@ -5,7 +5,8 @@ Every run of the layout flow that decided something is listed here, failed
 ones too. Runs A1 to A34 are revision A, B1 to B34 revision B and C1 to
 C8 revision C (release 4.0), A41 to A47, B41 to B48 and C41 to C46 are
 release 4.1 (the clock trees of every revision on revision C's step), and
-A51, A52, B51, B52 and C51 to C53 are release 5.0 (the new RTL); A17, A18,
+A51, A52, B51, B52 and C51 to C53 are release 5.0 (the new RTL), A53,
+A54, B53 to B56 and C54 to C56 release 5.1; A17, A18,
 B12 and B13 are release 1.1's metal-only change of A16 and B11, and A19 to
 A27 and B14 to B17 are release 2.0, and A28 to A34 and B28 to B34 (B18 to
 B27 are not used, so that a release 3.0 run of B carries the number of its
@@ -939,7 +940,96 @@ before it. Area is the standard-cell area without fill.
      - 0
      - 58,658
      - 58.4%
-
+   * - A53
+     - release 5.1 first layout; slack, clocks and electrical
+     - +0.211
+     - 0
+     - n/r
+     - +0.101
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - B53
+     - release 5.1 first layout; slack, clocks and electrical; skew missed
+     - +0.209
+     - 0
+     - n/r
+     - +0.100
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - C54
+     - release 5.1 first layout; slack, clocks and electrical; fs_clk skew missed
+     - +0.312
+     - 0
+     - n/r
+     - +0.098
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - B54
+     - release 5.1, pads in two ECO passes; slack, clocks and electrical; skew missed
+     - +0.259
+     - 0
+     - n/r
+     - +0.102
+     - n/r
+     - n/r
+     - n/r
+     - 63.3%
+   * - A54
+     - release 5.1, end sizing; whole sign-off with --record
+     - +0.211
+     - 0
+     - n/r
+     - +0.101
+     - n/r
+     - 0
+     - 57,808
+     - 58.9%
+   * - B55
+     - release 5.1, end sizing in the third pass; slack, clocks and electrical; skew missed
+     - +0.259
+     - 0
+     - n/r
+     - +0.102
+     - n/r
+     - n/r
+     - n/r
+     - 63.3%
+   * - C55
+     - release 5.1, end sizing; whole sign-off with --record; routing check failed
+     - +0.306
+     - 0
+     - n/r
+     - +0.098
+     - n/r
+     - 0
+     - 60,960
+     - 58.7%
+   * - B56
+     - release 5.1, fourth ECO pass sizes the ends; whole sign-off with --record
+     - +0.258
+     - 0
+     - n/r
+     - +0.102
+     - n/r
+     - 0
+     - 58,483
+     - 63.3%
+   * - C56
+     - release 5.1, one cell turned; whole sign-off with --record
+     - +0.306
+     - 0
+     - n/r
+     - +0.098
+     - n/r
+     - 0
+     - 60,960
+     - 58.7%
 
 Runs A4 to B3 were judged with the sign-off command's timing and layout
 groups (``--only``) on the final database, and A7 and B4 by its whole run.
@@ -983,7 +1073,10 @@ flow's own slack on them ("(flow)"), and A47, B48 and C46 by whole sign-off
 runs of release 4.1 with ``--record``. A51, B51 and C51 were judged by
 sign-off's slack and electrical groups and the clock report on their
 parasitics (A51's shift-mode recovery failed), A52, B52, C52 and C53 by whole
-sign-off runs of release 5.0 with ``--record``.
+sign-off runs of release 5.0 with ``--record``. A53, B53, C54, B54 and B55
+were judged by sign-off's parasitics, slack, clocks and electrical groups
+and the clock report on their parasitics, A54, B56, C55 and C56 by whole
+sign-off runs of release 5.1 with ``--record`` and the clock report.
 
 The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``a4_reset_slew.rst``, ``a5_clock_leaf_fanout.rst``, ``a6_centre_row_drc.rst``,
@@ -995,4 +1088,4 @@ The records: ``a2_first_placement.rst``, ``b1_narrow_outline.rst``,
 ``release_3_0_timing.rst``, ``release_3_0.rst``, ``kit_drc_a34_b34.rst``,
 ``revision_c.rst``, ``revision_c_timing.rst``, ``release_4_0.rst``,
 ``kit_drc_c8.rst``, ``release_4_1_clock_trees.rst``, ``kit_drc_a47_b48.rst``, ``release_4_1.rst``,
-``release_5_0.rst``, ``kit_drc_c53.rst``.
+``release_5_0.rst``, ``kit_drc_c53.rst``, ``release_5_1.rst``.
