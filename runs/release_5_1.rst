@@ -1,4 +1,4 @@
-Release 5.1: SCH test of the four-line drift and new layouts (A53 to C55)
+Release 5.1: SCH test of the four-line drift and new layouts (A53 to C56)
 =========================================================================
 
 Release 5.1 mends the SCH test, which flagged standard sources as
@@ -66,8 +66,8 @@ running``.
 
 Two checks of earlier runs change their bounds and keep their tests:
 
-* The older console check of ``palcomb`` allows NONSTD by line 10 for the
-  227.37-cycle console (line 9 before): with a clean edge its drift
+* The older console check of ``palcomb`` allows NONSTD by line 11 for the
+  227.37-cycle console (line 9 before, as still for the 228-cycle one): with a clean edge its drift
   passes 80 at the end of its third line (102 units), two lines after a
   228-cycle console fails its single step.
 * The ``stores`` run waits up to 44,000 samples (40,000 before) for the
@@ -80,8 +80,8 @@ in all; ``palcomb`` 6.2 s) and in the four-state simulator.
 Layout runs
 -----------
 
-Synthesis of the new RTL gave 42,294 cells for A and B in sign-off's count (release 5.0:
-41,395). Every run was built by ``make REV=x final`` at 8 threads and
+Synthesis of the new RTL gave 42,294 cells for A and B in sign-off's
+count (release 5.0: 41,395). Every run was built by ``make REV=x final`` at 8 threads and
 judged by sign-off's parasitics, slack, clocks and electrical groups and
 the project's clock report on their parasitics.
 
@@ -96,9 +96,12 @@ B54      (none)    B's ECO stage pads in its second pass   0.151  0.027   1.112 
                    too and sizes in a third
 A54      03f8ca6   End sizing in the last ECO pass         0.120  0.018   1.032 to 1.194  +0.211, +0.101    Every target met
 B55      03f8ca6   Same, in B's third pass                 0.154  0.027   1.112 to 1.300  +0.259, +0.102    ``core_clk`` skew missed
-C55      03f8ca6   Same                                    0.143  0.020   1.102 to 1.617  +0.306, +0.098    Every target met
+C55      03f8ca6   Same                                    0.143  0.020   1.102 to 1.617  +0.306, +0.098    Clock targets met; sign-off's routing
+                                                                                                            check failed on one fault
 B56      03f8ca6   B's fourth ECO pass sizes the ends      0.141  0.027   1.112 to 1.252  +0.258, +0.102    Every target met
                    only
+C56      a798e72   C55 with one flip-flop turned in its    0.143  0.020   1.102 to 1.617  +0.306, +0.098    Every target met
+                   row
 =======  ========  ======================================  =====  ======  ==============  ================  ==========================================
 
 Skew is the ``core_clk`` register skew of the clock report at the slow
