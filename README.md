@@ -216,8 +216,9 @@ Known weaknesses:
   write from one that landed, because that write rewrites the value the
   table already holds; it catches a write into any other phase.
 * The `palcomb` run allows comb and notch chroma to differ by 4 codes
-  (3 of 1,873 pairs reach 3 on this RTL) and runs 7 console lines a
-  channel, enough for four mismatching lines and the flag pipeline. Its
+  (they differ by 3 at most on this RTL, over 1,873 pairs a channel
+  pair) and runs 8 console lines a channel, enough for four mismatching
+  lines after the drift has built up and the flag pipeline. Its
   part with noisy sync edges runs 7 lines under lock a channel: the
   1,715-sample console reads NONSTD at its bound line, so 475 of its
   beats are checked under the notch (at least 300 required), and the case
