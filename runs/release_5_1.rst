@@ -251,4 +251,9 @@ one revision at a time, in the working tree at commit 95eabb4)::
    SIGNOFF PASS scr_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 No release run from a clean checkout (``make signoff``) was made for this
-release; CI rebuilds the three revisions from a clean clone.
+release. ``.ci/run`` (``make ci``) from a clean clone of commit 679362a,
+with an empty HOME, ended with status 0 in 66 min 29 s; it rebuilt the
+final DEF files of A54 (``22b380b1``), B56 (``6b8200d8``) and C56
+(``d4af680b``) to the byte and passed the function groups, the early and
+layout groups of sign-off, the own checks, the clock reports and the
+hand-off views of the three revisions.

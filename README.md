@@ -130,19 +130,20 @@ Open, with the reason:
   one and take two. A change of netlist or floorplan may need its own.
 * No clean-clone release run (`make signoff` from a fresh checkout) was
   made for release 5.1: the runs at the release bars judged the layouts
-  built in the working tree, whose stage inputs equal those of the
-  commits named above. CI rebuilds the three revisions from a clean clone
-  when this release lands.
+  built in the working tree. A CI run from a clean clone of 679362a
+  rebuilt the same three final DEF files (below).
 * The kit's extra DRC rules and rule tables have not run on the release
   5.1 GDS files (sign-off's DRC passed on all three); they last ran to
   their end on C53's GDS ([runs/kit_drc_c53.rst](runs/kit_drc_c53.rst)).
 
 Sign-off has no open item, so there is no `signoff/pending`. CI
-(`.ci/run`, which runs `make ci`) last passed from a clean clone of
-commit b6c16ee (release 5.0) in 70 min. Its run on commit e117d04 failed
-in the bench runs events, stores and palcomb, since that commit changed
-the RTL's SCH test before the reference model followed it (commit
-bdfa075); no CI run has been made on a later commit yet.
+(`.ci/run`, which runs `make ci`) passed from a clean clone of commit
+679362a with an empty HOME in 66 min 29 s, building the three revisions
+to the final DEF files of A54, B56 and C56 (`22b380b1`, `6b8200d8`,
+`d4af680b`) with every check and clock report passing; the commits after
+it change only documents. Its run on commit e117d04 had failed in the
+bench runs events, stores and palcomb, since that commit changed the
+RTL's SCH test before the reference model followed it (commit bdfa075).
 
 Known weaknesses:
 
