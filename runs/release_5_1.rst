@@ -100,7 +100,7 @@ C55      03f8ca6   Same                                    0.143  0.020   1.102 
                                                                                                             check failed on one fault
 B56      03f8ca6   B's fourth ECO pass sizes the ends      0.141  0.027   1.112 to 1.252  +0.258, +0.102    Every target met
                    only
-C56      a798e72   C55 with one flip-flop turned in its    0.143  0.020   1.102 to 1.617  +0.306, +0.098    Every target met
+C56      ebd946f   C55 with one flip-flop turned in its    0.143  0.020   1.102 to 1.617  +0.306, +0.098    Every target met
                    row
 =======  ========  ======================================  =====  ======  ==============  ================  ==========================================
 
@@ -182,10 +182,12 @@ and a check-only run of it on C55 gave no violation. The net's wire is the
 same in release 5.0's C53, whose sign-off routing check passed. With the
 wire taken off, the router drew the same access with its seeds 0 to 3.
 Turned by 180 degrees in its row, the cell has its Q pin on the west side,
-and the router reached it without patches. From commit a798e72 the
+and the router reached it without patches. From commit ebd946f the
 ECO stage of C ends with that turn (``flow/scripts/cell_flip.tcl``, the
 list in ``flow/cell_flips_c.txt``), which routes the cell's six nets
 again and extracts the corners anew; C56 is C55 with it.
+The message of commit 95eabb4 names that commit a798e72, its first hash
+before its message was corrected; the two have the same tree.
 
 Whole sign-off
 --------------

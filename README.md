@@ -36,8 +36,8 @@ rebuilding them. The release notes are in
 ## Targets and results
 
 Figures come from the whole sign-off runs of release 5.1 with `--record`
-of A54 and B56 at commit 927f22c and of C56 at commit a798e72, whose layouts
-the scripts of commit 03f8ca6 (A, B) and a798e72 (C; A's and B's stage
+of A54 and B56 at commit 927f22c and of C56 at commit ebd946f, whose layouts
+the scripts of commit 03f8ca6 (A, B) and ebd946f (C; A's and B's stage
 inputs are unchanged there) built from the RTL of commit e117d04. Slow corner 1.08 V,
 125 C unless stated, with extracted parasitics, 5% OCV and the
 specification's clock uncertainty; skew and SRAM leads come from the
